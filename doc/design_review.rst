@@ -1,0 +1,179 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had
+only the requirements and the plan, and the plan was reviewed again once the
+first fixes were in. Each row is a fault that a review showed with a concrete
+case. The plan and the Interface specification carry every fix.
+
+Bench runs are those of the top-level testbench listed in the plan. The
+message model and the input pipeline model are described in Protocol models.
+Layout runs marked *planned* have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Queue entries reserved at SOP. 16 channels of 64-byte packets on
+       16-byte bursts take all 16 entries, and the next SOPs find none while
+       over 90 pages are free, so half the packets are dropped at line rate
+     - Serious
+     - The open packet's descriptor stays in its context and is queued at
+       EOP. A full queue leaves it pending, the channel reports satisfied and
+       its later packets are dropped and counted once
+     - Bench runs workload and backpressure. Message model
+   * - 2
+     - Per-channel status cannot control a shared pool. 16 channels each
+       half-way through a 1,518-byte packet hold 8 pages each, all report
+       satisfied and no EOP can arrive (deadlock), or with a higher threshold
+       the pool runs out and packets are truncated
+     - Serious
+     - Admission against the pool. An open channel is never satisfied on its
+       own count, the thresholds are derived and the sustainable traffic is
+       stated, and the bench's PHY obeys the calendar
+     - Bench runs workload and overflow (16 interleaved 1,518-byte packets).
+       Message model (deadlock)
+   * - 3
+     - Four ports of back-to-back 16-byte packets offer four events per cycle
+       to an engine that serves one, so an AHB counter read waits for ever or
+       stalls the readers
+     - Serious
+     - Per-channel delta counters drained as one event under credit. AHB
+       reads and carries go first
+     - Bench run short_packets
+   * - 4
+     - Events A, B, A on one port. The second A reads the row on the edge
+       the first A writes it, and the counter ends at 1, not 2. A read two
+       slots after an event misses it
+     - Serious
+     - Address compare and forwarding at distances 1 and 2 for events,
+       carries and reads (see also 19)
+     - Bench run stats (A-A, A-B-A, read after event)
+   * - 5
+     - A 9,000-byte packet on a channel with a 1,518-byte maximum takes pages
+       until the pool is empty, and about 15 good packets of other channels
+       are truncated
+     - Serious
+     - The running length is compared in I1. Past the maximum the packet
+       takes no more pages, is queued as discarded and its remaining words
+       are dropped (see also 20)
+     - Bench run overflow (over-length packet among 15 channels of good
+       traffic)
+   * - 6
+     - An AHB counter read in the first fabric cycle after a core reset
+       reads a row the clearing sweep has not reached
+     - Serious
+     - The sweep is part of the reset. Counter accesses answer ERROR and no
+       credit is returned until it ends
+     - Bench run reset_core
+   * - 7
+     - Partition east column over-full. About 2,800 padded scan flops plus
+       hold and read multiplexers fill 92% of a 300 x 960 um column that
+       also carries every south-to-north wire
+     - Serious
+     - Contexts, bitmap and link table in the south band, the queue in the
+       north band, per-entry clock gates instead of hold multiplexers, and a
+       utilization figure for each region
+     - Planned: partition floorplan run, region utilization and congestion
+       map
+   * - 8
+     - Rails 3.78 um apart against reserved tracks 1.68 um apart put a via
+       stack's 0.62 um Metal5 pad within spacing of a reserved track on three
+       rails in four, so rails float or the track rule breaks
+     - Serious
+     - Rows offset 0.63 um from the reserved grid, crowded stacks removed and
+       their rails joined by Metal2 stripes. The track check covers vias and
+       pads
+     - Planned: grid check and reserved-track check on the routed partition
+       and top
+   * - 9
+     - An SRAM clock advance of 0.4 ns leaves about 0.15 ns of the 0.7 ns
+       skew for the spread across two levels
+     - Minor
+     - No advance. The read path keeps 0.97 ns and the SRAM input hold is met
+       with delay cells
+     - Planned: routed partition timing at the slow and fast corners
+   * - 10
+     - The starting utilization counted tree and repair buffers that come
+       later
+     - Minor
+     - The outline comes from the synthesized netlist with scan flops
+     - Planned: first partition synthesis and its outline report
+   * - 11
+     - With the top ungated, about 4,400 flops stay clocked at idle, for a
+       ratio of 15 to 19%
+     - Minor
+     - Band stages, statistics pipeline and AHB slave gated on activity
+     - Bench run idle. Planned: idle-power ratio on the routed top
+   * - 12
+     - A one-word packet's descriptor visible at the end of I1 could be read
+       on the edge that writes its word
+     - Minor
+     - A descriptor is visible no earlier than the edge that writes its last
+       word and link entry
+     - Bench run errors (one-word packets back to back). Input pipeline model
+   * - 13
+     - Disabling a channel mid-packet leaks its pages
+     - Minor
+     - The disabling write closes the packet as discarded
+     - Bench run config
+   * - 14
+     - With ``CHANNELS`` above 16 some channels have no calendar slot
+     - Minor
+     - The calendar has ``CHANNELS`` slots when ``CHANNELS`` exceeds 16
+     - None at the default size, since the bench uses 16 channels. Planned:
+       trial synthesis at 24 channels
+   * - 15
+     - Dropped packets counted once per word
+     - Minor
+     - A drop-to-EOP state counts each packet once
+     - Bench run errors (discard counts)
+   * - 16
+     - One idle cycle in about 3,000 misses 15.1 Gb/s, and the figure had no
+       stated measurement
+     - Minor
+     - ``port_gbps`` counts 128 bits per cycle with valid and ready high, at
+       8.474 ns, over a stated steady-state window, for the slowest port
+     - Bench run workload
+   * - 17
+     - Status offered the same free pages to every channel. A compliant PHY
+       opening 16 maximum-length packets in 16 cycles empties the pool
+     - Serious
+     - A reservation for each offer, offers made in rotation at most one in
+       4 cycles, and a hold after each withdrawal that keeps the reservation
+       for one status loop
+     - Bench run overflow (16 interleaved 1,518-byte packets). Message model
+       (reservations never exceed the free pages)
+   * - 18
+     - The completion queue overflowed in normal mixed traffic while pages
+       were free, when short packets completed behind a long one
+     - Serious
+     - A 32-entry queue, 16 entries of headroom, and no new offer once the
+       queue holds ``QUEUE_HIGH`` descriptors
+     - Bench runs overflow (1,518-byte reader blockage with 64-byte packets
+       behind it) and backpressure
+   * - 19
+     - Statistics forwarding missed distance 3, where a read meets the write
+       of the same row on one edge
+     - Serious
+     - Forwarding at distance 3 as well
+     - Bench run stats (three ports on one counter every three cycles)
+   * - 20
+     - Over-length packets were always discarded, even under the mark policy
+     - Serious
+     - Early discard only under the discard policy. Under the mark policy
+       the packet is stored to EOP and delivered marked
+     - Bench runs errors and config (maximum length under both policies)
+   * - 21
+     - A one-word packet inside an open packet completed two descriptors in
+       one cycle and could leak pages
+     - Serious
+     - The open packet closes as failed and the interrupting packet is
+       dropped and counted once, so one word completes at most one descriptor
+     - Bench run errors (SOP inside an open packet, one-word). Message model
