@@ -1,0 +1,373 @@
+// Shared-pool admission and the FIFO status calendar of one partition.
+module s4rx_fifo_status #(
+  parameter CHANNELS = 16,
+  parameter SLOTS = 16
+) (
+  input  wire                   core_clk,
+  input  wire                   rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire                   scan_en,         // no clock gate in this unit
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [CHANNELS-1:0]    cfg_enable,
+  input  wire [CHANNELS*14-1:0] cfg_max_len,
+  input  wire [7:0]             cfg_low,
+  input  wire [7:0]             cfg_high,
+  input  wire [9:0]             cfg_hold_cycles,
+  input  wire [9:0]             cfg_offer_cycles,
+  input  wire [5:0]             cfg_queue_high,
+  input  wire [SLOTS*5-1:0]     cfg_calendar,
+  input  wire [CHANNELS-1:0]    ctx_open,
+  input  wire [CHANNELS-1:0]    ctx_pending,
+  input  wire [CHANNELS*8-1:0]  ctx_pages,
+  input  wire                   grant_valid,
+  input  wire [4:0]             grant_chan,
+  input  wire                   free_valid,
+  input  wire [4:0]             free_chan,
+  input  wire [7:0]             free_pages,
+  input  wire [5:0]             queue_count,
+  output wire [1:0]             fs_stat
+);
+
+  localparam GROUPS = (CHANNELS + 3) / 4;
+
+  localparam [1:0] IDLE    = 2'd0;
+  localparam [1:0] OFFERED = 2'd1;
+  localparam [1:0] OPEN    = 2'd2;
+  localparam [1:0] HOLD    = 2'd3;
+
+  localparam [1:0] STARVING  = 2'b00;
+  localparam [1:0] HUNGRY    = 2'b01;
+  localparam [1:0] SATISFIED = 2'b10;
+  localparam [1:0] FRAMING   = 2'b11;
+
+  integer i;
+  integer step;
+
+  // PER-CHANNEL VIEW
+  reg  [1:0] state_q [0:CHANNELS-1];
+  reg  [7:0] maxpages_q [0:CHANNELS-1];
+  reg  [7:0] held_q [0:CHANNELS-1];
+  reg  [7:0] count_q [0:CHANNELS-1];
+  reg  [CHANNELS-1:0] open_q;
+  reg  [CHANNELS-1:0] grant_closed_q;   // page granted to a channel with no open packet
+  reg  [CHANNELS-1:0] idle;
+  wire [CHANNELS-1:0] maxpages_changed;
+
+  always @(*) begin
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      idle[i] = (state_q[i] == IDLE);
+    end
+  end
+
+  // PACKET EVENTS
+  // A one-word packet never raises ctx_open, so its page grant stands in for the SOP and EOP.
+  wire [CHANNELS-1:0] opened = ctx_open & ~open_q;
+  wire [CHANNELS-1:0] one_word = grant_closed_q & ~ctx_open & ~open_q;
+  wire [CHANNELS-1:0] closed = (~ctx_open & open_q) | one_word;
+
+  reg [CHANNELS-1:0] closed_below;
+
+  always @(*) begin
+    closed_below = closed << 1;
+    for (step = 1; step < CHANNELS; step = step * 2) begin
+      closed_below = closed_below | (closed_below << step);
+    end
+  end
+
+  wire any_closed = |closed;
+  wire many_closed = |(closed & closed_below);
+
+  reg [7:0] closed_held;
+
+  always @(*) begin
+    closed_held = 8'd0;
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      if (closed[i]) begin
+        closed_held = closed_held | held_q[i];
+      end
+    end
+  end
+
+  // An increase that the pending terms cannot describe blocks every decision until the
+  // reservation sum has caught up with it.
+  wire unaccounted = (|(opened & idle)) | (|(one_word & idle)) | many_closed | (|maxpages_changed);
+
+  // RESERVATION SUM
+  reg  [7:0]  reservation_q [0:CHANNELS-1];
+  reg  [9:0]  partial_q [0:GROUPS-1];
+  reg  [13:0] avail_q;                 // free pages less all reservations, pending ones included
+  reg  [8:0]  pending1_q;
+  reg  [8:0]  pending2_q;
+  reg  [13:0] partial_total;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (i = 0; i < CHANNELS; i = i + 1) begin
+        reservation_q[i] <= 8'd0;
+      end
+    end else begin
+      for (i = 0; i < CHANNELS; i = i + 1) begin
+        case (state_q[i])
+          OFFERED, HOLD: reservation_q[i] <= maxpages_q[i];
+          OPEN: reservation_q[i] <= (maxpages_q[i] > ctx_pages[8*i +: 8]) ? maxpages_q[i] - ctx_pages[8*i +: 8] : 8'd0;
+          default: reservation_q[i] <= 8'd0;
+        endcase
+      end
+    end
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (i = 0; i < GROUPS; i = i + 1) begin
+        partial_q[i] <= 10'd0;
+      end
+    end else begin
+      for (i = 0; i < GROUPS; i = i + 1) begin
+        partial_q[i] <= {2'd0, (4 * i + 0 < CHANNELS) ? reservation_q[4 * i + 0] : 8'd0}
+                      + {2'd0, (4 * i + 1 < CHANNELS) ? reservation_q[4 * i + 1] : 8'd0}
+                      + {2'd0, (4 * i + 2 < CHANNELS) ? reservation_q[4 * i + 2] : 8'd0}
+                      + {2'd0, (4 * i + 3 < CHANNELS) ? reservation_q[4 * i + 3] : 8'd0};
+      end
+    end
+  end
+
+  always @(*) begin
+    partial_total = 14'd0;
+    for (i = 0; i < GROUPS; i = i + 1) begin
+      partial_total = partial_total + {4'd0, partial_q[i]};
+    end
+  end
+
+  // ADMISSION DECISION
+  reg  [CHANNELS-1:0] pointer_q;
+  reg  [2:0]          blocked_q;
+  reg  [1:0]          offer_gap_q;
+  reg                 queue_high_q;
+  reg  [7:0]          pointer_maxpages;
+
+  always @(*) begin
+    pointer_maxpages = 8'd0;
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      if (pointer_q[i]) begin
+        pointer_maxpages = pointer_maxpages | maxpages_q[i];
+      end
+    end
+  end
+
+  wire close_fits = ~avail_q[13] & (avail_q[12:0] > {5'd0, closed_held});
+  wire offer_fits = ~avail_q[13] & (avail_q[12:0] >= {5'd0, pointer_maxpages});
+
+  wire decide_ok = (blocked_q == 3'd0) & ~unaccounted & ~queue_high_q;
+  wire close_offer = decide_ok & ~many_closed & close_fits;
+
+  wire [CHANNELS-1:0] eligible = idle & cfg_enable & ~ctx_pending;
+  wire pointer_eligible = |(pointer_q & eligible);
+  wire offer_slot = decide_ok & ~any_closed & (offer_gap_q == 2'd0);
+  wire offer = offer_slot & pointer_eligible & offer_fits;
+
+  // The pointer waits on an eligible channel until a decision slot opens.
+  wire pointer_move = ~pointer_eligible | offer_slot;
+  wire [CHANNELS-1:0] pointer_next = {pointer_q[CHANNELS-2:0], pointer_q[CHANNELS-1]};
+
+  // A reservation taken in the last three cycles is not yet in the partial sums, so it is
+  // taken off here. A close always counts, whether the channel goes to OFFERED or HOLD.
+  wire [8:0]  increase = any_closed ? {1'b0, closed_held} + 9'd1 : (offer ? {1'b0, pointer_maxpages} : 9'd0);
+  wire [13:0] avail_base = {6'd0, free_pages} - partial_total - {5'd0, pending1_q} - {5'd0, pending2_q};
+  wire [13:0] avail_closed = avail_base - {6'd0, closed_held} - 14'd1;
+  wire [13:0] avail_offered = avail_base - {6'd0, pointer_maxpages};
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_q <= {{(CHANNELS-1){1'b0}}, 1'b1};
+      blocked_q <= 3'd7;
+      offer_gap_q <= 2'd0;
+      queue_high_q <= 1'b0;
+      pending1_q <= 9'd0;
+      pending2_q <= 9'd0;
+      avail_q <= 14'd0;
+    end else begin
+      if (pointer_move) begin
+        pointer_q <= pointer_next;
+      end
+      if (unaccounted) begin
+        blocked_q <= 3'd3;
+      end else if (blocked_q != 3'd0) begin
+        blocked_q <= blocked_q - 3'd1;
+      end
+      if (offer) begin
+        offer_gap_q <= 2'd3;
+      end else if (offer_gap_q != 2'd0) begin
+        offer_gap_q <= offer_gap_q - 2'd1;
+      end
+      queue_high_q <= (queue_count >= cfg_queue_high);
+      pending1_q <= increase;
+      pending2_q <= pending1_q;
+      if (any_closed) begin
+        avail_q <= avail_closed;
+      end else if (offer) begin
+        avail_q <= avail_offered;
+      end else begin
+        avail_q <= avail_base;
+      end
+    end
+  end
+
+  // ADMISSION STATES AND PAGE COUNTS
+  genvar c;
+  generate
+    for (c = 0; c < CHANNELS; c = c + 1) begin : g_chan
+      localparam [4:0] INDEX = c;
+      reg [9:0] timer_q;
+      wire      expired = (timer_q[9:1] == 9'd0);
+      wire      to_offered = closed[c] ? (close_offer & cfg_enable[c] & ~ctx_pending[c]) : (offer & pointer_q[c]);
+      wire      granted = grant_valid & (grant_chan == INDEX);
+      wire      freed = free_valid & (free_chan == INDEX);
+      wire [13:0] max_len = cfg_max_len[14*c +: 14];
+      wire [8:0]  pages = {1'b0, max_len[13:6]} + {8'd0, |max_len[5:0]};
+      wire [7:0]  maxpages = (pages > 9'd128) ? 8'd128 : pages[7:0];
+
+      assign maxpages_changed[c] = (maxpages != maxpages_q[c]);
+
+      always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          state_q[c] <= IDLE;
+          timer_q <= 10'd0;
+        end else begin
+          if (to_offered) begin
+            state_q[c] <= OFFERED;
+            timer_q <= cfg_offer_cycles;
+          end else if (closed[c]) begin
+            state_q[c] <= HOLD;
+            timer_q <= cfg_hold_cycles;
+          end else if (opened[c]) begin
+            state_q[c] <= OPEN;
+          end else begin
+            case (state_q[c])
+              OFFERED: begin
+                if (expired | queue_high_q) begin
+                  state_q[c] <= HOLD;
+                  timer_q <= cfg_hold_cycles;
+                end else begin
+                  timer_q <= timer_q - 10'd1;
+                end
+              end
+              HOLD: begin
+                if (expired) begin
+                  state_q[c] <= IDLE;
+                end else begin
+                  timer_q <= timer_q - 10'd1;
+                end
+              end
+              default: begin
+                timer_q <= timer_q;
+              end
+            endcase
+          end
+        end
+      end
+
+      always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          maxpages_q[c] <= 8'd0;
+          held_q[c] <= 8'd0;
+          count_q[c] <= 8'd0;
+          open_q[c] <= 1'b0;
+          grant_closed_q[c] <= 1'b0;
+        end else begin
+          maxpages_q[c] <= maxpages;
+          held_q[c] <= ctx_pages[8*c +: 8];
+          if (granted & ~freed) begin
+            count_q[c] <= count_q[c] + 8'd1;
+          end else if (freed & ~granted) begin
+            count_q[c] <= count_q[c] - 8'd1;
+          end
+          open_q[c] <= ctx_open[c];
+          grant_closed_q[c] <= granted & ~ctx_open[c] & ~open_q[c];
+        end
+      end
+    end
+  endgenerate
+
+  // CALENDAR SEQUENCE
+  localparam [4:0] LAST = SLOTS[4:0] + 5'd1;
+
+  reg [4:0] position_q;
+  reg [4:0] slot_position_q;
+  reg [4:0] slot_chan_q;
+  reg [4:0] code_position_q;
+  reg [1:0] code_q;
+  reg [1:0] parity_q;
+  reg [1:0] fs_stat_q;
+  reg [4:0] slot_chan;
+  wire [4:0] slot = position_q - 5'd1;
+
+  always @(*) begin
+    slot_chan = 5'd0;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      if (slot == i[4:0]) begin
+        slot_chan = slot_chan | cfg_calendar[5*i +: 5];
+      end
+    end
+  end
+
+  // STATUS OF THE SLOT CHANNEL
+  reg       chan_active;
+  reg [1:0] chan_state;
+  reg [7:0] chan_count;
+  reg [1:0] code;
+
+  always @(*) begin
+    chan_active = 1'b0;
+    chan_state = IDLE;
+    chan_count = 8'd0;
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      if (slot_chan_q == i[4:0]) begin
+        chan_active = cfg_enable[i] & ~ctx_pending[i];
+        chan_state = state_q[i];
+        chan_count = count_q[i];
+      end
+    end
+    code = SATISFIED;
+    if (chan_active && chan_state == OPEN) begin
+      code = (chan_count < cfg_low) ? STARVING : HUNGRY;
+    end
+    if (chan_active && chan_state == OFFERED) begin
+      if (chan_count < cfg_low) begin
+        code = STARVING;
+      end else if (chan_count < cfg_high) begin
+        code = HUNGRY;
+      end
+    end
+  end
+
+  // FRAMING, SLOTS AND DIP-2
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_q <= 5'd0;
+      slot_position_q <= 5'd0;
+      slot_chan_q <= 5'd0;
+      code_position_q <= 5'd0;
+      code_q <= SATISFIED;
+      parity_q <= 2'b00;
+      fs_stat_q <= FRAMING;
+    end else begin
+      position_q <= (position_q == LAST) ? 5'd0 : position_q + 5'd1;
+      slot_position_q <= position_q;
+      slot_chan_q <= slot_chan;
+      code_position_q <= slot_position_q;
+      code_q <= code;
+      if (code_position_q == 5'd0) begin
+        fs_stat_q <= FRAMING;
+        parity_q <= 2'b00;
+      end else if (code_position_q == LAST) begin
+        fs_stat_q <= ~parity_q;
+      end else begin
+        fs_stat_q <= code_q;
+        parity_q <= parity_q ^ code_q;
+      end
+    end
+  end
+
+  assign fs_stat = fs_stat_q;
+
+endmodule
