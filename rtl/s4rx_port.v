@@ -1,6 +1,6 @@
 // One SPI-4.2 receive port: packet path, port registers, FIFO status and event source.
 module s4rx_port #(
-  parameter CHANNELS = 16
+  parameter CHANNELS = 8       // set by the trial synthesis: 8 comes nearest 16,000 cells
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,

@@ -1,0 +1,55 @@
+# DESIGN
+export DESIGN_NAME = s4rx_port
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(PORT_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/s4rx_port/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# LIBRARIES
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+  sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# FLOORPLAN
+HOOKS = $(PROJECT_ROOT)/flow/s4rx_port
+COMMON = $(PROJECT_ROOT)/flow/common
+export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
+export MAKE_TRACKS = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/layers.tcl
+export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export SOUTH_BAND_UNITS = u_path.u_input.* u_path.u_alloc.* u_path.u_link.*
+export NORTH_BAND_UNITS = u_path.u_cq.* u_path.u_reader.*
+export TAPCELL_TCL = $(HOOKS)/cut_rows.tcl
+export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/pdn_checks.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/capture.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed.tcl
+
+# CLOCK TREE AND ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export PRE_CTS_TCL = $(HOOKS)/clock.tcl
+export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/padding.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] ../common/grid.tcl]
+
+# SRAM COLUMN
+# The four banks stand flush with the west edge of the core, south to north: bank 0 (MX) and bank 1 (R0)
+# with their pin edges facing channel A, a gap, then bank 2 (MX) and bank 3 (R0) around channel B.
+# What is left of the height is shared by the south and north bands in proportion to the cell area
+# of the units that each band holds.
+set channel_height 60.48              ;# 16 rows: write registers, capture flops, hold delays and ties
+set gap_height 7.56                   ;# between the pin-less edges of banks 1 and 2
+
+set block [ord::get_db_block]
+set banks {}
+set south_area 0.0
+set north_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    lappend banks $name
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  foreach pattern $::env(SOUTH_BAND_UNITS) {
+    if {[string match $pattern $name]} { set south_area [expr {$south_area + $area}] }
+  }
+  foreach pattern $::env(NORTH_BAND_UNITS) {
+    if {[string match $pattern $name]} { set north_area [expr {$north_area + $area}] }
+  }
+}
+if {$south_area == 0 || $north_area == 0} {
+  error "no cells match the units of the south or north band"
+}
+set south_share [expr {$south_area / ($south_area + $north_area)}]
+utl::info FLW 8 [format "South band takes %.0f%% of the band height." [expr {100 * $south_share}]]
+
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 4} {
+  error "expected four SRAM banks, found [llength $banks]: $banks"
+}
+
+set master [[$block findInst [lindex $banks 0]] getMaster]
+set sram_height [expr {[$master getHeight] / 1000.0}]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_bottom [expr {[$core yMin] / 1000.0}]
+set core_top [expr {[$core yMax] / 1000.0}]
+set bands [expr {$core_top - $core_bottom - 4 * $sram_height - 2 * $channel_height - $gap_height}]
+if {$bands < 0} {
+  error "the core is [expr {$core_top - $core_bottom}] um tall, too short for the SRAM column"
+}
+
+# Each bank's lower edge sits on the reserved Metal5 grid, so its Metal5 straps fall between reserved tracks.
+proc snap {y} {
+  expr {ceil($y / $grid::reserved_pitch - 1e-9) * $grid::reserved_pitch}
+}
+set y0 [snap [expr {$core_bottom + $south_share * $bands}]]
+set y1 [snap [expr {$y0 + $sram_height + $channel_height}]]
+set y2 [snap [expr {$y1 + $sram_height + $gap_height}]]
+set y3 [snap [expr {$y2 + $sram_height + $channel_height}]]
+if {$y3 + $sram_height > $core_top} {
+  error "bank 3 ends above the core"
+}
+
+foreach name $banks y [list $y0 $y1 $y2 $y3] orient {MX R0 MX R0} {
+  place_macro -macro_name $name -location [list $core_x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  utl::info FLW 4 [format "%s %s at (%.2f, %.2f)" $name $orient $core_x $y]
+}

@@ -1,0 +1,46 @@
+include = "signoff/s4rx_port.limits.toml"
+design = "designs/s4rx_port.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/s4rx_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/s4rx_port/shift.sdc"]
+
+[[timing.port]]
+name = ["phy_*"]  # the top's 3.8 ns plus 0.5 ns of band wire and port buffer
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["fs_stat*"]  # the top's 3.8 ns plus 0.5 ns of band wire and port buffer
+modes = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["np_*"]  # the top's 3.4 ns plus 0.2 ns for the north strip
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["cfg_*", "st_*", "core_rst_n", "scan_*"]  # from and to the band's registers
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
