@@ -11,3 +11,10 @@ sdc = ["constraints/s4rx/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/s4rx/shift.sdc"]
+
+# Scan ports are quiet in functional mode; a quarter of the core period keeps their hold and setup checked.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.1]
+output_ns = [0.0, 2.1]

@@ -1,0 +1,52 @@
+# DESIGN
+export DESIGN_NAME = s4rx
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/s4rx/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# LIBRARIES
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PORT_VIEWS)/s4rx_port.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PORT_VIEWS)/s4rx_port.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PORT_VIEWS)/s4rx_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PORT_VIEWS)/s4rx_port_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PORT_VIEWS)/s4rx_port_typ.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+  sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# FLOORPLAN
+HOOKS = $(PROJECT_ROOT)/flow/s4rx
+COMMON = $(PROJECT_ROOT)/flow/common
+export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
+export MAKE_TRACKS = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(HOOKS)/layers.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(HOOKS)/pins.tcl
+export TAPCELL_TCL = $(HOOKS)/rows.tcl
+export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/pdn_checks.tcl
+
+# PLACEMENT
+# The band starts below 20% full. A target of 45% keeps each unit's cells together instead of
+# spreading them over the whole band.
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/capture.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed.tcl
+
+# CLOCK TREE AND ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/padding.tcl
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
