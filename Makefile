@@ -8,7 +8,7 @@ BUILD ?= build
 RTL = $(wildcard rtl/*.v)
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
-.PHONY: all synth floorplan place check-floorplan picture early clean-port
+.PHONY: all synth floorplan place cts route final views check-floorplan picture early clean-port
 all: place
 
 # PARTITION S4RX_PORT
@@ -29,10 +29,18 @@ PORT_FLOORPLAN_FILES = flow/s4rx_port/config.mk flow/s4rx_port/outline.tcl flow/
   flow/common/checks.tcl
 PORT_PLACE_FILES = flow/s4rx_port/padding.tcl flow/s4rx_port/capture.tcl flow/s4rx_port/scan_stitch.tcl \
   flow/s4rx_port/placed.tcl
+PORT_CTS_FILES = flow/s4rx_port/clock.tcl flow/s4rx_port/clock_built.tcl flow/s4rx_port/report_stage.tcl \
+  flow/s4rx_port/arrivals.tcl
+PORT_ROUTE_FILES = flow/s4rx_port/layers.tcl flow/s4rx_port/before_global_route.tcl flow/s4rx_port/global_routed.tcl \
+  flow/s4rx_port/before_route.tcl flow/s4rx_port/report_stage.tcl
+PORT_FINAL_FILES = flow/s4rx_port/final.tcl flow/common/grid.tcl
 
 synth: $(PORT_NETLIST)
 floorplan: $(PORT_RESULTS)/2_floorplan.odb
 place: $(PORT_DEF)
+cts: $(PORT_RESULTS)/4_cts.odb
+route: $(PORT_RESULTS)/5_route.odb
+final: $(PORT)/s4rx_port.final.def
 check-floorplan: $(PORT)/floorplan_check.rpt
 picture: $(PORT)/s4rx_port.placed.png
 
@@ -52,6 +60,70 @@ $(PORT_DEF): $(PORT_RESULTS)/3_place.odb
 	cp $(PORT_RESULTS)/3_place.def $@
 	head -3 $(PORT)/reports/ihp-sg13g2/s4rx_port/base/3_place_timing.rpt
 
+# The long stages run on eight threads.
+$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/6_final.odb: THREADS = 8
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_CTS_FILES)
+	$(PORT_FLOW) do-cts
+	head -4 $(PORT)/reports/ihp-sg13g2/s4rx_port/base/4_cts_summary.rpt
+	tail -2 $(PORT)/reports/ihp-sg13g2/s4rx_port/base/4_cts_summary.rpt
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_ROUTE_FILES)
+	$(PORT_FLOW) do-route
+	head -4 $(PORT)/reports/ihp-sg13g2/s4rx_port/base/5_1_grt_summary.rpt
+
+$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb $(PORT_FINAL_FILES)
+	$(PORT_FLOW) do-finish do-gds
+	head -4 $(PORT)/reports/ihp-sg13g2/s4rx_port/base/6_final_summary.rpt
+
+$(PORT)/s4rx_port.final.def: $(PORT_RESULTS)/6_final.odb
+	cp $(PORT_RESULTS)/6_final.def $@
+
+# VIEWS FOR THE TOP
+# Each corner's Liberty is written in a session of its own, from the constraints without their
+# driving cells. PORT_VIEW_STAGE = 3_place or 4_cts gives early views before routing.
+PORT_VIEW_STAGE ?= 6_final
+PORT_VIEWS = $(PORT)/views
+PORT_VIEW_DB = $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+PORT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PORT_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+PORT_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+PORT_VIEW_FILES = $(PORT_VIEWS)/s4rx_port.lef $(PORT_VIEWS)/s4rx_port.sdc \
+  $(foreach corner,slow typ fast,$(PORT_VIEWS)/s4rx_port_$(corner).lib)
+ifeq ($(PORT_VIEW_STAGE),6_final)
+PORT_VIEW_FILES += $(PORT_VIEWS)/s4rx_port.gds $(PORT_VIEWS)/s4rx_port.v $(PORT_VIEWS)/s4rx_port.spef
+endif
+
+views: $(PORT_VIEW_FILES)
+
+$(PORT_VIEWS)/s4rx_port.sdc: $(PORT_SDC)
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(PORT_VIEWS)/s4rx_port_%.lib: $(PORT_VIEW_DB) $(PORT_VIEWS)/s4rx_port.sdc flow/s4rx_port/views.tcl
+	VIEW_LEFS="$(PORT_LEFS)" VIEW_LIBS="$(PORT_LIBS_$*)" VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$* \
+	  VIEW_SDC=$(PORT_VIEWS)/s4rx_port.sdc VIEW_DIR=$(PORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) flow/s4rx_port/views.tcl > $(PORT_VIEWS)/views_$*.log 2>&1 \
+	  || { tail -20 $(PORT_VIEWS)/views_$*.log; exit 1; }
+
+$(PORT_VIEWS)/s4rx_port.lef: $(PORT_VIEW_DB) flow/s4rx_port/abstract.tcl flow/common/grid.tcl
+	mkdir -p $(@D)
+	VIEW_LEFS="$(PORT_LEFS)" VIEW_DB=$(PORT_VIEW_DB) VIEW_DIR=$(PORT_VIEWS) \
+	  $(PNR) flow/s4rx_port/abstract.tcl > $(PORT_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(PORT_VIEWS)/abstract.log; exit 1; }
+
+$(PORT_VIEWS)/s4rx_port.gds: $(PORT_RESULTS)/6_final.odb
+	cp $(PORT_RESULTS)/6_final.gds $@
+
+$(PORT_VIEWS)/s4rx_port.v: $(PORT_RESULTS)/6_final.odb
+	cp $(PORT_RESULTS)/6_final.v $@
+
+$(PORT_VIEWS)/s4rx_port.spef: $(PORT_RESULTS)/6_final.odb
+	cp $(PORT_RESULTS)/6_final.spef $@
+
 $(PORT)/floorplan_check.rpt: $(PORT_DEF) scripts/check_floorplan.tcl flow/s4rx_port/config.mk
 	CHECK_LEFS="$(PORT_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/s4rx_port/config.mk \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl > $@.log 2>&1 \
@@ -69,3 +141,4 @@ clean-port:
 	rm -rf $(PORT)
 
 -include flow/s4rx/s4rx.mk
+-include flow/ci.mk

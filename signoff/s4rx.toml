@@ -18,3 +18,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.1]
 output_ns = [0.0, 2.1]
+
+[[macro]]
+name = "s4rx_port"
+lef = "build/s4rx_port/views/s4rx_port.lef"
+gds = "build/s4rx_port/views/s4rx_port.gds"
+lib = { slow = "build/s4rx_port/views/s4rx_port_slow.lib", typical = "build/s4rx_port/views/s4rx_port_typ.lib", fast = "build/s4rx_port/views/s4rx_port_fast.lib" }

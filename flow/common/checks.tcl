@@ -6,6 +6,25 @@ proc checks::supplies {args} {
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args
   }
+  supply_pins
+}
+
+# Every supply pin of every cell and macro is on the supply net of its kind.
+proc checks::supply_pins {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins are not connected, such as [lrange $loose 0 3]"
+  }
 }
 
 # Macros must be fixed, inside the core, on the manufacturing grid and clear of each other.

@@ -123,3 +123,6 @@ foreach index {16 17 18} {
   scan::stitch $index [lrange $core_flops [expr {$run * $count / 3}] [expr {($run + 1) * $count / 3 - 1}]]
 }
 scan::stitch 19 $fabric_flops
+
+# The port buffers take their supplies like every other cell.
+global_connect

@@ -85,3 +85,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   utl::info FLW 6 "Chain $chain: [llength $members] flops."
 }
+
+# The port buffers take their supplies like every other cell.
+global_connect
