@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export SOUTH_BAND_UNITS = u_path.u_input.* u_path.u_alloc.* u_path.u_link.*
 export NORTH_BAND_UNITS = u_path.u_cq.* u_path.u_reader.*
+export INPUT_REGISTERS = u_path.u_input.i0_*
 export TAPCELL_TCL = $(HOOKS)/cut_rows.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/pdn_checks.tcl
@@ -43,13 +44,27 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed.tcl
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# The flags are given in full, so that the leaves keep within the fanout limit of 8. The skew bound
+# is the partition's 0.30 ns share less some room for routing, and the clock slew bound keeps the
+# typical corner under 0.15 ns. CTS_TOOL_ARGS carries the bounds in the tree builder's own terms.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.25
+export CTS_MAX_SLEW = 0.20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(HOOKS)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
-export PRE_CTS_TCL = $(HOOKS)/clock.tcl
-export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/padding.tcl
-export CTS_CLUSTER_SIZE = 8
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
+
+# FINAL
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final.tcl

@@ -66,3 +66,37 @@ foreach name $banks y [list $y0 $y1 $y2 $y3] orient {MX R0 MX R0} {
   [$block findInst $name] setPlacementStatus FIRM
   utl::info FLW 4 [format "%s %s at (%.2f, %.2f)" $name $orient $core_x $y]
 }
+
+# CHANNEL BLOCKAGES
+# Every net into a pin channel passes its mouth on the horizontal layers, so logic that the placer
+# puts inside only adds crossings. Soft blockages keep global placement out of both channels and
+# a strip east of their mouths. The fixed channel flops and later hold delays still go in.
+set mouth_width 20.16
+foreach {lower upper} $banks {
+  set low [[$block findInst $lower] getBBox]
+  set high [[$block findInst $upper] getBBox]
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$low yMax] \
+    [expr {[$low xMax] + [grid::dbu $mouth_width]}] [$high yMin]]
+  $blockage setSoft
+}
+
+# INPUT REGISTERS
+# I0 registers the PHY word at the pins, so its flops are held to the south band east of the SRAM
+# column, under the pins. Left free, the placer pulls them west under bank 0 towards the write
+# registers in the channels, and their 128 nets then crowd north past the corners of bank 0.
+set bank0 [[$block findInst [lindex $banks 0]] getBBox]
+set region [odb::dbRegion_create $block input_registers]
+odb::dbBox_create $region [$bank0 xMax] [$core yMin] [$core xMax] [$bank0 yMin]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region input_registers]
+set held 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  foreach pattern $::env(INPUT_REGISTERS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr held
+    }
+  }
+}
+utl::info FLW 22 "Held $held input registers to the south band under the pins."
