@@ -142,3 +142,4 @@ clean-port:
 
 -include flow/s4rx/s4rx.mk
 -include flow/ci.mk
+include model/model.mk

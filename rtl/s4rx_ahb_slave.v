@@ -251,6 +251,9 @@ module s4rx_ahb_slave (
       local_data = ID_VALUE;
     end else if (status_hit) begin
       local_data = {30'd0, sweep_seen, !core_ready};
+    end else if (scratch_write) begin
+      // A read right behind a SCRATCH write sees the data phase's HWDATA, which the register takes on this edge.
+      local_data = ahb_hwdata;
     end else begin
       local_data = scratch;
     end
