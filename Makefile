@@ -9,7 +9,7 @@ RTL = $(wildcard rtl/*.v)
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 .PHONY: all synth floorplan place cts route final views check-floorplan picture early clean-port
-all: place
+all: final views top-final
 
 # PARTITION S4RX_PORT
 PORT = $(BUILD)/s4rx_port
@@ -143,3 +143,27 @@ clean-port:
 -include flow/s4rx/s4rx.mk
 -include flow/ci.mk
 include model/model.mk
+-include scripts/checks.mk
+-include scripts/sim_checks.mk
+
+# SIGN-OFF
+# Each level is judged whole, the partition first, since the top's run reads its verdict. The
+# project's own checks follow; every step runs, and the target fails if any of them failed.
+OWN_CHECKS = check-rules check-flat-timing check-clock-tree check-ir-sum check-scan check-x check-idle-power
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-port signoff-top own-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-port: final views
+	signoff run signoff/s4rx_port.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-final
+	signoff run signoff/s4rx.toml -j $(SIGNOFF_JOBS)
+
+own-checks: $(OWN_CHECKS)
