@@ -358,6 +358,9 @@ to its EOP and it is counted once as a discard of its channel.
      - Dropped, one discard
    * - No free page at its SOP
      - Dropped, one discard
+   * - SOP on a channel with no reservation (IDLE, see FIFO status) that
+       the pool cannot hold
+     - Dropped, one discard
    * - No free page later in the packet
      - Queued as discarded at once, rest dropped to EOP, one discard
    * - SOP while the channel has an open packet
@@ -429,7 +432,10 @@ Admission states
 ~~~~~~~~~~~~~~~~
 
 ``maxpages(c)`` is the channel's maximum length divided by 64 and rounded up,
-and at most 128. Each channel has an admission state and a reservation.
+and at most 128. Each channel has an admission state and a reservation. The
+pool test below always means that the free pages, less every channel's
+reservation and less the reservations still in flight, hold the pages asked
+for.
 
 .. list-table::
    :header-rows: 1
@@ -440,32 +446,89 @@ and at most 128. Each channel has an admission state and a reservation.
      - Left by
    * - IDLE
      - 0
-     - OFFERED at an offer, OPEN at an SOP
+     - OFFERED at an offer. OPEN at an SOP that passes the pool test
    * - OFFERED
      - ``maxpages``
-     - OPEN at an accepted SOP. HOLD after ``OFFER_CYCLES`` without an SOP,
-       or when the queue reaches ``QUEUE_HIGH``
+     - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` without an SOP, or when
+       the queue reaches ``QUEUE_HIGH``
    * - OPEN
      - ``maxpages`` less the pages its open packet holds, not below 0
-     - OFFERED when the packet closes and an offer is possible, else HOLD
+     - OFFERED or IDLE when the packet closes
    * - HOLD
      - ``maxpages``
      - OPEN at an SOP, IDLE after ``HOLD_CYCLES``
 
-A pointer visits the channels in turn. A channel in IDLE is offered when the
-pointer is on it and all of these hold: the channel is enabled, it has no
-pending descriptor, the queue holds fewer than ``QUEUE_HIGH`` descriptors,
-and the free pages less the sum of every channel's reservation are at least
-``maxpages(c)``. The same pool test and queue test decide OPEN to OFFERED.
-At most one new offer is made in any 4 cycles. The pointer does not pass an
-eligible channel, so a channel that stays eligible is offered within
-``4 * CHANNELS`` cycles. An SOP in the same cycle as a withdrawal (offer
-timeout, hold timeout or the queue reaching ``QUEUE_HIGH``) goes first, so
-the packet moves the channel to OPEN.
+HOLD is entered only from OFFERED, so every reservation was granted by a pool
+test.
 
-A disabled channel gets no offer, and a reservation it holds lapses with
-its offer and hold timers. An SOP in IDLE is accepted, but its packet has no
-reservation and may run out of pages.
+Offers. A pointer visits the channels in turn. A channel is eligible when it
+is IDLE, enabled, and has neither a pending descriptor nor an open packet. The
+pointer stops on the first eligible channel it reaches and stays there until
+that channel is offered or stops being eligible. The channel is offered when
+the queue holds fewer than ``QUEUE_HIGH`` descriptors and the pool test for
+``maxpages(c)`` passes. At most one new offer is made in any 4 cycles.
+
+Closes. A packet closes at its EOP, at an early discard, at an SOP that
+interrupts it or at a disabling write. The channel goes back to OFFERED when
+all of these hold, and to IDLE otherwise:
+
+- the channel is enabled and has no pending descriptor,
+- the queue holds fewer than ``QUEUE_HIGH`` descriptors,
+- the pool test passes for the closed packet's pages and one more, which
+  restores a full reservation while the closed packet waits to be read,
+- no channel waits at the pointer for an offer that the pool cannot hold.
+
+The last rule makes offers rotate. Without it, channels that stream packets
+back to back would take every page that is freed, and a waiting channel
+would never be offered.
+
+SOP without a reservation. An SOP on an IDLE channel opens a packet only if
+the pool test passes for the reservation it needs, else the packet is
+dropped whole and counted once as a discard. It is never cut short. The test
+asks for ``M`` pages, the bitwise OR of ``maxpages`` over the port's
+channels, which equals ``maxpages`` when the channels share one maximum.
+Because the admission of an SOP reaches the pool only one cycle later, the
+test also keeps back the pages that may go in that cycle:
+
+- ``M`` for an SOP that may be admitted in the same cycle on another channel,
+- one page for a one-word packet admitted in the cycle before,
+- ``maxpages`` of the channel at the pointer, when an offer can be made in
+  that cycle,
+- the pages of a close in that cycle, and the pages of the largest open
+  packet plus one for a close that may go back to OFFERED in the next cycle.
+
+An SOP without a reservation is therefore always dropped when the free pages
+less every reservation are below ``maxpages(c)``, and always admitted when
+they are at least ``2 M + W + P + 2``, where ``W`` is ``maxpages`` of the
+channel at the pointer and ``P`` the pages of the largest open packet. Both
+outcomes are possible in between.
+
+SOP right after its channel's EOP. The close is seen by the admission logic
+one cycle after the EOP, so an SOP of that channel in the next cycle is
+judged in advance. If the close can go back to OFFERED by the rules above,
+with the pool test for the packet's pages and one more, the SOP is taken on
+that offer and the close does go to OFFERED. Otherwise the SOP is judged as
+on an IDLE channel. Two or more cycles after the EOP the channel's new state
+decides.
+
+An SOP in the same cycle as a withdrawal (offer timeout, hold timeout or the
+queue reaching ``QUEUE_HIGH``) goes first, so the packet moves the channel
+to OPEN. A disabled channel gets no offer, and a reservation it holds lapses
+with its offer and hold timers.
+
+Fairness. The pointer never passes an eligible channel. While it waits, no
+other channel is offered and every close goes to IDLE, so the other
+reservations only lapse: an unused offer within ``OFFER_CYCLES +
+HOLD_CYCLES + 8`` cycles, an open packet's at its close, and the pages of
+queued packets as they are read. With these bounds:
+
+- a channel that stays eligible while the pool holds every reservation is
+  offered within ``4 * CHANNELS`` cycles,
+- on a port without traffic, a channel that stays eligible is offered within
+  ``CHANNELS * (OFFER_CYCLES + HOLD_CYCLES + 8)`` cycles (2,624 with the
+  reset values at ``CHANNELS`` = 8),
+- with traffic, the wait for each channel ahead of it grows by the time its
+  open packets take to close and its queued pages take to be read.
 
 Reported status
 ~~~~~~~~~~~~~~~
@@ -518,6 +581,13 @@ The bound follows from the worst case. A channel enters HOLD and waits up to
 old. The source still acts on the older status for L cycles, the SOP reaches
 the admission logic at most two cycles after the pins, and one cycle is kept
 for the hold timer. The sum must stay within ``HOLD_CYCLES``.
+
+A compliant source can still lose a packet whole. While a packet is open its
+channel reads starving or hungry, and the source may start the next packet of
+that channel on such a status word after the close has moved the channel to
+IDLE. That SOP is then judged as one without a reservation (see Admission
+states), and a packet that the pool cannot hold is dropped and counted once
+as a discard. This happens only when the pool or the queue is near its limit.
 
 The source's MaxBurst settings do not affect correctness, only how the link
 is shared between channels.
@@ -572,7 +642,7 @@ m and q pages waiting to be read this needs (n - 1) m + q + m <= 128.
    * - 1,518-byte packets
      - 24
      - Five reservations fit (120 pages). While the reader holds one full
-       packet, four channels are open and the fifth waits in HOLD
+       packet, four channels are open and the fifth waits at the pointer
 
 The sustained workload therefore sets every channel's maximum to 448 bytes.
 
@@ -840,6 +910,11 @@ Where requests meet
      - The credit count is unchanged
    * - SOP and a withdrawal of that channel's offer in one cycle
      - The SOP goes first, the channel is OPEN
+   * - SOP in the cycle after its channel's EOP
+     - Taken if the close goes back to OFFERED, else judged as an SOP
+       without a reservation
+   * - SOPs of two channels without a reservation in consecutive cycles
+     - The second is judged with the first counted as admitted
    * - ``CALENDAR`` write during a pass
      - Each slot of that pass reports the old or the new channel. The next
        pass uses the new map

@@ -244,7 +244,8 @@ Decisions for the specification
 -------------------------------
 
 These were needed to make the models pass, or were open in the plan and had
-to be fixed to write the models.
+to be fixed to write the models. All twelve are applied in the RTL and stated
+in the interface specification.
 
 #. A packet that closes (EOP, early discard, interrupting SOP or disable)
    moves its channel from OPEN to OFFERED when the channel is enabled, has no
@@ -291,6 +292,16 @@ to be fixed to write the models.
 #. A HOLD must not end before the source has seen the satisfied status,
    which the bound on ``HOLD_CYCLES`` in the source requirements provides.
 
-The first two decisions change the admission table of the interface
+The first two decisions changed the admission table of the interface
 specification (section FIFO status, Admission states), and its claim under
 Source requirements holds only with them.
+
+The RTL adds two rules that the models leave out, since neither has the
+pointer. The pointer stops on an eligible channel until it is offered, and
+while it waits a closing channel goes to IDLE even if the pool would hold its
+reservation. Both only take reservations away, so the properties above are
+not affected. For decision 2 the RTL counts an SOP that may be admitted in
+the same cycle at the bitwise OR of the channels' maxpages, and keeps back
+the offer and close that the same cycle may decide, so it drops some packets
+that the model would admit. Decision 10 counts a read as issued in the cycle
+it is on the SRAM inputs, which is the cycle its page is freed.

@@ -25,6 +25,7 @@ module s4rx_fifo_status #(
   input  wire [4:0]             free_chan,
   input  wire [7:0]             free_pages,
   input  wire [5:0]             queue_count,
+  output wire [CHANNELS-1:0]    admit,           // registered: an SOP of the channel may open a packet
   output wire [1:0]             fs_stat
 );
 
@@ -50,17 +51,23 @@ module s4rx_fifo_status #(
   reg  [7:0] count_q [0:CHANNELS-1];
   reg  [CHANNELS-1:0] open_q;
   reg  [CHANNELS-1:0] grant_closed_q;   // page granted to a channel with no open packet
+  reg  [CHANNELS-1:0] admit_q;
+  reg  [CHANNELS-1:0] promise_q;        // admit rests on the close going back to OFFERED
   reg  [CHANNELS-1:0] idle;
+  reg  [CHANNELS-1:0] pool_judged;      // IDLE or OPEN: an SOP needs the pool test
   wire [CHANNELS-1:0] maxpages_changed;
+  wire [CHANNELS*8-1:0] maxpages_now;
 
   always @(*) begin
     for (i = 0; i < CHANNELS; i = i + 1) begin
       idle[i] = (state_q[i] == IDLE);
+      pool_judged[i] = (state_q[i] == IDLE) | (state_q[i] == OPEN);
     end
   end
 
   // PACKET EVENTS
   // A one-word packet never raises ctx_open, so its page grant stands in for the SOP and EOP.
+  wire [CHANNELS-1:0] granted_closed;
   wire [CHANNELS-1:0] opened = ctx_open & ~open_q;
   wire [CHANNELS-1:0] one_word = grant_closed_q & ~ctx_open & ~open_q;
   wire [CHANNELS-1:0] closed = (~ctx_open & open_q) | one_word;
@@ -77,20 +84,49 @@ module s4rx_fifo_status #(
   wire any_closed = |closed;
   wire many_closed = |(closed & closed_below);
 
+  // A channel whose admit rested on its close goes back to OFFERED whatever the pool test
+  // says now, because an SOP may already have been taken on it. At most one such close
+  // comes in a cycle, since it follows a word in I1.
+  wire [CHANNELS-1:0] forced = closed & promise_q & cfg_enable & ~ctx_pending;
+  wire                any_forced = |forced;
+  wire [CHANNELS-1:0] close_select = any_forced ? forced : closed;
+
+  // A close back to OFFERED adds the pages of the closed packet and the page its EOP may
+  // have taken. A one-word packet from IDLE adds a whole reservation.
   reg [7:0] closed_held;
+  reg [7:0] closed_maxpages;
+  reg [7:0] opened_charge;
+  reg [7:0] exposed_pages;
+  reg [7:0] open_held;
 
   always @(*) begin
     closed_held = 8'd0;
+    closed_maxpages = 8'd0;
+    opened_charge = 8'd0;
+    exposed_pages = 8'd0;
+    open_held = 8'd0;
     for (i = 0; i < CHANNELS; i = i + 1) begin
-      if (closed[i]) begin
+      if (close_select[i]) begin
         closed_held = closed_held | held_q[i];
+        closed_maxpages = closed_maxpages | maxpages_q[i];
+      end
+      if (ctx_open[i]) begin
+        open_held = open_held | ctx_pages[8*i +: 8];
+      end
+      if (opened[i] && idle[i]) begin
+        opened_charge = opened_charge | maxpages_q[i];
+      end
+      if (admit_q[i] && pool_judged[i] && cfg_enable[i] && !ctx_pending[i] && !ctx_open[i]) begin
+        exposed_pages = exposed_pages | maxpages_q[i];
       end
     end
   end
 
-  // An increase that the pending terms cannot describe blocks every decision until the
-  // reservation sum has caught up with it.
-  wire unaccounted = (|(opened & idle)) | (|(one_word & idle)) | many_closed | (|maxpages_changed);
+  wire [7:0] closed_increase = (|(close_select & idle)) ? closed_maxpages : closed_held + 8'd1;
+
+  // A raised maximum on a channel that holds a reservation cannot be described by the
+  // pending terms, so every decision waits until the reservation sum has caught up.
+  wire unaccounted = |(maxpages_changed & ~idle);
 
   // RESERVATION SUM
   reg  [7:0]  reservation_q [0:CHANNELS-1];
@@ -143,6 +179,7 @@ module s4rx_fifo_status #(
   reg  [2:0]          blocked_q;
   reg  [1:0]          offer_gap_q;
   reg                 queue_high_q;
+  reg                 waiting_q;
   reg  [7:0]          pointer_maxpages;
 
   always @(*) begin
@@ -154,37 +191,76 @@ module s4rx_fifo_status #(
     end
   end
 
-  wire close_fits = ~avail_q[13] & (avail_q[12:0] > {5'd0, closed_held});
-  wire offer_fits = ~avail_q[13] & (avail_q[12:0] >= {5'd0, pointer_maxpages});
+  wire sum_ok = (blocked_q == 3'd0) & ~unaccounted;
+  wire decide_ok = sum_ok & ~queue_high_q;
 
-  wire decide_ok = (blocked_q == 3'd0) & ~unaccounted & ~queue_high_q;
-  wire close_offer = decide_ok & ~many_closed & close_fits;
-
-  wire [CHANNELS-1:0] eligible = idle & cfg_enable & ~ctx_pending;
+  wire [CHANNELS-1:0] eligible = idle & cfg_enable & ~ctx_pending & ~ctx_open;
   wire pointer_eligible = |(pointer_q & eligible);
   wire offer_slot = decide_ok & ~any_closed & (offer_gap_q == 2'd0);
-  wire offer = offer_slot & pointer_eligible & offer_fits;
 
-  // The pointer waits on an eligible channel until a decision slot opens.
-  wire pointer_move = ~pointer_eligible | offer_slot;
+  // POOL LEFT AFTER THIS CYCLE
+  // Admit is registered, so an SOP in this cycle is seen only in the next. The pool left
+  // therefore keeps the reservation of every channel whose SOP could be admitted now, and
+  // a page for a one-word packet admitted in the last cycle. It also takes off what this
+  // cycle may decide, the close or the offer to the pointer channel, so its sign alone
+  // decides either of them.
+  wire        one_word_now = |granted_closed;
+  wire [7:0]  close_candidate = any_closed ? closed_increase : 8'd0;
+  wire [7:0]  pointer_candidate = (offer_slot & pointer_eligible) ? pointer_maxpages : 8'd0;
+  wire [13:0] pool_left = avail_q - {6'd0, opened_charge} - {6'd0, exposed_pages} - {13'd0, one_word_now}
+                        - {6'd0, close_candidate} - {6'd0, pointer_candidate};
+
+  // An SOP judged against the pool also leaves room for a forced close in the next cycle.
+  wire        promise_ok = decide_ok & ~waiting_q;
+  wire [8:0]  forced_candidate = promise_ok ? {1'b0, open_held} + 9'd1 : 9'd0;
+  wire [13:0] pool_idle = pool_left - {5'd0, forced_candidate};
+  wire        left_ample = |pool_left[12:8];   // 256 pages or more, so any need fits
+
+  // An SOP judged against the pool needs the bitwise OR of every channel's maxpages. That
+  // is at least the largest reservation and exact when the channels share one maximum, and
+  // it keeps a comparator per channel out.
+  reg  [7:0]  maxpages_most;
+
+  always @(*) begin
+    maxpages_most = 8'd0;
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      maxpages_most = maxpages_most | maxpages_now[8*i +: 8];
+    end
+  end
+
+  wire idle_fits = ~pool_idle[13] & ((|pool_idle[12:8]) | (pool_idle[7:0] >= maxpages_most));
+
+  // DECISIONS
+  // The pointer stops on the first eligible channel and waits there until the pool holds
+  // its reservation. While it waits, a closing channel goes to IDLE, so offers rotate.
+  wire offer = offer_slot & pointer_eligible & ~pool_left[13];
+  wire waiting = pointer_eligible & ~offer & (offer_slot ? pool_left[13] : waiting_q);
+  wire close_allowed = |(closed & cfg_enable & ~ctx_pending);
+  wire close_offer = decide_ok & ~many_closed & ~waiting_q & ~pool_left[13] & close_allowed;
+  wire close_decided = any_forced | close_offer;
+
+  wire pointer_move = ~pointer_eligible | offer;
   wire [CHANNELS-1:0] pointer_next = {pointer_q[CHANNELS-2:0], pointer_q[CHANNELS-1]};
 
   // A reservation taken in the last three cycles is not yet in the partial sums, so it is
-  // taken off here. A close always counts, whether the channel goes to OFFERED or HOLD.
-  wire [8:0]  increase = any_closed ? {1'b0, closed_held} + 9'd1 : (offer ? {1'b0, pointer_maxpages} : 9'd0);
+  // taken off here.
+  wire [7:0]  decision_increase = close_decided ? closed_increase : (offer ? pointer_maxpages : 8'd0);
+  wire [8:0]  increase = {1'b0, opened_charge} + {1'b0, decision_increase};
   wire [13:0] avail_base = {6'd0, free_pages} - partial_total - {5'd0, pending1_q} - {5'd0, pending2_q};
-  wire [13:0] avail_closed = avail_base - {6'd0, closed_held} - 14'd1;
-  wire [13:0] avail_offered = avail_base - {6'd0, pointer_maxpages};
+  wire [13:0] avail_charged = avail_base - {6'd0, opened_charge};
+  wire [13:0] avail_closed = avail_charged - {6'd0, closed_increase};
+  wire [13:0] avail_offered = avail_charged - {6'd0, pointer_maxpages};
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_q <= {{(CHANNELS-1){1'b0}}, 1'b1};
-      blocked_q <= 3'd7;
-      offer_gap_q <= 2'd0;
+      blocked_q <= 3'd0;
+      offer_gap_q <= 2'd3;
       queue_high_q <= 1'b0;
+      waiting_q <= 1'b0;
       pending1_q <= 9'd0;
       pending2_q <= 9'd0;
-      avail_q <= 14'd0;
+      avail_q <= 14'd128;
     end else begin
       if (pointer_move) begin
         pointer_q <= pointer_next;
@@ -200,14 +276,15 @@ module s4rx_fifo_status #(
         offer_gap_q <= offer_gap_q - 2'd1;
       end
       queue_high_q <= (queue_count >= cfg_queue_high);
+      waiting_q <= waiting;
       pending1_q <= increase;
       pending2_q <= pending1_q;
-      if (any_closed) begin
+      if (close_decided) begin
         avail_q <= avail_closed;
       end else if (offer) begin
         avail_q <= avail_offered;
       end else begin
-        avail_q <= avail_base;
+        avail_q <= avail_charged;
       end
     end
   end
@@ -219,14 +296,26 @@ module s4rx_fifo_status #(
       localparam [4:0] INDEX = c;
       reg [9:0] timer_q;
       wire      expired = (timer_q[9:1] == 9'd0);
-      wire      to_offered = closed[c] ? (close_offer & cfg_enable[c] & ~ctx_pending[c]) : (offer & pointer_q[c]);
+      wire      to_offered = closed[c] ? (forced[c] | close_offer) : (offer & pointer_q[c]);
       wire      granted = grant_valid & (grant_chan == INDEX);
       wire      freed = free_valid & (free_chan == INDEX);
       wire [13:0] max_len = cfg_max_len[14*c +: 14];
       wire [8:0]  pages = {1'b0, max_len[13:6]} + {8'd0, |max_len[5:0]};
       wire [7:0]  maxpages = (pages > 9'd128) ? 8'd128 : pages[7:0];
+      wire        keeps_reservation = (state_q[c] == OFFERED) | ((state_q[c] == HOLD) & ~expired);
+      wire        next_open = ~closed[c] & (opened[c] | (state_q[c] == OPEN));
+      wire        next_idle = ~to_offered & (closed[c] | (~opened[c] & (idle[c] | ((state_q[c] == HOLD) & expired))));
+
+      // An open packet may end in this cycle and an SOP follow at once. If the close can go
+      // back to OFFERED, the SOP is admitted on that promise, which needs the packet's pages
+      // and one more. Any other SOP needs a whole reservation from the pool.
+      wire        promise = next_open & promise_ok & cfg_enable[c] & ~ctx_pending[c];
+      wire        promise_fits = ~pool_left[13] & (left_ample | (pool_left[7:0] > ctx_pages[8*c +: 8]));
+      wire        pool_admit = sum_ok & (next_open | next_idle) & (promise ? promise_fits : idle_fits);
 
       assign maxpages_changed[c] = (maxpages != maxpages_q[c]);
+      assign maxpages_now[8*c +: 8] = maxpages;
+      assign granted_closed[c] = granted & ~ctx_open[c] & ~open_q[c];
 
       always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -237,8 +326,7 @@ module s4rx_fifo_status #(
             state_q[c] <= OFFERED;
             timer_q <= cfg_offer_cycles;
           end else if (closed[c]) begin
-            state_q[c] <= HOLD;
-            timer_q <= cfg_hold_cycles;
+            state_q[c] <= IDLE;
           end else if (opened[c]) begin
             state_q[c] <= OPEN;
           end else begin
@@ -266,6 +354,18 @@ module s4rx_fifo_status #(
         end
       end
 
+      // An SOP in OFFERED or HOLD has its reservation. Any other SOP is judged against
+      // the pool, also one right after its channel's EOP, before the close is seen here.
+      always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          admit_q[c] <= 1'b0;
+          promise_q[c] <= 1'b0;
+        end else begin
+          admit_q[c] <= to_offered | (~closed[c] & ~opened[c] & keeps_reservation) | pool_admit;
+          promise_q[c] <= promise & pool_admit;
+        end
+      end
+
       always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
           maxpages_q[c] <= 8'd0;
@@ -282,11 +382,13 @@ module s4rx_fifo_status #(
             count_q[c] <= count_q[c] - 8'd1;
           end
           open_q[c] <= ctx_open[c];
-          grant_closed_q[c] <= granted & ~ctx_open[c] & ~open_q[c];
+          grant_closed_q[c] <= granted_closed[c];
         end
       end
     end
   endgenerate
+
+  assign admit = admit_q;
 
   // CALENDAR SEQUENCE
   localparam [4:0] LAST = SLOTS[4:0] + 5'd1;

@@ -19,6 +19,7 @@ module s4rx_input #(
   input  wire [CHANNELS-1:0]    cfg_mark,
   input  wire [CHANNELS*14-1:0] cfg_min_len,
   input  wire [CHANNELS*14-1:0] cfg_max_len,
+  input  wire [CHANNELS-1:0]    admit,
 
   input  wire                   page_ready,
   input  wire [6:0]             page_next,
@@ -129,6 +130,7 @@ module s4rx_input #(
   reg        chan_drop;
   reg        chan_pending;
   reg        chan_enable;
+  reg        chan_admit;
   reg        chan_mark;
   reg [13:0] chan_min;
   reg [13:0] chan_max;
@@ -143,6 +145,7 @@ module s4rx_input #(
     chan_drop = 1'b0;
     chan_pending = 1'b0;
     chan_enable = 1'b0;
+    chan_admit = 1'b0;
     chan_mark = 1'b0;
     chan_min = 14'd0;
     chan_max = 14'd0;
@@ -156,6 +159,7 @@ module s4rx_input #(
       chan_drop = chan_drop | (hit[i] & drop_flag[i]);
       chan_pending = chan_pending | (hit[i] & pending_flag[i]);
       chan_enable = chan_enable | (hit[i] & cfg_enable[i]);
+      chan_admit = chan_admit | (hit[i] & admit[i]);
       chan_mark = chan_mark | (hit[i] & cfg_mark[i]);
       chan_min = chan_min | ({14{hit[i]}} & cfg_min_len[14*i +: 14]);
       chan_max = chan_max | ({14{hit[i]}} & cfg_max_len[14*i +: 14]);
@@ -187,7 +191,7 @@ module s4rx_input #(
 
   wire sop_word = word & i0_sop;
   wire close_old = sop_word & chan_open;
-  wire sop_drop = sop_word & (chan_open | ~chan_enable | chan_pending | over_drop | ~page_ready);
+  wire sop_drop = sop_word & (chan_open | ~chan_enable | chan_pending | ~chan_admit | over_drop | ~page_ready);
   wire start = sop_word & ~sop_drop;
 
   wire cont = word & ~i0_sop & chan_open;

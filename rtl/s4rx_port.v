@@ -53,6 +53,7 @@ module s4rx_port #(
   wire [9:0]             cfg_offer_cycles;
   wire [5:0]             cfg_queue_high;
   wire [SLOTS*5-1:0]     cfg_calendar;
+  wire [CHANNELS-1:0]    admit;
   wire [CHANNELS-1:0]    ctx_open;
   wire [CHANNELS-1:0]    ctx_pending;
   wire [CHANNELS*8-1:0]  ctx_pages;
@@ -97,6 +98,7 @@ module s4rx_port #(
     .cfg_mark        (cfg_mark),
     .cfg_min_len     (cfg_min_len),
     .cfg_max_len     (cfg_max_len),
+    .admit           (admit),
     .ctx_open        (ctx_open),
     .ctx_pending     (ctx_pending),
     .ctx_pages       (ctx_pages),
@@ -168,6 +170,7 @@ module s4rx_port #(
     .free_chan        (free_chan),
     .free_pages       (free_pages),
     .queue_count      (queue_count),
+    .admit            (admit),
     .fs_stat          (fs_stat)
   );
 

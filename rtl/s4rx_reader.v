@@ -82,7 +82,12 @@ module s4rx_reader #(
 
   assign link_addr = read_addr[8:2];
 
-  wire [8:0] step_addr = (read_addr[1:0] == 2'b11) ? {link_data, 2'b00} : read_addr + 9'd1;
+  // The next page is held from the link table while the first three words of a page are
+  // read. The page is freed with the issue of its last word, and during a stall it can be
+  // granted again and its entry rewritten before the walk moves on.
+  reg [6:0] link_held;
+
+  wire [8:0] step_addr = (read_addr[1:0] == 2'b11) ? {link_held, 2'b00} : read_addr + 9'd1;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,6 +104,14 @@ module s4rx_reader #(
       active <= ~last_step;
       remaining <= remaining - 10'd1;
       read_addr <= step_walk ? {link_data, 2'b00} : step_addr;
+    end
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_held <= 7'd0;
+    end else if (read_addr[1:0] != 2'b11) begin
+      link_held <= link_data;
     end
   end
 
