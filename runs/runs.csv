@@ -17,3 +17,13 @@ port-final-10,2026-12-25,s4rx_port,final,0.989,0.000,0.073,0/0/3,0,,64b2d4e + un
 port-final-11,2026-12-25,s4rx_port,final,0.999,0.000,0.072,0/0,0,468906,64b2d4e + uncommitted flow,"overflow check in place of the second route; spread 0.262 ns slow, 0.119 ns fast; insertion 1.70 ns; nominal extraction; the same figures again in two later runs on 0f205ab"
 port-place-2,2026-12-25,s4rx_port,placement,0.685,0.000,-0.658,,,,0f205ab + uncommitted flow,"ideal clocks, slow corner; channel flops fixed, channels blocked to the placer, I0 registers held east; worst path read_addr to read_addr; channels 36.7% full"
 port-signoff-1,2026-12-25,s4rx_port,final,0.952,0.000,0.058,0/0,0,468906,0f205ab + uncommitted flow,"sign-off slack, electrical, clocks, placement, macros, grid, antenna, routing, lvs on port-final-11: all pass; skew 0.247 ns, latency 1.793 ns, clock slew 128.8 ps"
+top-cts-1,2026-12-25,s4rx,cts,0.950,0.000,0.098,,,,b848156 + uncommitted flow,"first tree on the placed top; estimate: spread over both levels 0.339 ns slow, top registers 2.58 ns; 45 reset buffers in 23 levels taken out"
+top-route-trial-1,2026-12-25,s4rx,detailed route,1.014,0.000,-0.266,,0,,b848156 + uncommitted flow,"trial route of top-cts-1, overflow allowed; extraction: top registers 3.16 ns, spread 1.081 ns slow; Metal5 capacitance in the layer table about half the extracted"
+top-route-trial-2,2026-12-25,s4rx,detailed route,1.037,0.000,0.057,,0,,b848156 + uncommitted flow,"Metal5 at 0.145 fF/um: estimate 2.42 ns and spread 0.369 ns, extraction 2.22 ns and 0.377 ns; global-route estimate reads setup -0.54 ns"
+top-route-1,2026-12-25,s4rx,global route,,,,4750/12000,,,b848156 + uncommitted flow,"stopped: 382 nets across 240 tracks in the strip over the byte RAM; floorplan adjustments 0.5/0.4/0.2/0.2"
+top-route-2,2026-12-25,s4rx,global route,,,,43,,,b848156 + uncommitted flow,"Metal3-5 at 0, strip blockages, RAMs at 11.76 um; repair at global route added 1,791 hold buffers; then switched off: 5 edges"
+top-route-3,2026-12-25,s4rx,global route,,,,0-2,,,b848156 + uncommitted flow,"RAMs low, hard strip blockages, band 302.40 um: 0 to 2 edges by Metal2 setting; band 317.52 um: 0"
+top-final-1,2026-12-25,s4rx,final,1.088,0.000,0.047,0,0,,b848156 + uncommitted flow,"band 317.52 um, RAMs at 6.72 um; partition views 1022.40 x 1436.40 um; sign-off setup in shift -7.855 ns on core_rst_n to the core-ready synchronizer (constraint)"
+top-final-2,2026-12-25,s4rx,final,1.058,0.000,0.038,0,0,176790,b848156 + uncommitted flow,"final partition views 1032.96 x 1451.52 um; sign-off hold -0.030 ns at count RAM A_DIN[30], shift removal -0.007 ns at the core reset synchronizer, test_mode slew 2.62 ns"
+top-final-3,2026-12-25,s4rx,final,1.061,0.000,0.066,0,0,177853,b848156 + uncommitted flow,"RAM inputs repaired to 0.1 ns extra, delay cells at the reset synchronizers, test_mode buffered; sign-off setup +1.057 ns, hold +0.032 ns; spread over both levels 0.377 ns slow, insertion 2.48 ns"
+top-final-4,2026-12-25,s4rx,final,1.061,0.000,0.045,0,0,175683,404b60c + uncommitted flow,"new synthesis of the top; RAM inputs repaired to 0.2 ns extra after A_DIN[31] read -0.006 ns at sign-off with 0.1; sign-off setup +1.052 ns, hold +0.059 ns; spread over both levels 0.284 ns slow, insertion 2.60 ns; drc, lvs and the strict antenna deck pass"

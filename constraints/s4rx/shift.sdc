@@ -45,9 +45,11 @@ set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # CLOCK CROSSINGS
-# No chain crosses between the domains. The functional crossings keep the same bound as in functional
-# mode, because the two clocks still come from unrelated sources.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# No chain crosses between the domains. Paths from the registers of one domain to the other keep the
+# functional bound, because the two clocks still come from unrelated sources. A tester input of one domain
+# that reaches the other (core_rst_n into the AHB slave's core-ready synchronizer) is timed against the shift
+# period like every other port, since the bound leaves no room beside its 10 ns input delay.
+set_max_delay 8.474 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fab_clk]
+set_max_delay 8.474 -ignore_clock_latency -from [all_registers -clock fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

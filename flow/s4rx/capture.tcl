@@ -100,3 +100,16 @@ foreach ram [$block getInsts] {
   }
 }
 utl::info FLW 14 "Fixed $placed capture flops above the statistics RAM outputs."
+
+# RAM PIN STRIPS
+# The strip between a RAM's pin edge and the partition above it is closed on Metal2 and Metal4 by both, so
+# every net that reaches into it runs in through its ends on Metal3 and Metal5. A placement blockage over
+# the strip above the capture rows leaves it to the RAM's own nets. Tie cells, capture flops and the RAM
+# inputs' hold delays keep the rows along the pins.
+set partition_bottom [[[$block findInst u_port0] getBBox] yMin]
+foreach ram [$block getInsts] {
+  if {[[$ram getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
+  set box [$ram getBBox]
+  set capture_top [tcl::mathfunc::max {*}[lmap row [pin_rows $ram] { [$row getBBox] yMax }]]
+  odb::dbBlockage_create $block [$box xMin] $capture_top [$box xMax] $partition_bottom
+}

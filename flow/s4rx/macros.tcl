@@ -14,9 +14,11 @@ foreach name $partitions x [dict get $plan partition_x] {
 
 # STATISTICS RAMS
 # The RAMs are mirrored so that their pin edge faces north, towards the capture rows and the partitions.
-# They stand on a reserved track under the west spans of u_port2 and u_port3, clear of those partitions'
-# south pins.
-set ram_y 15.12
+# They stand on a reserved track near the bottom of the core, under the west spans of u_port2 and u_port3
+# and clear of those partitions' south pins, because every net to a RAM pin runs along the strip between
+# the pin edge and the partition above. One track lower, the via stack of the band's first Metal5 strap
+# stands 0.75 um over the pin edge and shuts the router out of two BIST pins.
+set ram_y 6.72
 set rams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] { get_full_name $cell }]]
 if {[llength $rams] != 2} {
   error "expected two statistics RAMs, found: $rams"

@@ -9,7 +9,7 @@ namespace eval outline {
   variable y_step 15.12
   variable channel 40.0
   variable side_margin 20.0
-  variable band_height 280.0
+  variable band_height 310.0             ;# the strips over the RAMs overflowed in routing at 287 and 302 um
   variable north_strip 30.0
   variable core_margin_x 4.8
   variable core_margin_y 3.78

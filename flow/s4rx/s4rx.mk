@@ -18,16 +18,26 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/s4rx/config.mk WORK_HOME=$(abspath $(TOP)) PROJECT_ROOT=$(CURDIR) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) $(FLOW_TOOLS)
-TOP_FLOORPLAN_HOOKS = flow/s4rx/config.mk flow/s4rx/plan.tcl flow/s4rx/outline.tcl flow/s4rx/layers.tcl flow/s4rx/scan_swap.tcl \
-  flow/s4rx/macros.tcl flow/s4rx/pins.tcl flow/s4rx/rows.tcl flow/s4rx/pdn.tcl flow/s4rx/pdn_checks.tcl \
-  flow/common/grid.tcl flow/common/tracks.tcl flow/common/checks.tcl
+TOP_FLOORPLAN_HOOKS = flow/s4rx/config.mk flow/s4rx/wire_rc.tcl flow/s4rx/plan.tcl flow/s4rx/outline.tcl \
+  flow/s4rx/layers.tcl flow/s4rx/scan_swap.tcl flow/s4rx/macros.tcl flow/s4rx/pins.tcl flow/s4rx/rows.tcl \
+  flow/s4rx/pdn.tcl flow/s4rx/pdn_checks.tcl flow/common/grid.tcl flow/common/tracks.tcl flow/common/checks.tcl
 TOP_PLACE_HOOKS = flow/s4rx/padding.tcl flow/s4rx/capture.tcl flow/s4rx/scan_stitch.tcl flow/s4rx/placed.tcl
+TOP_CTS_HOOKS = flow/s4rx/clock.tcl flow/s4rx/clock_built.tcl flow/s4rx/buffer_chains.tcl flow/s4rx/report_stage.tcl \
+  flow/s4rx/arrivals.tcl
+TOP_ROUTE_HOOKS = flow/s4rx/layers.tcl flow/s4rx/before_global_route.tcl flow/s4rx/global_routed.tcl \
+  flow/s4rx/before_route.tcl flow/s4rx/report_stage.tcl flow/s4rx_port/clock_nets.tcl flow/s4rx_port/routed.tcl \
+  tools/net_layers.tcl
+TOP_FINAL_HOOKS = flow/s4rx/final.tcl flow/common/grid.tcl
+TOP_REPORTS = $(TOP)/reports/ihp-sg13g2/s4rx/base
 
-.PHONY: top-synth top-floorplan top-place top-early top-picture clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-picture clean-top
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP)/s4rx.placed.def
 top-picture: $(TOP)/s4rx.placed.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP)/s4rx.final.def
 
 # The partitions stay black boxes. A netlist that defines s4rx_port has taken them in and is refused.
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
@@ -47,6 +57,27 @@ $(TOP)/s4rx.placed.def: $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_place.def $@
 	head -3 $(TOP)/reports/ihp-sg13g2/s4rx/base/3_place_timing.rpt
 	cat $(TOP)/reports/ihp-sg13g2/s4rx/base/3_regions.rpt
+
+# The long stages run on eight threads.
+$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.odb: THREADS = 8
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+	$(TOP_FLOW) do-cts
+	head -4 $(TOP_REPORTS)/4_cts_summary.rpt
+	grep 'core_clk over both levels' $(TOP_REPORTS)/4_cts_summary.rpt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
+	$(TOP_FLOW) do-route
+	head -4 $(TOP_REPORTS)/5_1_grt_summary.rpt
+
+# The merged GDS holds the partitions' own layouts under the top cell s4rx.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FINAL_HOOKS) $(PORT_VIEWS)/s4rx_port.gds
+	$(TOP_FLOW) do-finish do-gds
+	head -4 $(TOP_REPORTS)/6_final_summary.rpt
+	grep 'core_clk over both levels' $(TOP_REPORTS)/6_final_summary.rpt
+
+$(TOP)/s4rx.final.def: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $@
 
 top-early: $(TOP)/s4rx.placed.def
 	signoff run signoff/s4rx.toml --early $<

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
+source [file join [file dirname [info script]] arrivals.tcl]
+
+# RESET BUFFER CHAINS
+# Setup repair in placement strings buffers one after another on the core reset, 23 levels deep to the
+# band stage of u_port3, though its recovery checks keep over 3 ns in hand. Buffer trees deeper than 8
+# levels are taken out whole, and the net is buffered again for slew and load alone.
+estimate_parasitics -placement
+strip_buffer_chains 8
+
+# STATIC TEST INPUT
+# Repair leaves test_mode unbuffered, because the constraints hold it constant, but sign-off still judges
+# the slew on its net, which runs from the south edge to the reset muxes at both ends of the band. The
+# loads more than 500 um from the port get a buffer at their centre, and the port a buffer of its own.
+set port_box [[lindex [[[ord::get_db_block] findBTerm test_mode] getBPins] 0] getBBox]
+set far {}
+set xs {}
+set ys {}
+foreach pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  if {abs([$box xMin] - [$port_box xMin]) + abs([$box yMin] - [$port_box yMin]) > 500000} {
+    lappend far $pin
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+}
+if {[llength $far]} {
+  set centre [list [expr {[mean $xs] / 1000.0}] [expr {[mean $ys] / 1000.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far -location $centre -buffer_name test_mode_far
+}
+insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
+
+repair_design
+detailed_placement
