@@ -1,5 +1,17 @@
 include = "signoff/s4rx.limits.toml"
 design = "designs/s4rx.json"
+patience = 2
+
+[files]
+synth = "build/s4rx/synth/s4rx.v"
+def = "build/s4rx/s4rx.final.def"
+gds = "build/s4rx/results/ihp-sg13g2/s4rx/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
