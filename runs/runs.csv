@@ -27,3 +27,7 @@ top-final-1,2026-12-25,s4rx,final,1.088,0.000,0.047,0,0,,b848156 + uncommitted f
 top-final-2,2026-12-25,s4rx,final,1.058,0.000,0.038,0,0,176790,b848156 + uncommitted flow,"final partition views 1032.96 x 1451.52 um; sign-off hold -0.030 ns at count RAM A_DIN[30], shift removal -0.007 ns at the core reset synchronizer, test_mode slew 2.62 ns"
 top-final-3,2026-12-25,s4rx,final,1.061,0.000,0.066,0,0,177853,b848156 + uncommitted flow,"RAM inputs repaired to 0.1 ns extra, delay cells at the reset synchronizers, test_mode buffered; sign-off setup +1.057 ns, hold +0.032 ns; spread over both levels 0.377 ns slow, insertion 2.48 ns"
 top-final-4,2026-12-25,s4rx,final,1.061,0.000,0.045,0,0,175683,404b60c + uncommitted flow,"new synthesis of the top; RAM inputs repaired to 0.2 ns extra after A_DIN[31] read -0.006 ns at sign-off with 0.1; sign-off setup +1.052 ns, hold +0.059 ns; spread over both levels 0.284 ns slow, insertion 2.60 ns; drc, lvs and the strict antenna deck pass"
+port-rules-1,2026-12-25,s4rx_port,final,0.980,0.000,0.062,0/0,0,,404b60c + uncommitted flow,"old netlist; clock nets above the leaves held to Metal4-Metal5 net by net, padding set for detailed routing, one clock net routed again; clock layers 0.0 um, 0 crowded sides"
+port-rules-2,2026-12-25,s4rx_port,final,0.900,0.000,0.061,0/0,0,,404b60c + uncommitted flow,"old netlist, final settings: no non-default rules on the tree, soft blockage at the corner of bank 0; both rules met, no reroute needed; spread 0.202 ns"
+port-rules-3,2026-12-25,s4rx_port,final,0.968,0.000,0.032,0/0,0,479730,483ded5 + uncommitted flow,"rebuilt from synthesis: 16,861 cells, 4,917 flops, outline 1029.60 x 1436.40 um; 416 clock nets above the leaves, both rules met; spread 0.271 ns, insertion 1.83 ns"
+port-signoff-2,2026-12-25,s4rx_port,final,0.977,0.000,0.022,0/0,0,479730,483ded5 + uncommitted flow,"sign-off logic, timing, layout, decks on port-rules-3: 20 groups pass, power and ir fail on the workload run of the testbench; skew 0.326 ns, latency 1.927 ns, clock slew 127.0 ps"

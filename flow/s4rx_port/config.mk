@@ -48,10 +48,13 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/placed.tcl
 # The flags are given in full, so that the leaves keep within the fanout limit of 8. The skew bound
 # is the partition's 0.30 ns share less some room for routing, and the clock slew bound keeps the
 # typical corner under 0.15 ns. CTS_TOOL_ARGS carries the bounds in the tree builder's own terms.
+# The tree's nets get no non-default rule. Every net above the leaves may use only Metal4 and
+# Metal5, and with double spacing there the router ran out of tracks among the root gates.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.20
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none \
+  $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(HOOKS)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
@@ -61,10 +64,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export CLOCK_PIN_ACCESS = 1.5
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/routed.tcl
 
 # FINAL
 export POST_FINAL_REPORT_TCL = $(HOOKS)/final.tcl

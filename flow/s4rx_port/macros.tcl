@@ -80,11 +80,21 @@ foreach {lower upper} $banks {
   $blockage setSoft
 }
 
+# CORNER OF BANK 0
+# Wires from the south band turn north into the east column round the south-east corner of bank 0,
+# where the input registers' nets cross them. A soft blockage keeps global placement out of the six
+# rows below the corner, from 10 um west of the bank's east edge to 28.8 um east of it, because
+# cells there left global routing one track short.
+set bank0 [[$block findInst [lindex $banks 0]] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blockage [odb::dbBlockage_create $block [expr {[$bank0 xMax] - [grid::dbu 10.0]}] \
+  [expr {[$bank0 yMin] - 6 * $row_height}] [expr {[$bank0 xMax] + [grid::dbu 28.8]}] [$bank0 yMin]]
+$blockage setSoft
+
 # INPUT REGISTERS
 # I0 registers the PHY word at the pins, so its flops are held to the south band east of the SRAM
 # column, under the pins. Left free, the placer pulls them west under bank 0 towards the write
 # registers in the channels, and their 128 nets then crowd north past the corners of bank 0.
-set bank0 [[$block findInst [lindex $banks 0]] getBBox]
 set region [odb::dbRegion_create $block input_registers]
 odb::dbBox_create $region [$bank0 xMax] [$core yMin] [$core xMax] [$bank0 yMin]
 $region setRegionType INCLUSIVE
