@@ -36,3 +36,36 @@ name = "s4rx_port"
 lef = "build/s4rx_port/views/s4rx_port.lef"
 gds = "build/s4rx_port/views/s4rx_port.gds"
 lib = { slow = "build/s4rx_port/views/s4rx_port_slow.lib", typical = "build/s4rx_port/views/s4rx_port_typ.lib", fast = "build/s4rx_port/views/s4rx_port_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers single word transfers alike whatever their burst and protection, and NONSEQ and SEQ alike"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stable"]
+modes = ["func"]
+reason = "the core domain's reset clears the fabric side's core-ready synchronizer, so the fabric side sees the core in reset at once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_access.ack", "u_ahb.request", "u_stats.sweep_active"]
+reason = "four-phase request and acknowledge levels and the sweep status, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access.error", "u_access.rdata"]
+reason = "answer held stable while the acknowledge is up; the fabric side takes it only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.write_q", "u_ahb.word_q", "u_ahb.wdata_q", "u_ahb.port_q", "u_ahb.counter_q"]
+reason = "access held stable while the request is up; the core side takes it only after its request synchronizer"
