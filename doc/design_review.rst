@@ -177,3 +177,32 @@ Layout runs marked *planned* have not been made yet.
      - The open packet closes as failed and the interrupting packet is
        dropped and counted once, so one word completes at most one descriptor
      - Bench run errors (SOP inside an open packet, one-word). Message model
+   * - 22
+     - A channel closing at ``QUEUE_HIGH`` went to HOLD with a full
+       reservation without the pool test. A source streaming back to back on
+       a stale hungry status kept reopening it, and with the reader stalled a
+       packet ran out of pages (message model counterexample)
+     - Serious
+     - A close returns to OFFERED only if the pool holds a new reservation,
+       else to IDLE, and an SOP on an IDLE channel is admitted only if the
+       pool holds a full reservation, else it is dropped whole and counted
+       once
+     - Message model. Bench run overflow (channel 0 alone with the reader
+       stalled: later packets dropped whole, never cut short)
+   * - 23
+     - With four reservations filling the pool, the offer pointer passed over
+       every channel that did not fit, so offers stayed in phase and four of
+       eight channels were never offered (found by the idle run)
+     - Serious
+     - The pointer waits on the first eligible channel until it is offered,
+       and a closing channel gives up its offer while one waits
+     - Bench run idle (every maximum at 2,048 bytes)
+   * - 24
+     - With an empty prefetch queue, an SOP in the first cycle after reset
+       would find no page although every page is free (pipeline model
+       counterexample)
+     - Minor
+     - None needed: I0 delays the first word by one cycle, which refills the
+       queue first
+     - Pipeline model. Bench run reset_core (a one-word packet in the first
+       cycle after reset)

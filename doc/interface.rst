@@ -11,7 +11,8 @@ partition straight to the top's ports.
 This document states what is seen at the ports and registers of both levels.
 Unless a section says otherwise, every rule holds at the top ports, so the
 top-level testbench can check it. ``CHANNELS`` is the number of channel
-contexts per port (16, and 8 to 24 are allowed). ``SLOTS`` is 16, or
+contexts per port: 8 in this design, set from the trial synthesis (8 to 24
+are allowed). ``SLOTS`` is 16, or
 ``CHANNELS`` when it is above 16.
 
 
