@@ -76,7 +76,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/s4rx_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "s4rx_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

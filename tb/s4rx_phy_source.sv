@@ -19,6 +19,12 @@ package s4rx_phy_pkg;
   // to SOP at the pins, two cycles more) stays within the 40 cycles that HOLD_CYCLES covers.
   localparam int STATUS_AGE = 36;
 
+  // A strict source starts a packet only on a status word sent at least STATUS_FRESH cycles after its
+  // previous EOP on that channel, so the word shows the state that the close led to. The hungry status
+  // of an open packet may offer one more packet, which a pool near its limit refuses whole at the SOP,
+  // and only a source that is not strict may lose packets that way.
+  localparam int STATUS_FRESH = 10;
+
   class s4rx_phy_source;
     int port;
     int slots;
@@ -26,6 +32,9 @@ package s4rx_phy_pkg;
 
     // flow control
     bit obey_status;
+    bit strict;
+    bit ignore_status[MAX_CHANNELS];
+    longint unsigned eop_time[MAX_CHANNELS];
     int max_burst1;
     int max_burst2;
     int apply_delay;
@@ -57,6 +66,7 @@ package s4rx_phy_pkg;
       port = port_index;
       slots = 16;
       obey_status = 1;
+      strict = 1;
       max_burst1 = 8;
       max_burst2 = 4;
       apply_delay = 2;
@@ -65,6 +75,8 @@ package s4rx_phy_pkg;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         calendar[c] = c;
         serial[c] = 0;
+        ignore_status[c] = 0;
+        eop_time[c] = 0;
       end
       reset();
     endfunction
@@ -247,8 +259,12 @@ package s4rx_phy_pkg;
       for (int i = 1; i <= MAX_CHANNELS; i++) begin
         c = (pointer + i) % MAX_CHANNELS;
         if (packets[c].size() > 0 &&
-            (!obey_status || (credit[c] > 0 && !(packets[c][0].sop && cycle - credit_time[c] > STATUS_AGE)))) begin
+            (!obey_status || ignore_status[c] ||
+             (credit[c] > 0 && !(packets[c][0].sop && cycle - credit_time[c] > STATUS_AGE) &&
+              !(strict && packets[c][0].sop && credit_time[c] < eop_time[c] + STATUS_FRESH)))) begin
           word = packets[c].pop_front();
+          if (word.eop)
+            eop_time[c] = cycle;
           if (credit[c] > 0)
             credit[c]--;
           pointer = c;

@@ -889,12 +889,16 @@ module s4rx_tb;
         for (int c = 0; c < used; c++)
           phy[p].add_packet(c, $urandom_range(64, 448));
 
-    // The NP side holds np_ready low for the first 400 cycles, as after any pause of the NP core. A
-    // store-and-forward port keeps its output busy only while a finished packet waits to be read, and
-    // this backlog covers the swings in the number of words held by the open packets.
-    for (int p = 0; p < PORTS; p++)
-      stall_until[p] = cycle + 400;
-    wait_cycles(420);
+    // The NP side holds np_ready low at the start, as after any pause of the NP core. A store-and-forward
+    // port keeps its output busy only while a finished packet waits to be read, and this backlog covers
+    // the swings in the number of words held by the open packets. The stall lasts three cycles for each
+    // page that the reservations of 448-byte packets leave free, so the pool never nears its limit and
+    // the sources, which may start a packet on the status of an open one, lose no packet.
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].strict = 0;
+      stall_until[p] = cycle + 3 * (PAGES - 7 * used);
+    end
+    wait_cycles(3 * (PAGES - 7 * used) + 20);
     idle_check = 1;
 
     measure_window(used, 20000, opened, closed);
@@ -958,15 +962,21 @@ module s4rx_tb;
   // IDLE
 
   // Watches the offers of idle ports. With every channel eligible the pool fills with reservations, so
-  // every port must reach exactly the number of offers that fit, and every channel must get one.
+  // every port must reach exactly the number of offers that fit, and every channel must get one. Once
+  // the pool has been full, a lapsing offer must be replaced soon: its hold, the pointer's wait for the
+  // pool and the status word take under eight passes.
   task automatic watch_offers(int length, int limit);
     int offers;
+    int target;
     int most [PORTS];
+    int short_run [PORTS];
     int handled [PORTS];
     bit offered [PORTS][MAX_CHANNELS];
     longint start;
+    target = (channels < limit) ? channels : limit;
     for (int p = 0; p < PORTS; p++) begin
       most[p] = 0;
+      short_run[p] = 0;
       handled[p] = phy[p].passes;
       for (int c = 0; c < MAX_CHANNELS; c++)
         offered[p][c] = 0;
@@ -981,6 +991,9 @@ module s4rx_tb;
         offers = slots_with(p, STARVING);
         if (offers > most[p])
           most[p] = offers;
+        short_run[p] = (most[p] >= target && offers < target) ? short_run[p] + 1 : 0;
+        if (short_run[p] == 8)
+          bench_fail($sformatf("port %0d offers only %0d idle channels for 8 passes, the pool holds %0d", p, offers, target));
         if (offers > limit)
           bench_fail($sformatf("port %0d offers %0d idle channels at once, the pool holds %0d", p, offers, limit));
         if (slots_with(p, HUNGRY) != 0)
@@ -991,7 +1004,7 @@ module s4rx_tb;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      if (most[p] != ((channels < limit) ? channels : limit))
+      if (most[p] != target)
         bench_fail($sformatf("port %0d offered at most %0d idle channels at once, the pool holds %0d", p, most[p], limit));
       for (int c = 0; c < channels; c++)
         if (!offered[p][c])
@@ -1038,12 +1051,31 @@ module s4rx_tb;
     phy[p].add_script(words);
   endtask
 
+  task automatic script_gap(int p, int count);
+    phy_word_t words[$];
+    repeat (count)
+      words.push_back('0);
+    phy[p].add_script(words);
+  endtask
+
   task automatic queue_words(int p, int c, int length, bit abort = 0, int dip4_word = -1,
                              bit with_sop = 1, bit with_eop = 1);
     phy_word_t words[$];
     phy[p].build(c, length, words, abort, dip4_word, with_sop, with_eop);
     foreach (words[i])
       phy[p].packets[c].push_back(words[i]);
+  endtask
+
+  // Scripted traffic ignores the status. QUEUE_HIGH at 0 stops every offer, and once the offers made
+  // before have lapsed no channel holds a reservation. A small maximum then leaves the pool room to admit
+  // every SOP of a channel without a reservation, so no packet is refused.
+  task automatic stop_offers(int maximum);
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].obey_status = 0;
+      reg_write(p, QUEUE_HIGH, 0);
+    end
+    set_all_lengths(1, maximum);
+    wait_cycles(100);
   endtask
 
   // EOP word at the pins to the packet's first np_valid, with the reader idle and the queue empty.
@@ -1063,8 +1095,7 @@ module s4rx_tb;
   task automatic run_errors();
     watchdog_limit = 40000;
     start_up();
-    for (int p = 0; p < PORTS; p++)
-      phy[p].obey_status = 0;
+    stop_offers(512);
     check_latency(7, 16);
     check_latency(6, 80);
     check_latency(7, 256);
@@ -1176,6 +1207,15 @@ module s4rx_tb;
     wait_quiet(40000);
     $display("overflow: over-length packet done at cycle %0d", cycle);
 
+    // Packets at their channel's maximum use every page reserved for them, and random reader stalls
+    // keep the pool full, so a reservation granted twice shows as a packet that runs out of pages. In
+    // the last pass two channels ignore the status. Their packets may be refused, but what they are
+    // admitted must come out of the pool and never out of another channel's reservation.
+    fill_pool(1518, 24, 0);
+    fill_pool(2048, 16, 0);
+    fill_pool(2752, 12, 0);
+    fill_pool(1518, 24, 1);
+
     // reader blocked inside a 1,518-byte packet while 64-byte packets arrive behind it
     for (int p = 0; p < PORTS; p++) begin
       model[p].allow_loss = 1;
@@ -1219,7 +1259,134 @@ module s4rx_tb;
         bench_fail($sformatf("port %0d queue reached %0d descriptors behind the blocked reader", p, most_queued[p]));
     end
     wait_quiet(40000);
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].allow_loss = 0;
+      reg_write(p, QUEUE_HIGH, 16);
+    end
+    fill_queue();
     check_counters();
+  endtask
+
+  task automatic fill_pool(int length, int count, bit rogue);
+    longint stall_at [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, length);
+        phy[p].ignore_status[c] = rogue && c >= channels - 2;
+        model[p].lossy[c] = rogue && c >= channels - 2;
+      end
+      ready_percent[p] = 90;
+      stall_at[p] = cycle + $urandom_range(100, 800);
+    end
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < count; i++)
+        phy[p].add_packet(i % channels, length);
+    while (sending_ports() > 0 && cycle < watchdog_limit - 20000) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        if (cycle == stall_at[p]) begin
+          stall_until[p] = cycle + $urandom_range(100, 400);
+          stall_at[p] = stall_until[p] + $urandom_range(200, 800);
+        end
+    end
+    for (int p = 0; p < PORTS; p++)
+      ready_percent[p] = 100;
+    wait_quiet(40000);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, 1518);
+        phy[p].ignore_status[c] = 0;
+        model[p].lossy[c] = 0;
+      end
+    if (rogue)
+      $display("overflow: %0d packets of %0d bytes per port, two channels ignoring the status, done at cycle %0d", count, length, cycle);
+    else
+      $display("overflow: %0d packets of %0d bytes per port through a full pool done at cycle %0d", count, length, cycle);
+  endtask
+
+  // The queue takes exactly 32 descriptors behind a blocked reader. The next descriptors wait as
+  // pending ones, which keep their verdict and length, and the pending channels drop their packets.
+  task automatic fill_queue();
+    logic [31:0] info;
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].obey_status = 0;
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 256);
+      set_channel(p, 2, 1, 1);
+      stall_until[p] = cycle + 100000;
+    end
+
+    // The reader keeps a packet longer than its read pipeline, so it takes no other descriptor.
+    for (int p = 0; p < PORTS; p++) begin
+      script_packet(p, 0, 128);
+      script_packet(p, 5, 160, 0, -1, 1, 0);
+    end
+    wait_sent(500);
+    wait_cycles(20);
+
+    // Two idle cycles after each one-word packet let the last one meet 31 entries with none in flight.
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 32; i++) begin
+        script_packet(p, (i % 2) ? 7 : 1, $urandom_range(1, 16));
+        script_gap(p, 2);
+      end
+    wait_sent(500);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      if (info[21:16] !== 6'd32)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors after 32 packets behind a blocked reader", p, info[21:16]));
+      model[p].queue_full = 1;
+    end
+
+    // pending descriptors: marked, good, discarded, one word, then packets dropped behind them
+    for (int p = 0; p < PORTS; p++) begin
+      script_packet(p, 2, 40, 1);
+      script_packet(p, 3, 200);
+      script_packet(p, 4, 144, 1);
+      script_packet(p, 6, 16);
+      script_packet(p, 2, 64);
+      script_packet(p, 3, 16);
+      script_packet(p, 4, 100);
+      script_packet(p, 6, 30);
+    end
+    wait_sent(500);
+
+    // a disabling write closes the open packet, and its descriptor waits too
+    for (int p = 0; p < PORTS; p++)
+      set_channel(p, 5, 0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      script_packet(p, 5, 32, 0, -1, 0, 1);
+      script_packet(p, 5, 48);
+    end
+    wait_sent(500);
+    for (int p = 0; p < PORTS; p++)
+      set_channel(p, 5, 1, 0);
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, 5, 64);
+    wait_sent(500);
+    wait_cycles(30);
+
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      if (info[21:16] !== 6'd32)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors with pending ones waiting", p, info[21:16]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_pass(p);
+      for (int c = 2; c <= 6; c++)
+        if (phy[p].last_pass[c] !== SATISFIED)
+          bench_fail($sformatf("port %0d channel %0d with a pending descriptor reports %b", p, c, phy[p].last_pass[c]));
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle;
+    wait_quiet(20000);
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].pending_done();
+      phy[p].obey_status = 1;
+    end
   endtask
 
   // BACKPRESSURE
@@ -1233,11 +1400,13 @@ module s4rx_tb;
     set_all_lengths(32, 512);
 
     // Half the channels mark failed packets, so that marked and discarded packets both go pending when
-    // the queue fills. Short packets fill the queue before the pool runs out.
+    // the queue fills. Short packets fill the queue before the pool runs out. The sources start packets
+    // on the status of an open packet too, which the pool may refuse near its limit.
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < channels / 2; c++)
         set_channel(p, c, 1, 1);
       model[p].allow_loss = 1;
+      phy[p].strict = 0;
     end
 
     // three rounds of random np_ready with long stalls that fill the completion queue
@@ -1373,6 +1542,11 @@ module s4rx_tb;
     int changes;
     logic [31:0] info;
 
+    // Reservations of 4 pages let every channel of port 0 be offered at once, so that the scripted
+    // packets below always find their channel OFFERED or the pool free.
+    for (int c = 0; c < channels; c++)
+      set_length(0, c, 1, 256);
+
     // thresholds on idle channels
     reg_write(0, THRESH, {16'd0, 8'd8, 8'd0});
     settle(0);
@@ -1495,10 +1669,207 @@ module s4rx_tb;
     wait_cycles(400);
   endtask
 
+  // Every slot of every port is written, read back and seen on fs_stat. With a maximum of 64 bytes
+  // every idle channel fits an offer, so each slot of an enabled channel must show one, and a slot
+  // of a channel at or above CHANNELS must stay satisfied. Each slot moves between the two kinds, so
+  // a slot that kept its old channel shows on fs_stat too.
+  task automatic check_calendar();
+    int map [MAX_CHANNELS];
+    bit shown [PORTS][MAX_CHANNELS];
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 64);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < slots; s++)
+        map[s] = (round == 0) ? MAX_CHANNELS - 1 - s : (5 * s + 3) % channels;
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < slots; s++) begin
+          reg_write(p, CALENDAR + s, map[s]);
+          phy[p].calendar[s] = map[s];
+        end
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < slots; s++) begin
+          reg_read(p, CALENDAR + s, data);
+          if (data !== map[s])
+            bench_fail($sformatf("port %0d CALENDAR[%0d] reads %h after a write of %0d", p, s, data, map[s]));
+        end
+      for (int p = 0; p < PORTS; p++) begin
+        settle(p);
+        for (int s = 0; s < slots; s++)
+          shown[p][s] = 0;
+      end
+      repeat (24) begin
+        wait_pass(0);
+        for (int p = 0; p < PORTS; p++)
+          for (int s = 0; s < slots; s++) begin
+            if (map[s] >= channels && phy[p].last_pass[s] !== SATISFIED)
+              bench_fail($sformatf("port %0d slot %0d of channel %0d reports %b", p, s, map[s], phy[p].last_pass[s]));
+            if (phy[p].last_pass[s] === STARVING)
+              shown[p][s] = 1;
+          end
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < slots; s++)
+          if (map[s] < channels && !shown[p][s])
+            bench_fail($sformatf("port %0d slot %0d of channel %0d never showed an offer", p, s, map[s]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < slots; s++) begin
+        reg_write(p, CALENDAR + s, s);
+        phy[p].calendar[s] = s;
+      end
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 1518);
+    end
+  endtask
+
+  // Closes against a pool that holds five reservations of 24 pages. The channels that were not offered
+  // are disabled, so that none waits at the pointer. A one-word packet leaves room for its channel's
+  // reservation, so the channel must go back to OFFERED and take a packet that starts four cycles after
+  // the EOP. Once two of the offers are raised to 2,048 bytes the reservations exceed the pool, and the
+  // channel of the next one-word packet must go to IDLE.
+  task automatic check_close_admission();
+    int offered [PORTS][$];
+    bit listed;
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].obey_status = 0;
+      reg_write(p, STATUS_TIMING, {6'd0, 10'd1023, 6'd0, 10'd64});
+    end
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_pass(p);
+      for (int c = 0; c < channels; c++)
+        if (phy[p].last_pass[c] === STARVING)
+          offered[p].push_back(c);
+      if (offered[p].size() != PAGES / 24)
+        bench_fail($sformatf("port %0d offers %0d idle channels of 24 pages", p, offered[p].size()));
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++) begin
+        listed = 0;
+        foreach (offered[p][i])
+          if (offered[p][i] == c)
+            listed = 1;
+        if (!listed)
+          set_channel(p, c, 0, 0);
+      end
+    wait_cycles(10);
+
+    // room for the close
+    for (int p = 0; p < PORTS; p++)
+      foreach (offered[p][i]) begin
+        script_packet(p, offered[p][i], 16);
+        script_gap(p, 3);
+        script_packet(p, offered[p][i], 32);
+      end
+    wait_sent(200);
+    wait_cycles(20);
+
+    // reservations above the pool
+    for (int p = 0; p < PORTS; p++)
+      if (offered[p].size() >= 2) begin
+        set_length(p, offered[p][0], 1, 2048);
+        set_length(p, offered[p][1], 1, 2048);
+      end
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++)
+      if (offered[p].size() >= 2)
+        script_packet(p, offered[p][0], 16);
+    wait_cycles(12);
+    for (int p = 0; p < PORTS; p++)
+      wait_pass(p);
+    repeat (2)
+      for (int p = 0; p < PORTS; p++) begin
+        wait_pass(p);
+        if (offered[p].size() >= 2 && phy[p].last_pass[offered[p][0]] !== SATISFIED)
+          bench_fail($sformatf("port %0d channel %0d closing against an over-reserved pool reports %b", p,
+                               offered[p][0], phy[p].last_pass[offered[p][0]]));
+      end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, 1518);
+        set_channel(p, c, 1, 0);
+      end
+      reg_write(p, STATUS_TIMING, 32'h0100_0040);
+      phy[p].obey_status = 1;
+    end
+    wait_cycles(400);
+  endtask
+
+  // Packets held behind a stalled reader leave exactly 32 free pages, one reservation of 2,048 bytes.
+  // With short offers and holds the channels must then take turns at that reservation, each offered as
+  // soon as the pool holds exactly its maxpages. HIGH at 255 keeps the channels that hold pages from
+  // reading satisfied while offered. The holds are shortened only once the sources have stopped, since
+  // the status loop needs HOLD_CYCLES of 64.
+  task automatic check_exact_fit();
+    logic [31:0] info;
+    bit shown [PORTS][MAX_CHANNELS];
+    int tries;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, THRESH, {16'd0, 8'd255, 8'd2});
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 2048);
+      stall_until[p] = cycle + 100000;
+      for (int i = 0; i < 3; i++)
+        phy[p].add_packet(1 + 2 * i, 2048);
+    end
+    wait_sent(3000);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      tries = 0;
+      do begin
+        reg_read(p, PORT_INFO, info);
+        if (info[15:8] > 32) begin
+          int offered;
+          offered = -1;
+          for (int waited = 0; waited < 40 && offered < 0; waited++) begin
+            wait_pass(p);
+            for (int c = 0; c < channels; c++)
+              if (phy[p].last_pass[c] !== SATISFIED)
+                offered = c;
+          end
+          phy[p].add_packet((offered < 0) ? 0 : offered, 16);
+          wait_sent(500);
+          wait_cycles(20);
+        end
+        tries++;
+      end while (info[15:8] > 32 && tries < 8);
+      if (info[15:8] != 32)
+        bench_fail($sformatf("port %0d holds %0d free pages, 32 wanted", p, info[15:8]));
+      for (int c = 0; c < channels; c++)
+        shown[p][c] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write(p, STATUS_TIMING, {6'd0, 10'd16, 6'd0, 10'd16});
+    repeat (30) begin
+      wait_pass(0);
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < channels; c++)
+          if (phy[p].last_pass[c] !== SATISFIED)
+            shown[p][c] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        if (!shown[p][c])
+          bench_fail($sformatf("port %0d channel %0d never offered the last 32 pages in 30 passes", p, c));
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle;
+    wait_quiet(10000);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, STATUS_TIMING, 32'h0100_0040);
+      reg_write(p, THRESH, 32'h0000_0802);
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 1518);
+    end
+  endtask
+
   task automatic run_config_packets();
+    stop_offers(256);
 
     // policy switch between packets
-    set_length(0, 1, 64, 1518);
+    set_length(0, 1, 64, 256);
     set_channel(0, 1, 1, 1);
     script_packet(0, 1, 32);
     wait_cycles(40);
@@ -1529,9 +1900,9 @@ module s4rx_tb;
     wait_cycles(40);
     set_length(0, 3, 1, 64);
     set_length(0, 4, 1, 64);
-    set_length(0, 5, 200, 1518);
+    set_length(0, 5, 200, 256);
     set_channel(0, 6, 1, 1);
-    set_length(0, 7, 1, 1518);
+    set_length(0, 7, 1, 256);
     script_packet(0, 3, 48, 0, -1, 0, 1);
     script_packet(0, 4, 48, 0, -1, 0, 1);
     script_packet(0, 5, 32, 0, -1, 0, 1);
@@ -1673,6 +2044,9 @@ module s4rx_tb;
     check_field_widths(3);
     run_config_ahb();
     run_config_status();
+    check_calendar();
+    check_close_admission();
+    check_exact_fit();
     run_config_packets();
     wait_quiet(20000);
     check_counters();
@@ -1687,8 +2061,7 @@ module s4rx_tb;
     logic [31:0] data;
     watchdog_limit = 80000;
     start_up();
-    for (int p = 0; p < PORTS; p++)
-      phy[p].obey_status = 0;
+    stop_offers(64);
     start_polling();
 
     // A-A: one channel of one port, an event every cycle
@@ -1828,6 +2201,27 @@ module s4rx_tb;
       bench_fail("STATUS never showed the counter sweep after a core reset");
   endtask
 
+  // No credit comes back before the sweep ends, so the deltas of this traffic pile up. Port 0 gets SOPs
+  // inside open packets, each a discarded packet and a dropped one, past 255 discards. Port 2 fills the
+  // packet delta of channel 0 until the reader waits for it. QUEUE_HIGH at 0 stops every offer, so that
+  // an idle channel's SOP always finds the pool free of reservations.
+  task automatic sweep_traffic();
+    logic [31:0] status;
+    int code;
+    do
+      ahb.read(ADDR_STATUS, status, code);
+    while (code != OKAY || status[0] !== 1'b0);
+    reg_write(0, QUEUE_HIGH, 0);
+    reg_write(2, QUEUE_HIGH, 0);
+    wait_cycles(80);
+    for (int i = 0; i < 200; i++) begin
+      script_packet(0, 3, 16, 0, -1, 1, 0);
+      script_packet(0, 3, 16);
+    end
+    for (int i = 0; i < 270; i++)
+      script_packet(2, (i % 30 == 29) ? 1 : 0, $urandom_range(1, 16));
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     int code;
@@ -1876,12 +2270,16 @@ module s4rx_tb;
     ahb.collect(second_id, data, code);
     if (code != ERROR)
       bench_fail($sformatf("counter read just after a core reset answered %0d", code));
+    sweep_traffic();
     wait_sweep();
     wait_synced();
     check_reset_values(1, 0);
     expect_read(ADDR_SCRATCH, data, "SCRATCH");
     if (data !== 32'h0bad_cafe)
       bench_fail($sformatf("SCRATCH reads %h after a core reset", data));
+    wait_quiet(20000);
+    reg_write(0, QUEUE_HIGH, 16);
+    reg_write(2, QUEUE_HIGH, 16);
     check_counters();
 
     // traffic after the reset

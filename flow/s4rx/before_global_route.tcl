@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] ../s4rx_port/clock_nets.tcl]
 # The router takes the clock layer range only for nets that reach no register clock pin, and counts a clock
 # gate's pin as one, so the nets into the gates of the band and the statistics engine are held to the clock
 # layers by name.
+# A partition's clock pin counts as a register's too, but its net feeds the partition's own tree, so it
+# is held to the clock layers as well.
 source $::env(NET_LAYERS_TCL)
-restrict_net_layers [clock_nets_above_leaves] $::env(CLOCK_ROUTING_LAYERS)
+set partition_clock_nets [get_nets -of_objects [get_pins u_port*/core_clk]]
+restrict_net_layers [concat [clock_nets_above_leaves] $partition_clock_nets] $::env(CLOCK_ROUTING_LAYERS)
 
 # ANTENNA CELLS AT THE PARTITIONS
 # The partition's abstract gives each pin only the antenna area of its own wiring, so a long top-level wire
@@ -54,6 +57,9 @@ foreach partition [[ord::get_db_block] getInsts] {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    # The clock pin gets no diode, because its net is above the leaves and must stay on Metal4 and
+    # Metal5; the router's antenna repair protects it with jumpers instead.
+    if {[[$iterm getMTerm] getName] eq "core_clk"} continue
     if {[$iterm isInputSignal]} {
       add_diode $net {*}[centre [$iterm getBBox]]
     } elseif {[$iterm isOutputSignal]} {

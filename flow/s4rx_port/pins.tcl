@@ -18,6 +18,10 @@ proc place_edge {names y start end widest} {
   set index 0
   foreach name $names {
     set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+    # The clock pin stays on a clock layer, so the top's net into it never drops below Metal4.
+    if {$name eq "core_clk"} {
+      set layer Metal4
+    }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     set x [expr {$x + $pitch}]
     incr index
