@@ -13,9 +13,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    gui::selection_add_inst [$inst getName]
-  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[string match sg13g2_fill* [$master getName]]} continue
+  gui::selection_add_inst [$inst getName]
 }
 
 set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
