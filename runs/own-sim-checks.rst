@@ -155,3 +155,27 @@ Not checked
   which the run passes.
 - Idle words on the other three ports and on the AHB are checked only through
   ``u_port0``'s own pins while the partition is measured alone.
+
+On the routed top
+-----------------
+
+Once both levels were routed on the admission fix (partition rebuilt with its
+clock pin on Metal4, top final after it), we ran the three checks again on
+``build/s4rx/results/ihp-sg13g2/s4rx/base/6_final.v`` with the partition's
+``6_final.v`` for each copy and each level's own ``6_final.spef``.
+
+=====================  ===================================================  ======
+check                  figure                                               result
+=====================  ===================================================  ======
+scan, partition        chains 0 to 3 of 1229 flops each (4,917 flops)       pass
+scan, top              chains 0 to 15 as the partition's, 16 to 19 of 564,  pass
+                       565, 565 and 127 flops
+reset, partition       14 control outputs known from cycle 1 after reset    pass
+reset, top             30 control outputs known from cycle 1 after reset    pass
+idle power, top        18.791 mW idle against 49.686 mW workload: 37.8%     FAIL
+=====================  ===================================================  ======
+
+The idle figure, with the top's four partitions, is now measured on the whole
+design. Clock power is most of it (8.656 mW idle, 13.003 mW in the workload):
+the trunk, the buffers above the root gates and the gates' own clock pins run
+on every cycle. The idle power target stays open in ``signoff/pending``.
