@@ -32,3 +32,4 @@ port-rules-2,2026-12-25,s4rx_port,final,0.900,0.000,0.061,0/0,0,,404b60c + uncom
 port-rules-3,2026-12-25,s4rx_port,final,0.968,0.000,0.032,0/0,0,479730,483ded5 + uncommitted flow,"rebuilt from synthesis: 16,861 cells, 4,917 flops, outline 1029.60 x 1436.40 um; 416 clock nets above the leaves, both rules met; spread 0.271 ns, insertion 1.83 ns"
 port-signoff-2,2026-12-25,s4rx_port,final,0.977,0.000,0.022,0/0,0,479730,483ded5 + uncommitted flow,"sign-off logic, timing, layout, decks on port-rules-3: 20 groups pass, power and ir fail on the workload run of the testbench; skew 0.326 ns, latency 1.927 ns, clock slew 127.0 ps"
 port-signoff-full,2026-12-25,s4rx_port,sign-off,0.746,0.000,0.031,0,0,483226,4dbcf62,"SIGNOFF PASS: 28 checks pass; skew 0.246 ns, latency 1.890 ns, IR 0.313%, power 24.04 mW, port_gbps 15.105"
+top-signoff-full,2026-12-25,s4rx,sign-off,1.082,0.000,0.059,0,0,176205,ae799ba,"SIGNOFF OPEN: 29 checks pass, mutants 25 of 30 open; flat setup +0.746 ns, hold +0.032 ns; skew 0.428 ns and insertion 2.813 ns over both levels; IR sum 0.428%"

@@ -1,4 +1,22 @@
 name,figure,value
+s4rx,bench_idle_end_ns,30764.9
+s4rx,bench_idle_start_ns,5336.3
+s4rx,bench_port_gbps,15.105
+s4rx,bench_window_end_ns,53975.1
+s4rx,bench_window_start_ns,13316.9
+s4rx,cell_area_um2,176205
+s4rx,core_area_um2,7.57008e+06
+s4rx,die_area_um2,7.63563e+06
+s4rx,excepted_endpoints,359
+s4rx,exceptions,14
+s4rx,hold_slack_ns,0.058683
+s4rx,max_delays_ns,8.474
+s4rx,period_ns,8.474
+s4rx,power_mw,100.493
+s4rx,setup_slack_ns,1.08246
+s4rx,synth_cells,3880
+s4rx,timed_endpoints,10700
+s4rx,wire_length_um,1.29912e+06
 s4rx_port,bench_idle_end_ns,30764.9
 s4rx_port,bench_idle_start_ns,5336.3
 s4rx_port,bench_port_gbps,15.105
