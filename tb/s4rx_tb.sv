@@ -1120,6 +1120,26 @@ module s4rx_tb;
     end
     wait_quiet(10000);
 
+    // both policies on every channel
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, 1, 1);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++) begin
+        script_packet(p, c, 40, 1);
+        script_packet(p, c, 24);
+      end
+    wait_quiet(10000);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, 1, 0);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++) begin
+        script_packet(p, c, 40, 1);
+        script_packet(p, c, 24);
+      end
+    wait_quiet(10000);
+
     // INTERLEAVED CASES
     for (int p = 0; p < PORTS; p++) begin
       set_channel(p, 4, 1, 0);
@@ -1263,7 +1283,8 @@ module s4rx_tb;
       model[p].allow_loss = 0;
       reg_write(p, QUEUE_HIGH, 16);
     end
-    fill_queue();
+    fill_queue(1);
+    fill_queue(0);
     check_counters();
   endtask
 
@@ -1272,8 +1293,8 @@ module s4rx_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < channels; c++) begin
         set_length(p, c, 1, length);
-        phy[p].ignore_status[c] = rogue && c >= channels - 2;
-        model[p].lossy[c] = rogue && c >= channels - 2;
+        phy[p].ignore_status[c] = rogue && (c == 1 || c == channels - 1);
+        model[p].lossy[c] = rogue && (c == 1 || c == channels - 1);
       end
       ready_percent[p] = 90;
       stall_at[p] = cycle + $urandom_range(100, 800);
@@ -1307,20 +1328,25 @@ module s4rx_tb;
 
   // The queue takes exactly 32 descriptors behind a blocked reader. The next descriptors wait as
   // pending ones, which keep their verdict and length, and the pending channels drop their packets.
-  task automatic fill_queue();
+  // One pass gives every channel a marked pending descriptor of 136 bytes or more, the other a mix of
+  // verdicts, a one-word packet and a disabling write.
+  task automatic fill_queue(bit every_channel);
     logic [31:0] info;
     for (int p = 0; p < PORTS; p++) begin
       phy[p].obey_status = 0;
-      for (int c = 0; c < channels; c++)
+      for (int c = 0; c < channels; c++) begin
         set_length(p, c, 1, 256);
-      set_channel(p, 2, 1, 1);
+        if (every_channel || c == 2)
+          set_channel(p, c, 1, 1);
+      end
       stall_until[p] = cycle + 100000;
     end
 
     // The reader keeps a packet longer than its read pipeline, so it takes no other descriptor.
     for (int p = 0; p < PORTS; p++) begin
       script_packet(p, 0, 128);
-      script_packet(p, 5, 160, 0, -1, 1, 0);
+      if (!every_channel)
+        script_packet(p, 5, 160, 0, -1, 1, 0);
     end
     wait_sent(500);
     wait_cycles(20);
@@ -1338,6 +1364,35 @@ module s4rx_tb;
       if (info[21:16] !== 6'd32)
         bench_fail($sformatf("port %0d queue holds %0d descriptors after 32 packets behind a blocked reader", p, info[21:16]));
       model[p].queue_full = 1;
+    end
+
+    if (every_channel) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < channels; c++)
+          script_packet(p, c, 136 + (8 * c) % 112, 1);
+        for (int c = 0; c < channels; c++)
+          script_packet(p, c, 16);
+      end
+      wait_sent(1000);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(p, PORT_INFO, info);
+        if (info[21:16] !== 6'd32)
+          bench_fail($sformatf("port %0d queue holds %0d descriptors with pending ones waiting", p, info[21:16]));
+        wait_pass(p);
+        if (slots_with(p, SATISFIED) != slots)
+          bench_fail($sformatf("port %0d reports a channel with a pending descriptor unsatisfied", p));
+      end
+      for (int p = 0; p < PORTS; p++)
+        stall_until[p] = cycle;
+      wait_quiet(20000);
+      for (int p = 0; p < PORTS; p++) begin
+        model[p].pending_done();
+        phy[p].obey_status = 1;
+        for (int c = 0; c < channels; c++)
+          set_channel(p, c, 1, 0);
+      end
+      return;
     end
 
     // pending descriptors: marked, good, discarded, one word, then packets dropped behind them
@@ -1386,6 +1441,7 @@ module s4rx_tb;
     for (int p = 0; p < PORTS; p++) begin
       model[p].pending_done();
       phy[p].obey_status = 1;
+      set_channel(p, 2, 1, 0);
     end
   endtask
 
@@ -1724,47 +1780,55 @@ module s4rx_tb;
     end
   endtask
 
-  // Closes against a pool that holds five reservations of 24 pages. The channels that were not offered
-  // are disabled, so that none waits at the pointer. A one-word packet leaves room for its channel's
-  // reservation, so the channel must go back to OFFERED and take a packet that starts four cycles after
-  // the EOP. Once two of the offers are raised to 2,048 bytes the reservations exceed the pool, and the
-  // channel of the next one-word packet must go to IDLE.
+  // Closes against a pool that holds five reservations of 24 pages. Only five channels are enabled, so
+  // that all are offered and none waits at the pointer, first the lowest five and then the highest
+  // five. A short packet leaves room for its channel's reservation, so the channel must go back to
+  // OFFERED and take a packet that starts four cycles after the EOP, or in the very next cycle, although
+  // the pool could not admit it without a reservation. Once two of the offers are raised to 2,048 bytes
+  // the reservations exceed the pool, and the channel of the next one-word packet must go to IDLE.
   task automatic check_close_admission();
     int offered [PORTS][$];
-    bit listed;
+    int first;
+    int waited;
     for (int p = 0; p < PORTS; p++) begin
       phy[p].obey_status = 0;
       reg_write(p, STATUS_TIMING, {6'd0, 10'd1023, 6'd0, 10'd64});
     end
-    wait_cycles(400);
-    for (int p = 0; p < PORTS; p++) begin
-      wait_pass(p);
-      for (int c = 0; c < channels; c++)
-        if (phy[p].last_pass[c] === STARVING)
-          offered[p].push_back(c);
-      if (offered[p].size() != PAGES / 24)
-        bench_fail($sformatf("port %0d offers %0d idle channels of 24 pages", p, offered[p].size()));
-    end
-    for (int p = 0; p < PORTS; p++)
-      for (int c = 0; c < channels; c++) begin
-        listed = 0;
-        foreach (offered[p][i])
-          if (offered[p][i] == c)
-            listed = 1;
-        if (!listed)
-          set_channel(p, c, 0, 0);
+    for (int round = 0; round < 2; round++) begin
+      first = (round == 0) ? 0 : channels - 5;
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < channels; c++)
+          set_channel(p, c, c >= first && c < first + 5, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        waited = 0;
+        do begin
+          wait_pass(p);
+          waited++;
+        end while (slots_with(p, STARVING) != 5 && waited < 60);
+        offered[p].delete();
+        for (int c = 0; c < channels; c++)
+          if (phy[p].last_pass[c] === STARVING)
+            offered[p].push_back(c);
+        if (offered[p].size() != 5)
+          bench_fail($sformatf("port %0d offers %0d of five channels of 24 pages", p, offered[p].size()));
       end
-    wait_cycles(10);
 
-    // room for the close
-    for (int p = 0; p < PORTS; p++)
-      foreach (offered[p][i]) begin
-        script_packet(p, offered[p][i], 16);
-        script_gap(p, 3);
-        script_packet(p, offered[p][i], 32);
-      end
-    wait_sent(200);
-    wait_cycles(20);
+      // room for the close
+      for (int p = 0; p < PORTS; p++)
+        foreach (offered[p][i]) begin
+          script_packet(p, offered[p][i], 16);
+          script_gap(p, 3);
+          script_packet(p, offered[p][i], 32);
+          script_gap(p, 3);
+          script_packet(p, offered[p][i], 32);
+          script_packet(p, offered[p][i], 32);
+          script_packet(p, offered[p][i], 16);
+          script_packet(p, offered[p][i], 32);
+          script_gap(p, 3);
+        end
+      wait_sent(400);
+      wait_cycles(20);
+    end
 
     // reservations above the pool
     for (int p = 0; p < PORTS; p++)
@@ -1796,6 +1860,45 @@ module s4rx_tb;
       phy[p].obey_status = 1;
     end
     wait_cycles(400);
+  endtask
+
+  // An SOP in HOLD has its reservation and must be taken. Offers of 16 cycles and holds of 200 put every
+  // channel in HOLD soon after it is seen offered, and a packet then follows on that channel.
+  task automatic check_hold_sop();
+    longint due [PORTS][MAX_CHANNELS];
+    int left;
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].obey_status = 0;
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, 256);
+        due[p][c] = -1;
+      end
+      reg_write(p, STATUS_TIMING, {6'd0, 10'd16, 6'd0, 10'd200});
+    end
+    wait_cycles(400);
+    left = PORTS * channels;
+    for (int pass = 0; pass < 60 && left > 0; pass++) begin
+      wait_pass(0);
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < channels; c++) begin
+          if (due[p][c] < 0 && phy[p].last_pass[c] === STARVING)
+            due[p][c] = cycle + 40;
+          if (due[p][c] > 0 && cycle >= due[p][c]) begin
+            script_packet(p, c, 48);
+            due[p][c] = 0;
+            left--;
+          end
+        end
+    end
+    if (left > 0)
+      bench_fail($sformatf("%0d channels never seen offered with OFFER_CYCLES 16", left));
+    wait_quiet(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, STATUS_TIMING, 32'h0100_0040);
+      for (int c = 0; c < channels; c++)
+        set_length(p, c, 1, 1518);
+      phy[p].obey_status = 1;
+    end
   endtask
 
   // Packets held behind a stalled reader leave exactly 32 free pages, one reservation of 2,048 bytes.
@@ -1865,8 +1968,85 @@ module s4rx_tb;
     end
   endtask
 
+  // A disabling write closes an open packet even when no further word of its channel comes, on every
+  // channel of every port, and the reader then frees its pages.
+  task automatic disable_open_packets();
+    logic [31:0] info;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        script_packet(p, c, 48, 0, -1, 1, 0);
+    wait_sent(500);
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, 0, 0);
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      if (info[15:8] !== PAGES || info[21:16] !== 0)
+        bench_fail($sformatf("port %0d PORT_INFO %h after disabling every channel with an open packet", p, info));
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, 1, 0);
+  endtask
+
+  // The disabling write lands while the channel streams a word in every cycle, so in some trial the
+  // channel's own word and the close of the open packet meet in one cycle. The packet must close once.
+  task automatic disable_streaming();
+    int id;
+    int code;
+    int c;
+    logic [31:0] unused;
+    for (int trial = 0; trial < 24; trial++) begin
+      c = trial % channels;
+      script_packet(0, c, 1024);
+      wait_cycles(8 + trial % 5);
+      ahb.issue(1, 1, reg_addr(0, CHAN_CTRL + c), 32'h0, id);
+      ahb.collect(id, unused, code);
+      if (code != OKAY)
+        bench_fail($sformatf("disabling write answered %0d", code));
+      model[0].set_enable(c, 0);
+      wait_sent(200);
+      set_channel(0, c, 1, 0);
+    end
+    wait_quiet(10000);
+  endtask
+
+  // A channel whose open packet holds all 128 pages reads hungry, since its page count is at or above
+  // LOW. Every other channel gets a maximum of 0 bytes and so no reservation, which lets one channel be
+  // offered the whole pool. Its 8,192-byte packet waits at 511 words and then ends.
+  task automatic check_full_count();
+    int c;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < channels; k++)
+        set_length(p, k, 1, (k == p) ? 8192 : 0);
+    for (int p = 0; p < PORTS; p++) begin
+      int waited;
+      c = p;
+      waited = 0;
+      do begin
+        wait_pass(p);
+        waited++;
+      end while (phy[p].last_pass[c] !== STARVING && waited < 40);
+      script_packet(p, c, 8176, 0, -1, 1, 0);
+    end
+    wait_sent(1000);
+    wait_cycles(10);
+    for (int p = 0; p < PORTS; p++)
+      watch_slot(p, p, HUNGRY, 2, "channel holding 128 pages");
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, p, 16, 0, -1, 0, 1);
+    wait_quiet(5000);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < channels; k++)
+        set_length(p, k, 1, 1518);
+  endtask
+
   task automatic run_config_packets();
     stop_offers(256);
+    disable_open_packets();
+    disable_streaming();
 
     // policy switch between packets
     set_length(0, 1, 64, 256);
@@ -2046,7 +2226,9 @@ module s4rx_tb;
     run_config_status();
     check_calendar();
     check_close_admission();
+    check_hold_sop();
     check_exact_fit();
+    check_full_count();
     run_config_packets();
     wait_quiet(20000);
     check_counters();
@@ -2201,25 +2383,55 @@ module s4rx_tb;
       bench_fail("STATUS never showed the counter sweep after a core reset");
   endtask
 
-  // No credit comes back before the sweep ends, so the deltas of this traffic pile up. Port 0 gets SOPs
-  // inside open packets, each a discarded packet and a dropped one, past 255 discards. Port 2 fills the
-  // packet delta of channel 0 until the reader waits for it. QUEUE_HIGH at 0 stops every offer, so that
-  // an idle channel's SOP always finds the pool free of reservations.
-  task automatic sweep_traffic();
+  // QUEUE_HIGH at 0 stops every offer, so that once the offers made at the release have lapsed an idle
+  // channel's SOP finds the pool free of reservations.
+  task automatic sweep_offers_off(int ports);
     logic [31:0] status;
     int code;
     do
       ahb.read(ADDR_STATUS, status, code);
     while (code != OKAY || status[0] !== 1'b0);
-    reg_write(0, QUEUE_HIGH, 0);
-    reg_write(2, QUEUE_HIGH, 0);
-    wait_cycles(80);
+    for (int p = 0; p < ports; p++)
+      reg_write(p, QUEUE_HIGH, 0);
+    wait_cycles(70);
+  endtask
+
+  // No credit comes back before the sweep ends, so the deltas of traffic during the sweep pile up. SOPs
+  // inside open packets give port 0 a discarded packet and a dropped one each, past 255 discards.
+  task automatic sweep_traffic();
+    sweep_offers_off(1);
     for (int i = 0; i < 200; i++) begin
       script_packet(0, 3, 16, 0, -1, 1, 0);
       script_packet(0, 3, 16);
     end
-    for (int i = 0; i < 270; i++)
-      script_packet(2, (i % 30 == 29) ? 1 : 0, $urandom_range(1, 16));
+  endtask
+
+  // The reader takes descriptors of a channel until its packet delta reaches 255 and then waits. Each
+  // core reset gives a sweep in which the deltas only grow, and every port sends 258 one-word packets on
+  // a channel, a different channel in each sweep. The check must fall inside the sweep.
+  task automatic hold_deltas();
+    int c;
+    for (int round = 0; round < channels; round++) begin
+      core_reset_enter();
+      #(reset_length());
+      core_reset_leave();
+      sweep_offers_off(PORTS);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 258; i++)
+          script_packet(p, (round + p) % channels, $urandom_range(1, 16));
+      wait_sent(600);
+      wait_cycles(30);
+      $display("reset_core: deltas held in sweep %0d, checked %0d cycles after the release", round, since_release);
+      if (since_release > 500)
+        bench_fail($sformatf("bench: the traffic behind the sweep ended %0d cycles after the reset", since_release));
+      for (int p = 0; p < PORTS; p++) begin
+        c = (round + p) % channels;
+        if (model[p].good_packets[c] != 255)
+          bench_fail($sformatf("port %0d delivered %0d packets of channel %0d with its deltas held, expected 255",
+                               p, model[p].good_packets[c], c));
+      end
+    end
+    wait_quiet(5000);
   endtask
 
   task automatic run_reset_core();
@@ -2279,7 +2491,6 @@ module s4rx_tb;
       bench_fail($sformatf("SCRATCH reads %h after a core reset", data));
     wait_quiet(20000);
     reg_write(0, QUEUE_HIGH, 16);
-    reg_write(2, QUEUE_HIGH, 16);
     check_counters();
 
     // traffic after the reset
@@ -2288,6 +2499,9 @@ module s4rx_tb;
         for (int c = 0; c < channels && c < 16; c++)
           phy[p].add_packet(c, $urandom_range(16, 512));
     wait_quiet(20000);
+    check_counters();
+
+    hold_deltas();
     check_counters();
   endtask
 
@@ -2370,6 +2584,24 @@ module s4rx_tb;
     scratch = 0;
     for (int p = 0; p < PORTS; p++)
       length_value[p] = {2'b00, 14'd1518, 2'b00, 14'd1};
+
+    // A port register access whose address phase comes just after the core reset has fallen, before or
+    // after the fabric side has seen it, gets ERROR either way.
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_cycles(40);
+      @(posedge fab_clk);
+      #(trial * 0.7);
+      core_reset_enter();
+      #(trial * 0.37);
+      ahb.issue(1, trial % 2, reg_addr(trial % PORTS, CALENDAR + 5), 32'd5, id);
+      ahb.collect(id, data, code);
+      if (code != ERROR)
+        bench_fail($sformatf("access %.2f ns after a core reset fell answered %0d", trial * 0.37, code));
+      #(reset_length());
+      core_reset_leave();
+    end
+    wait_sweep();
+    wait_synced();
 
     for (int round = 0; round < 48; round++) begin
       core = (round % 3) != 1;
