@@ -123,7 +123,7 @@ check-flat-timing: flat-prepare
 	      /^hold_slack_ns/ {h = $$2} /^hold_tns_ns/ {u = $$2} END {printf "%-12s %10s %10s %10s %10s\n", session, s, t, h, u}' \
 	      $(CHECKS)/flat_$$session.rpt; \
 	  done; \
-	  grep -h '^unannotated\|^check_setup\|^pass\|^FAIL' $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat_$(session).rpt); \
+	  grep -h '^unannotated\|^unread_inputs\|^check_setup\|^pass\|^FAIL' $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat_$(session).rpt); \
 	  exit $$status
 
 # CLOCK TREE ACROSS BOTH LEVELS

@@ -70,11 +70,54 @@ puts "unannotated_loaded_nets [llength $missing] [lrange $missing 0 4]"
 
 # UNTIMED PATHS
 # A register without a clock or an endpoint without a constraint would drop out of the slack.
+# An input port that drives no cell is no endpoint of any path: the timer lists it as unconstrained,
+# and it is set apart here as unread. Every other warning, and every other name, counts.
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]] == 0}]
+}
+
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
-set untimed [regexp -all -line {^Warning: } $text]
+set untimed 0
+set unread {}
+set kept {}
+set block {}
+foreach line [split [string trim $text] \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set block unconstrained
+    continue
+  }
+  if {[regexp {^Warning: } $line]} {
+    incr untimed
+    set block other
+    lappend kept $line
+    continue
+  }
+  if {$block eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {[unread_input $name]} {
+      lappend unread $name
+    } else {
+      incr untimed
+      lappend kept "unconstrained endpoint $name"
+    }
+    continue
+  }
+  if {[string trim $line] eq ""} continue
+  if {$block eq "other"} {
+    lappend kept $line
+    continue
+  }
+  puts "check_setup gave a line that is not understood: $line"
+  exit 1
+}
+puts "unread_inputs [llength $unread] [lsort $unread]"
 puts "check_setup_warnings $untimed"
 if {$untimed} {
-  puts [string trim $text]
+  puts [join $kept \n]
 }
 
 # SLACK
