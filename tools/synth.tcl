@@ -12,8 +12,9 @@ read_lef -library $platform/lef/sg13g2_stdcell.lef
 read_lef -library $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # CELL CHOICE
-# Flops are limited to the one kind that the layout swaps for sg13g2_sdfrbpq_1.
-set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1
+# Flops are limited to the one kind that the layout swaps for sg13g2_sdfrbpq_1. Clock gates are only
+# the kind with a test enable, sg13g2_slgcp_1.
+set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1
               sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
@@ -33,6 +34,11 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
+
+# CLOCK GATES
+# Register enables of at least eight bits become clock gates with a test enable, which the layout puts
+# on scan_en. Registers behind a gate of the RTL keep their multiplexers.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates
 
 synthesize -stages $out/stages
 write_netlist $out/$top.v
