@@ -20,7 +20,8 @@ module s4rx_alloc (
   integer s;
 
   // A set bit marks a page that is granted or waits in the prefetch queue. The bitmap
-  // then resets to zero and needs no set flops.
+  // then resets to zero and needs no set flops. It is written only on a refill or a free,
+  // so that it stands still behind a clock gate while the port is idle.
   reg [127:0] used;
 
   reg       head_valid;
@@ -84,7 +85,9 @@ module s4rx_alloc (
     if (!rst_n) begin
       used <= 128'd0;
     end else begin
-      used <= (used | claim) & ~release_bit;
+      if (refill | free_en) begin
+        used <= (used | claim) & ~release_bit;
+      end
     end
   end
 

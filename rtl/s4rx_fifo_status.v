@@ -136,33 +136,45 @@ module s4rx_fifo_status #(
   reg  [8:0]  pending2_q;
   reg  [13:0] partial_total;
 
-  always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (i = 0; i < CHANNELS; i = i + 1) begin
-        reservation_q[i] <= 8'd0;
-      end
-    end else begin
-      for (i = 0; i < CHANNELS; i = i + 1) begin
-        case (state_q[i])
-          OFFERED, HOLD: reservation_q[i] <= maxpages_q[i];
-          OPEN: reservation_q[i] <= (maxpages_q[i] > ctx_pages[8*i +: 8]) ? maxpages_q[i] - ctx_pages[8*i +: 8] : 8'd0;
-          default: reservation_q[i] <= 8'd0;
-        endcase
-      end
+  // The reservations and their partial sums are written only where they change, so that
+  // their registers stand still behind clock gates while the port is idle.
+  reg  [7:0]  reservation_next [0:CHANNELS-1];
+  reg  [9:0]  partial_next [0:GROUPS-1];
+
+  always @(*) begin
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      case (state_q[i])
+        OFFERED, HOLD: reservation_next[i] = maxpages_q[i];
+        OPEN: reservation_next[i] = (maxpages_q[i] > ctx_pages[8*i +: 8]) ? maxpages_q[i] - ctx_pages[8*i +: 8] : 8'd0;
+        default: reservation_next[i] = 8'd0;
+      endcase
+    end
+    for (i = 0; i < GROUPS; i = i + 1) begin
+      partial_next[i] = {2'd0, (4 * i + 0 < CHANNELS) ? reservation_q[4 * i + 0] : 8'd0}
+                      + {2'd0, (4 * i + 1 < CHANNELS) ? reservation_q[4 * i + 1] : 8'd0}
+                      + {2'd0, (4 * i + 2 < CHANNELS) ? reservation_q[4 * i + 2] : 8'd0}
+                      + {2'd0, (4 * i + 3 < CHANNELS) ? reservation_q[4 * i + 3] : 8'd0};
     end
   end
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (i = 0; i < CHANNELS; i = i + 1) begin
+        reservation_q[i] <= 8'd0;
+      end
       for (i = 0; i < GROUPS; i = i + 1) begin
         partial_q[i] <= 10'd0;
       end
     end else begin
+      for (i = 0; i < CHANNELS; i = i + 1) begin
+        if (reservation_next[i] != reservation_q[i]) begin
+          reservation_q[i] <= reservation_next[i];
+        end
+      end
       for (i = 0; i < GROUPS; i = i + 1) begin
-        partial_q[i] <= {2'd0, (4 * i + 0 < CHANNELS) ? reservation_q[4 * i + 0] : 8'd0}
-                      + {2'd0, (4 * i + 1 < CHANNELS) ? reservation_q[4 * i + 1] : 8'd0}
-                      + {2'd0, (4 * i + 2 < CHANNELS) ? reservation_q[4 * i + 2] : 8'd0}
-                      + {2'd0, (4 * i + 3 < CHANNELS) ? reservation_q[4 * i + 3] : 8'd0};
+        if (partial_next[i] != partial_q[i]) begin
+          partial_q[i] <= partial_next[i];
+        end
       end
     end
   end
@@ -374,8 +386,12 @@ module s4rx_fifo_status #(
           open_q[c] <= 1'b0;
           grant_closed_q[c] <= 1'b0;
         end else begin
-          maxpages_q[c] <= maxpages;
-          held_q[c] <= ctx_pages[8*c +: 8];
+          if (maxpages_changed[c]) begin
+            maxpages_q[c] <= maxpages;
+          end
+          if (held_q[c] != ctx_pages[8*c +: 8]) begin
+            held_q[c] <= ctx_pages[8*c +: 8];
+          end
           if (granted & ~freed) begin
             count_q[c] <= count_q[c] + 8'd1;
           end else if (freed & ~granted) begin
