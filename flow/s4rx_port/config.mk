@@ -65,6 +65,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export CLOCK_PIN_ACCESS = 1.5
+# The flow stops if rerouting leaves any such wire.
+export CLOCK_ACCESS_STOP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -62,8 +62,18 @@ for {set round 1} {[llength $faults] && $round <= 3} {incr round} {
   set faults [clock_access_faults]
 }
 if {[llength $faults]} {
-  error "[llength $faults] pieces of clock wire above the leaves lie below $::env(CLOCK_ROUTING_LAYERS) away from\
-    their pins, such as on [lindex $faults 0 0]"
+  foreach fault $faults {
+    lassign $fault name box
+    utl::warn FLW 43 [format "Clock wire of %s below %s at (%.2f %.2f) - (%.2f %.2f) um" $name \
+      $::env(CLOCK_ROUTING_LAYERS) {*}[lmap value $box { expr {$value / 1000.0} }]]
+  }
+  set message "[llength $faults] pieces of clock wire above the leaves lie below $::env(CLOCK_ROUTING_LAYERS)\
+    away from their pins, such as on [lindex $faults 0 0]"
+  if {$::env(CLOCK_ACCESS_STOP)} {
+    write_db $::env(RESULTS_DIR)/5_2_route.failed.odb
+    error $message
+  }
+  utl::warn FLW 44 "$message; the rule check reports them"
 }
 if {[file size $drc_report] > 0} {
   error "routing left violations, see $drc_report"

@@ -28,3 +28,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 3 "Swapped $swapped flops for scan flops."
+
+source [file join [file dirname [info script]] .. common gate_test_enable.tcl]
+lassign [connect_gate_test_enables $block $scan_en] joined removed
+utl::info FLW 9 "Put $joined synthesized clock gates' test enables on scan_en and removed $removed idle ties."

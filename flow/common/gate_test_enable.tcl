@@ -1,0 +1,42 @@
+# TEST ENABLE OF THE SYNTHESIZED CLOCK GATES
+# Synthesis turns register enables into sg13g2_slgcp_1 gates with their test enable tied low. Each
+# such gate gets scan_en there, as the gates of the RTL have it, so that shift mode clocks every
+# register. A tie cell that drives nothing afterwards is removed with its net.
+proc connect_gate_test_enables {block scan_en} {
+  set joined 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] eq [$scan_en getName]} continue
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set driver_inst [$driver getInst]
+          if {![string match sg13g2_tielo* [[$driver_inst getMaster] getName]]} {
+            error "[$inst getName] has its test enable on [$net getName], which no low tie drives"
+          }
+          lappend ties $driver_inst
+        }
+      }
+      $iterm disconnect
+    }
+    $iterm connect $scan_en
+    incr joined
+  }
+  set removed 0
+  foreach tie [lsort -unique $ties] {
+    set net [[$tie findITerm L_LO] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return [list $joined $removed]
+}
