@@ -152,6 +152,8 @@ include model/model.mk
 # project's own checks follow; every step runs, and the target fails if any of them failed.
 OWN_CHECKS = check-rules check-flat-timing check-clock-tree check-ir-sum check-scan check-x check-idle-power
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS = --record renews runs/signoff.csv from the runs, after a change that moves their figures.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-port signoff-top own-checks
 signoff:
@@ -162,9 +164,9 @@ signoff:
 	exit $$status
 
 signoff-port: final views
-	signoff run signoff/s4rx_port.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/s4rx_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: top-final
-	signoff run signoff/s4rx.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/s4rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)
