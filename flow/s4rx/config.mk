@@ -60,13 +60,15 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 # Wire below the clock layers counts as pin access within 1.5 um of a pin, as in the partition and in the
 # rule check. A net whose wire reaches further is routed again with its neighbours. In the band the router
-# still reaches a few clock pins along Metal2 or Metal3 from a via several um away: where rerouting leaves
-# such wire, the flow goes on and the rule check reports it as a miss.
+# still reaches a few clock pins along Metal2 or Metal3 from a via several um away, under crowded clock
+# layers or a strap: the clock cell there is then moved a few sites at a time (CLOCK_ACCESS_NUDGES
+# tries). Where that leaves such wire, the flow goes on and the rule check reports it as a miss.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export CLOCK_PIN_ACCESS = 1.5
 export CLOCK_ACCESS_STOP = 0
+export CLOCK_ACCESS_NUDGES = 8
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 
 # Timing is repaired behind the tree only. There the placement estimate came within 0.05 ns of the

@@ -61,6 +61,97 @@ for {set round 1} {[llength $faults] && $round <= 3} {incr round} {
   detailed_route -output_drc $drc_report -verbose 1
   set faults [clock_access_faults]
 }
+# CELL NUDGES
+# Where rerouting leaves a piece, the clock cell whose pin it reaches sits under crowded clock
+# layers or a strap. That cell is moved a few sites along its row, the rows are legalized and
+# filled again, and the nets of every cell that moved are routed anew. Each round moves only the
+# cells under a piece that is left, each to its next offset from its first place; CLOCK_ACCESS_NUDGES
+# sets the most rounds (none unless it is set).
+proc nearest_cell {name box} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set best ""
+  set best_distance 0
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    set pin [$iterm getBBox]
+    set distance [expr {hypot(($x - ([$pin xMin] + [$pin xMax]) / 2.0), ($y - ([$pin yMin] + [$pin yMax]) / 2.0))}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$iterm getInst]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+set nudges [expr {[info exists ::env(CLOCK_ACCESS_NUDGES)] ? $::env(CLOCK_ACCESS_NUDGES) : 0}]
+set padding_tcl [file join [file dirname [info script]] padding.tcl]
+if {[llength $faults] && $nudges > 0} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set offsets {2 -2 4 -4 6 -6 8 -8}
+  set starts [dict create]
+  set tries [dict create]
+  for {set round 1} {[llength $faults] && $round <= $nudges} {incr round} {
+    # Only the cells under a piece that is left move on to their next offset; the others stay.
+    set cells {}
+    foreach fault $faults {
+      set cell [nearest_cell {*}$fault]
+      set name [$cell getName]
+      if {![dict exists $starts $name]} {
+        dict set starts $name [$cell getLocation]
+        dict set tries $name 0
+      }
+      if {[dict get $tries $name] < [llength $offsets]} {
+        lappend cells $cell
+      }
+    }
+    set cells [lsort -unique $cells]
+    if {![llength $cells]} break
+    set before [cell_places]
+    remove_fillers
+    foreach cell $cells {
+      set name [$cell getName]
+      lassign [dict get $starts $name] x y
+      set offset [lindex $offsets [dict get $tries $name]]
+      dict incr tries $name
+      $cell setPlacementStatus PLACED
+      $cell setLocation [expr {$x + $offset * $site_width}] $y
+    }
+    source $padding_tcl
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    set after [cell_places]
+    set names {}
+    dict for {name place} $after {
+      if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
+      }
+    }
+    utl::info FLW 45 "Clock pin access, nudge round $round: [llength $cells] clock cells moved, such as\
+      [[lindex $cells 0] getName], [dict size $names] nets routed again."
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set faults [clock_access_faults]
+  }
+  check_placement -verbose
+}
+
 if {[llength $faults]} {
   foreach fault $faults {
     lassign $fault name box
