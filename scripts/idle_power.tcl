@@ -253,6 +253,9 @@ foreach {run setting} [list workload $::env(POWER_WORKLOAD) idle $::env(POWER_ID
     problem "$run: only [format %.1f [expr {100 * $share}]]% of the pins have activity"
   }
   set groups [power_groups $out_dir/${run}_power.rpt]
+  # Each leaf cell's power, for scripts/power_breakdown.py.
+  report_power -instances [get_cells -hierarchical * -filter "is_hierarchical == 0"] -digits 6 \
+    > $out_dir/${run}_cells.rpt
   dict set runs $run [list $start $end $toggles $share $groups]
 }
 

@@ -130,3 +130,12 @@ check-idle-power:
 	  $(PNR) scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1; status=$$?; \
 	  if test -s $(POWER_DIR)/idle_power.rpt; then cat $(POWER_DIR)/idle_power.rpt; \
 	  else grep -v '^\[INFO' $(POWER_DIR)/idle_power.log | tail -5; fi; exit $$status
+
+# IDLE POWER BY UNIT
+# The idle run's cell power from the last check-idle-power, by unit and kind of cell, and the
+# partition's clock buffers and registers by whether a clock gate stands above them.
+.PHONY: power-breakdown
+power-breakdown:
+	@$(call present_inputs,$(POWER_DIR)/idle_cells.rpt $(CHECK_PORT_NETLIST) $(TOP_GATES))
+	@python3 scripts/power_breakdown.py $(POWER_DIR)/idle_cells.rpt $(CHECK_PORT_NETLIST) $(TOP_GATES) \
+	  | tee $(POWER_DIR)/idle_breakdown.rpt
