@@ -33,3 +33,10 @@ port-rules-3,2026-12-25,s4rx_port,final,0.968,0.000,0.032,0/0,0,479730,483ded5 +
 port-signoff-2,2026-12-25,s4rx_port,final,0.977,0.000,0.022,0/0,0,479730,483ded5 + uncommitted flow,"sign-off logic, timing, layout, decks on port-rules-3: 20 groups pass, power and ir fail on the workload run of the testbench; skew 0.326 ns, latency 1.927 ns, clock slew 127.0 ps"
 port-signoff-full,2026-12-25,s4rx_port,sign-off,0.746,0.000,0.031,0,0,483226,4dbcf62,"SIGNOFF PASS: 28 checks pass; skew 0.246 ns, latency 1.890 ns, IR 0.313%, power 24.04 mW, port_gbps 15.105"
 top-signoff-full,2026-12-25,s4rx,sign-off,1.082,0.000,0.059,0,0,176205,ae799ba,"SIGNOFF OPEN: 29 checks pass, mutants 25 of 30 open; flat setup +0.746 ns, hold +0.032 ns; skew 0.428 ns and insertion 2.813 ns over both levels; IR sum 0.428%"
+gating-4bits,2026-12-26,s4rx_port,global route,,,,1/1,,,2ee79fa with -min_bits 4,"synthesized clock gates on enables of 4 bits or more: 158 gates for 698 bits; one Metal2 track short at the south-east corner of bank 0, not routed"
+gating-1,2026-12-26,s4rx,final,,,,0,0,,ffd28e3,"gates on enables of 8 bits or more (95 gates, 677 bits) and FIFO status and bitmap written on change: check-idle-power 26.7% (11.571 against 43.321 mW), from 37.8%"
+port-signoff-cg1,2026-12-26,s4rx_port,sign-off,0.673,0.000,0.032,0,0,482327,ffd28e3,"whole run on gating-1: 28 checks pass, record fails (power 20.94 mW against the recorded 24.04); build/signoff/port_cg1"
+gating-2-trial,2026-12-26,s4rx,final,,,,1 to 4,0,,uncommitted RTL on 70c1a65,"more registers written on change and two root gates: check-idle-power 21.5% (9.470 against 44.135 mW) with the overflow check bypassed; global route 1 to 4 Metal2 tracks short at the corner of bank 0 in six variants; not committed"
+top-clock-nudge,2026-12-26,s4rx,route,,,,0,0,,14bb6d1,"two nudge rounds moved three clock cells; check-rules passes at both levels, no clock wire above the leaves below Metal4 beyond 1.5 um of a pin (before: 4.8 um on two nets)"
+e2e-port,2026-12-26,s4rx_port,sign-off,0.673,0.000,0.032,0,0,482327,14bb6d1,"make signoff from a clean clone: SIGNOFF PASS, 28 checks; skew 0.244 ns, latency 1.599 ns, IR 0.293%, 20.94 mW, port_gbps 15.105; die 1030.56 x 1436.40 um"
+e2e-top,2026-12-26,s4rx,sign-off,1.070,0.000,0.059,0,0,177494,14bb6d1,"make signoff from a clean clone: SIGNOFF PASS, 30 checks; own checks: rules, flat timing (+0.672 / +0.032 ns), skew 0.434 ns, insertion 2.553 ns, IR sum 0.389%, scan and reset pass; idle power 26.7% fails; die 4283.52 x 1784.16 um"

@@ -4,33 +4,33 @@ s4rx,bench_idle_start_ns,5336.3
 s4rx,bench_port_gbps,15.105
 s4rx,bench_window_end_ns,53975.1
 s4rx,bench_window_start_ns,13316.9
-s4rx,cell_area_um2,176205
-s4rx,core_area_um2,7.57008e+06
-s4rx,die_area_um2,7.63563e+06
+s4rx,cell_area_um2,177494
+s4rx,core_area_um2,7.57689e+06
+s4rx,die_area_um2,7.64249e+06
 s4rx,excepted_endpoints,359
 s4rx,exceptions,14
-s4rx,hold_slack_ns,0.058683
+s4rx,hold_slack_ns,0.059445
 s4rx,max_delays_ns,8.474
 s4rx,period_ns,8.474
-s4rx,power_mw,100.493
-s4rx,setup_slack_ns,1.08246
+s4rx,power_mw,87.8257
+s4rx,setup_slack_ns,1.06977
 s4rx,synth_cells,3880
 s4rx,timed_endpoints,10700
-s4rx,wire_length_um,1.29912e+06
+s4rx,wire_length_um,1.29044e+06
 s4rx_port,bench_idle_end_ns,30764.9
 s4rx_port,bench_idle_start_ns,5336.3
 s4rx_port,bench_port_gbps,15.105
 s4rx_port,bench_window_end_ns,53975.1
 s4rx_port,bench_window_start_ns,13316.9
-s4rx_port,cell_area_um2,483226
-s4rx_port,core_area_um2,1.45356e+06
-s4rx_port,die_area_um2,1.47892e+06
+s4rx_port,cell_area_um2,482327
+s4rx_port,core_area_um2,1.45493e+06
+s4rx_port,die_area_um2,1.4803e+06
 s4rx_port,excepted_endpoints,0
 s4rx_port,exceptions,2
-s4rx_port,hold_slack_ns,0.03139
+s4rx_port,hold_slack_ns,0.031628
 s4rx_port,period_ns,8.474
-s4rx_port,power_mw,24.0402
-s4rx_port,setup_slack_ns,0.745686
-s4rx_port,synth_cells,16857
-s4rx_port,timed_endpoints,24420
-s4rx_port,wire_length_um,1.61117e+06
+s4rx_port,power_mw,20.94
+s4rx_port,setup_slack_ns,0.672713
+s4rx_port,synth_cells,16734
+s4rx_port,timed_endpoints,24600
+s4rx_port,wire_length_um,1.60814e+06
