@@ -8,7 +8,7 @@ case. The plan and the Interface specification carry every fix.
 
 Bench runs are those of the top-level testbench listed in the plan. The
 message model and the input pipeline model are described in Protocol models.
-Layout runs marked *planned* have not been made yet.
+Each row names the run that covers it; one minor row has none.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,10 @@ Layout runs marked *planned* have not been made yet.
      - Contexts, bitmap and link table in the south band, the queue in the
        north band, per-entry clock gates instead of hold multiplexers, and a
        utilization figure for each region
-     - Planned: partition floorplan run, region utilization and congestion
-       map
+     - ``make check-floorplan`` on the placed partition, with the
+       utilization of each region (run record "End-to-end sign-off");
+       congestion report of the partition's global route (run record
+       "Partition global route") and no overflow left in the end-to-end run
    * - 8
      - Rails 3.78 um apart against reserved tracks 1.68 um apart put a via
        stack's 0.62 um Metal5 pad within spacing of a reserved track on three
@@ -90,27 +92,32 @@ Layout runs marked *planned* have not been made yet.
      - Rows offset 0.63 um from the reserved grid, crowded stacks removed and
        their rails joined by Metal2 stripes. The track check covers vias and
        pads
-     - Planned: grid check and reserved-track check on the routed partition
-       and top
+     - Sign-off ``grid`` at both levels and ``check-rules`` reserved_tracks
+       on both routed levels: 0 Metal5 shapes on or within spacing of a
+       reserved track (run record "End-to-end sign-off")
    * - 9
      - An SRAM clock advance of 0.4 ns leaves about 0.15 ns of the 0.7 ns
        skew for the spread across two levels
      - Minor
      - No advance. The read path keeps 0.97 ns and the SRAM input hold is met
        with delay cells
-     - Planned: routed partition timing at the slow and fast corners
+     - Sign-off ``slack`` of the routed partition at the slow, typical and
+       fast corners (run record "End-to-end sign-off")
    * - 10
      - The starting utilization counted tree and repair buffers that come
        later
      - Minor
      - The outline comes from the synthesized netlist with scan flops
-     - Planned: first partition synthesis and its outline report
+     - Trial synthesis and the outline from it (run records "Trial
+       synthesis and the choice of CHANNELS" and "Partition placement at 8
+       channels")
    * - 11
      - With the top ungated, about 4,400 flops stay clocked at idle, for a
        ratio of 15 to 19%
      - Minor
      - Band stages, statistics pipeline and AHB slave gated on activity
-     - Bench run idle. Planned: idle-power ratio on the routed top
+     - Bench run idle; ``make check-idle-power`` on the routed top, 26.7%
+       against 15%, a listed miss (run record "Idle power")
    * - 12
      - A one-word packet's descriptor visible at the end of I1 could be read
        on the edge that writes its word
@@ -127,8 +134,8 @@ Layout runs marked *planned* have not been made yet.
      - With ``CHANNELS`` above 16 some channels have no calendar slot
      - Minor
      - The calendar has ``CHANNELS`` slots when ``CHANNELS`` exceeds 16
-     - None at the default size, since the bench uses 16 channels. Planned:
-       trial synthesis at 24 channels
+     - None: the design has 8 channels, and neither a synthesis nor a bench
+       run above 16 channels was made
    * - 15
      - Dropped packets counted once per word
      - Minor

@@ -1,6 +1,10 @@
 Own checks on the routed partition
 ==================================
 
+*Superseded.* This record is kept for how the checks were built and first
+seen to fail. The current figures of every own check are in the run record
+"End-to-end sign-off".
+
 The sign-off command judges each level on its own. Four checks of ours cover what it leaves out:
 the manufacturability rules, flat timing across both levels, skew and insertion over every
 ``core_clk`` sink of both levels, and the static IR drop summed over the levels. They are make

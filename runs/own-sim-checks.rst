@@ -1,6 +1,10 @@
 Scan flush, reset and idle power on the netlists
 ================================================
 
+*Superseded.* This record is kept for how the checks were built and first
+seen to fail. The current figures of every own check are in the run record
+"End-to-end sign-off".
+
 We ran ``make check-scan check-x check-idle-power`` on the routed partition
 (``build/s4rx_port/results/ihp-sg13g2/s4rx_port/base/6_final.v`` and its
 ``6_final.spef``) and on the top as placed. The top is not routed yet, so the checks
