@@ -80,7 +80,10 @@ is not committed, for two reasons found on the way:
   out, the FIFO status and allocator changes alone, a ten-row placement
   blockage below the corner with a six-row one above it, and full Metal2
   capacity in a box round the corner (which moved the shortage to
-  neighbouring gcells). About 90 nets cross the corner's five gcells: 33 bits
+  neighbouring gcells). Holding the 296 context registers to the south band
+  under the SRAM column, as the plan places them, made it fail outright: 763
+  nets had to cross the edge of channel B against 269 tracks. About 90 nets
+  cross the corner's five gcells: 33 bits
   of the PHY word on their way to the write registers in the channel mouths,
   the trees of the contexts' clock gates, whose registers are spread from the
   south band to the north band, and repair buffers. The committed round is
