@@ -40,3 +40,4 @@ gating-2-trial,2026-12-26,s4rx,final,,,,1 to 4,0,,uncommitted RTL on 70c1a65,"mo
 top-clock-nudge,2026-12-26,s4rx,route,,,,0,0,,14bb6d1,"two nudge rounds moved three clock cells; check-rules passes at both levels, no clock wire above the leaves below Metal4 beyond 1.5 um of a pin (before: 4.8 um on two nets)"
 e2e-port,2026-12-26,s4rx_port,sign-off,0.673,0.000,0.032,0,0,482327,14bb6d1,"make signoff from a clean clone: SIGNOFF PASS, 28 checks; skew 0.244 ns, latency 1.599 ns, IR 0.293%, 20.94 mW, port_gbps 15.105; die 1030.56 x 1436.40 um"
 e2e-top,2026-12-26,s4rx,sign-off,1.070,0.000,0.059,0,0,177494,14bb6d1,"make signoff from a clean clone: SIGNOFF PASS, 30 checks; own checks: rules, flat timing (+0.672 / +0.032 ns), skew 0.434 ns, insertion 2.553 ns, IR sum 0.389%, scan and reset pass; idle power 26.7% fails; die 4283.52 x 1784.16 um"
+ci-clean,2026-12-26,both,CI,,,,,,,0016f7e,".ci/run from a clean clone with an empty HOME and a new build folder: 9 steps passed in 695 s (coverage now in the two RTL steps)"
