@@ -24,7 +24,7 @@ PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/s4rx_port/config.mk WORK_HOME=$(abspath $(PORT)) \
   PROJECT_ROOT=$(CURDIR) PORT_NETLIST=$(abspath $(PORT_NETLIST)) $(FLOW_TOOLS)
 PORT_FLOORPLAN_FILES = flow/s4rx_port/config.mk flow/s4rx_port/outline.tcl flow/s4rx_port/layers.tcl \
-  flow/s4rx_port/pins.tcl flow/s4rx_port/scan_swap.tcl flow/s4rx_port/macros.tcl flow/s4rx_port/cut_rows.tcl \
+  flow/s4rx_port/pins.tcl flow/common/scan_swap.tcl flow/s4rx_port/macros.tcl flow/s4rx_port/cut_rows.tcl \
   flow/s4rx_port/pdn.tcl flow/s4rx_port/pdn_checks.tcl flow/common/grid.tcl flow/common/tracks.tcl \
   flow/common/checks.tcl
 PORT_PLACE_FILES = flow/s4rx_port/padding.tcl flow/s4rx_port/capture.tcl flow/s4rx_port/scan_stitch.tcl \

@@ -19,7 +19,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/s4rx/config.mk WORK_HOME=$(abspath $(TOP)) PROJECT_ROOT=$(CURDIR) \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) $(FLOW_TOOLS)
 TOP_FLOORPLAN_HOOKS = flow/s4rx/config.mk flow/s4rx/wire_rc.tcl flow/s4rx/plan.tcl flow/s4rx/outline.tcl \
-  flow/s4rx/layers.tcl flow/s4rx/scan_swap.tcl flow/s4rx/macros.tcl flow/s4rx/pins.tcl flow/s4rx/rows.tcl \
+  flow/s4rx/layers.tcl flow/common/scan_swap.tcl flow/s4rx/macros.tcl flow/s4rx/pins.tcl flow/s4rx/rows.tcl \
   flow/s4rx/pdn.tcl flow/s4rx/pdn_checks.tcl flow/common/grid.tcl flow/common/tracks.tcl flow/common/checks.tcl
 TOP_PLACE_HOOKS = flow/s4rx/padding.tcl flow/s4rx/capture.tcl flow/s4rx/scan_stitch.tcl flow/s4rx/placed.tcl
 TOP_CTS_HOOKS = flow/s4rx/clock.tcl flow/s4rx/clock_built.tcl flow/s4rx/buffer_chains.tcl flow/s4rx/report_stage.tcl \
