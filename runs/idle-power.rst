@@ -78,9 +78,11 @@ is not committed, for two reasons found on the way:
   south-east corner of bank 0 in every variant tried: the round as a whole,
   the port registers' root gate taken out, the input stage's changes taken
   out, the FIFO status and allocator changes alone, a ten-row placement
-  blockage below the corner with a six-row one above it, and full Metal2
+  blockage below the corner with a six-row one above it, full Metal2
   capacity in a box round the corner (which moved the shortage to
-  neighbouring gcells). Holding the 296 context registers to the south band
+  neighbouring gcells), and Metal2 kept at 75% of its tracks everywhere in
+  place of 70%. The router stops once no edge is short of real tracks, and
+  leaves the last track over the reduced capacity in place. Holding the 296 context registers to the south band
   under the SRAM column, as the plan places them, made it fail outright: 763
   nets had to cross the edge of channel B against 269 tracks. About 90 nets
   cross the corner's five gcells: 33 bits
