@@ -42,3 +42,4 @@ e2e-port,2026-12-26,s4rx_port,sign-off,0.673,0.000,0.032,0,0,482327,14bb6d1,"mak
 e2e-top,2026-12-26,s4rx,sign-off,1.070,0.000,0.059,0,0,177494,14bb6d1,"make signoff from a clean clone: SIGNOFF PASS, 30 checks; own checks: rules, flat timing (+0.672 / +0.032 ns), skew 0.434 ns, insertion 2.553 ns, IR sum 0.389%, scan and reset pass; idle power 26.7% fails; die 4283.52 x 1784.16 um"
 ci-clean,2026-12-26,both,CI,,,,,,,0016f7e,".ci/run from a clean clone with an empty HOME and a new build folder: 9 steps passed in 695 s (coverage now in the two RTL steps)"
 gating-2-metal2,2026-12-26,s4rx_port,global route,,,,1/1,,,uncommitted RTL on 4db96f1,"second round's RTL with Metal2 kept at 75% of its tracks in place of 70%: still one track short at the corner of bank 0 (the router stops once no edge is short of real tracks); not committed"
+ci-clean-2,2026-12-26,both,CI,,,,,,,4db96f1,".ci/run from a clean clone with an empty HOME and a new build folder, after the shared scan swap: 9 steps passed in 631 s"
