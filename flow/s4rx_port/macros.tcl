@@ -92,11 +92,15 @@ set blockage [odb::dbBlockage_create $block [expr {[$bank0 xMax] - [grid::dbu 10
 $blockage setSoft
 
 # INPUT REGISTERS
-# I0 registers the PHY word at the pins, so its flops are held to the south band east of the SRAM
-# column, under the pins. Left free, the placer pulls them west under bank 0 towards the write
-# registers in the channels, and their 128 nets then crowd north past the corners of bank 0.
+# I0 registers the PHY word at the pins, so its flops are held to the 13 rows under the pins east of
+# the SRAM column. Left free, the placer pulls them west under bank 0 towards the write registers in
+# the channels, and their 128 nets then crowd north past the corners of bank 0. The region is kept
+# to the rows they need, because the placer keeps all other cells out of it: over the whole band
+# east of the column it left that band 13% full, and the logic between the south band and the east
+# column crowded round the corner of bank 0 instead.
+set input_rows 13
 set region [odb::dbRegion_create $block input_registers]
-odb::dbBox_create $region [$bank0 xMax] [$core yMin] [$core xMax] [$bank0 yMin]
+odb::dbBox_create $region [$bank0 xMax] [$core yMin] [$core xMax] [expr {[$core yMin] + $input_rows * $row_height}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region input_registers]
 set held 0
