@@ -146,6 +146,7 @@ clean-port:
 include model/model.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Each level is judged whole, the partition first, since the top's run reads its verdict. The

@@ -9,115 +9,291 @@ and register is given in the Interface specification, and the floorplan,
 grid and budgets in the plan.
 
 
-Hand-off views
---------------
+Outline and placement
+---------------------
 
-The Makefile builds every view from a clean checkout.
+The built block is 4,283.52 x 1,784.16 um (7,642,485 um2), with its origin at
+the lower left corner of the outline. The four partitions (1,030.56 x
+1,436.40 um each) sit unrotated at x = 20.16 + 1,070.88 N um and y =
+317.52 um. These figures are from the end-to-end sign-off run of commit
+14bb6d1, as are all figures below unless another run is named, and the
+release run refreshes them.
+
+The chip must place the block unrotated with its origin on a multiple of
+1.68 um in y and of 0.48 um in x, both counted from the chip's own Metal5 and
+Metal4 track origins. The block's reserved Metal5 tracks then fall on every
+fourth chip track, and its Metal2 and Metal4 pins on the chip's vertical
+tracks. The height is exactly 1,062 reserved pitches, so the top edge is on the
+same grid.
+
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um rectangles that touch the outline. The pin
+order of each level, with every signal and supply pin in order along each
+edge, its direction, layer, position and width, is generated from the final
+database into ``doc/handoff/s4rx_pins.csv`` and ``doc/handoff/s4rx_port_pins.csv``.
+The groups follow these rules:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 14 36 50
+
+   * - Edge
+     - Ports
+     - Position and layer in the build
+   * - South
+     - ``phyN_*``, ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``,
+       ``fsN_stat``
+     - Straight below the partition pin each one feeds, 0.96 um apart,
+       alternately on Metal2 and Metal4. Port 0 spans x = 725.28 to
+       873.12 um, and port N lies 1,070.88 N um further east
+   * - South, middle
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` 16 to 19
+     - Metal2, 1.44 um apart, from x = 2,134.56 to 2,150.40 um
+   * - South, middle
+     - ``core_clk``
+     - Metal4 at x = 2,141.76 um, among the group above
+   * - North
+     - ``npN_*``, ``npN_ready``
+     - Straight above the partition pin, 1.92 um apart, alternately on
+       Metal2 and Metal4. Port 0 spans x = 725.28 to 996.00 um
+   * - East
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
+     - Metal3, 2.52 um apart, from y = 12.81 um (``fab_clk``) to
+       259.77 um (``ahb_hwdata[0]``)
+
+Within each partition span the south pins run west to east in this order: the
+PHY word (``valid``, ``data`` from bit 0, ``chan``, ``sop``, ``eop``,
+``bytes``, ``abort``, ``dip4_err``), the port's scan inputs and outputs and
+``fs_stat``. The north edge has ``valid``, ``data`` from bit 0, ``chan``,
+``sop``, ``eop``, ``bytes``, ``mark`` and ``ready``. Port N's PHY and NP pins
+keep the same order and layers for every N, so the four ports repeat at the
+partition pitch. The east pins run from south to north in the order of the
+pin order file, buses from their top bit down.
+
+Note that the block's Metal3 tracks follow its rows, so the east pins lie at
+0.21 um + 0.42 k um from the origin, halfway between the chip's Metal3
+tracks when these start at the chip's origin. The router reached all of them
+in the read-back below, but a chip that keeps its Metal3 wires on track needs
+a jog at each east pin.
+
+The supply pins are the vertical TopMetal1 straps, 2.2 um wide, that run the
+full height: 56 for VDD and 52 for VSS, on a 75.6 um pitch in each partition
+span, with VSS half a pitch from VDD.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from the final databases
+and the sign-off runs' extraction into ``handoff/`` under the build folder,
+and fails unless both sign-off runs judged the same final layouts. It took
+20 s on four threads for the run of commit 14bb6d1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
 
    * - View
      - ``s4rx`` (top)
      - ``s4rx_port`` (partition)
+     - How it is made
    * - GDS
-     - Merged, with the partitions and SRAMs
-     - Partition layout with its SRAMs
+     - Merged, with the four partitions and the SRAMs (47.4 MB)
+     - The partition with its four SRAMs (31.4 MB)
+     - The layout flow's final stage
    * - LEF abstract
-     - Outline, pins, obstructions and the reserved tracks
+     - Outline, pins, obstructions with the reserved Metal5 tracks open,
+       and the supply straps as pins over the full height
      - The same, as the top reads it
+     - From the final database, with the obstructions rewritten per
+       layer
    * - Netlist
-     - Routed Verilog with the partition as a module
-     - Routed Verilog
+     - Routed Verilog with ``s4rx_port`` as a module, and the same with
+       supply pins
+     - Routed Verilog, and the same with supply pins
+     - From the final database, without fill and tap cells
    * - Liberty
-     - Slow and fast timing models of the block
-     - Slow and fast timing models
+     - Slow, typical and fast models of the routed top, with the
+       partitions' models of the same corner
+     - Slow, typical and fast
+     - One session a corner, see below
    * - SPEF
-     - Routed parasitics of the top's nets
-     - Routed parasitics
+     - The top's own nets at each RC corner
+     - Each RC corner
+     - The sign-off extraction, at 1.12, 1.00 and 0.88 times the nominal
+       capacitance
    * - SDC
-     - ``func`` and ``shift`` constraints at the block's ports
+     - ``func`` and ``shift`` at the block's ports
      - ``func`` and ``shift``
-   * - Reports
-     - Rule checks, manufacturability rules, idle-power ratio, IR drop
-     - Rule checks, manufacturability rules, IR drop
+     - The project's constraints read on the routed layout at the slow
+       corner and written out, so that each budget names the register
+       nearest the mean clock arrival
 
-Figures in the views rest on the SRAM's Liberty models as supplied with the
-PDK. Until sign-off passes, the README lists the open misses with their best
-figures.
+Report excerpts of the rule checks, the manufacturability rules, the IR drop
+and the idle-power ratio are kept under ``signoff/reports/``.
 
+Timing models
+~~~~~~~~~~~~~
 
-Outline and pins
-----------------
+Each corner's model is written in a session of its own, with only that
+corner's libraries and extraction loaded, from the ``func`` constraints
+without their driving cells, so that no arc carries a driver and no corner's
+figures reach another. The source latency is left out, so the model carries
+the clock tree's own delay. The top's model reads the partition's model of
+the same corner in place of the partition.
 
-The block is about 4,170 x 1,725 um (plan figure, set by the partition's
-synthesized area). The exact outline and every pin position are in the LEF
-abstract. Signal pins follow these rules:
+The checks at the model's inputs include the block's derates (0.95 early,
+1.05 late). The delays to its outputs do not, so the chip must derate them
+as its own cells. Exceptions with ``-to`` (the crossings between
+``core_clk`` and ``fab_clk``) are left out of the model, which is tighter
+there than the block.
+
+The partition's hand-off models are written from the sign-off extraction of
+each corner. The models that the top's layout and its sign-off read are
+written from the layout flow's own extraction, which is close to the typical
+corner at every corner. A top model written from those differed from flat
+timing by up to 0.16 ns at the slow corner (setup at ``fs2_stat[0]``), and the
+comparison below failed at 2,303 port figures.
+
+We compared the top's model with flat timing of both routed levels, with the
+hand-off netlists and extraction, under the same constraints and derates and
+with every port budget at 0 ns. The table gives the largest difference of
+slack per interface (model less flat, so a positive figure means that the
+model is optimistic), from ``make handoff`` on the end-to-end sign-off run of
+commit 14bb6d1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 30 10 15 15 15 15
 
-   * - Edge
-     - Ports
-     - Placement
-   * - South
-     - ``phyN_*``, ``fsN_stat``, ``scan_in[4N+3:4N]``,
-       ``scan_out[4N+3:4N]``
-     - Straight below the partition pin it feeds, on that pin's layer
-       (Metal2 or Metal4), within the east 300 um of partition N
-   * - South, middle
-     - ``core_clk``
-     - Metal4 at the middle of the edge
-   * - South, middle
-     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out`` 16 to 19
-     - Metal2, 1.44 um apart, beside ``core_clk``
-   * - North
-     - ``npN_*``, ``npN_ready``
-     - Straight above the partition pin, within the east 300 um of
-       partition N
-   * - East
-     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
-     - Metal3, 2.52 um apart from the south-east corner upwards
+   * - Ports
+     - Count
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``phyN_*`` inputs
+     - 568
+     - +0.002 ns
+     - -0.002 ns
+     - +0.002 ns
+     - -0.002 ns
+   * - ``fsN_stat`` outputs
+     - 8
+     - -0.004 ns
+     - +0.002 ns
+     - -0.002 ns
+     - +0.001 ns
+   * - ``npN_ready`` inputs
+     - 4
+     - -0.001 ns
+     - +0.001 ns
+     - -0.001 ns
+     - -0.001 ns
+   * - ``npN_*`` outputs
+     - 564
+     - -0.007 ns
+     - +0.002 ns
+     - -0.004 ns
+     - +0.002 ns
+   * - ``ahb_*`` inputs
+     - 63
+     - -0.012 ns
+     - 0.000 ns
+     - -0.006 ns
+     - 0.000 ns
+   * - ``ahb_*`` outputs
+     - 34
+     - -0.001 ns
+     - 0.000 ns
+     - 0.000 ns
+     - 0.000 ns
 
-Within each partition span the south pins run west to east in this order: the
-PHY word (``valid``, ``data`` from bit 0, ``chan``, ``sop``, ``eop``,
-``bytes``, ``abort``, ``dip4_err``), the port's scan pins and ``fs_stat``. The
-north edge has ``valid``, ``data`` from bit 0, ``chan``, ``sop``, ``eop``,
-``bytes``, ``mark`` and ``ready``. Port N's PHY and NP pins keep the same
-order and layers for every N, so the four ports repeat at the partition pitch.
+The check fails where a port differs by more than 0.05 ns. The eight AHB
+inputs that the slave does not read (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) have no path in either. The typical corner is not
+compared.
+
+Read-back of the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` reads the top's abstract back into the router, placed at
+(50.4, 50.4) um in a chip die of 4,384.32 x 1,884.96 um on the technology's
+own track grid from the die origin. It routes every signal pin straight out
+to the die edge on Metal2 to Metal5, and four Metal5 wires from the west to
+the east edge of the die: three on reserved tracks in the band, over a
+partition and in the north strip, and one that starts halfway between two
+reserved tracks. In the run of commit 14bb6d1:
+
+- All 1,287 signal pins had access points and routed, with no violation. The
+  only warning was that the chip had no timing. Global routing found 39 nets
+  to the block's pins over the antenna ratio, which the abstract's antenna
+  figures allow it to see, and mended them with jumpers.
+- The router saw one obstruction over the outline on each of Metal1 to
+  Metal4, 1,062 Metal5 obstructions between the reserved tracks and 109 on
+  TopMetal1 between the straps.
+- Exactly the 1,063 chip Metal5 tracks at the reserved positions were open,
+  each on every fourth chip track.
+- The three wires on reserved tracks crossed the block straight on their
+  tracks (4,383.4 um each), and the fourth moved 0.84 um onto the next free
+  reserved track to cross.
+- The 99 east pins lie off the chip's Metal3 tracks (see Pins).
+
+The abstract keeps 0.34 um open on each side of a reserved track centre: half
+a 0.20 um wire and the 0.24 um that a long run beside a wide shape needs,
+because the router reads each obstruction as one wide shape. With 0.31 um
+each side, as in the partition's abstract, the same read-back routed all
+four wires round the block instead. The partition's abstract is meant for
+the top only.
 
 
 Reserved tracks and layers
 --------------------------
 
-- Metal5 tracks at y = 1.68 j um from the block's origin are free of every
-  shape over the whole outline, grid and pins included. The chip may route
-  its cross-block buses on them. The chip must place the block with its
-  origin on a multiple of 1.68 um in y (relative to its own Metal5 track
-  origin), so that these tracks fall on every fourth chip track.
+- Metal5 tracks at y = 1.68 j um from the block's origin (j = 0 to 1,062,
+  1,063 tracks) are free of every shape over the whole outline, grid and pins
+  included. The chip may route minimum-width (0.20 um) wires on them, centred
+  on the track. The block's own Metal5 routing tracks lie at 0.42, 0.84 and
+  1.26 um above each reserved track.
+- No Metal5 shape of either level comes closer than 0.21 um to a minimum wire
+  on a reserved track, and no wide shape running beside one closer than
+  0.24 um. The nearest are a signal wire at 0.21 um and a 0.9 um strap at
+  0.29 um.
 - TopMetal2 carries nothing of the block and belongs to the chip.
 - Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1.
 
-The LEF abstract obstructs Metal1 to TopMetal1 over the outline except the
-reserved tracks and the pins.
+The reserved-track map of each level (rule, origin, pitch, count, clearance
+and the nearest shapes) is generated with the pin order into
+``doc/handoff/s4rx_tracks.txt`` and ``doc/handoff/s4rx_port_tracks.txt``. The
+picture shows one 15.12 um step of the placement grid beside the first VDD
+strap in the top's band, with the reserved tracks marked. Each has three
+Metal5 routing tracks between it and the next, and the 0.9 um strap sits
+centred between two of them.
+
+.. image:: images/s4rx_tracks.png
+   :width: 300
 
 
 Power
 -----
 
-The supply pins are vertical TopMetal1 straps (VDD and VSS) that run the
-full height of the block. The chip connects them from its TopMetal2 grid
-through TopVia2 wherever the two cross. TopMetal2 lines wider than 5 um that
-run side by side for over 50 um must keep 5 um apart (the kit's TM2.bR), in
-power straps too.
+The supply pins are the TopMetal1 straps above. The chip connects them from
+its TopMetal2 grid through TopVia2 wherever the two cross. TopMetal2 lines
+wider than 5 um that run side by side for over 50 um must keep 5 um apart (the
+kit's TM2.bR), in power straps too.
 
-The block's static IR drop stays within 3% per rail at the slow corner
-(partition 2.0%, top 1.0%), with the chip's supply taken as ideal at the
-block's TopMetal1 straps. The chip's drop comes on top of that. The
-SRAMs' ``VDDARRAY!`` is tied to VDD inside the block.
+The block takes 3% of static IR drop per rail at the slow corner, shared as
+2.0% for the partition and 1.0% for the top, with the chip's supply taken as
+ideal at the straps. The sum of the worst drops of the two levels was 0.295%
+on VDD (partition 0.210%, top 0.085%) and 0.389% on VSS (partition 0.293%,
+top 0.096%). The chip's grid
+must hold every strap at the supply within the chip's own budget, which comes
+on top of the block's share. The block drew 87.83 mW over the workload in the
+top's sign-off run. The SRAMs' ``VDDARRAY!`` is tied to VDD inside the block.
 
 
 Clocks and resets
@@ -148,6 +324,52 @@ Clocks and resets
    * - ``test_mode``
      - Static
      - 0 in functional use. At 1 the resets bypass their synchronizers
+
+The chip balances the NP core's clock against the block's insertion delay.
+The figures below are the latencies from the ``core_clk`` pin to every
+``core_clk`` register and SRAM clock pin of both levels (21,398 sinks), each
+taken midway between its early and late arrival, from flat timing of the
+routed levels with the sign-off extraction in ``func`` mode. The slow corner
+is from the clock tree check of the end-to-end sign-off run of commit
+14bb6d1, and the fast corner from the same flat timing session with its
+latency list, run at the fast corner on that run's build. For ``fab_clk``
+they are the mean over its registers from the top's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Clock, corner
+     - Earliest sink
+     - Mean of the top's registers
+     - Latest sink
+     - Skew
+   * - ``core_clk``, slow
+     - 2.119 ns
+     - 2.434 ns
+     - 2.553 ns
+     - 0.434 ns
+   * - ``core_clk``, fast
+     - 0.936 ns
+     - 0.989 ns
+     - 1.081 ns
+     - 0.145 ns
+   * - ``fab_clk``, slow
+     - 
+     - 0.589 ns
+     - 
+     - 
+   * - ``fab_clk``, fast
+     - 
+     - 0.246 ns
+     - 
+     - 
+
+The latest late arrival with the derate was 2.681 ns at the slow corner and
+1.135 ns at the fast one. The partitions' registers have mean latencies of
+2.232 to 2.296 ns at the slow corner and 0.990 to 1.004 ns at the fast one.
+The port budgets count from the mean register arrival, so the timing models
+carry these latencies in their arcs.
 
 After ``core_rst_n`` rises the block clears its statistics counters for 512
 core cycles. ``STATUS`` bit 1 reads 1 meanwhile and counter reads answer
@@ -223,6 +445,17 @@ Each budget is the time the outside takes within the period. ``npN_ready`` is
 budgeted as an output of the NP core.
 
 
+SRAM models
+-----------
+
+Every figure of the views and of this note rests on the Liberty models of
+RM_IHPSG13_2P_512x32_c2_bm_bist as supplied with the PDK, at its slow
+(1.08 V, 125 C), typical and fast corners. Note that its fast model is
+characterized at -55 C, against -40 C for the standard cells of the same
+corner. The model ignores the ``A_DLY`` and ``B_DLY`` pins, which are tied to
+1 as the datasheet asks. The SRAMs' BIST pins are tied inactive.
+
+
 What the chip must provide
 --------------------------
 
@@ -241,3 +474,5 @@ What the chip must provide
   per channel. Longer maxima are served at the same rate with fewer channels
   open at once.
 - The TopMetal2 supply grid and the connections to the TopMetal1 straps.
+- A placement of the block on its track grid, as given under Outline and
+  placement, and only minimum-width wires on the reserved Metal5 tracks.
