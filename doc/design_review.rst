@@ -213,3 +213,119 @@ Each row names the run that covers it; one minor row has none.
        queue first
      - Pipeline model. Bench run reset_core (a one-word packet in the first
        cycle after reset)
+
+Root clock gates and queue admission
+------------------------------------
+
+The root clock gates of both levels and the reservation of queue entries
+(the plan, sections "Clock gating" and "Idle power", and the Interface
+specification, section "FIFO status") were reviewed before their RTL was
+written, with only the requirements, the plan and the Interface
+specification with the change, and the change itself as inputs. Each row is
+a finding with its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A source that uses a standard MaxBurst credit starts up to eight
+       one-word packets on one starving word. With the queue at its limit
+       the second to eighth are judged without a reservation and dropped
+     - Serious
+     - None in the RTL. The specification defines the compliant source: one
+       packet start per starving or hungry status word, on a word that left
+       ``fs_stat`` at least 8 cycles after the channel's previous EOP. A
+       source that starts several packets on one word's credit is outside
+       it and can lose packets near the pool or queue limit, which the
+       specification states
+     - Bench run short_backpressure (the PHY source checks every SOP against
+       the rule and counts none outside it)
+   * - 26
+     - Under that rule a channel starts at most one packet per status word,
+       so one-word packets on 8 channels reach well under one word per
+       cycle, and 64-byte packets at a 40-cycle loop about 9 Gb/s
+     - Serious
+     - The specification's traffic table gives the packet-start limit for
+       16- and 64-byte packets at the shortest and the longest loop. The
+       workload (64 to 448 bytes) is not limited by it
+     - Bench runs workload (``port_gbps``, ``port_in_gbps``) and
+       short_packets
+   * - 27
+     - The queue test did not say in which cycle its terms are counted. Read
+       from a register updated one edge late, an offer and an SOP in
+       consecutive cycles commit 33 entries and a compliant packet's
+       descriptor goes pending
+     - Moderate
+     - The test is one equation on the states and pending flags of the same
+       cycle, with the descriptor being written and the admissions in
+       flight kept back
+     - Assertion in the bench on every cycle: queued, being written and
+       reserved entries at most 32, and no descriptor pending for a
+       compliant source. Bench run short_backpressure
+   * - 28
+     - The source rule was ambiguous with a channel listed twice in the
+       calendar, and an SOP in flight during a disabling write is dropped
+     - Moderate
+     - The rule counts from the EOP of every earlier packet of the channel,
+       and a word that leaves while a packet of the channel is open allows
+       none. Packets of a disabled channel are outside the no-loss rule
+     - Bench run short_backpressure with a calendar that lists a channel
+       twice
+   * - 29
+     - ``u_data_gate`` takes ``phy_valid`` straight from its pin, and a late
+       enable would store the previous word while ``i0_valid`` is set
+     - Moderate
+     - The gate is placed with the I0 registers and its enable path is timed
+       with the port budget like the I0 registers' inputs
+     - Sign-off timing and flat timing at the slow corner. Assertion in the
+       bench that I0 holds the PHY word of the cycle before, with the first
+       word after 100 idle cycles and ``phy_valid`` toggling
+   * - 30
+     - The root gates add 0.3 to 0.45 ns in series, and the insertion and
+       skew split was not redone
+     - Moderate
+     - The split is taken from the built tree, root gates included
+     - The partition's clock-tree report and the own clock-tree check over
+       both levels (skew 0.7 ns, insertion 5.1 ns)
+   * - 31
+     - Writing the FIFO status's pool and decision registers only where
+       their next value differs puts a compare after the longest logic
+     - Moderate
+     - Those groups stay on the free-running clock. Only registers whose
+       change has a registered cause are gated
+     - Sign-off timing. Bench runs idle and overflow
+   * - 32
+     - A time base that counts only while a channel waits moves expiries by
+       a cycle, and timer values 0 and 1023 were not stated
+     - Minor
+     - The per-channel offer and hold timers are kept as they were
+     - Bench runs idle and config
+   * - 33
+     - Output registers without a reset stay unknown behind a shut gate
+       after reset, and ``ahb_hresp`` could stay at 1 after an error
+     - Minor
+     - Every control output has a reset, and the AHB gate stays open until
+       ``ahb_hresp`` is back at 0
+     - Own check of known control outputs after reset. Bench run config
+       (an error response followed by idle cycles)
+   * - 34
+     - The idle run did not cover a word, an access, a counter read, a
+       credit or ``np_ready`` after every gate had closed, or a reset with
+       the gates shut
+     - Minor
+     - Bench runs added for them
+     - Bench runs idle_wake and reset_idle
+   * - 35
+     - Each bank has two clock pins, so eight SRAM clock pins hang on
+       ``u_buffer_gate``, and their balance to the registers was not stated
+     - Minor
+     - Both ports of every bank are behind ``u_buffer_gate``, and the flow's
+       SRAM clock balancing covers all eight pins
+     - The partition's clock-tree report (SRAM clock pins within 0.05 ns of
+       the mean register arrival)

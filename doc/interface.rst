@@ -195,6 +195,17 @@ of the partition pins of the same name below.
      - Chains 0 to 15 are the partitions' (port N uses bits 4N+3 to 4N),
        16 to 18 the top's core domain, 19 the fabric domain
 
+Clock gating at the top
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The statistics engine, each port's band stages, the core side of the AHB
+crossing and the AHB slave have their clocks stopped while they have no
+work. Nothing of this is visible at the ports. Every AHB transfer is taken in
+the cycle it is presented, and ``ahb_hreadyout``, ``ahb_hresp``, the wait
+states, the ERROR cases, the counter values and the reset timing are as this
+document states them with or without the gating. ``scan_en`` at 1 clocks
+every register.
+
 Partition ``s4rx_port``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,6 +300,21 @@ All pins use ``core_clk``. Every output comes straight from a register, except
      - 1
      - Adds one event credit for each cycle it is high
 
+Clock gating in the partition
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each unit of the partition has its clock stopped while it has no work, and
+only the FIFO status (its calendar and offer timing) and the register that
+samples ``phy_valid`` run on every cycle.
+No cycle is lost. A PHY word is taken on the edge that samples ``phy_valid``,
+``cfg_req`` and ``st_credit`` on the edge that samples them, and ``np_ready``
+on every edge while ``np_valid`` is 1, so every latency, rate and register
+timing in this document holds unchanged, the first word after any idle time
+included. ``PORT_INFO`` reads the same free pages and queue occupancy. The
+one change of behaviour is that the offer pointer of the FIFO status stays
+where it is while no channel is eligible (see Admission states). ``scan_en``
+at 1 clocks every register.
+
 
 Words and packets
 -----------------
@@ -360,7 +386,7 @@ to its EOP and it is counted once as a discard of its channel.
    * - No free page at its SOP
      - Dropped, one discard
    * - SOP on a channel with no reservation (IDLE, see FIFO status) that
-       the pool cannot hold
+       the pool of pages or queue entries cannot hold
      - Dropped, one discard
    * - No free page later in the packet
      - Queued as discarded at once, rest dropped to EOP, one discard
@@ -391,7 +417,11 @@ pending descriptor, chosen round-robin among the channels that hold one.
 An EOP that finds the queue full leaves its descriptor pending in the
 channel's context. The channel then reports satisfied and its later packets
 are dropped, one discard each, until the descriptor is queued. No descriptor
-is ever lost.
+is ever lost. Because every admitted packet holds a queue entry (see
+Admission states), only a packet started against the source requirements
+can find the queue full. A packet closed by a disabling write in a cycle in
+which another descriptor is written also waits as pending until the queue
+takes it, and its entry stays counted as reserved meanwhile.
 
 The reader streams a good or marked packet through a skid buffer that covers
 its read pipeline, so ``np_ready`` low never loses a word. While ``np_valid``
@@ -433,41 +463,61 @@ Admission states
 ~~~~~~~~~~~~~~~~
 
 ``maxpages(c)`` is the channel's maximum length divided by 64 and rounded up,
-and at most 128. Each channel has an admission state and a reservation. The
-pool test below always means that the free pages, less every channel's
-reservation and less the reservations still in flight, hold the pages asked
-for.
+and at most 128. Each channel has an admission state and a reservation of
+pages and of one completion queue entry. Every packet needs one queue entry
+for its descriptor, whatever its length, so the queue is reserved like the
+pages and a short packet behind a stalled NP core finds its entry as a long
+one finds its pages.
+
+The pool test below always covers both resources:
+
+- pages: the free pages, less every channel's page reservation and less the
+  page reservations still in flight, hold the pages asked for,
+- queue: the 32 entries, less the descriptors in the queue, less a
+  descriptor being written into it, less one entry for every channel in
+  OFFERED, OPEN or HOLD or with a pending descriptor, and less one entry each
+  for an SOP without a reservation that may be admitted in this cycle and for
+  one admitted in the cycle before, hold one more entry.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 12 22 16 50
 
    * - State
-     - Reservation
+     - Pages reserved
+     - Queue entries
      - Left by
    * - IDLE
+     - 0
      - 0
      - OFFERED at an offer. OPEN at an SOP that passes the pool test
    * - OFFERED
      - ``maxpages``
+     - 1
      - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` without an SOP, or when
        the queue reaches ``QUEUE_HIGH``
    * - OPEN
      - ``maxpages`` less the pages its open packet holds, not below 0
+     - 1
      - OFFERED or IDLE when the packet closes
    * - HOLD
      - ``maxpages``
+     - 1
      - OPEN at an SOP, IDLE after ``HOLD_CYCLES``
 
 HOLD is entered only from OFFERED, so every reservation was granted by a pool
-test.
+test. An OPEN channel's entry is the one its descriptor takes at the close.
+Queued descriptors, the descriptor being written and reserved entries
+together never exceed 32, so a packet admitted through the pool test always
+finds a queue entry at its EOP.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled, and has neither a pending descriptor nor an open packet. The
 pointer stops on the first eligible channel it reaches and stays there until
-that channel is offered or stops being eligible. The channel is offered when
-the queue holds fewer than ``QUEUE_HIGH`` descriptors and the pool test for
-``maxpages(c)`` passes. At most one new offer is made in any 4 cycles.
+that channel is offered or stops being eligible. While no channel is eligible
+the pointer stays where it is. The channel is offered when the queue holds
+fewer than ``QUEUE_HIGH`` descriptors and the pool test for ``maxpages(c)``
+pages and one entry passes. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write. The channel goes back to OFFERED when
@@ -476,7 +526,9 @@ all of these hold, and to IDLE otherwise:
 - the channel is enabled and has no pending descriptor,
 - the queue holds fewer than ``QUEUE_HIGH`` descriptors,
 - the pool test passes for the closed packet's pages and one more, which
-  restores a full reservation while the closed packet waits to be read,
+  restores a full reservation while the closed packet waits to be read, and
+  for one queue entry, since the closed packet's descriptor takes the entry
+  that its reservation held,
 - no channel waits at the pointer for an offer that the pool cannot hold.
 
 The last rule makes offers rotate. Without it, channels that stream packets
@@ -484,12 +536,12 @@ back to back would take every page that is freed, and a waiting channel
 would never be offered.
 
 SOP without a reservation. An SOP on an IDLE channel opens a packet only if
-the pool test passes for the reservation it needs, else the packet is
-dropped whole and counted once as a discard. It is never cut short. The test
-asks for ``M`` pages, the bitwise OR of ``maxpages`` over the port's
-channels, which equals ``maxpages`` when the channels share one maximum.
-Because the admission of an SOP reaches the pool only one cycle later, the
-test also keeps back the pages that may go in that cycle:
+the pool test passes for the reservation it needs, else the packet is dropped
+whole and counted once as a discard. It is never cut short. The test asks for
+one queue entry and ``M`` pages, the bitwise OR of ``maxpages`` over the
+port's channels, which equals ``maxpages`` when the channels share one
+maximum. Because the admission of an SOP reaches the pool only one cycle
+later, the test also keeps back the pages that may go in that cycle:
 
 - ``M`` for an SOP that may be admitted in the same cycle on another channel,
 - one page for a one-word packet admitted in the cycle before,
@@ -499,15 +551,18 @@ test also keeps back the pages that may go in that cycle:
   packet plus one for a close that may go back to OFFERED in the next cycle.
 
 An SOP without a reservation is therefore always dropped when the free pages
-less every reservation are below ``maxpages(c)``, and always admitted when
-they are at least ``2 M + W + P + 2``, where ``W`` is ``maxpages`` of the
-channel at the pointer and ``P`` the pages of the largest open packet. Both
-outcomes are possible in between.
+less every reservation are below ``maxpages(c)``, or when no queue entry is
+left beyond the queued descriptors and the reserved entries. It is always
+admitted when the pages are at least ``2 M + W + P + 2``, where ``W`` is
+``maxpages`` of the channel at the pointer and ``P`` the pages of the largest
+open packet, and at least 4 entries are left. Both outcomes are possible in
+between.
 
 SOP right after its channel's EOP. The close is seen by the admission logic
 one cycle after the EOP, so an SOP of that channel in the next cycle is
 judged in advance. If the close can go back to OFFERED by the rules above,
-with the pool test for the packet's pages and one more, the SOP is taken on
+with the pool test for the packet's pages and one more and for one queue
+entry, the SOP is taken on
 that offer and the close does go to OFFERED. Otherwise the SOP is judged as
 on an IDLE channel. Two or more cycles after the EOP the channel's new state
 decides.
@@ -520,8 +575,8 @@ with its offer and hold timers.
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered and every close goes to IDLE, so the other
 reservations only lapse: an unused offer within ``OFFER_CYCLES +
-HOLD_CYCLES + 8`` cycles, an open packet's at its close, and the pages of
-queued packets as they are read. With these bounds:
+HOLD_CYCLES + 8`` cycles, an open packet's at its close, and the pages and
+queue entries of queued packets as they are read. With these bounds:
 
 - a channel that stays eligible while the pool holds every reservation is
   offered within ``4 * CHANNELS`` cycles,
@@ -568,30 +623,71 @@ most three cycles earlier. While the partition is in reset ``fs_stat`` holds
 Source requirements
 ~~~~~~~~~~~~~~~~~~~
 
-No compliant packet runs out of pages and nothing deadlocks when the source
-keeps two rules:
+A source loses no good packet, at any packet length and under any NP
+back-pressure, and nothing deadlocks, when it keeps these rules on every
+channel c:
 
-- It starts a packet on channel c only on a status word of c that reads
-  starving or hungry.
-- Its status loop L, from a status word leaving ``fs_stat`` to an SOP started
+- A status word of c that reads starving or hungry allows exactly one packet
+  start (one SOP) on c. A packet starts only on such a word, and no word
+  allows a second SOP.
+- The word that allows an SOP left ``fs_stat`` at least 8 cycles after the
+  EOP of c's previous packet was sampled at the PHY pins, so it shows the
+  state that the close led to.
+- The status loop L, from a status word leaving ``fs_stat`` to an SOP started
   on it arriving at the PHY pins, is at most ``HOLD_CYCLES - SLOTS - 8``
   cycles (40 with the reset values).
 
-The bound follows from the worst case. A channel enters HOLD and waits up to
-``SLOTS + 2`` cycles for its slot, and the status word may be three cycles
-old. The source still acts on the older status for L cycles, the SOP reaches
-the admission logic at most two cycles after the pins, and one cycle is kept
-for the hold timer. The sum must stay within ``HOLD_CYCLES``.
+The words of a started packet may follow at any rate and on any status. The
+design does not report satisfied for an open packet of a compliant source, so
+a source that also stops on satisfied loses nothing. The source's MaxBurst
+settings do not affect correctness, only how the link is shared between
+channels. Note that one SOP per status word limits a channel to one packet
+per calendar slot, so a port that must carry one-word packets at one word per
+cycle gives its channels more than one slot each in ``CALENDAR``.
 
-A compliant source can still lose a packet whole. While a packet is open its
-channel reads starving or hungry, and the source may start the next packet of
-that channel on such a status word after the close has moved the channel to
-IDLE. That SOP is then judged as one without a reservation (see Admission
-states), and a packet that the pool cannot hold is dropped and counted once
-as a discard. This happens only when the pool or the queue is near its limit.
+The 8 cycles follow from the pipeline. An EOP sampled at the pins on edge 0
+closes its context on edge 1, the close is seen by the admission logic on
+edge 2 (edge 3 for a one-word packet, which is seen through its page grant),
+the admission state changes on that edge, and a status word reports a state
+of at most three cycles earlier. A word that leaves ``fs_stat`` on edge 6 or
+later therefore shows OFFERED, which holds a reservation, or IDLE, which reads
+satisfied, and the rule keeps two cycles of margin.
 
-The source's MaxBurst settings do not affect correctness, only how the link
-is shared between channels.
+The loop bound follows from the worst case of HOLD. A channel enters HOLD and
+waits up to ``SLOTS + 2`` cycles for its slot, and the status word may be
+three cycles old. The source still acts on the older status for L cycles, the
+SOP reaches the admission logic at most two cycles after the pins, and one
+cycle is kept for the hold timer. The sum must stay within ``HOLD_CYCLES``.
+
+With these rules every SOP finds its channel OFFERED or HOLD, so its
+reservation of ``maxpages`` pages and one queue entry is in place. The packets
+that one status loop can still bring after the status turns satisfied are
+therefore bounded by the reservations, at most one per channel, and they fit
+by construction. The queue bound is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Descriptors queued, being written and reserved, at any time
+     - At most 32
+   * - Descriptors that can wait in the queue while every channel holds a
+       reservation
+     - At least ``32 - CHANNELS - 3`` (21 at ``CHANNELS`` = 8)
+   * - Packets a compliant source can have in flight after its channel's
+       last reservation was granted
+     - One per channel
+   * - Descriptor of a compliant packet left pending
+     - Never
+
+A source that breaks the first or second rule can lose a packet whole. It may,
+for example, start a packet on the hungry status of an open packet after that
+packet's close has moved the channel to IDLE. That SOP is judged as one
+without a reservation, and a packet that the pool or the queue cannot hold is
+dropped and counted once as a discard. A source that breaks the third rule
+can find a HOLD lapsed in the same way.
 
 Two cases are not covered. A packet that passes its maximum under the mark
 policy, and a raised maximum on a channel that is OFFERED, OPEN or HOLD, add
@@ -601,8 +697,8 @@ pages. Maximum lengths should be changed while the channel is disabled.
 Reset values of the thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reservations, not the thresholds, keep the pool from running out. We
-chose the reset values as follows.
+The reservations, not the thresholds, keep the pool and the queue from
+running out. We chose the reset values as follows.
 
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
@@ -612,12 +708,25 @@ chose the reset values as follows.
 - ``HOLD_CYCLES`` = 64 covers a status loop of 40 cycles at ``SLOTS`` = 16.
 - ``OFFER_CYCLES`` = 256 lets the source serve the other 15 channels with
   bursts of up to 16 words before it starts the offered packet.
-- ``QUEUE_HIGH`` = 16 leaves 16 of the 32 queue entries for the descriptors
-  that arrive after offers stop: the packets already open and those the
-  source starts within one status loop. A loop of 64 cycles at one word per
-  cycle carries at most 16 packets of 64 bytes or more. Shorter packets
-  behind a blocked reader can fill the queue, and then the full-queue rule
-  applies.
+- ``QUEUE_HIGH`` = 32 sets no limit of its own. The queue entries are
+  reserved, so the queue cannot overflow whatever the packet length, and a
+  lower value only stops offers earlier (for example to bound the delay of
+  packets behind a slow NP core).
+
+The worst case for the queue is the shortest packet. With ``np_ready`` low,
+every channel sending 16-byte packets and a maximum of at most 64 bytes (one
+page), each packet takes one page and one entry, so the queue runs out long
+before the 128 pages. Every close then
+needs one new entry to go back to OFFERED. Once the queued descriptors, the
+descriptor being written, the reserved entries and the keep-back reach 32, a
+closing channel goes to IDLE and every status word of it that leaves
+``fs_stat`` from 6 cycles after its EOP was sampled reads satisfied.
+A compliant source starts nothing more on it, and every packet already
+started holds its reservation. No packet is dropped, and the queue fills to
+at most 32 descriptors. When ``np_ready`` rises the reader empties the queue,
+entries return to the pool, and offers resume in pointer order. With the
+reset maximum of 1,518 bytes (24 pages) the pages run out first, after fewer
+than eight queued packets, and the same holds for them.
 
 Traffic the store sustains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,6 +755,8 @@ m and q pages waiting to be read this needs (n - 1) m + q + m <= 128.
        packet, four channels are open and the fifth waits at the pointer
 
 The sustained workload therefore sets every channel's maximum to 448 bytes.
+Queue entries do not limit this traffic while the reader keeps up, since at
+most ``CHANNELS`` of the 32 are reserved at any time.
 
 
 Port registers
@@ -710,7 +821,7 @@ ended sees the new value.
    * - 0x042
      - ``QUEUE_HIGH``
      - [5:0] RW
-     - 16
+     - 32
      - Queue occupancy at which offers stop
    * - 0x043
      - ``PORT_INFO``
