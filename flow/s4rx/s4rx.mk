@@ -88,3 +88,19 @@ $(TOP)/s4rx.placed.png: $(TOP)/s4rx.placed.def scripts/layout_picture.tcl
 
 clean-top:
 	rm -rf $(TOP)
+
+# LAYOUT PICTURES
+# Drawn from the merged GDS and the final DEFs into the documents: the README's picture of the top
+# and the plan's picture of the routed partition.
+.PHONY: layout-pictures
+PYTHON_EXE ?= /opt/eda/bin/python
+layout-pictures: doc/images/s4rx_layout.png doc/images/s4rx_port_layout.png
+
+doc/images/s4rx_layout.png: $(TOP_RESULTS)/6_final.odb scripts/layout_picture.py
+	LAYOUT_GDS=$(TOP_RESULTS)/6_final.gds LAYOUT_DEF=$(TOP)/s4rx.final.def LAYOUT_PNG=$@ LAYOUT_WIDTH=1000 \
+	  PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/layout_picture.py
+
+doc/images/s4rx_port_layout.png: $(BUILD)/s4rx_port/results/ihp-sg13g2/s4rx_port/base/6_final.odb scripts/layout_picture.py
+	LAYOUT_GDS=$(BUILD)/s4rx_port/results/ihp-sg13g2/s4rx_port/base/6_final.gds \
+	  LAYOUT_DEF=$(BUILD)/s4rx_port/s4rx_port.final.def LAYOUT_PNG=$@ LAYOUT_WIDTH=450 \
+	  PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/layout_picture.py
