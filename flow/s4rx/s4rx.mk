@@ -104,3 +104,9 @@ doc/images/s4rx_port_layout.png: $(BUILD)/s4rx_port/results/ihp-sg13g2/s4rx_port
 	LAYOUT_GDS=$(BUILD)/s4rx_port/results/ihp-sg13g2/s4rx_port/base/6_final.gds \
 	  LAYOUT_DEF=$(BUILD)/s4rx_port/s4rx_port.final.def LAYOUT_PNG=$@ LAYOUT_WIDTH=450 \
 	  PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/layout_picture.py
+
+# PLACED INSTANCES
+# Final instances of both levels by kind, fill left out, and their total over four partitions and the top.
+.PHONY: instance-counts
+instance-counts: $(TOP)/s4rx.final.def
+	python3 scripts/instance_counts.py $(BUILD)/s4rx_port/s4rx_port.final.def $< | tee $(TOP)/instance_counts.rpt
