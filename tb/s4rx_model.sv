@@ -85,6 +85,7 @@ package s4rx_model_pkg;
 
     // activity
     int accepted_words;
+    longint stored_bytes;                    // bytes of words taken into a packet
     int delivered_packets;
     int delivered_words;
     int lost_packets;
@@ -118,6 +119,7 @@ package s4rx_model_pkg;
       end
       completion.delete();
       accepted_words = 0;
+      stored_bytes = 0;
       delivered_packets = 0;
       delivered_words = 0;
       lost_packets = 0;
@@ -186,6 +188,7 @@ package s4rx_model_pkg;
 
     function void accept_word(phy_word_t word);
       int c;
+      int bytes;
       int running;
       if (!word.valid)
         return;
@@ -232,7 +235,8 @@ package s4rx_model_pkg;
       end
 
       // word of the open packet
-      running = open_packet[c].length + (word.eop ? ((word.bytes == 0) ? 16 : word.bytes) : 16);
+      bytes = word.eop ? ((word.bytes == 0) ? 16 : word.bytes) : 16;
+      running = open_packet[c].length + bytes;
       open_packet[c].length = running;
       open_packet[c].words.push_back(word.data);
       if (word.dip4_err)
@@ -247,6 +251,7 @@ package s4rx_model_pkg;
         end
         failed[c] = 1;
       end
+      stored_bytes += bytes;
       if (word.eop) begin
         if (word.abort || running < min_len[c] || running > max_len[c])
           failed[c] = 1;

@@ -211,6 +211,7 @@ module s4rx_tb;
   s4rx_packet rx_packet [PORTS];
   bit         rx_stalled [PORTS];
   np_word_t   rx_held [PORTS];
+  bit         rx_known [PORTS];        // rx_held holds the last cycle's outputs
   int         ready_percent [PORTS];
   longint     stall_until [PORTS];
   longint     np_sops [PORTS];
@@ -221,6 +222,7 @@ module s4rx_tb;
   longint     window_cycles = 0;
   longint     busy_cycles [PORTS];
   longint     input_cycles [PORTS];
+  longint     input_bytes [PORTS];     // packet bytes stored during the window
 
   // counter polling
   bit         polling = 0;
@@ -242,6 +244,7 @@ module s4rx_tb;
       rx_packet[p] = null;
       rx_stalled[p] = 0;
       rx_held[p] = '0;
+      rx_known[p] = 0;
       ready_percent[p] = 100;
       stall_until[p] = 0;
       np_sops[p] = 0;
@@ -308,6 +311,7 @@ module s4rx_tb;
     if (!sink_check[p]) begin
       rx_packet[p] = null;
       rx_stalled[p] = 0;
+      rx_known[p] = 0;
       return;
     end
     if ($isunknown(np_valid[p])) begin
@@ -320,8 +324,13 @@ module s4rx_tb;
       else if (now !== rx_held[p])
         bench_fail($sformatf("port %0d np word changed while np_ready was low", p));
     end
+
+    // An idle NP port keeps the last word on its outputs, so that the bus does not toggle.
+    if (rx_known[p] && !np_valid[p] && now !== rx_held[p])
+      bench_fail($sformatf("port %0d np word changed while np_valid was low: %h after %h", p, now, rx_held[p]));
     rx_stalled[p] = np_valid[p] && !np_ready[p];
     rx_held[p] = now;
+    rx_known[p] = 1;
     if (np_valid[p] && np_ready[p]) begin
       if (measuring)
         busy_cycles[p]++;
@@ -814,6 +823,13 @@ module s4rx_tb;
     return busy_cycles[p] * 128.0 / (window_cycles * core_period);
   endfunction
 
+  // Packet bytes that the port took into packets at its PHY pins, over the window.
+  function automatic real port_in_gbps(int p);
+    if (window_cycles == 0)
+      return 0.0;
+    return input_bytes[p] * 8.0 / (window_cycles * core_period);
+  endfunction
+
   function automatic real slowest_gbps();
     real slowest;
     slowest = port_gbps(0);
@@ -860,6 +876,7 @@ module s4rx_tb;
     for (int p = 0; p < PORTS; p++) begin
       busy_cycles[p] = 0;
       input_cycles[p] = 0;
+      input_bytes[p] = -model[p].stored_bytes;
     end
     window_cycles = 0;
     measuring = 1;
@@ -868,6 +885,8 @@ module s4rx_tb;
       @(posedge core_clk);
     measuring = 0;
     closed = $realtime;
+    for (int p = 0; p < PORTS; p++)
+      input_bytes[p] += model[p].stored_bytes;
     $display("window: %0d cycles from %.1f ns to %.1f ns, from the first time every channel of every port had delivered a packet to the first time a channel ran out of packets",
              window_cycles, opened, closed);
   endtask
@@ -877,6 +896,7 @@ module s4rx_tb;
   task automatic run_workload();
     int used;
     real gbps;
+    real in_gbps;                      // slowest port's accepted input rate
     realtime opened;
     realtime closed;
     watchdog_limit = 60000;
@@ -903,10 +923,15 @@ module s4rx_tb;
 
     measure_window(used, 20000, opened, closed);
     gbps = slowest_gbps();
-    for (int p = 0; p < PORTS; p++)
-      $display("port %0d: %0d of %0d window cycles busy, %.3f Gb/s, %0d input words", p, busy_cycles[p], window_cycles,
-               port_gbps(p), input_cycles[p]);
+    in_gbps = port_in_gbps(0);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d of %0d window cycles busy, %.3f Gb/s, %0d input words, %.3f Gb/s taken in", p, busy_cycles[p],
+               window_cycles, port_gbps(p), input_cycles[p], port_in_gbps(p));
+      if (port_in_gbps(p) < in_gbps)
+        in_gbps = port_in_gbps(p);
+    end
     $display("FIGURE port_gbps %.3f", gbps);
+    $display("FIGURE port_in_gbps %.3f", in_gbps);
     $display("FIGURE window_start_ns %.1f", opened);
     $display("FIGURE window_end_ns %.1f", closed);
     if (gbps < 15.1)
@@ -1862,6 +1887,123 @@ module s4rx_tb;
     wait_cycles(400);
   endtask
 
+  // A close and the offer at the pointer that the pool can hold one at a time. Channel 3 (64 pages) waits
+  // at the pointer while a full queue stops every decision, and channel 1 holds an open packet of 40
+  // pages. Channel 0 is disabled with a maximum of 8,192 bytes, so that no SOP without a reservation is
+  // ever admitted. The reader is released, and channel 1's EOP follows at an offset that moves one cycle
+  // per trial. Only a close in the first cycle in which the queue is below QUEUE_HIGH again finds no
+  // channel refused at the pointer, and it must go back to OFFERED. Every other close goes to IDLE,
+  // because channel 3 is offered first or the queue is still full. A one-word packet on channel 1
+  // shortly after the EOP tells the two apart: an OFFERED or HOLD channel takes it, an IDLE one drops it.
+  localparam int CLOSING = 1;
+  localparam int FILLER = 2;
+  localparam int WAITING = 3;
+
+  task automatic precedence_trial(int offset [PORTS], output bit taken [PORTS]);
+    int lost [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      set_channel(p, FILLER, 1, 0);
+      reg_write(p, QUEUE_HIGH, 16);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int waited;
+      waited = 0;
+      do begin
+        wait_pass(p);
+        waited++;
+      end while ((phy[p].last_pass[CLOSING] === SATISFIED || phy[p].last_pass[FILLER] === SATISFIED) && waited < 40);
+      if (waited >= 40)
+        bench_fail($sformatf("port %0d channels %0d and %0d not offered before a trial", p, CLOSING, FILLER));
+    end
+
+    // the reader holds a packet, one descriptor fills the queue, channel 1 stays open
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 100000;
+      reg_write(p, QUEUE_HIGH, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      script_packet(p, FILLER, 128);
+      script_packet(p, CLOSING, 2544, 0, -1, 1, 0);
+      script_gap(p, 4);
+      script_packet(p, FILLER, 16);
+    end
+    wait_sent(500);
+    for (int p = 0; p < PORTS; p++)
+      set_channel(p, FILLER, 0, 0);
+    wait_cycles(60);
+
+    // release, close and probe
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 12;
+      script_gap(p, offset[p]);
+      script_packet(p, CLOSING, 16, 0, -1, 0, 1);
+      script_gap(p, 8);
+      model[p].lossy[CLOSING] = 1;
+      script_packet(p, CLOSING, 16);
+      lost[p] = model[p].lost_packets;
+    end
+    wait_sent(200);
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++)
+      model[p].lossy[CLOSING] = 0;
+    wait_quiet(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].finish();
+      taken[p] = (model[p].lost_packets == lost[p]);
+    end
+  endtask
+
+  // The sweep finds the one offset that must be taken. The two offsets after it are tried again, since a
+  // pointer channel offered late shows there only in some phases of the offer spacing.
+  task automatic check_close_precedence();
+    int offset [PORTS];
+    bit taken [PORTS];
+    int total [PORTS];
+    int first [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      phy[p].obey_status = 0;
+      reg_write(p, STATUS_TIMING, {6'd0, 10'd1023, 6'd0, 10'd32});
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, c == CLOSING || c == FILLER || c == WAITING, 0);
+      set_length(p, 0, 1, 8192);
+      set_length(p, CLOSING, 1, 2560);
+      set_length(p, FILLER, 1, 256);
+      set_length(p, WAITING, 1, 4096);
+      total[p] = 0;
+      first[p] = -1;
+    end
+    wait_cycles(400);
+
+    for (int trial = 0; trial < 30; trial++) begin
+      for (int p = 0; p < PORTS; p++)
+        offset[p] = (trial < 24 || first[p] < 0) ? trial % 24 : first[p] + 1 + trial % 2;
+      precedence_trial(offset, taken);
+      for (int p = 0; p < PORTS; p++)
+        if (taken[p]) begin
+          total[p]++;
+          if (first[p] < 0)
+            first[p] = offset[p];
+        end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      $display("close precedence: port %0d took the probe in %0d of 30 trials, first at offset %0d", p, total[p], first[p]);
+      if (total[p] != 1)
+        bench_fail($sformatf("port %0d: a close against the first decision after a full queue went back to OFFERED in %0d trials, expected exactly one",
+                             p, total[p]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, STATUS_TIMING, 32'h0100_0040);
+      reg_write(p, QUEUE_HIGH, 16);
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, 1518);
+        set_channel(p, c, 1, 0);
+      end
+      phy[p].obey_status = 1;
+    end
+    wait_cycles(400);
+  endtask
+
   // An SOP in HOLD has its reservation and must be taken. Offers of 16 cycles and holds of 200 put every
   // channel in HOLD soon after it is seen offered, and a packet then follows on that channel.
   task automatic check_hold_sop();
@@ -2226,6 +2368,7 @@ module s4rx_tb;
     run_config_status();
     check_calendar();
     check_close_admission();
+    check_close_precedence();
     check_hold_sop();
     check_exact_fit();
     check_full_count();
