@@ -37,8 +37,9 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # CLOCK GATES
 # Register enables of at least eight bits become clock gates with a test enable, which the layout puts
-# on scan_en. Registers behind a gate of the RTL keep their multiplexers.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates
+# on scan_en. They hang below the RTL's root gates, so every unit's registers behind them are gated too;
+# -not_behind_gates would leave every register behind a root gate with its multiplexer.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 synthesize -stages $out/stages
 write_netlist $out/$top.v
