@@ -6,6 +6,7 @@ module s4rx_alloc (
   input  wire       take,
   output wire       ready,
   output wire [6:0] page,
+  output wire       full,            // both prefetch entries hold a page
 
   input  wire       free_en,
   input  wire [6:0] free_page,
@@ -75,6 +76,7 @@ module s4rx_alloc (
 
   assign ready = head_valid;
   assign page = head_page;
+  assign full = head_valid & tail_valid;
 
   // BITMAP
 
@@ -101,7 +103,9 @@ module s4rx_alloc (
     end else begin
       free_pages <= free_pages + {7'd0, free_en} - {7'd0, take};
       free_valid <= free_en;
-      free_valid_chan <= free_chan;
+      if (free_en) begin
+        free_valid_chan <= free_chan;
+      end
     end
   end
 

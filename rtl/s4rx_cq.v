@@ -29,15 +29,6 @@ module s4rx_cq (
 
   // ENTRIES
 
-  wire queue_clk;
-
-  s4rx_clock_gate u_queue_gate (
-    .clk       (core_clk),
-    .enable    (push),
-    .scan_en   (scan_en),
-    .gated_clk (queue_clk)
-  );
-
   genvar k;
   generate
     for (k = 0; k < 32; k = k + 1) begin : g_entry
@@ -45,8 +36,8 @@ module s4rx_cq (
       reg [27:0] entry;
 
       s4rx_clock_gate u_gate (
-        .clk       (queue_clk),
-        .enable    (write_ptr == k),
+        .clk       (core_clk),
+        .enable    (push & (write_ptr == k)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );

@@ -17,7 +17,8 @@ module s4rx_events #(
   output wire                st_discard,
   output wire [7:0]          st_count,
   output wire [19:0]         st_bytes,
-  input  wire                st_credit
+  input  wire                st_credit,
+  output wire                busy             // an update, event or credit in flight, or a delta to drain
 );
 
   // A descriptor taken by the reader shows in stats_near_full four cycles later (done_valid
@@ -45,12 +46,16 @@ module s4rx_events #(
       credit_q <= 1'b0;
     end else begin
       done_q <= done_valid;
-      done_chan_q <= done_chan;
-      done_discard_q <= done_discard;
-      done_bytes_q <= done_bytes;
       drop_q <= drop_valid;
-      drop_chan_q <= drop_chan;
       credit_q <= st_credit;
+      if (done_valid) begin
+        done_chan_q <= done_chan;
+        done_discard_q <= done_discard;
+        done_bytes_q <= done_bytes;
+      end
+      if (drop_valid) begin
+        drop_chan_q <= drop_chan;
+      end
     end
   end
 
@@ -235,6 +240,20 @@ module s4rx_events #(
   wire [CHANNELS-1:0] urgent_free = urgent & not_busy;
   wire [CHANNELS-1:0] pending_free = pending & not_busy;
   wire [CHANNELS-1:0] request = (|urgent_free) ? urgent_free : pending_free;
+
+  // The unit's clock runs while any delta waits to be drained, and on the edge after each
+  // counter update, when the near-full flags and this register see the new counts.
+  reg drain_armed_q;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_armed_q <= 1'b0;
+    end else begin
+      drain_armed_q <= done_q | drop_q | (|pending);
+    end
+  end
+
+  assign busy = credit_q | done_q | drop_q | event_q | st_valid_q | drain_armed_q;
 
   // ROUND-ROBIN PICK
   reg [CHANNELS-1:0] above_last_q;      // channels after the last one served

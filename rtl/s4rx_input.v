@@ -2,7 +2,8 @@
 module s4rx_input #(
   parameter CHANNELS = 16
 ) (
-  input  wire                   core_clk,
+  input  wire                   core_clk,      // free-running, for I0
+  input  wire                   input_clk,     // behind the input stage's root gate
   input  wire                   rst_n,
   input  wire                   scan_en,
 
@@ -48,7 +49,8 @@ module s4rx_input #(
   output reg                    grant_valid,
   output reg  [4:0]             grant_chan,
   output reg                    drop_valid,
-  output reg  [4:0]             drop_chan
+  output reg  [4:0]             drop_chan,
+  output wire                   service_due
 );
 
   integer i;
@@ -68,6 +70,21 @@ module s4rx_input #(
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       i0_valid <= 1'b0;
+    end else begin
+      i0_valid <= phy_valid;
+    end
+  end
+
+  // The word and its sideband load only with phy_valid and are used only with i0_valid.
+  s4rx_clock_gate u_data_gate (
+    .clk       (core_clk),
+    .enable    (phy_valid),
+    .scan_en   (scan_en),
+    .gated_clk (i0_data_clk)
+  );
+
+  always @(posedge i0_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       i0_chan <= 5'd0;
       i0_sop <= 1'b0;
       i0_eop <= 1'b0;
@@ -75,7 +92,6 @@ module s4rx_input #(
       i0_abort <= 1'b0;
       i0_dip4 <= 1'b0;
     end else begin
-      i0_valid <= phy_valid;
       i0_chan <= phy_chan;
       i0_sop <= phy_sop;
       i0_eop <= phy_eop;
@@ -84,13 +100,6 @@ module s4rx_input #(
       i0_dip4 <= phy_dip4_err;
     end
   end
-
-  s4rx_clock_gate u_data_gate (
-    .clk       (core_clk),
-    .enable    (phy_valid),
-    .scan_en   (scan_en),
-    .gated_clk (i0_data_clk)
-  );
 
   always @(posedge i0_data_clk) begin
     i0_data <= phy_data;
@@ -219,7 +228,8 @@ module s4rx_input #(
   // SERVICE POINTER
 
   // One channel per cycle is visited to queue its pending descriptor or to close an open
-  // packet whose channel was disabled. A word of that channel in I1 takes precedence.
+  // packet whose channel was disabled. A word of that channel in I1 takes precedence. The
+  // pointer stands still while no channel needs a visit, so that the stage's clock can stop.
   localparam integer LAST_CHAN = CHANNELS - 1;
 
   reg [4:0] service_chan;
@@ -258,6 +268,8 @@ module s4rx_input #(
     end
   end
 
+  assign service_due = (|pending_flag) | (|(open_flag & ~cfg_enable));
+
   wire service_word = i0_valid & (i0_chan == service_chan);
   wire service_slot = queue_room & ~new_desc;
   wire service_insert = service_pending & service_slot;
@@ -265,19 +277,21 @@ module s4rx_input #(
   wire service_close_push = service_close & service_slot;
   wire service_close_pend = service_close & ~service_slot;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       service_chan <= 5'd0;
-    end else if (service_chan == LAST_CHAN[4:0]) begin
-      service_chan <= 5'd0;
-    end else begin
-      service_chan <= service_chan + 5'd1;
+    end else if (service_due) begin
+      if (service_chan == LAST_CHAN[4:0]) begin
+        service_chan <= 5'd0;
+      end else begin
+        service_chan <= service_chan + 5'd1;
+      end
     end
   end
 
   // CHANNEL FLAGS
 
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_flag <= {CHANNELS{1'b0}};
       drop_flag <= {CHANNELS{1'b0}};
@@ -316,15 +330,6 @@ module s4rx_input #(
   wire [7:0]  next_count = store ? held_pages : chan_count;
   wire        next_fail = store ? fail_new : chan_fail;
 
-  wire context_clk;
-
-  s4rx_clock_gate u_context_gate (
-    .clk       (core_clk),
-    .enable    (i0_valid),
-    .scan_en   (scan_en),
-    .gated_clk (context_clk)
-  );
-
   generate
     for (k = 0; k < CHANNELS; k = k + 1) begin : g_ctx
       wire        entry_clk;
@@ -335,8 +340,8 @@ module s4rx_input #(
       reg         fail;
 
       s4rx_clock_gate u_gate (
-        .clk       (context_clk),
-        .enable    (hit[k]),
+        .clk       (input_clk),
+        .enable    (i0_valid & hit[k]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -372,9 +377,10 @@ module s4rx_input #(
   // I2 REGISTERS
 
   wire desc_next = push_new | service_insert | service_close_push;
+  wire link_next = take & ~i0_sop;
   wire desc_clk;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_en <= 1'b0;
       desc_valid <= 1'b0;
@@ -383,7 +389,7 @@ module s4rx_input #(
       drop_valid <= 1'b0;
       drop_chan <= 5'd0;
     end else begin
-      link_en <= take & ~i0_sop;
+      link_en <= link_next;
       desc_valid <= desc_next;
       grant_valid <= take;
       grant_chan <= i0_chan;
@@ -392,13 +398,15 @@ module s4rx_input #(
     end
   end
 
-  always @(posedge core_clk) begin
-    link_addr <= chan_page;
-    link_data <= page_next;
+  always @(posedge input_clk) begin
+    if (link_next) begin
+      link_addr <= chan_page;
+      link_data <= page_next;
+    end
   end
 
   s4rx_clock_gate u_desc_gate (
-    .clk       (core_clk),
+    .clk       (input_clk),
     .enable    (desc_next),
     .scan_en   (scan_en),
     .gated_clk (desc_clk)

@@ -13,15 +13,6 @@ module s4rx_link (
 
   wire [895:0] table_bits;
 
-  wire table_clk;
-
-  s4rx_clock_gate u_table_gate (
-    .clk       (core_clk),
-    .enable    (write_en),
-    .scan_en   (scan_en),
-    .gated_clk (table_clk)
-  );
-
   genvar k;
   generate
     for (k = 0; k < 128; k = k + 1) begin : g_entry
@@ -29,8 +20,8 @@ module s4rx_link (
       reg [6:0] next_page;
 
       s4rx_clock_gate u_gate (
-        .clk       (table_clk),
-        .enable    (write_addr == k),
+        .clk       (core_clk),
+        .enable    (write_en & (write_addr == k)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );

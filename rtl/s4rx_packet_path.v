@@ -85,12 +85,53 @@ module s4rx_packet_path #(
   wire [6:0]   release_page;
   wire [4:0]   release_chan;
 
+  wire         service_due;
+  wire         prefetch_full;
+  wire         buffer_write;
+  wire         reader_busy;
+
+  // ROOT CLOCK GATES
+
+  wire input_clk;
+  wire alloc_clk;
+  wire buffer_clk;
+  wire reader_clk;
+
+  s4rx_clock_gate u_input_gate (
+    .clk       (core_clk),
+    .enable    (word_valid | grant_valid | link_en | desc_valid | drop_valid | service_due),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  s4rx_clock_gate u_alloc_gate (
+    .clk       (core_clk),
+    .enable    (word_valid | link_en | release_en | free_valid | ~prefetch_full),
+    .scan_en   (scan_en),
+    .gated_clk (alloc_clk)
+  );
+
+  s4rx_clock_gate u_buffer_gate (
+    .clk       (core_clk),
+    .enable    (word_valid | buffer_write | read_en | capture_en),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  s4rx_clock_gate u_reader_gate (
+    .clk       (core_clk),
+    .enable    (desc_valid | head_valid | reader_busy),
+    .scan_en   (scan_en),
+    .gated_clk (reader_clk)
+  );
+
   // INPUT STAGE
 
   s4rx_input #(
     .CHANNELS (CHANNELS)
   ) u_input (
     .core_clk     (core_clk),
+    .input_clk    (input_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .phy_valid    (phy_valid),
@@ -129,17 +170,19 @@ module s4rx_packet_path #(
     .grant_valid  (grant_valid),
     .grant_chan   (grant_chan),
     .drop_valid   (drop_valid),
-    .drop_chan    (drop_chan)
+    .drop_chan    (drop_chan),
+    .service_due  (service_due)
   );
 
   // ALLOCATOR AND LINK TABLE
 
   s4rx_alloc u_alloc (
-    .core_clk        (core_clk),
+    .core_clk        (alloc_clk),
     .rst_n           (rst_n),
     .take            (page_take),
     .ready           (page_ready),
     .page            (page_next),
+    .full            (prefetch_full),
     .free_en         (release_en),
     .free_page       (release_page),
     .free_chan       (release_chan),
@@ -149,7 +192,7 @@ module s4rx_packet_path #(
   );
 
   s4rx_link u_link (
-    .core_clk   (core_clk),
+    .core_clk   (alloc_clk),
     .scan_en    (scan_en),
     .write_en   (link_en),
     .write_addr (link_addr),
@@ -161,7 +204,7 @@ module s4rx_packet_path #(
   // PAGE BUFFER
 
   s4rx_pagebuf u_pagebuf (
-    .core_clk   (core_clk),
+    .core_clk   (buffer_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .word_valid (word_valid),
@@ -171,13 +214,14 @@ module s4rx_packet_path #(
     .read_en    (read_en),
     .read_addr  (read_addr),
     .capture_en (capture_en),
-    .read_data  (read_data)
+    .read_data  (read_data),
+    .wr_en      (buffer_write)
   );
 
   // COMPLETION QUEUE
 
   s4rx_cq u_cq (
-    .core_clk     (core_clk),
+    .core_clk     (reader_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (desc_valid),
@@ -202,7 +246,7 @@ module s4rx_packet_path #(
   s4rx_reader #(
     .CHANNELS (CHANNELS)
   ) u_reader (
-    .core_clk        (core_clk),
+    .core_clk        (reader_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
@@ -233,7 +277,8 @@ module s4rx_packet_path #(
     .done_chan       (done_chan),
     .done_discard    (done_discard),
     .done_bytes      (done_bytes),
-    .stats_near_full (stats_near_full)
+    .stats_near_full (stats_near_full),
+    .busy            (reader_busy)
   );
 
 endmodule

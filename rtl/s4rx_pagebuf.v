@@ -12,12 +12,12 @@ module s4rx_pagebuf (
   input  wire         read_en,
   input  wire [8:0]   read_addr,
   input  wire         capture_en,
-  output wire [127:0] read_data
+  output wire [127:0] read_data,
+  output reg          wr_en
 );
 
   // WRITE REGISTERS
 
-  reg       wr_en;
   reg [8:0] wr_addr;
 
   always @(posedge core_clk or negedge rst_n) begin
@@ -26,7 +26,9 @@ module s4rx_pagebuf (
       wr_addr <= 9'd0;
     end else begin
       wr_en <= write_en;
-      wr_addr <= write_addr;
+      if (write_en) begin
+        wr_addr <= write_addr;
+      end
     end
   end
 

@@ -70,6 +70,26 @@ module s4rx_port #(
   wire                   drop_valid;
   wire [4:0]             drop_chan;
   wire [CHANNELS-1:0]    stats_near_full;
+  wire                   regs_busy;
+  wire                   events_busy;
+
+  // ROOT CLOCK GATES
+  wire regs_clk;
+  wire events_clk;
+
+  s4rx_clock_gate u_regs_gate (
+    .clk       (core_clk),
+    .enable    (cfg_req | regs_busy),
+    .scan_en   (scan_en),
+    .gated_clk (regs_clk)
+  );
+
+  s4rx_clock_gate u_events_gate (
+    .clk       (core_clk),
+    .enable    (st_credit | done_valid | drop_valid | events_busy),
+    .scan_en   (scan_en),
+    .gated_clk (events_clk)
+  );
 
   // PACKET PATH
   s4rx_packet_path #(
@@ -122,7 +142,7 @@ module s4rx_port #(
     .CHANNELS (CHANNELS),
     .SLOTS    (SLOTS)
   ) u_regs (
-    .core_clk         (core_clk),
+    .core_clk         (regs_clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .cfg_req          (cfg_req),
@@ -142,7 +162,8 @@ module s4rx_port #(
     .cfg_queue_high   (cfg_queue_high),
     .cfg_calendar     (cfg_calendar),
     .free_pages       (free_pages),
-    .queue_count      (queue_count)
+    .queue_count      (queue_count),
+    .busy             (regs_busy)
   );
 
   // FIFO STATUS
@@ -178,7 +199,7 @@ module s4rx_port #(
   s4rx_events #(
     .CHANNELS (CHANNELS)
   ) u_events (
-    .core_clk        (core_clk),
+    .core_clk        (events_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .done_valid      (done_valid),
@@ -193,7 +214,8 @@ module s4rx_port #(
     .st_discard      (st_discard),
     .st_count        (st_count),
     .st_bytes        (st_bytes),
-    .st_credit       (st_credit)
+    .st_credit       (st_credit),
+    .busy            (events_busy)
   );
 
   assign scan_out = 4'b0000;

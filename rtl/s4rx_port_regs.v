@@ -25,7 +25,8 @@ module s4rx_port_regs #(
   output wire [5:0]             cfg_queue_high,
   output wire [SLOTS*5-1:0]     cfg_calendar,
   input  wire [7:0]             free_pages,
-  input  wire [5:0]             queue_count
+  input  wire [5:0]             queue_count,
+  output wire                   busy           // a request or its answer in flight
 );
 
   localparam [9:0] CTRL_BASE     = 10'h000;
@@ -264,5 +265,6 @@ module s4rx_port_regs #(
 
   assign cfg_ack = ack_q;
   assign cfg_rdata = rdata_q;
+  assign busy = req_q | ack_q;
 
 endmodule

@@ -39,7 +39,8 @@ module s4rx_reader #(
   output reg  [4:0]          done_chan,
   output reg                 done_discard,
   output reg  [13:0]         done_bytes,
-  input  wire [CHANNELS-1:0] stats_near_full
+  input  wire [CHANNELS-1:0] stats_near_full,
+  output wire                busy              // work in the reader or its read pipeline
 );
 
   integer i;
@@ -110,7 +111,7 @@ module s4rx_reader #(
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_held <= 7'd0;
-    end else if (read_addr[1:0] != 2'b11) begin
+    end else if (active && read_addr[1:0] != 2'b11) begin
       link_held <= link_data;
     end
   end
@@ -124,6 +125,11 @@ module s4rx_reader #(
   reg       issue_mark;
 
   wire take_last = (head_reads_left == 10'd0);
+
+  // A page is freed with the issue of its last read. The macro samples that read one edge
+  // later, and a new write to the page reaches it three edges after that at the earliest.
+  wire free_step = step_walk | (step_read & ((step_addr[1:0] == 2'b11) | last_step));
+  wire free_next = take ? (head_discard | take_last) : free_step;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,16 +147,12 @@ module s4rx_reader #(
       issue_mark <= 1'b0;
     end else begin
       read_en <= issue;
+      free_en <= free_next;
 
-      // A page is freed with the issue of its last read. The macro samples that read one
-      // edge later, and a new write to the page reaches it three edges after that at the
-      // earliest.
       if (take) begin
-        free_en <= head_discard | take_last;
         free_page <= head_page;
         free_chan <= head_chan;
-      end else begin
-        free_en <= step_walk | (step_read & ((step_addr[1:0] == 2'b11) | last_step));
+      end else if (free_step) begin
         free_page <= step_walk ? link_data : step_addr[8:2];
         free_chan <= packet_chan;
       end
@@ -159,12 +161,15 @@ module s4rx_reader #(
         packet_chan <= head_chan;
         packet_mark <= head_mark;
         packet_bytes <= head_length[3:0];
+      end
+
+      if (take) begin
         issue_chan <= head_chan;
         issue_sop <= 1'b1;
         issue_eop <= take_last;
         issue_bytes <= take_last ? head_length[3:0] : 4'd0;
         issue_mark <= head_mark;
-      end else begin
+      end else if (step_read) begin
         issue_chan <= packet_chan;
         issue_sop <= 1'b0;
         issue_eop <= last_step;
@@ -207,9 +212,13 @@ module s4rx_reader #(
       capture_meta <= 12'd0;
     end else begin
       sram_valid <= read_en;
-      sram_meta <= {issue_mark, issue_bytes, issue_eop, issue_sop, issue_chan};
       capture_valid <= sram_valid;
-      capture_meta <= sram_meta;
+      if (read_en) begin
+        sram_meta <= {issue_mark, issue_bytes, issue_eop, issue_sop, issue_chan};
+      end
+      if (sram_valid) begin
+        capture_meta <= sram_meta;
+      end
     end
   end
 
@@ -231,15 +240,6 @@ module s4rx_reader #(
   wire [139:0] capture_word = {capture_meta, read_data};
   wire [139:0] out_word = skid_empty ? capture_word : skid_bits[140*skid_read +: 140];
 
-  wire skid_clk;
-
-  s4rx_clock_gate u_skid_gate (
-    .clk       (core_clk),
-    .enable    (skid_push),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_skid
@@ -247,8 +247,8 @@ module s4rx_reader #(
       reg [139:0] entry;
 
       s4rx_clock_gate u_gate (
-        .clk       (skid_clk),
-        .enable    (skid_write == k),
+        .clk       (core_clk),
+        .enable    (skid_push & (skid_write == k)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -317,5 +317,9 @@ module s4rx_reader #(
   always @(posedge out_clk) begin
     np_data <= out_word[127:0];
   end
+
+  // ROOT GATE TERMS
+
+  assign busy = active | read_en | free_en | sram_valid | capture_valid | np_valid | done_valid;
 
 endmodule
