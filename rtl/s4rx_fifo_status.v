@@ -251,7 +251,8 @@ module s4rx_fifo_status #(
   wire close_offer = decide_ok & ~many_closed & ~waiting_q & ~pool_left[13] & close_allowed;
   wire close_decided = any_forced | close_offer;
 
-  wire pointer_move = ~pointer_eligible | offer;
+  // While no channel is eligible the pointer stays where it is.
+  wire pointer_move = offer | (~pointer_eligible & (|eligible));
   wire [CHANNELS-1:0] pointer_next = {pointer_q[CHANNELS-2:0], pointer_q[CHANNELS-1]};
 
   // A reservation taken in the last three cycles is not yet in the partial sums, so it is
@@ -409,15 +410,20 @@ module s4rx_fifo_status #(
   // CALENDAR SEQUENCE
   localparam [4:0] LAST = SLOTS[4:0] + 5'd1;
 
+  localparam [1:0] STAGE_FRAMING = 2'd0;
+  localparam [1:0] STAGE_STATUS  = 2'd1;
+  localparam [1:0] STAGE_DIP2    = 2'd2;
+
   reg [4:0] position_q;
-  reg [4:0] slot_position_q;
+  reg [1:0] slot_stage_q;
   reg [4:0] slot_chan_q;
-  reg [4:0] code_position_q;
+  reg [1:0] code_stage_q;
   reg [1:0] code_q;
   reg [1:0] parity_q;
   reg [1:0] fs_stat_q;
   reg [4:0] slot_chan;
   wire [4:0] slot = position_q - 5'd1;
+  wire [1:0] stage = (position_q == 5'd0) ? STAGE_FRAMING : (position_q == LAST) ? STAGE_DIP2 : STAGE_STATUS;
 
   always @(*) begin
     slot_chan = 5'd0;
@@ -462,22 +468,22 @@ module s4rx_fifo_status #(
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= 5'd0;
-      slot_position_q <= 5'd0;
+      slot_stage_q <= STAGE_FRAMING;
       slot_chan_q <= 5'd0;
-      code_position_q <= 5'd0;
+      code_stage_q <= STAGE_FRAMING;
       code_q <= SATISFIED;
       parity_q <= 2'b00;
       fs_stat_q <= FRAMING;
     end else begin
       position_q <= (position_q == LAST) ? 5'd0 : position_q + 5'd1;
-      slot_position_q <= position_q;
+      slot_stage_q <= stage;
       slot_chan_q <= slot_chan;
-      code_position_q <= slot_position_q;
+      code_stage_q <= slot_stage_q;
       code_q <= code;
-      if (code_position_q == 5'd0) begin
+      if (code_stage_q == STAGE_FRAMING) begin
         fs_stat_q <= FRAMING;
         parity_q <= 2'b00;
-      end else if (code_position_q == LAST) begin
+      end else if (code_stage_q == STAGE_DIP2) begin
         fs_stat_q <= ~parity_q;
       end else begin
         fs_stat_q <= code_q;
