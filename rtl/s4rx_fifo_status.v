@@ -25,6 +25,7 @@ module s4rx_fifo_status #(
   input  wire [4:0]             free_chan,
   input  wire [7:0]             free_pages,
   input  wire [5:0]             queue_count,
+  input  wire                   desc_valid,
   output wire [CHANNELS-1:0]    admit,           // registered: an SOP of the channel may open a packet
   output wire [1:0]             fs_stat
 );
@@ -82,6 +83,7 @@ module s4rx_fifo_status #(
   end
 
   wire any_closed = |closed;
+  wire [CHANNELS-1:0] exposed = admit_q & pool_judged & cfg_enable & ~ctx_pending & ~ctx_open;
   wire many_closed = |(closed & closed_below);
 
   // A channel whose admit rested on its close goes back to OFFERED whatever the pool test
@@ -116,7 +118,7 @@ module s4rx_fifo_status #(
       if (opened[i] && idle[i]) begin
         opened_charge = opened_charge | maxpages_q[i];
       end
-      if (admit_q[i] && pool_judged[i] && cfg_enable[i] && !ctx_pending[i] && !ctx_open[i]) begin
+      if (exposed[i]) begin
         exposed_pages = exposed_pages | maxpages_q[i];
       end
     end
@@ -186,6 +188,22 @@ module s4rx_fifo_status #(
     end
   end
 
+  // QUEUE ENTRIES
+  // A channel holds one entry while OFFERED, OPEN or HOLD, or while its descriptor is pending.
+  // In the cycle in which a close is seen its entry is the descriptor being written or already
+  // queued (one-word packet), so the channel itself is not counted then.
+  wire [CHANNELS-1:0] entry_held = (~idle & ~closed & ~granted_closed) | ctx_pending;
+  reg  [6:0]          entries_reserved;
+
+  always @(*) begin
+    entries_reserved = 7'd0;
+    for (i = 0; i < CHANNELS; i = i + 1) begin
+      entries_reserved = entries_reserved + {6'd0, entry_held[i]};
+    end
+  end
+
+  wire [6:0] entries_committed = {1'b0, queue_count} + {6'd0, desc_valid} + entries_reserved;
+
   // ADMISSION DECISION
   reg  [CHANNELS-1:0] pointer_q;
   reg  [2:0]          blocked_q;
@@ -222,11 +240,20 @@ module s4rx_fifo_status #(
   wire [13:0] pool_left = avail_q - {6'd0, opened_charge} - {6'd0, exposed_pages} - {13'd0, one_word_now}
                         - {6'd0, close_candidate} - {6'd0, pointer_candidate};
 
+  // The queue entries are kept back in the same way: one for an SOP that may be admitted now,
+  // one for an SOP admitted in the cycle before and one each for the close and the offer that
+  // this cycle may decide.
+  wire [7:0]  queue_used = {1'b0, entries_committed} + {7'd0, |exposed} + {7'd0, |(opened & idle)}
+                         + {7'd0, any_closed} + {7'd0, offer_slot & pointer_eligible};
+  wire        queue_fits = (queue_used <= 8'd32);
+
   // An SOP judged against the pool also leaves room for a forced close in the next cycle.
   wire        promise_ok = decide_ok & ~waiting_q;
   wire [8:0]  forced_candidate = promise_ok ? {1'b0, open_held} + 9'd1 : 9'd0;
   wire [13:0] pool_idle = pool_left - {5'd0, forced_candidate};
   wire        left_ample = |pool_left[12:8];   // 256 pages or more, so any need fits
+  wire        queue_promise_fits = (queue_used < 8'd32);
+  wire        queue_idle_fits = (queue_used + {7'd0, promise_ok} < 8'd32);
 
   // An SOP judged against the pool needs the bitwise OR of every channel's maxpages. That
   // is at least the largest reservation and exact when the channels share one maximum, and
@@ -245,10 +272,11 @@ module s4rx_fifo_status #(
   // DECISIONS
   // The pointer stops on the first eligible channel and waits there until the pool holds
   // its reservation. While it waits, a closing channel goes to IDLE, so offers rotate.
-  wire offer = offer_slot & pointer_eligible & ~pool_left[13];
-  wire waiting = pointer_eligible & ~offer & (offer_slot ? pool_left[13] : waiting_q);
+  wire pool_fits = ~pool_left[13] & queue_fits;
+  wire offer = offer_slot & pointer_eligible & pool_fits;
+  wire waiting = pointer_eligible & ~offer & (offer_slot ? ~pool_fits : waiting_q);
   wire close_allowed = |(closed & cfg_enable & ~ctx_pending);
-  wire close_offer = decide_ok & ~many_closed & ~waiting_q & ~pool_left[13] & close_allowed;
+  wire close_offer = decide_ok & ~many_closed & ~waiting_q & pool_fits & close_allowed;
   wire close_decided = any_forced | close_offer;
 
   // While no channel is eligible the pointer stays where it is.
@@ -323,8 +351,8 @@ module s4rx_fifo_status #(
       // back to OFFERED, the SOP is admitted on that promise, which needs the packet's pages
       // and one more. Any other SOP needs a whole reservation from the pool.
       wire        promise = next_open & promise_ok & cfg_enable[c] & ~ctx_pending[c];
-      wire        promise_fits = ~pool_left[13] & (left_ample | (pool_left[7:0] > ctx_pages[8*c +: 8]));
-      wire        pool_admit = sum_ok & (next_open | next_idle) & (promise ? promise_fits : idle_fits);
+      wire        promise_fits = ~pool_left[13] & (left_ample | (pool_left[7:0] > ctx_pages[8*c +: 8])) & queue_promise_fits;
+      wire        pool_admit = sum_ok & (next_open | next_idle) & (promise ? promise_fits : idle_fits & queue_idle_fits);
 
       assign maxpages_changed[c] = (maxpages != maxpages_q[c]);
       assign maxpages_now[8*c +: 8] = maxpages;

@@ -35,6 +35,7 @@ module s4rx_packet_path #(
   output wire [4:0]             free_chan,
   output wire [7:0]             free_pages,
   output wire [5:0]             queue_count,
+  output wire                   desc_valid,
   output wire                   done_valid,
   output wire [4:0]             done_chan,
   output wire                   done_discard,
@@ -58,7 +59,6 @@ module s4rx_packet_path #(
   wire [6:0]   link_data;
 
   wire         queue_room;
-  wire         desc_valid;
   wire [6:0]   desc_head;
   wire [13:0]  desc_length;
   wire [4:0]   desc_chan;

@@ -63,6 +63,7 @@ module s4rx_port #(
   wire [4:0]             free_chan;
   wire [7:0]             free_pages;
   wire [5:0]             queue_count;
+  wire                   desc_valid;
   wire                   done_valid;
   wire [4:0]             done_chan;
   wire                   done_discard;
@@ -128,6 +129,7 @@ module s4rx_port #(
     .free_chan       (free_chan),
     .free_pages      (free_pages),
     .queue_count     (queue_count),
+    .desc_valid      (desc_valid),
     .done_valid      (done_valid),
     .done_chan       (done_chan),
     .done_discard    (done_discard),
@@ -191,6 +193,7 @@ module s4rx_port #(
     .free_chan        (free_chan),
     .free_pages       (free_pages),
     .queue_count      (queue_count),
+    .desc_valid       (desc_valid),
     .admit            (admit),
     .fs_stat          (fs_stat)
   );

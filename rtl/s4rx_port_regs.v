@@ -206,7 +206,7 @@ module s4rx_port_regs #(
 
   always @(posedge qhigh_clk or negedge rst_n) begin
     if (!rst_n) begin
-      qhigh_q <= 6'd16;
+      qhigh_q <= 6'd32;
     end else begin
       qhigh_q <= wdata_q[5:0];
     end
