@@ -473,11 +473,30 @@ The pool test below always covers both resources:
 
 - pages: the free pages, less every channel's page reservation and less the
   page reservations still in flight, hold the pages asked for,
-- queue: the 32 entries, less the descriptors in the queue, less a
-  descriptor being written into it, less one entry for every channel in
-  OFFERED, OPEN or HOLD or with a pending descriptor, and less one entry each
-  for an SOP without a reservation that may be admitted in this cycle and for
-  one admitted in the cycle before, hold one more entry.
+- queue: the 32 entries, less the entries committed and the entries in
+  flight, hold one more entry.
+
+Both queue terms are taken from the registers of the cycle in which the test
+is made. The entries committed are
+
+  committed = Q + D + R
+
+where Q is the number of descriptors in the queue, D is 1 while a descriptor
+is being written into it, and R is the number of channels that are OFFERED,
+OPEN or HOLD or hold a pending descriptor. A channel whose close is seen in
+this cycle is left out of R, because its entry is then the descriptor being
+written, or the queued one of a one-word packet. The entries in flight are
+one each for:
+
+- an SOP without a reservation that may be admitted in this cycle,
+- an SOP without a reservation admitted in the cycle before,
+- a close in this cycle that may go back to OFFERED,
+- an offer that may be made in this cycle.
+
+An SOP judged without a reservation also keeps back one entry for a close in
+the next cycle that goes back to OFFERED on its promise. Every offer, close
+back to OFFERED, promise and SOP without a reservation therefore finds a free
+entry, and committed never exceeds 32.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +650,9 @@ channel c:
   start (one SOP) on c. A packet starts only on such a word, and no word
   allows a second SOP.
 - The word that allows an SOP left ``fs_stat`` at least 8 cycles after the
-  EOP of c's previous packet was sampled at the PHY pins, so it shows the
-  state that the close led to.
+  EOP of every earlier packet of c was sampled at the PHY pins, so it shows
+  the state that the last close led to. A word that leaves while a packet of
+  c is open allows no SOP, also where ``CALENDAR`` lists c more than once.
 - The status loop L, from a status word leaving ``fs_stat`` to an SOP started
   on it arriving at the PHY pins, is at most ``HOLD_CYCLES - SLOTS - 8``
   cycles (40 with the reset values).
@@ -681,6 +701,10 @@ by construction. The queue bound is:
      - One per channel
    * - Descriptor of a compliant packet left pending
      - Never
+
+Packets of a disabled channel are outside these rules. A disabling write
+closes the channel's open packet, and an SOP of the channel in flight at the
+write is dropped.
 
 A source that breaks the first or second rule can lose a packet whole. It may,
 for example, start a packet on the hungry status of an open packet after that
@@ -753,6 +777,28 @@ m and q pages waiting to be read this needs (n - 1) m + q + m <= 128.
      - 24
      - Five reservations fit (120 pages). While the reader holds one full
        packet, four channels are open and the fifth waits at the pointer
+   * - 8 channels, 16-byte packets, loop of 1 cycle
+     - 1
+     - One start per channel in each 18-cycle pass, 0.44 words per cycle
+       (6.7 Gb/s, 52 million packets per second)
+   * - 8 channels, 16-byte packets, loop of 40 cycles
+     - 1
+     - One start per channel in 54 cycles, 0.15 words per cycle (2.2 Gb/s)
+   * - 8 channels, 64-byte packets, loop of 1 cycle
+     - 1
+     - One start per channel in each pass would allow 1.8 words per cycle, so
+       the input's one word per cycle is the limit
+   * - 8 channels, 64-byte packets, loop of 40 cycles
+     - 1
+     - One start per channel in 54 cycles, 0.59 words per cycle (9.0 Gb/s)
+
+The rows for short packets follow from the source requirements, with each
+channel in one slot of the reset ``CALENDAR`` (a pass of 18 cycles). After an
+EOP at cycle e the next SOP of the channel needs a status word that leaves at
+e + 8 or later, in the channel's slot, and arrives L cycles after that word.
+With L = 40 the first such slot is three passes after the one that started
+the packet, so a channel starts a packet every 54 cycles. A port that must
+carry short packets faster gives each channel more slots.
 
 The sustained workload therefore sets every channel's maximum to 448 bytes.
 Queue entries do not limit this traffic while the reader keeps up, since at
