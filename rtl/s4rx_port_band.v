@@ -41,13 +41,25 @@ module s4rx_port_band (
     .rst_n_out (port_rst_n)
   );
 
-  // CONTROL STAGES
-  reg cfg_req_q;
-  reg cfg_ack_q;
-  reg st_valid_q;
-  reg st_credit_q;
+  // ROOT GATE
+  // A stage's input opens the gate for the edge that loads it, and its output for the edge that clears it.
+  reg  cfg_req_q;
+  reg  cfg_ack_q;
+  reg  st_valid_q;
+  reg  st_credit_q;
+  wire band_clk;
+  wire band_busy = cfg_req_in || cfg_ack || st_valid || st_credit_in
+                || cfg_req_q || cfg_ack_q || st_valid_q || st_credit_q;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  s4rx_clock_gate u_band_gate (
+    .clk       (core_clk),
+    .enable    (band_busy),
+    .scan_en   (scan_en),
+    .gated_clk (band_clk)
+  );
+
+  // CONTROL STAGES
+  always @(posedge band_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_req_q <= 1'b0;
       cfg_ack_q <= 1'b0;
@@ -73,7 +85,7 @@ module s4rx_port_band (
   reg [31:0] cfg_wdata_q;
 
   s4rx_clock_gate u_request_gate (
-    .clk       (core_clk),
+    .clk       (band_clk),
     .enable    (cfg_req_in),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
@@ -94,7 +106,7 @@ module s4rx_port_band (
   reg [31:0] cfg_rdata_q;
 
   s4rx_clock_gate u_answer_gate (
-    .clk       (core_clk),
+    .clk       (band_clk),
     .enable    (cfg_ack),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
@@ -114,7 +126,7 @@ module s4rx_port_band (
   reg [19:0] st_bytes_q;
 
   s4rx_clock_gate u_event_gate (
-    .clk       (core_clk),
+    .clk       (band_clk),
     .enable    (st_valid),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
