@@ -198,9 +198,18 @@ module s4rx (
   wire [31:0] st_count;
   wire [79:0] st_bytes;
   wire [3:0]  st_credit;
+  wire        stats_busy;
+  wire        stats_clk;
+
+  s4rx_clock_gate u_stats_gate (
+    .clk       (core_clk),
+    .enable    (stats_busy || st_valid != 4'd0 || counter_req),
+    .scan_en   (scan_en),
+    .gated_clk (stats_clk)
+  );
 
   s4rx_stats u_stats (
-    .core_clk      (core_clk),
+    .core_clk      (stats_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .st_valid      (st_valid),
@@ -216,7 +225,8 @@ module s4rx (
     .read_done     (counter_done),
     .read_low      (counter_low),
     .read_high     (counter_high),
-    .sweep_running (sweep_running)
+    .sweep_running (sweep_running),
+    .busy          (stats_busy)
   );
 
   // PORT 0

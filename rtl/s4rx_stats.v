@@ -1,6 +1,6 @@
 // Statistics engine: event FIFOs, counter read-modify-write pipeline and clearing sweep.
 module s4rx_stats (
-  input  wire        core_clk,
+  input  wire        core_clk,      // behind the root gate, RAM clock pins included
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire [3:0]  st_valid,
@@ -16,7 +16,8 @@ module s4rx_stats (
   output wire        read_done,
   output wire [31:0] read_low,
   output wire [31:0] read_high,
-  output wire        sweep_running
+  output wire        sweep_running,
+  output wire        busy           // enable of the root gate, with st_valid and read_req
 );
 
   // CLEARING SWEEP
@@ -562,5 +563,22 @@ module s4rx_stats (
   assign read_done = read_done_pulse;
   assign read_low = read_low_data;
   assign read_high = read_high_data;
+
+  // ROOT GATE ENABLE
+  assign busy = sweep_active
+             || fifo_not_empty != 4'd0
+             || st_credit != 4'd0
+             || carry_pending
+             || read_pending
+             || i_valid
+             || c_valid
+             || a_valid
+             || w_count_write
+             || w_byte_write
+             || w_count_carry
+             || w_byte_carry
+             || w2_count_write
+             || w2_byte_write
+             || read_done_pulse;
 
 endmodule
