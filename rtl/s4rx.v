@@ -161,9 +161,19 @@ module s4rx (
   wire         counter_done;
   wire [31:0]  counter_low;
   wire [31:0]  counter_high;
+  wire         access_busy;
+  wire         access_clk;
+
+  s4rx_clock_gate u_access_gate (
+    .clk       (core_clk),
+    .enable    (access_busy),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
 
   s4rx_core_access u_access (
     .core_clk       (core_clk),
+    .gated_clk      (access_clk),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .access_request (access_request),
@@ -188,7 +198,8 @@ module s4rx (
     .counter_done   (counter_done),
     .counter_low    (counter_low),
     .counter_high   (counter_high),
-    .sweep_running  (sweep_running)
+    .sweep_running  (sweep_running),
+    .busy           (access_busy)
   );
 
   // STATISTICS

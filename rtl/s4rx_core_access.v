@@ -1,6 +1,7 @@
 // Core half of the AHB crossing, issuing port register and counter accesses.
 module s4rx_core_access (
-  input  wire         core_clk,
+  input  wire         core_clk,         // free-running, for the request synchronizer
+  input  wire         gated_clk,        // core_clk behind the unit's root gate
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire         access_request,   // fabric domain level
@@ -25,7 +26,8 @@ module s4rx_core_access (
   input  wire         counter_done,
   input  wire [31:0]  counter_low,
   input  wire [31:0]  counter_high,
-  input  wire         sweep_running
+  input  wire         sweep_running,
+  output wire         busy              // enable of the root gate
 );
 
   localparam WAIT_LOW = 3'd0;
@@ -60,7 +62,7 @@ module s4rx_core_access (
   reg  [31:0] wdata;
 
   s4rx_clock_gate u_capture_gate (
-    .clk       (core_clk),
+    .clk       (gated_clk),
     .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
@@ -92,7 +94,7 @@ module s4rx_core_access (
   wire       answer_counter = state == WAIT_COUNTER && counter_done;
   wire       answer_now = state == START && counter_access && (sweep_running || (high_half && held_match));
 
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_LOW;
       ack <= 1'b0;
@@ -150,7 +152,7 @@ module s4rx_core_access (
   end
 
   // Any counter access ends the hold; only a low-word read starts a new one.
-  always @(posedge core_clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (answer_now) begin
@@ -163,7 +165,7 @@ module s4rx_core_access (
   wire held_clk;
 
   s4rx_clock_gate u_held_gate (
-    .clk       (core_clk),
+    .clk       (gated_clk),
     .enable    (answer_counter && !high_half),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
@@ -199,7 +201,7 @@ module s4rx_core_access (
   end
 
   s4rx_clock_gate u_answer_gate (
-    .clk       (core_clk),
+    .clk       (gated_clk),
     .enable    (answer_port || answer_counter || answer_now),
     .scan_en   (scan_en),
     .gated_clk (answer_clk)
@@ -223,5 +225,8 @@ module s4rx_core_access (
   assign counter_port = port;
   assign counter_chan = chan;
   assign counter_kind = kind;
+
+  // ROOT GATE ENABLE
+  assign busy = request_seen || state != IDLE || ack || cfg_req_pulse != 4'd0 || counter_req_pulse;
 
 endmodule
