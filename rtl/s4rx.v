@@ -119,9 +119,21 @@ module s4rx (
   wire        access_error;
   wire [31:0] access_rdata;
   wire        sweep_running;
+  wire        ahb_busy;
+  wire        ahb_clk;
+
+  // An address phase must be taken on the edge that presents it, so ahb_hsel opens the gate straight
+  // from its pin.
+  s4rx_clock_gate u_ahb_gate (
+    .clk       (fab_clk),
+    .enable    (ahb_hsel || ahb_busy),
+    .scan_en   (scan_en),
+    .gated_clk (ahb_clk)
+  );
 
   s4rx_ahb_slave u_ahb (
     .fab_clk        (fab_clk),
+    .gated_clk      (ahb_clk),
     .rst_n          (fab_rst_sync_n),
     .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
@@ -144,7 +156,8 @@ module s4rx (
     .access_error   (access_error),
     .access_rdata   (access_rdata),
     .core_rst_n     (core_rst_sync_n),
-    .sweep_running  (sweep_running)
+    .sweep_running  (sweep_running),
+    .busy           (ahb_busy)
   );
 
   // CONFIGURATION AND COUNTER ACCESS

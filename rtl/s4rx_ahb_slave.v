@@ -1,6 +1,7 @@
 // AHB-Lite slave with the block registers and the fabric half of the core crossing.
 module s4rx_ahb_slave (
-  input  wire        fab_clk,
+  input  wire        fab_clk,         // free-running, for the synchronizers
+  input  wire        gated_clk,       // fab_clk behind the unit's root gate
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        ahb_hsel,
@@ -23,7 +24,8 @@ module s4rx_ahb_slave (
   input  wire        access_error,    // core domain, held with the acknowledge
   input  wire [31:0] access_rdata,
   input  wire        core_rst_n,      // core domain reset after its synchronizer
-  input  wire        sweep_running    // core domain
+  input  wire        sweep_running,   // core domain
+  output wire        busy             // enable of the root gate, with ahb_hsel
 );
 
   localparam IDLE = 3'd0;
@@ -72,7 +74,7 @@ module s4rx_ahb_slave (
   reg [1:0] settle_count;
   wire      status_known = settle_count == 2'd3;
 
-  always @(posedge fab_clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd0;
     end else if (!status_known) begin
@@ -111,7 +113,7 @@ module s4rx_ahb_slave (
   wire       raise = state == CORE_DATA && status_known && !refuse && !ack_seen;
   wire       answer = state == CORE_WAIT && core_ready && ack_seen;
 
-  always @(posedge fab_clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       // Held low through reset, so no transfer is taken while the slave cannot answer it.
@@ -191,14 +193,14 @@ module s4rx_ahb_slave (
   reg [31:0] wdata_q;
 
   s4rx_clock_gate u_address_gate (
-    .clk       (fab_clk),
+    .clk       (gated_clk),
     .enable    (core_access),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
 
   s4rx_clock_gate u_data_gate (
-    .clk       (fab_clk),
+    .clk       (gated_clk),
     .enable    (raise && write_q),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -227,7 +229,7 @@ module s4rx_ahb_slave (
   reg [31:0] scratch;
 
   s4rx_clock_gate u_scratch_gate (
-    .clk       (fab_clk),
+    .clk       (gated_clk),
     .enable    (scratch_write),
     .scan_en   (scan_en),
     .gated_clk (scratch_clk)
@@ -260,7 +262,7 @@ module s4rx_ahb_slave (
   end
 
   s4rx_clock_gate u_read_gate (
-    .clk       (fab_clk),
+    .clk       (gated_clk),
     .enable    ((local_access && !ahb_hwrite) || (answer && !write_q)),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
@@ -277,5 +279,10 @@ module s4rx_ahb_slave (
   assign ahb_hreadyout = hreadyout;
   assign ahb_hresp = hresp;
   assign ahb_hrdata = hrdata;
+
+  // ROOT GATE ENABLE
+  // The response register keeps the gate open by itself, so ahb_hresp always returns to 0 after an
+  // error, whatever the state.
+  assign busy = state != IDLE || !hreadyout || hresp || scratch_write || !status_known;
 
 endmodule
