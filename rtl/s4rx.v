@@ -119,9 +119,21 @@ module s4rx (
   wire        access_error;
   wire [31:0] access_rdata;
   wire        sweep_running;
+  wire        ahb_busy;
+  wire        ahb_clk;
+
+  // An address phase must be taken on the edge that presents it, so ahb_hsel opens the gate straight
+  // from its pin.
+  s4rx_clock_gate u_ahb_gate (
+    .clk       (fab_clk),
+    .enable    (ahb_hsel || ahb_busy),
+    .scan_en   (scan_en),
+    .gated_clk (ahb_clk)
+  );
 
   s4rx_ahb_slave u_ahb (
     .fab_clk        (fab_clk),
+    .gated_clk      (ahb_clk),
     .rst_n          (fab_rst_sync_n),
     .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
@@ -144,7 +156,8 @@ module s4rx (
     .access_error   (access_error),
     .access_rdata   (access_rdata),
     .core_rst_n     (core_rst_sync_n),
-    .sweep_running  (sweep_running)
+    .sweep_running  (sweep_running),
+    .busy           (ahb_busy)
   );
 
   // CONFIGURATION AND COUNTER ACCESS
@@ -161,9 +174,19 @@ module s4rx (
   wire         counter_done;
   wire [31:0]  counter_low;
   wire [31:0]  counter_high;
+  wire         access_busy;
+  wire         access_clk;
+
+  s4rx_clock_gate u_access_gate (
+    .clk       (core_clk),
+    .enable    (access_busy),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
 
   s4rx_core_access u_access (
     .core_clk       (core_clk),
+    .gated_clk      (access_clk),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .access_request (access_request),
@@ -188,7 +211,8 @@ module s4rx (
     .counter_done   (counter_done),
     .counter_low    (counter_low),
     .counter_high   (counter_high),
-    .sweep_running  (sweep_running)
+    .sweep_running  (sweep_running),
+    .busy           (access_busy)
   );
 
   // STATISTICS
@@ -198,9 +222,18 @@ module s4rx (
   wire [31:0] st_count;
   wire [79:0] st_bytes;
   wire [3:0]  st_credit;
+  wire        stats_busy;
+  wire        stats_clk;
+
+  s4rx_clock_gate u_stats_gate (
+    .clk       (core_clk),
+    .enable    (stats_busy || st_valid != 4'd0 || counter_req),
+    .scan_en   (scan_en),
+    .gated_clk (stats_clk)
+  );
 
   s4rx_stats u_stats (
-    .core_clk      (core_clk),
+    .core_clk      (stats_clk),
     .rst_n         (core_rst_sync_n),
     .scan_en       (scan_en),
     .st_valid      (st_valid),
@@ -216,7 +249,8 @@ module s4rx (
     .read_done     (counter_done),
     .read_low      (counter_low),
     .read_high     (counter_high),
-    .sweep_running (sweep_running)
+    .sweep_running (sweep_running),
+    .busy          (stats_busy)
   );
 
   // PORT 0
