@@ -1,5 +1,59 @@
 source [file join [file dirname [info script]] report_stage.tcl]
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The top's registers sit behind root gates, whose trees the builder does not balance against the
+# partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
+# at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
+# window to the mean of the top's registers, since the skew limit counts both levels.
+set top_mean [mean [lmap pin [register_clock_pins] { clock_arrival slow $pin }]]
+foreach name [partition_names] {
+  set step 0.1                          ;# one buffer's delay, until the first is measured
+  set added 0
+  lassign [partition_arrivals slow $name] at_pin slew earliest latest
+  set gap [expr {$top_mean - ($earliest + $latest) / 2}]
+  while {$gap > $step / 2 && $added < 6} {
+    set box [[[ord::get_db_block] findITerm $name/core_clk] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/core_clk] -buffer_name ${name}_clock_delay \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 4.0}]]
+    estimate_parasitics -placement
+    lassign [partition_arrivals slow $name] at_pin slew earliest latest
+    set left [expr {$top_mean - ($earliest + $latest) / 2}]
+    set step [expr {$gap - $left}]
+    set gap $left
+    incr added
+  }
+  utl::info FLW 24 [format "%s: %d clock buffers, registers inside %.3f to %.3f ns against the top's mean %.3f ns" \
+    $name $added $earliest $latest $top_mean]
+}
+
+# RAM CLOCK PINS
+# The RAMs need 0.37 ns of hold on their inputs at the fast corner, and the flops that drive them sit on
+# the same leaves of the statistics tree, so each RAM clock pin is hung one buffer level nearer the gate.
+# That takes hold buffers out of the crowded rows above the RAMs, and the pins stay inside the window of
+# both levels' registers.
+set block [ord::get_db_block]
+foreach name [ram_names] {
+  foreach pin [ram_clock_pins $name] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+    set upper [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+  }
+}
+estimate_parasitics -placement
+foreach name [ram_names] {
+  foreach pin [ram_clock_pins $name] {
+    utl::info FLW 25 [format "%s arrival %.3f ns at the slow corner, %+.3f ns from the top's register mean" \
+      [get_full_name $pin] [clock_arrival slow $pin] [expr {[clock_arrival slow $pin] - $top_mean}]]
+  }
+}
+
 # PORT BUDGETS BEHIND THE TREE
 # The constraints are read again with the tree built, so that port delays count from the mean register
 # arrival, and the repair that the tree step skipped runs on them.
@@ -24,8 +78,17 @@ unset_clock_uncertainty -hold $ram_clock_pins
 # Shift mode times each reset port as a tester input, and its removal check at the synchronizer sees little
 # more than the input buffer, while the functional constraints that the repair reads take the resets off
 # hold. A delay cell in front of each synchronizer's reset pins keeps that check met.
+# Hold repair may already have split a synchronizer's reset net, so each net gets its own delay cell.
 foreach sync {u_core_reset_sync u_fab_reset_sync} {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $sync.*/RESET_B] -buffer_name ${sync}_delay
+  set loads [dict create]
+  foreach pin [get_pins $sync.*/RESET_B] {
+    dict lappend loads [get_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -buffer_name ${sync}_delay$index
+    incr index
+  }
 }
 detailed_placement
 check_placement -verbose

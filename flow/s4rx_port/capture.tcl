@@ -150,3 +150,32 @@ foreach bank [$block getInsts] {
   }
 }
 utl::info FLW 7 "Fixed $captured capture flops and $written write registers beside the SRAM pins."
+
+# ROOT CLOCK GATES
+# Every unit's root gate is fixed in the rows just above the clock pin, so that the free-running
+# net up to the gates stays short and each unit's tree starts at the pin. The rows belong to the
+# input registers' region, so the gates join its group.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set gate_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] <= [$clock_box xMin] && [$row_box xMax] >= [$clock_box xMax]} {
+    lappend gate_rows [list [$row_box yMin] $row]
+  }
+}
+set gate_rows [lmap entry [lrange [lsort -integer -index 0 $gate_rows] 0 2] { lindex $entry 1 }]
+set input_group [$block findGroup input_registers]
+set rooted 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      place_beside $inst $clock_box $gate_rows
+      $input_group addInst $inst
+      incr rooted
+    }
+  }
+}
+if {$rooted != [llength $::env(ROOT_GATES)]} {
+  error "$rooted root clock gates found for [llength $::env(ROOT_GATES)] names in ROOT_GATES"
+}
+utl::info FLW 23 "Fixed $rooted root clock gates beside the clock pin."

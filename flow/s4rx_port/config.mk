@@ -32,7 +32,9 @@ export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export SOUTH_BAND_UNITS = u_path.u_input.* u_path.u_alloc.* u_path.u_link.*
 export NORTH_BAND_UNITS = u_path.u_cq.* u_path.u_reader.*
-export INPUT_REGISTERS = u_path.u_input.i0_*
+export INPUT_REGISTERS = u_path.u_input.i0_* u_path.u_input.u_data_gate.*
+export ROOT_GATES = u_path.u_input_gate.u_cell u_path.u_alloc_gate.u_cell u_path.u_buffer_gate.u_cell \
+  u_path.u_reader_gate.u_cell u_regs_gate.u_cell u_events_gate.u_cell
 export TAPCELL_TCL = $(HOOKS)/cut_rows.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/pdn_checks.tcl

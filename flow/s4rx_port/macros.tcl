@@ -105,7 +105,7 @@ $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region input_registers]
 set held 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}} continue
   foreach pattern $::env(INPUT_REGISTERS) {
     if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
