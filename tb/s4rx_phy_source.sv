@@ -25,6 +25,14 @@ package s4rx_phy_pkg;
   // and only a source that is not strict may lose packets that way.
   localparam int STATUS_FRESH = 10;
 
+  // A strict source also starts at most one packet on each starving or hungry status word. Each of its
+  // status-driven SOPs is checked against the compliant-source rule on the raw fs_stat stream. In bench
+  // cycles a word received on cycle r left fs_stat on edge r - 1, and a word sent on cycle n reaches the
+  // pins for edge n + 1, so the 8 cycles after an EOP sent on cycle e mean r >= e + 10 and the loop L means
+  // n - r <= L - 2.
+  localparam int RULE_EOP_GAP = 10;
+  localparam int RULE_LOOP_MARGIN = 2;
+
   class s4rx_phy_source;
     int port;
     int slots;
@@ -42,6 +50,16 @@ package s4rx_phy_pkg;
     logic [1:0] status[MAX_CHANNELS];
     int credit[MAX_CHANNELS];
     longint unsigned credit_time[MAX_CHANNELS];
+
+    // one packet start per status word
+    longint unsigned applied_words[MAX_CHANNELS][$];
+
+    // rule check
+    int status_loop;
+    longint unsigned seen_words[MAX_CHANNELS][$];
+    longint unsigned last_eop[MAX_CHANNELS];
+    int checked_sops;
+    int rule_breaks;
 
     // status receiver
     bit check_framing;
@@ -72,11 +90,15 @@ package s4rx_phy_pkg;
       apply_delay = 2;
       gap_percent = 0;
       epoch = 1;
+      status_loop = 40;
+      checked_sops = 0;
+      rule_breaks = 0;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         calendar[c] = c;
         serial[c] = 0;
         ignore_status[c] = 0;
         eop_time[c] = 0;
+        last_eop[c] = 0;
       end
       reset();
     endfunction
@@ -97,6 +119,8 @@ package s4rx_phy_pkg;
         credit[c] = 0;
         credit_time[c] = 0;
         packets[c].delete();
+        applied_words[c].delete();
+        seen_words[c].delete();
       end
     endfunction
 
@@ -198,6 +222,8 @@ package s4rx_phy_pkg;
           c = calendar[s];
           status[c] = packed_status[2 * s +: 2];
           credit_time[c] = start + s;
+          if (status[c] == STARVING || status[c] == HUNGRY)
+            applied_words[c].push_back(start + s);
           case (status[c])
             STARVING: credit[c] = max_burst1;
             HUNGRY: credit[c] = max_burst2;
@@ -225,6 +251,8 @@ package s4rx_phy_pkg;
           position = (fs === FRAMING) ? 0 : -1;
         end else begin
           pass_words[position] = fs;
+          if (fs === STARVING || fs === HUNGRY)
+            seen_words[calendar[position]].push_back(cycle);
           if (position == 0)
             pass_start = cycle;
           position++;
@@ -244,6 +272,45 @@ package s4rx_phy_pkg;
       apply_updates();
     endfunction
 
+    // SOURCE RULE
+
+    // Takes the oldest applied status word of the channel that is fresh and young enough for an SOP.
+    local function bit take_allowance(int c);
+      while (applied_words[c].size() > 0 && cycle - applied_words[c][0] > STATUS_AGE)
+        void'(applied_words[c].pop_front());
+      foreach (applied_words[c][i])
+        if (applied_words[c][i] >= eop_time[c] + STATUS_FRESH) begin
+          applied_words[c].delete(i);
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // Marks one received word as used by an SOP sent this cycle, or counts the SOP as outside the rule.
+    local function void check_rule(int c);
+      bit found;
+      while (seen_words[c].size() > 0 && cycle - seen_words[c][0] > status_loop - RULE_LOOP_MARGIN)
+        void'(seen_words[c].pop_front());
+      found = 0;
+      foreach (seen_words[c][i])
+        if (seen_words[c][i] >= last_eop[c] + RULE_EOP_GAP) begin
+          seen_words[c].delete(i);
+          found = 1;
+          break;
+        end
+      checked_sops++;
+      if (!found) begin
+        rule_breaks++;
+        bench_fail($sformatf("port %0d chan %0d: SOP sent on cycle %0d without a starving or hungry status word of its own, sent at least 8 cycles after the last EOP and within the status loop of %0d cycles",
+                             port, c, cycle, status_loop));
+      end
+    endfunction
+
+    local function void note_sent(phy_word_t word);
+      if (word.valid && word.eop)
+        last_eop[word.chan] = cycle;
+    endfunction
+
     // WORD SELECTION
 
     function phy_word_t next_word();
@@ -252,6 +319,7 @@ package s4rx_phy_pkg;
       word = '0;
       if (script.size() > 0) begin
         word = script.pop_front();
+        note_sent(word);
         return word;
       end
       if (gap_percent > 0 && $urandom_range(99) < gap_percent)
@@ -261,8 +329,12 @@ package s4rx_phy_pkg;
         if (packets[c].size() > 0 &&
             (!obey_status || ignore_status[c] ||
              (credit[c] > 0 && !(packets[c][0].sop && cycle - credit_time[c] > STATUS_AGE) &&
-              !(strict && packets[c][0].sop && credit_time[c] < eop_time[c] + STATUS_FRESH)))) begin
+              !(strict && packets[c][0].sop && credit_time[c] < eop_time[c] + STATUS_FRESH) &&
+              !(strict && packets[c][0].sop && !take_allowance(c))))) begin
           word = packets[c].pop_front();
+          if (strict && obey_status && !ignore_status[c] && word.sop)
+            check_rule(c);
+          note_sent(word);
           if (word.eop)
             eop_time[c] = cycle;
           if (credit[c] > 0)
