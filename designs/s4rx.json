@@ -52,6 +52,7 @@
     "top": "s4rx_tb",
     "files": [
       "tb/s4rx_model.sv",
+      "tb/s4rx_probes.sv",
       "tb/s4rx_ahb_master.sv",
       "tb/s4rx_phy_source.sv",
       "tb/s4rx_tb.sv"

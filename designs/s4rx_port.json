@@ -40,6 +40,7 @@
       "rtl/s4rx_sync.v",
       "rtl/s4rx_reset_sync.v",
       "tb/s4rx_model.sv",
+      "tb/s4rx_probes.sv",
       "tb/s4rx_ahb_master.sv",
       "tb/s4rx_phy_source.sv",
       "tb/s4rx_tb.sv"

@@ -182,6 +182,13 @@ module s4rx_tb;
     .hresp     (ahb_hresp)
   );
 
+  // INTERNAL PROBES
+  // Runs built with S4RX_PROBES check two rules inside the design. The sign-off runs leave them out,
+  // since the same bench drives netlists that have none of these names.
+`ifdef S4RX_PROBES
+  s4rx_probes probes ();
+`endif
+
   // BENCH STATE
 
   s4rx_port_model model [PORTS];
