@@ -2677,6 +2677,404 @@ module s4rx_tb;
   endtask
 
 
+  // ROOT GATES AFTER IDLE
+
+  localparam int GATE_IDLE = 2000;
+
+  // Every port idle: no PHY word, np_ready as the run holds it, no AHB transfer and nothing to deliver.
+  task automatic hold_idle(int length);
+    bit delivered;
+    longint start;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      delivered = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (phy[p].queued_words() != 0 || model[p].awaited() != 0 || np_valid[p] !== 1'b0)
+          delivered = 0;
+    end while (!delivered && cycle - start < 2000);
+    for (int p = 0; p < PORTS; p++)
+      if (phy[p].queued_words() != 0 || model[p].awaited() != 0)
+        bench_fail($sformatf("bench: port %0d is not idle before an idle stretch", p));
+    delivered = 0;
+    repeat (length) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        if (np_valid[p] !== 1'b0 && !delivered) begin
+          bench_fail($sformatf("port %0d np_valid %b while idle", p, np_valid[p]));
+          delivered = 1;
+        end
+    end
+  endtask
+
+  // Words of one packet with an idle cycle between each two, so phy_valid toggles 1-0-1.
+  task automatic script_toggled(int p, int c, int length);
+    phy_word_t words[$];
+    phy_word_t spaced[$];
+    phy[p].build(c, length, words);
+    foreach (words[i]) begin
+      if (i > 0)
+        spaced.push_back('0);
+      spaced.push_back(words[i]);
+    end
+    phy[p].add_script(spaced);
+  endtask
+
+  // EOP at the pins to the packet's first np_valid, with the reader idle and the queue empty.
+  task automatic check_wake_latency(string what);
+    longint latency;
+    wait_sent(200);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      latency = last_sop_out_cycle[p] - last_eop_cycle[p] - 1;
+      if (latency < 0 || latency > 9)
+        bench_fail($sformatf("port %0d %s: packet left %0d cycles after its EOP, limit 9", p, what, latency));
+    end
+  endtask
+
+  task automatic check_counter_now(int p, int c, int kind, string what);
+    longint value;
+    int code;
+    read_counter(p, c, kind, value, code);
+    if (code != OKAY || value !== model[p].counter(c, kind))
+      bench_fail($sformatf("port %0d %s: counter of chan %0d kind %0d reads %0d (code %0d), expected %0d", p, what,
+                           c, kind, value, code, model[p].counter(c, kind)));
+  endtask
+
+  // Lowers np_ready in the first cycle in which np_valid is 1, for ten cycles.
+  task automatic drop_ready_on_valid(int p, output bit dropped);
+    longint start;
+    dropped = 0;
+    start = cycle;
+    while (cycle - start < 200) begin
+      @(posedge core_clk);
+      #1;
+      if (np_valid[p] === 1'b1) begin
+        np_ready[p] = 0;
+        stall_until[p] = cycle + 10;
+        dropped = 1;
+        return;
+      end
+    end
+  endtask
+
+  // A maximum of 64 bytes makes every reservation one page, so an SOP on an idle channel always passes
+  // the pool test and scripted packets are admitted wherever the offers stand.
+  task automatic run_idle_wake();
+    logic [31:0] data;
+    bit dropped [PORTS];
+    longint first [PORTS];
+    int taken [PORTS];
+    longint released;
+    watchdog_limit = 60000;
+    start_up();
+    set_all_lengths(1, 64);
+    for (int p = 0; p < PORTS; p++)
+      set_channel(p, channels - 1, 0, 0);
+
+    // first PHY word, then a packet after 100 idle cycles with phy_valid toggling
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, 3, 16);
+    check_wake_latency("first word after idle");
+    hold_idle(100);
+    for (int p = 0; p < PORTS; p++)
+      script_toggled(p, 5, 64);
+    check_wake_latency("toggled packet after 100 idle cycles");
+
+    // configuration write and read-back; the next PHY word must see the new maximum
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(p, CALENDAR + 2, 2);
+      set_length(p, 6, 1, 32);
+      script_packet(p, 6, 48);
+      reg_check(p, CHAN_LEN + 6, {2'b00, 14'd32, 2'b00, 14'd1});
+    end
+    wait_sent(200);
+
+    // counter read
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++) begin
+      check_counter_now(p, 3, 0, "counter read after idle");
+      check_counter_now(p, 5, 1, "counter read after idle");
+      check_counter_now(p, 6, 2, "counter read after idle");
+    end
+
+    // More events than the four stored credits, so credits must come back after idle. The disabled
+    // channel adds a drop.
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < channels - 1; c++)
+        script_packet(p, c, 1 + c);
+      script_packet(p, channels - 1, 16);
+    end
+    wait_sent(200);
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        for (int kind = 0; kind < 3; kind++)
+          check_counter_now(p, c, kind, "events after idle");
+
+    // np_ready rises with the queue empty, and a packet follows
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle + 10 * GATE_IDLE;
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle;
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, 2, 48);
+    check_wake_latency("packet after np_ready rose");
+
+    // a packet waits with np_ready low, and every word goes on the edges after np_ready rises
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle + 10 * GATE_IDLE;
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, 4, 64);
+    wait_sent(200);
+    wait_cycles(30);
+    released = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle;
+      first[p] = -1;
+      taken[p] = 0;
+    end
+    repeat (8) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (first[p] < 0 && np_ready[p] === 1'b1 && np_valid[p] !== 1'b1)
+          bench_fail($sformatf("port %0d np_valid %b when np_ready rose over a waiting packet", p, np_valid[p]));
+        if (np_valid[p] === 1'b1 && np_ready[p] === 1'b1) begin
+          if (first[p] < 0)
+            first[p] = cycle;
+          taken[p]++;
+          if (cycle - first[p] + 1 != taken[p] || np_eop[p] !== (taken[p] == 4))
+            bench_fail($sformatf("port %0d word %0d after np_ready rose: taken on cycle %0d, the first on %0d, np_eop %b",
+                                 p, taken[p], cycle, first[p], np_eop[p]));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (taken[p] != 4 || first[p] - released > 2)
+        bench_fail($sformatf("port %0d after np_ready rose: %0d words taken, the first %0d cycles later", p, taken[p],
+                             first[p] - released));
+
+    // np_ready falls in the first cycle of np_valid
+    hold_idle(GATE_IDLE);
+    for (int p = 0; p < PORTS; p++)
+      script_packet(p, 1, 64);
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int q = p;
+        drop_ready_on_valid(q, dropped[q]);
+      join_none
+    wait fork;
+    for (int p = 0; p < PORTS; p++)
+      if (!dropped[p])
+        bench_fail($sformatf("port %0d: np_valid never rose for the packet after idle", p));
+    wait_cycles(30);
+
+    hold_idle(GATE_IDLE);
+    wait_quiet(5000);
+    check_counters(1);
+  endtask
+
+  // RESETS WITH THE GATES SHUT
+
+  // Port register reset values as the specification gives them.
+  task automatic check_spec_reset_values(int p);
+    reg_check(p, CHAN_CTRL + 0, 32'h1);
+    reg_check(p, CHAN_CTRL + channels - 1, 32'h1);
+    reg_check(p, CHAN_LEN + channels - 1, {2'b00, 14'd1518, 2'b00, 14'd1});
+    reg_check(p, THRESH, 32'h0000_0802);
+    reg_check(p, STATUS_TIMING, 32'h0100_0040);
+    reg_check(p, QUEUE_HIGH, 32'h0000_0020);
+    reg_check(p, PORT_INFO, {10'd0, 6'd0, 8'(PAGES), 8'(channels)});
+    reg_check(p, CALENDAR + 7, 32'd7);
+  endtask
+
+  // Top outputs known on every edge of both clocks for a while after a release.
+  task automatic watch_known(int cycles);
+    fork
+      repeat (cycles) begin
+        @(posedge fab_clk);
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          bench_fail($sformatf("AHB outputs unknown after a reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+      repeat (cycles) begin
+        @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++)
+          if ($isunknown({fs_stat[p], np_valid[p]}))
+            bench_fail($sformatf("port %0d outputs unknown after a reset: fs_stat %b np_valid %b", p, fs_stat[p], np_valid[p]));
+      end
+    join_none
+  endtask
+
+  // Each reset is asserted 0.5 ns after a fabric edge and released by release_resets, 9 ns after the 16th
+  // fabric edge from there, so it stays low for 160.5 ns, the minimum at both clocks.
+  task automatic run_reset_idle();
+    logic [31:0] data;
+    logic [31:0] scratch;
+    int first_id;
+    int code;
+    bit core;
+    bit fab;
+    watchdog_limit = 90000;
+    start_up(1);
+    scratch = 0;
+    for (int round = 0; round < 3; round++) begin
+      core = (round != 1);
+      fab = (round != 0);
+
+      // state that a reset must clear or keep
+      scratch = 32'h5a00_0000 + round;
+      expect_write(ADDR_SCRATCH, scratch, "SCRATCH");
+      for (int p = 0; p < PORTS; p++) begin
+        reg_write(p, THRESH, 32'h0000_0903);
+        for (int c = 0; c < channels; c++)
+          phy[p].add_packet(c, $urandom_range(16, 200));
+      end
+      wait_quiet(20000);
+
+      // reset at its minimum length after every gate has closed
+      hold_idle(GATE_IDLE);
+      @(posedge fab_clk);
+      #(FAB_PERIOD - 1.5);
+      if (core)
+        core_reset_enter();
+      if (fab)
+        fab_rst_n = 0;
+      #(reset_length() - FAB_PERIOD + 0.5);
+      release_resets(core, fab, fab && !core ? ADDR_SCRATCH : reg_addr(round % PORTS, CALENDAR + 5), first_id);
+      watch_known(40);
+
+      // access in the first cycle after the release
+      ahb.collect(first_id, data, code);
+      if (!core && (code != OKAY || data !== 32'h0))
+        bench_fail($sformatf("SCRATCH read in the first cycle after a fabric reset with the gates shut: code %0d data %h", code, data));
+      if (core && code != ERROR && !(code == OKAY && data === 32'd5))
+        bench_fail($sformatf("port register read in the first cycle after a reset with the gates shut: code %0d data %h", code, data));
+      if (core)
+        wait_sweep();
+      else
+        wait_ready();
+      if (core)
+        wait_synced();
+
+      // what each reset clears and keeps
+      if (fab)
+        scratch = 0;
+      expect_read(ADDR_SCRATCH, data, "SCRATCH");
+      if (data !== scratch)
+        bench_fail($sformatf("SCRATCH reads %h after a reset with the gates shut, expected %h (round %0d)", data, scratch, round));
+      for (int p = 0; p < PORTS; p++)
+        if (core)
+          check_spec_reset_values(p);
+        else
+          reg_check(p, THRESH, 32'h0000_0903);
+
+      // traffic after the reset
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < channels; c++)
+          phy[p].add_packet(c, $urandom_range(16, 200));
+      wait_quiet(20000);
+      check_counters(1);
+      $display("reset_idle: %s reset done at cycle %0d", core && fab ? "both" : core ? "core" : "fabric", cycle);
+    end
+  endtask
+
+  // NO LOSS UNDER BACK-PRESSURE
+
+  // Every listed channel sends one-word packets with np_ready low until every slot of every port has
+  // read satisfied for a whole pass, and np_ready is then released.
+  task automatic fill_and_release(string what);
+    bit listed [MAX_CHANNELS];
+    bit satisfied [PORTS];
+    int handled [PORTS];
+    int done;
+    longint start;
+    logic [31:0] info;
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      listed[c] = 0;
+    for (int s = 0; s < slots; s++)
+      listed[phy[0].calendar[s]] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 1000000;
+      satisfied[p] = 0;
+      handled[p] = phy[p].passes;
+      for (int i = 0; i < 12; i++)
+        for (int c = 0; c < channels; c++)
+          if (listed[c])
+            phy[p].add_packet(c, 16);
+    end
+
+    start = cycle;
+    done = 0;
+    while (done < PORTS && cycle - start < 20000) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        if (!satisfied[p] && phy[p].passes != handled[p]) begin
+          handled[p] = phy[p].passes;
+          if (cycle - start > 100 && slots_with(p, SATISFIED) == slots) begin
+            satisfied[p] = 1;
+            done++;
+          end
+        end
+    end
+    if (done < PORTS)
+      bench_fail($sformatf("short_backpressure %s: %0d of %0d ports never read satisfied on every slot", what, PORTS - done, PORTS));
+    wait_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      $display("short_backpressure %s: port %0d holds %0d descriptors with np_ready low, %0d words still to send, %0d discards so far",
+               what, p, info[21:16], phy[p].queued_words(), model[p].definite_discards);
+      if (info[21:16] > 32)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors", p, info[21:16]));
+    end
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle;
+    wait_quiet(30000);
+  endtask
+
+  task automatic run_short_backpressure();
+    int slot;
+    int checked;
+    int breaks;
+    watchdog_limit = 80000;
+    start_up();
+    set_all_lengths(1, 64);
+    for (int p = 0; p < PORTS; p++)
+      reg_write(p, QUEUE_HIGH, 32);
+    wait_cycles(400);
+    fill_and_release("default calendar");
+
+    // channel 3 also in a second slot
+    slot = (slots > channels) ? channels : slots - 1;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, CALENDAR + slot, 3);
+      phy[p].calendar[slot] = 3;
+    end
+    wait_cycles(100);
+    fill_and_release("channel 3 listed twice");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, CALENDAR + slot, slot);
+      phy[p].calendar[slot] = slot;
+    end
+    check_counters(1);
+
+    checked = 0;
+    breaks = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      checked += phy[p].checked_sops;
+      breaks += phy[p].rule_breaks;
+    end
+    $display("short_backpressure: %0d SOPs checked against the source rule, %0d outside it", checked, breaks);
+    if (checked == 0)
+      bench_fail("short_backpressure: no SOP was checked against the source rule");
+  endtask
+
+
   // RUN SELECTION
 
   initial begin
@@ -2701,6 +3099,9 @@ module s4rx_tb;
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "reset_random": run_reset_random();
+      "idle_wake": run_idle_wake();
+      "reset_idle": run_reset_idle();
+      "short_backpressure": run_short_backpressure();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     report_traffic();
