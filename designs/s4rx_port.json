@@ -59,7 +59,10 @@
       "+test=stats",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_random +seed=1"
+      "+test=reset_random +seed=1",
+      "+test=idle_wake",
+      "+test=reset_idle",
+      "+test=short_backpressure"
     ],
     "instance": "dut.u_port0"
   },
