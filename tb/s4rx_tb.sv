@@ -2741,20 +2741,24 @@ module s4rx_tb;
                            c, kind, value, code, model[p].counter(c, kind)));
   endtask
 
-  // Lowers np_ready in the first cycle in which np_valid is 1, for ten cycles.
-  task automatic drop_ready_on_valid(int p, output bit dropped);
+  // Lowers np_ready in the first cycle in which np_valid is 1, for ten cycles, on every port.
+  task automatic drop_ready_on_valid(output int dropped);
+    bit done [PORTS];
     longint start;
     dropped = 0;
     start = cycle;
-    while (cycle - start < 200) begin
+    for (int p = 0; p < PORTS; p++)
+      done[p] = 0;
+    while (dropped < PORTS && cycle - start < 200) begin
       @(posedge core_clk);
       #1;
-      if (np_valid[p] === 1'b1) begin
-        np_ready[p] = 0;
-        stall_until[p] = cycle + 10;
-        dropped = 1;
-        return;
-      end
+      for (int p = 0; p < PORTS; p++)
+        if (!done[p] && np_valid[p] === 1'b1) begin
+          np_ready[p] = 0;
+          stall_until[p] = cycle + 10;
+          done[p] = 1;
+          dropped++;
+        end
     end
   endtask
 
@@ -2762,7 +2766,7 @@ module s4rx_tb;
   // the pool test and scripted packets are admitted wherever the offers stand.
   task automatic run_idle_wake();
     logic [31:0] data;
-    bit dropped [PORTS];
+    int dropped;
     longint first [PORTS];
     int taken [PORTS];
     longint released;
@@ -2864,15 +2868,9 @@ module s4rx_tb;
     hold_idle(GATE_IDLE);
     for (int p = 0; p < PORTS; p++)
       script_packet(p, 1, 64);
-    for (int p = 0; p < PORTS; p++)
-      fork
-        automatic int q = p;
-        drop_ready_on_valid(q, dropped[q]);
-      join_none
-    wait fork;
-    for (int p = 0; p < PORTS; p++)
-      if (!dropped[p])
-        bench_fail($sformatf("port %0d: np_valid never rose for the packet after idle", p));
+    drop_ready_on_valid(dropped);
+    if (dropped != PORTS)
+      bench_fail($sformatf("np_valid rose on %0d of %0d ports for the packet after idle", dropped, PORTS));
     wait_cycles(30);
 
     hold_idle(GATE_IDLE);
