@@ -52,6 +52,7 @@
     "top": "s4rx_tb",
     "files": [
       "tb/s4rx_model.sv",
+      "tb/s4rx_probes.sv",
       "tb/s4rx_ahb_master.sv",
       "tb/s4rx_phy_source.sv",
       "tb/s4rx_tb.sv"
@@ -70,7 +71,10 @@
       "+test=stats",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_random +seed=1"
+      "+test=reset_random +seed=1",
+      "+test=idle_wake",
+      "+test=reset_idle",
+      "+test=short_backpressure"
     ]
   },
   "spec": "doc/interface.rst",
