@@ -461,6 +461,7 @@ module s4rx_tb;
   localparam int QUEUE_HIGH = 'h042;
   localparam int PORT_INFO = 'h043;
   localparam int CALENDAR = 'h060;
+  localparam logic [31:0] QUEUE_HIGH_RESET = 32'd32;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -1534,7 +1535,7 @@ module s4rx_tb;
     end
     reg_check(p, THRESH, 32'h0000_0802);
     reg_check(p, STATUS_TIMING, 32'h0100_0040);
-    reg_check(p, QUEUE_HIGH, 32'h0000_0010);
+    reg_check(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
     for (int s = 0; s < MAX_CHANNELS; s++) begin
       if (!full && s != 1 && s != slots - 1 && s != slots)
         continue;
@@ -1558,7 +1559,7 @@ module s4rx_tb;
     reg_write(p, STATUS_TIMING, 32'h0100_0040);
     reg_write(p, QUEUE_HIGH, 32'hffff_ffff);
     reg_check(p, QUEUE_HIGH, 32'h0000_003f);
-    reg_write(p, QUEUE_HIGH, 32'h0000_0010);
+    reg_write(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
     reg_write(p, PORT_INFO, 32'h0000_0000);
     reg_check(p, PORT_INFO, {10'd0, 6'd0, 8'(PAGES), 8'(channels)});
     reg_write(p, CALENDAR + 2, 32'hffff_ffff);
@@ -1734,7 +1735,7 @@ module s4rx_tb;
     watch_status(0, 20, 1, FRAMING, "queue at QUEUE_HIGH");
     stall_until[0] = cycle;
     watch_status(0, 30, 0, STARVING, "queue drained");
-    reg_write(0, QUEUE_HIGH, 16);
+    reg_write(0, QUEUE_HIGH, QUEUE_HIGH_RESET);
 
     // A packet that closes while the pool holds every reservation returns its channel to OFFERED.
     for (int c = 0; c < channels; c++)
@@ -2001,7 +2002,7 @@ module s4rx_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       reg_write(p, STATUS_TIMING, 32'h0100_0040);
-      reg_write(p, QUEUE_HIGH, 16);
+      reg_write(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
       for (int c = 0; c < channels; c++) begin
         set_length(p, c, 1, 1518);
         set_channel(p, c, 1, 0);
@@ -2640,7 +2641,7 @@ module s4rx_tb;
     if (data !== 32'h0bad_cafe)
       bench_fail($sformatf("SCRATCH reads %h after a core reset", data));
     wait_quiet(20000);
-    reg_write(0, QUEUE_HIGH, 16);
+    reg_write(0, QUEUE_HIGH, QUEUE_HIGH_RESET);
     check_counters();
 
     // traffic after the reset
@@ -3030,7 +3031,7 @@ module s4rx_tb;
     reg_check(p, CHAN_LEN + channels - 1, {2'b00, 14'd1518, 2'b00, 14'd1});
     reg_check(p, THRESH, 32'h0000_0802);
     reg_check(p, STATUS_TIMING, 32'h0100_0040);
-    reg_check(p, QUEUE_HIGH, 32'h0000_0020);
+    reg_check(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
     reg_check(p, PORT_INFO, {10'd0, 6'd0, 8'(PAGES), 8'(channels)});
     reg_check(p, CALENDAR + 7, 32'd7);
   endtask
