@@ -56,7 +56,11 @@ module s4rx_ahb_master (
   bit          enabled = 0;              // checks start once the bench has reset the slave
 
   // A foreign slave answers the data phases of transfers with hsel low, after its own wait states.
-  assign hready = (data_active && !data_phase.sel) ? (foreign_count == 0) : hreadyout;
+  // Its HREADY comes from flops loaded by nonblocking assignments, because the bus engine's own state
+  // changes at the edge and flops behind the design's clock gates sample a few delta cycles later.
+  logic foreign_phase = 0;
+  logic foreign_ready = 1;
+  assign hready = foreign_phase ? foreign_ready : hreadyout;
 
   initial begin
     hsel = 0;
@@ -85,6 +89,12 @@ module s4rx_ahb_master (
   // BUS ENGINE
 
   always @(posedge hclk or negedge hresetn) begin
+    bus_cycle();
+    foreign_phase <= data_active && !data_phase.sel;
+    foreign_ready <= foreign_count == 0;
+  end
+
+  task automatic bus_cycle();
     if (!hresetn || !enabled) begin
       if (address_active)
         finish_request(address_phase, 32'd0, RESP_ABORTED);
@@ -173,7 +183,7 @@ module s4rx_ahb_master (
       if (wait_cycles == WAIT_LIMIT)
         bench_fail($sformatf("AHB transfer at %h still waiting after %0d cycles", data_phase.addr, WAIT_LIMIT));
     end
-  end
+  endtask
 
   // TASKS
 

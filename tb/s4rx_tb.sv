@@ -559,8 +559,10 @@ module s4rx_tb;
 
   // RESET AND START
 
-  function automatic void core_reset_enter();
-    core_rst_n = 0;
+  // Resets change by nonblocking assignments, so that no flop behind a clock gate sees them early
+  // when they change on a clock edge.
+  task automatic core_reset_enter();
+    core_rst_n <= 0;
     for (int p = 0; p < PORTS; p++) begin
       port_feed[p] = 0;
       sink_check[p] = 0;
@@ -572,12 +574,12 @@ module s4rx_tb;
         for (int k = 0; k < 3; k++)
           seen[p][c][k] = 0;
     end
-  endfunction
+  endtask
 
   // Status passes seen while the reset was still on its way in are forgotten at the release. From then
   // on fs_stat must hold 2'b11 until a framing word starts the first full pass.
-  function automatic void core_reset_leave();
-    core_rst_n = 1;
+  task automatic core_reset_leave();
+    core_rst_n <= 1;
     core_release = $realtime;
     reset_done = 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -585,7 +587,7 @@ module s4rx_tb;
       phy[p].check_framing = 1;
       sink_check[p] = 1;
     end
-  endfunction
+  endtask
 
   function automatic real reset_length();
     return 16.0 * ((core_period > FAB_PERIOD) ? core_period : FAB_PERIOD) + 0.5;
@@ -650,10 +652,10 @@ module s4rx_tb;
       wait_cycles($urandom_range(20, 80));
     end
     core_reset_enter();
-    fab_rst_n = 0;
+    fab_rst_n <= 0;
     #(reset_length());
     noise = 0;
-    fab_rst_n = 1;
+    fab_rst_n <= 1;
     core_reset_leave();
     ahb.enabled = 1;
     wait_ready();
@@ -2495,7 +2497,7 @@ module s4rx_tb;
       ahb.issue(1, 0, first_addr, 32'h0, first_id);
     #0.5;
     if (fab)
-      fab_rst_n = 1;
+      fab_rst_n <= 1;
     if (core)
       core_reset_leave();
     for (int p = 0; p < PORTS; p++)
@@ -2687,7 +2689,7 @@ module s4rx_tb;
         @(posedge fab_clk);
       #($urandom_range(0, 9000) / 1000.0);
       entered = $realtime;
-      fab_rst_n = 0;
+      fab_rst_n <= 0;
       ahb.collect(id, data, code);
       if (code == ERROR)
         bench_fail($sformatf("write interrupted by a fabric reset answered ERROR"));
@@ -2775,7 +2777,7 @@ module s4rx_tb;
       if (core)
         core_reset_enter();
       if (fab)
-        fab_rst_n = 0;
+        fab_rst_n <= 0;
       #(reset_length());
       release_resets(core, fab, reg_addr(q, CALENDAR + 5), first_id);
 
@@ -3086,7 +3088,7 @@ module s4rx_tb;
       if (core)
         core_reset_enter();
       if (fab)
-        fab_rst_n = 0;
+        fab_rst_n <= 0;
       #(reset_length() - FAB_PERIOD + 0.5);
       release_resets(core, fab, fab && !core ? ADDR_SCRATCH : reg_addr(round % PORTS, CALENDAR + 5), first_id);
       watch_known(40);
