@@ -36,7 +36,6 @@ package s4rx_model_pkg;
     int           length;
     bit           mark;
     bit           may_lose;
-    bit           unordered;               // left the queue as a pending descriptor, round-robin
     longint       closed_at;
     logic [127:0] words[$];
 
@@ -52,8 +51,8 @@ package s4rx_model_pkg;
   // Follows the words that one port accepted and predicts what it delivers and counts.
   // Drops that depend on the pool or the queue filling are allowed only while allow_loss is set;
   // such a packet is then either delivered exactly and in order, or counted once as a discard.
-  // While queue_full is set the bench knows that every new descriptor goes pending, so the
-  // outcome is exact: the channel's later packets are dropped and its descriptor leaves later.
+  // While a channel is refused the bench knows that no queue entry is left for an SOP without a
+  // reservation, so each of its packets is dropped and counted once.
   class s4rx_port_model;
     typedef enum {CTX_IDLE, CTX_OPEN, CTX_DROP} ctx_state_t;
 
@@ -61,9 +60,8 @@ package s4rx_model_pkg;
     int channels;
     longint now;
     bit allow_loss;
-    bit queue_full;                          // the bench holds the reader with the queue full
     bit lossy[MAX_CHANNELS];                 // allow_loss for one channel
-    bit pending[MAX_CHANNELS];
+    bit refused[MAX_CHANNELS];
 
     // configuration in force
     bit enable[MAX_CHANNELS];
@@ -101,7 +99,6 @@ package s4rx_model_pkg;
     // Core reset: registers back to their reset values, every prediction cleared.
     function void reset();
       allow_loss = 0;
-      queue_full = 0;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         enable[c] = 1;
         mark_policy[c] = 0;
@@ -110,7 +107,7 @@ package s4rx_model_pkg;
         state[c] = CTX_IDLE;
         open_packet[c] = null;
         failed[c] = 0;
-        pending[c] = 0;
+        refused[c] = 0;
         lossy[c] = 0;
         expected[c].delete();
         good_packets[c] = 0;
@@ -131,7 +128,6 @@ package s4rx_model_pkg;
 
     function void set_enable(int c, bit value);
       if (!value && state[c] == CTX_OPEN) begin
-        descriptor(c);
         count_discard(c);
         open_packet[c] = null;
         state[c] = CTX_DROP;
@@ -148,19 +144,7 @@ package s4rx_model_pkg;
       mark_policy[c] = value;
     endfunction
 
-    // Pending descriptors have left once the bench has let the reader drain the queue.
-    function void pending_done();
-      queue_full = 0;
-      for (int c = 0; c < MAX_CHANNELS; c++)
-        pending[c] = 0;
-    endfunction
-
     // OUTCOMES
-
-    local function void descriptor(int c);
-      if (queue_full)
-        pending[c] = 1;
-    endfunction
 
     local function void count_discard(int c);
       discards[c]++;
@@ -171,14 +155,12 @@ package s4rx_model_pkg;
       s4rx_packet packet;
       packet = open_packet[c];
       open_packet[c] = null;
-      descriptor(c);
       if (is_failed && !mark_policy[c]) begin
         count_discard(c);
         return;
       end
       packet.mark = is_failed;
       packet.may_lose = allow_loss || lossy[c];
-      packet.unordered = queue_full;
       packet.closed_at = now;
       expected[c].push_back(packet);
       completion.push_back(packet);
@@ -212,7 +194,7 @@ package s4rx_model_pkg;
         end
         // The specification does not say what an SOP during a drop does. No run sends one, and the
         // model lets it start a new packet.
-        if (!enable[c] || pending[c]) begin
+        if (!enable[c] || refused[c]) begin
           count_discard(c);
           state[c] = word.eop ? CTX_IDLE : CTX_DROP;
           return;
@@ -244,7 +226,6 @@ package s4rx_model_pkg;
       if (running > max_len[c]) begin
         if (!mark_policy[c]) begin
           open_packet[c] = null;
-          descriptor(c);
           count_discard(c);
           state[c] = word.eop ? CTX_IDLE : CTX_DROP;
           return;
@@ -285,8 +266,7 @@ package s4rx_model_pkg;
         end
     endfunction
 
-    // Packets leave in the order of their descriptors, which only a pending descriptor can change,
-    // and a descriptor becomes pending only when the queue is full, which allow_loss or queue_full permits.
+    // Packets leave in the order of their descriptors. Packets that may be lost are left out.
     local function void check_order(s4rx_packet want);
       int index;
       index = -1;
@@ -297,9 +277,9 @@ package s4rx_model_pkg;
         end
       if (index < 0)
         return;
-      if (!want.may_lose && !want.unordered)
+      if (!want.may_lose)
         for (int i = 0; i < index; i++)
-          if (!completion[i].may_lose && !completion[i].unordered) begin
+          if (!completion[i].may_lose) begin
             bench_fail($sformatf("port %0d: packet %s of channel %0d left before packet %s of channel %0d, which completed first",
                                  port, want.tag_text(), want.chan, completion[i].tag_text(), completion[i].chan));
             break;

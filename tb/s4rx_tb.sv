@@ -681,6 +681,23 @@ module s4rx_tb;
     end while (left != 0);
   endtask
 
+  // Waits until every port has sent its scripted words, which ignore the status.
+  task automatic wait_script(int limit);
+    longint start;
+    int left;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      left = 0;
+      for (int p = 0; p < PORTS; p++)
+        left += phy[p].script.size();
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("PHY sources still hold %0d scripted words after %0d cycles", left, limit));
+        return;
+      end
+    end while (left != 0);
+  endtask
+
   // Waits until every port has sent its traffic, delivered what is awaited, and holds no page or descriptor.
   task automatic wait_quiet(int limit);
     longint start;
@@ -1276,8 +1293,8 @@ module s4rx_tb;
       model[p].allow_loss = 1;
       for (int c = 1; c < channels && c < 16; c++)
         set_length(p, c, 1, 64);
-      if (p >= 2)
-        reg_write(p, QUEUE_HIGH, 32);
+      if (p < 2)
+        reg_write(p, QUEUE_HIGH, 16);
       sops[p] = np_sops[p];
       phy[p].add_packet(0, 1518);
     end
@@ -1298,8 +1315,8 @@ module s4rx_tb;
         for (int c = 1; c < channels && c < 16; c++)
           phy[p].add_packet(c, 64);
     end
-    // Offers stop at QUEUE_HIGH, and the packets already started fill the queue further. Ports with
-    // QUEUE_HIGH at 32 must fill all 32 entries, after which EOPs leave their descriptors pending.
+    // Offers stop at QUEUE_HIGH, and the packets already started fill the queue further. Ports left at
+    // QUEUE_HIGH 32 must fill all 32 entries through their reservations.
     for (int p = 0; p < PORTS; p++)
       most_queued[p] = 0;
     while (cycle < stall_start + 2900)
@@ -1316,7 +1333,7 @@ module s4rx_tb;
     wait_quiet(40000);
     for (int p = 0; p < PORTS; p++) begin
       model[p].allow_loss = 0;
-      reg_write(p, QUEUE_HIGH, 16);
+      reg_write(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
     end
     fill_queue(1);
     fill_queue(0);
@@ -1361,14 +1378,28 @@ module s4rx_tb;
       $display("overflow: %0d packets of %0d bytes per port through a full pool done at cycle %0d", count, length, cycle);
   endtask
 
-  // The queue takes exactly 32 descriptors behind a blocked reader. The next descriptors wait as
-  // pending ones, which keep their verdict and length, and the pending channels drop their packets.
-  // One pass gives every channel a marked pending descriptor of 136 bytes or more, the other a mix of
-  // verdicts, a one-word packet and a disabling write.
+  // Behind a blocked reader, a source that ignores the status fills the queue with packets that hold no
+  // reservation. QUEUE_HIGH at 0 stops the offers, so once the old reservations have lapsed only open
+  // packets hold entries. Such an SOP must be admitted while 4 entries or more are left beyond the queued
+  // descriptors and the open packets, and it is dropped whole, one discard, once none is left. With 40
+  // packets the queue therefore stops within 3 entries of full. With 24 all are taken, and once
+  // QUEUE_HIGH is back at 32 the entries left go to offers, which the compliant source fills. Either way
+  // the queue ends with exactly 32 committed entries and every channel satisfied, and every SOP of the
+  // ignoring source is then dropped and counted once, whatever its verdict. The first pass marks failed
+  // packets on every channel. The second has a mix of verdicts, and a disabling write closes a packet
+  // that stayed open through the fill into the entry that it holds.
+
   task automatic fill_queue(bit every_channel);
     logic [31:0] info;
+    int held_open = every_channel ? 0 : 1;
+    int packets = every_channel ? 40 : 24;
+    int filled [PORTS];
+    int lost [PORTS];
+    int offered;
+    bit full;
+    longint start;
     for (int p = 0; p < PORTS; p++) begin
-      phy[p].obey_status = 0;
+      reg_write(p, QUEUE_HIGH, 0);
       for (int c = 0; c < channels; c++) begin
         set_length(p, c, 1, 256);
         if (every_channel || c == 2)
@@ -1376,6 +1407,7 @@ module s4rx_tb;
       end
       stall_until[p] = cycle + 100000;
     end
+    wait_cycles(100);
 
     // The reader keeps a packet longer than its read pipeline, so it takes no other descriptor.
     for (int p = 0; p < PORTS; p++) begin
@@ -1386,97 +1418,112 @@ module s4rx_tb;
     wait_sent(500);
     wait_cycles(20);
 
-    // Two idle cycles after each one-word packet let the last one meet 31 entries with none in flight.
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 32; i++) begin
+    // packets without a reservation, two idle cycles apart so that none is in flight at the next SOP
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].lossy[1] = 1;
+      model[p].lossy[7] = 1;
+      lost[p] = model[p].lost_packets;
+      for (int i = 0; i < packets; i++) begin
         script_packet(p, (i % 2) ? 7 : 1, $urandom_range(1, 16));
         script_gap(p, 2);
       end
+    end
     wait_sent(500);
     wait_cycles(30);
     for (int p = 0; p < PORTS; p++) begin
       reg_read(p, PORT_INFO, info);
-      if (info[21:16] !== 6'd32)
-        bench_fail($sformatf("port %0d queue holds %0d descriptors after 32 packets behind a blocked reader", p, info[21:16]));
-      model[p].queue_full = 1;
+      filled[p] = info[21:16];
+      $display("overflow: port %0d queue holds %0d descriptors from a source that ignores the status", p, filled[p]);
+      if (every_channel ? (filled[p] < 29 || filled[p] > 32) : filled[p] != packets)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors after %0d packets without a reservation", p, filled[p],
+                             packets));
+      model[p].lossy[1] = 0;
+      model[p].lossy[7] = 0;
     end
 
-    if (every_channel) begin
-      for (int p = 0; p < PORTS; p++) begin
+    // The entries left go to offers, and the compliant source takes each of them with one packet.
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
+      for (int i = 0; i < 2; i++)
         for (int c = 0; c < channels; c++)
-          script_packet(p, c, 136 + (8 * c) % 112, 1);
-        for (int c = 0; c < channels; c++)
-          script_packet(p, c, 16);
-      end
-      wait_sent(1000);
-      wait_cycles(30);
-      for (int p = 0; p < PORTS; p++) begin
+          if (every_channel || c != 5)
+            phy[p].add_packet(c, 136 + (8 * c) % 112, every_channel);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      start = cycle;
+      full = 0;
+      while (!full && cycle - start < 3000) begin
+        wait_pass(p);
+        offered = slots - slots_with(p, SATISFIED);
+        if (offered > 32 - filled[p])
+          bench_fail($sformatf("port %0d reports %0d channels unsatisfied with %0d entries left", p, offered, 32 - filled[p]));
         reg_read(p, PORT_INFO, info);
-        if (info[21:16] !== 6'd32)
-          bench_fail($sformatf("port %0d queue holds %0d descriptors with pending ones waiting", p, info[21:16]));
+        full = (info[21:16] == 32 - held_open);
+      end
+      if (!full)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors once the compliant source has stopped, expected %0d",
+                             p, info[21:16], 32 - held_open));
+    end
+
+    // a disabling write closes the open packet into the entry that it holds
+    if (!every_channel) begin
+      for (int p = 0; p < PORTS; p++)
+        set_channel(p, 5, 0, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        script_packet(p, 5, 32, 0, -1, 0, 1);
+        script_packet(p, 5, 48);
+      end
+      wait_script(500);
+      for (int p = 0; p < PORTS; p++)
+        set_channel(p, 5, 1, 0);
+    end
+
+    // a full queue: every channel satisfied and every packet of the ignoring source dropped
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 2; c <= 6; c++)
+        model[p].refused[c] = 1;
+      if (every_channel) begin
+        for (int c = 2; c <= 6; c++)
+          script_packet(p, c, 136 + (8 * c) % 112, 1);
+      end else begin
+        script_packet(p, 2, 40, 1);
+        script_packet(p, 3, 200);
+        script_packet(p, 4, 144, 1);
+        script_packet(p, 6, 16);
+        script_packet(p, 5, 64);
+      end
+      for (int c = 2; c <= 6; c++)
+        script_packet(p, c, 16);
+    end
+    wait_script(500);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      if (info[21:16] !== 6'd32)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors when full", p, info[21:16]));
+      if (phy[p].queued_words() == 0)
+        bench_fail($sformatf("port %0d compliant source sent everything into a full queue", p));
+      repeat (3) begin
         wait_pass(p);
         if (slots_with(p, SATISFIED) != slots)
-          bench_fail($sformatf("port %0d reports a channel with a pending descriptor unsatisfied", p));
+          bench_fail($sformatf("port %0d reports %0d channels unsatisfied with the queue full", p,
+                               slots - slots_with(p, SATISFIED)));
       end
-      for (int p = 0; p < PORTS; p++)
-        stall_until[p] = cycle;
-      wait_quiet(20000);
-      for (int p = 0; p < PORTS; p++) begin
-        model[p].pending_done();
-        phy[p].obey_status = 1;
-        for (int c = 0; c < channels; c++)
-          set_channel(p, c, 1, 0);
-      end
-      return;
     end
 
-    // pending descriptors: marked, good, discarded, one word, then packets dropped behind them
     for (int p = 0; p < PORTS; p++) begin
-      script_packet(p, 2, 40, 1);
-      script_packet(p, 3, 200);
-      script_packet(p, 4, 144, 1);
-      script_packet(p, 6, 16);
-      script_packet(p, 2, 64);
-      script_packet(p, 3, 16);
-      script_packet(p, 4, 100);
-      script_packet(p, 6, 30);
-    end
-    wait_sent(500);
-
-    // a disabling write closes the open packet, and its descriptor waits too
-    for (int p = 0; p < PORTS; p++)
-      set_channel(p, 5, 0, 0);
-    for (int p = 0; p < PORTS; p++) begin
-      script_packet(p, 5, 32, 0, -1, 0, 1);
-      script_packet(p, 5, 48);
-    end
-    wait_sent(500);
-    for (int p = 0; p < PORTS; p++)
-      set_channel(p, 5, 1, 0);
-    for (int p = 0; p < PORTS; p++)
-      script_packet(p, 5, 64);
-    wait_sent(500);
-    wait_cycles(30);
-
-    for (int p = 0; p < PORTS; p++) begin
-      reg_read(p, PORT_INFO, info);
-      if (info[21:16] !== 6'd32)
-        bench_fail($sformatf("port %0d queue holds %0d descriptors with pending ones waiting", p, info[21:16]));
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      wait_pass(p);
-      for (int c = 2; c <= 6; c++)
-        if (phy[p].last_pass[c] !== SATISFIED)
-          bench_fail($sformatf("port %0d channel %0d with a pending descriptor reports %b", p, c, phy[p].last_pass[c]));
-    end
-
-    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        model[p].refused[c] = 0;
       stall_until[p] = cycle;
+    end
     wait_quiet(20000);
     for (int p = 0; p < PORTS; p++) begin
-      model[p].pending_done();
-      phy[p].obey_status = 1;
-      set_channel(p, 2, 1, 0);
+      model[p].finish();
+      if (model[p].lost_packets - lost[p] != packets - filled[p])
+        bench_fail($sformatf("port %0d dropped %0d of %0d packets without a reservation, with %0d of them queued",
+                             p, model[p].lost_packets - lost[p], packets, filled[p]));
+      for (int c = 0; c < channels; c++)
+        set_channel(p, c, 1, 0);
     end
   endtask
 
