@@ -60,9 +60,7 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_random +seed=1",
-      "+test=idle_wake",
-      "+test=reset_idle",
-      "+test=short_backpressure"
+      "+test=idle_wake"
     ],
     "instance": "dut.u_port0"
   },

@@ -244,8 +244,8 @@ a finding with its case.
        source that starts several packets on one word's credit is outside
        it and can lose packets near the pool or queue limit, which the
        specification states
-     - Bench run short_backpressure (the PHY source checks every SOP against
-       the rule and counts none outside it)
+     - Bench run backpressure (the PHY source checks every SOP against the
+       rule and counts none outside it)
    * - 26
      - Under that rule a channel starts at most one packet per status word,
        so one-word packets on 8 channels reach well under one word per
@@ -265,9 +265,9 @@ a finding with its case.
      - The test is one equation on the states and pending flags of the same
        cycle, with the descriptor being written and the admissions in
        flight kept back
-     - Assertion in the bench on every cycle: queued, being written and
-       reserved entries at most 32, and no descriptor pending for a
-       compliant source. Bench run short_backpressure
+     - Probe of the bench on every cycle, run by ``make check-probes``:
+       queued, being written and reserved entries at most 32. Bench run
+       backpressure (no packet of a compliant source lost)
    * - 28
      - The source rule was ambiguous with a channel listed twice in the
        calendar, and an SOP in flight during a disabling write is dropped
@@ -275,8 +275,7 @@ a finding with its case.
      - The rule counts from the EOP of every earlier packet of the channel,
        and a word that leaves while a packet of the channel is open allows
        none. Packets of a disabled channel are outside the no-loss rule
-     - Bench run short_backpressure with a calendar that lists a channel
-       twice
+     - Bench run backpressure with a calendar that lists a channel twice
    * - 29
      - ``u_data_gate`` takes ``phy_valid`` straight from its pin, and a late
        enable would store the previous word while ``i0_valid`` is set
@@ -285,7 +284,8 @@ a finding with its case.
        with the port budget like the I0 registers' inputs
      - Sign-off timing and flat timing at the slow corner. Assertion in the
        bench that I0 holds the PHY word of the cycle before, with the first
-       word after 100 idle cycles and ``phy_valid`` toggling
+       word after 100 idle cycles and ``phy_valid`` toggling, run by
+       ``make check-probes``
    * - 30
      - The root gates add 0.3 to 0.45 ns in series, and the insertion and
        skew split was not redone
@@ -320,7 +320,7 @@ a finding with its case.
        the gates shut
      - Minor
      - Bench runs added for them
-     - Bench runs idle_wake and reset_idle
+     - Bench run idle_wake
    * - 35
      - Each bank has two clock pins, so eight SRAM clock pins hang on
        ``u_buffer_gate``, and their balance to the registers was not stated

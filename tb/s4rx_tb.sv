@@ -1533,7 +1533,7 @@ module s4rx_tb;
     int percent [3][PORTS] = '{'{50, 85, 25, 95}, '{70, 30, 90, 40}, '{15, 60, 80, 35}};
     longint stall_at [PORTS];
     int length;
-    watchdog_limit = 120000;
+    watchdog_limit = 200000;
     start_up();
     set_all_lengths(32, 512);
 
@@ -1571,6 +1571,7 @@ module s4rx_tb;
       wait_quiet(30000);
     end
     check_counters();
+    compliant_backpressure();
   endtask
 
   // CONFIG
@@ -2956,15 +2957,16 @@ module s4rx_tb;
   endtask
 
   // A maximum of 64 bytes makes every reservation one page, so an SOP on an idle channel always passes
-  // the pool test and scripted packets are admitted wherever the offers stand.
+  // the pool test and scripted packets are admitted wherever the offers stand. Once every unit has been
+  // woken, the run resets with the gates shut.
   task automatic run_idle_wake();
     logic [31:0] data;
     int dropped;
     longint first [PORTS];
     int taken [PORTS];
     longint released;
-    watchdog_limit = 60000;
-    start_up();
+    watchdog_limit = 150000;
+    start_up(1);
     set_all_lengths(1, 64);
     for (int p = 0; p < PORTS; p++)
       set_channel(p, channels - 1, 0, 0);
@@ -3069,21 +3071,14 @@ module s4rx_tb;
     hold_idle(GATE_IDLE);
     wait_quiet(5000);
     check_counters(1);
+
+    for (int p = 0; p < PORTS; p++)
+      set_channel(p, channels - 1, 1, 0);
+    set_all_lengths(1, 1518);
+    reset_with_gates_shut();
   endtask
 
   // RESETS WITH THE GATES SHUT
-
-  // Port register reset values as the specification gives them.
-  task automatic check_spec_reset_values(int p);
-    reg_check(p, CHAN_CTRL + 0, 32'h1);
-    reg_check(p, CHAN_CTRL + channels - 1, 32'h1);
-    reg_check(p, CHAN_LEN + channels - 1, {2'b00, 14'd1518, 2'b00, 14'd1});
-    reg_check(p, THRESH, 32'h0000_0802);
-    reg_check(p, STATUS_TIMING, 32'h0100_0040);
-    reg_check(p, QUEUE_HIGH, QUEUE_HIGH_RESET);
-    reg_check(p, PORT_INFO, {10'd0, 6'd0, 8'(PAGES), 8'(channels)});
-    reg_check(p, CALENDAR + 7, 32'd7);
-  endtask
 
   // Top outputs known on every edge of both clocks for a while after a release.
   task automatic watch_known(int cycles);
@@ -3104,15 +3099,13 @@ module s4rx_tb;
 
   // Each reset is asserted 0.5 ns after a fabric edge and released by release_resets, 9 ns after the 16th
   // fabric edge from there, so it stays low for 160.5 ns, the minimum at both clocks.
-  task automatic run_reset_idle();
+  task automatic reset_with_gates_shut();
     logic [31:0] data;
     logic [31:0] scratch;
     int first_id;
     int code;
     bit core;
     bit fab;
-    watchdog_limit = 90000;
-    start_up(1);
     scratch = 0;
     for (int round = 0; round < 3; round++) begin
       core = (round != 1);
@@ -3160,10 +3153,12 @@ module s4rx_tb;
       if (data !== scratch)
         bench_fail($sformatf("SCRATCH reads %h after a reset with the gates shut, expected %h (round %0d)", data, scratch, round));
       for (int p = 0; p < PORTS; p++)
-        if (core)
-          check_spec_reset_values(p);
-        else
+        if (core) begin
+          check_reset_values(p, 0);
+          reg_check(p, PORT_INFO, {10'd0, 6'd0, 8'(PAGES), 8'(channels)});
+        end else begin
           reg_check(p, THRESH, 32'h0000_0903);
+        end
 
       // traffic after the reset
       for (int p = 0; p < PORTS; p++)
@@ -3171,7 +3166,7 @@ module s4rx_tb;
           phy[p].add_packet(c, $urandom_range(16, 200));
       wait_quiet(20000);
       check_counters(1);
-      $display("reset_idle: %s reset done at cycle %0d", core && fab ? "both" : core ? "core" : "fabric", cycle);
+      $display("idle_wake: %s reset with the gates shut done at cycle %0d", core && fab ? "both" : core ? "core" : "fabric", cycle);
     end
   endtask
 
@@ -3183,6 +3178,7 @@ module s4rx_tb;
     bit listed [MAX_CHANNELS];
     bit satisfied [PORTS];
     int handled [PORTS];
+    int discards [PORTS];
     int done;
     longint start;
     logic [31:0] info;
@@ -3194,6 +3190,7 @@ module s4rx_tb;
       stall_until[p] = cycle + 1000000;
       satisfied[p] = 0;
       handled[p] = phy[p].passes;
+      discards[p] = model[p].definite_discards;
       for (int i = 0; i < 12; i++)
         for (int c = 0; c < channels; c++)
           if (listed[c])
@@ -3214,12 +3211,12 @@ module s4rx_tb;
         end
     end
     if (done < PORTS)
-      bench_fail($sformatf("short_backpressure %s: %0d of %0d ports never read satisfied on every slot", what, PORTS - done, PORTS));
+      bench_fail($sformatf("backpressure %s: %0d of %0d ports never read satisfied on every slot", what, PORTS - done, PORTS));
     wait_cycles(100);
     for (int p = 0; p < PORTS; p++) begin
       reg_read(p, PORT_INFO, info);
-      $display("short_backpressure %s: port %0d holds %0d descriptors with np_ready low, %0d words still to send, %0d discards so far",
-               what, p, info[21:16], phy[p].queued_words(), model[p].definite_discards);
+      $display("backpressure %s: port %0d holds %0d descriptors with np_ready low, %0d words still to send, %0d discards",
+               what, p, info[21:16], phy[p].queued_words(), model[p].definite_discards - discards[p]);
       if (info[21:16] > 32)
         bench_fail($sformatf("port %0d queue holds %0d descriptors", p, info[21:16]));
     end
@@ -3228,15 +3225,17 @@ module s4rx_tb;
     wait_quiet(30000);
   endtask
 
-  task automatic run_short_backpressure();
+  // Sources that keep the source rule lose no packet with one-word packets on every channel, np_ready
+  // low, and every queue entry taken.
+  task automatic compliant_backpressure();
     int slot;
     int checked;
     int breaks;
-    watchdog_limit = 80000;
-    start_up();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].allow_loss = 0;
+      phy[p].strict = 1;
+    end
     set_all_lengths(1, 64);
-    for (int p = 0; p < PORTS; p++)
-      reg_write(p, QUEUE_HIGH, 32);
     wait_cycles(400);
     fill_and_release("default calendar");
 
@@ -3260,9 +3259,9 @@ module s4rx_tb;
       checked += phy[p].checked_sops;
       breaks += phy[p].rule_breaks;
     end
-    $display("short_backpressure: %0d SOPs checked against the source rule, %0d outside it", checked, breaks);
+    $display("backpressure: %0d SOPs checked against the source rule, %0d outside it", checked, breaks);
     if (checked == 0)
-      bench_fail("short_backpressure: no SOP was checked against the source rule");
+      bench_fail("backpressure: no SOP was checked against the source rule");
   endtask
 
 
@@ -3291,8 +3290,6 @@ module s4rx_tb;
       "reset_fab": run_reset_fab();
       "reset_random": run_reset_random();
       "idle_wake": run_idle_wake();
-      "reset_idle": run_reset_idle();
-      "short_backpressure": run_short_backpressure();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     report_traffic();
