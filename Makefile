@@ -151,7 +151,7 @@ include flow/handoff.mk
 # SIGN-OFF
 # Each level is judged whole, the partition first, since the top's run reads its verdict. The
 # project's own checks follow; every step runs, and the target fails if any of them failed.
-OWN_CHECKS = check-rules check-flat-timing check-clock-tree check-ir-sum check-scan check-x check-idle-power
+OWN_CHECKS = check-rules check-flat-timing check-clock-tree check-ir-sum check-scan check-x check-probes check-idle-power
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS = --record renews runs/signoff.csv from the runs, after a change that moves their figures.
 SIGNOFF_ARGS ?=

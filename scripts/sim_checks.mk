@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: check-scan check-scan-port check-scan-top check-x check-x-port check-x-top check-idle-power
+.PHONY: check-scan check-scan-port check-scan-top check-x check-x-port check-x-top check-idle-power check-probes
 
 GATE_CHECKS ?= $(BUILD)/gate_checks
 bench_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["bench"]["files"]))')
@@ -80,6 +80,32 @@ check-x-top:
 	@$(SIM_GATES) $(CHECK_PORT_NETLIST) $(TOP_GATES) scripts/reset_x_watch.sv scripts/reset_x_top.sv \
 	  $(call SIM_TOP,reset_x_top) > $(GATE_CHECKS)/x/top.log 2>&1 || { tail -5 $(GATE_CHECKS)/x/top.log; exit 1; }
 	@$(call verdict,$(GATE_CHECKS)/x/top.log,RESET,known\|RESET)
+
+# PROBES INSIDE THE DESIGN
+# The testbench runs on the RTL with its probes, which the sign-off's bench may not hold because they
+# reach inside the design. The RTL takes the kit's clock gate and SRAM models, as the netlists do. A run
+# passes on the simulator's exit status, its PASS line with no FAIL line, and a summary from the probe
+# of every port. PROBE_RTL takes another copy of the RTL.
+PROBE_DIR = $(BUILD)/probes
+PROBE_RUNS = workload overflow backpressure idle_wake
+PROBE_RTL ?= $(call design_files,designs/s4rx.json)
+PROBE_FILES = $(PROBE_RTL) tb/s4rx_probes_on.sv $(call bench_files,designs/s4rx.json)
+PROBE_PERIOD = $(call first_period,designs/s4rx.json)
+
+check-probes:
+	@mkdir -p $(PROBE_DIR)
+	@$(call present_inputs,$(PROBE_FILES))
+	@status=0; \
+	for run in $(PROBE_RUNS); do \
+	  log=$(PROBE_DIR)/$$run.log; \
+	  echo "$$run:"; \
+	  $(SIM_GATES) $(PROBE_FILES) $(call SIM_TOP,s4rx_tb) +test=$$run +period_ns=$(PROBE_PERIOD) > $$log 2>&1 \
+	    || { tail -5 $$log; status=1; continue; }; \
+	  test $$(grep -c '^probe port [0-3]:' $$log) -eq 4 || { echo "$$log has no summary from every probe"; status=1; }; \
+	  grep -m 3 'BENCH FAIL' $$log; \
+	  { $(call verdict,$$log,BENCH,^probe port\|^BENCH PASS\|checks failed); } || status=1; \
+	done; \
+	exit $$status
 
 # IDLE POWER
 # The testbench's workload and idle runs drive the routed netlists, first whole for their windows

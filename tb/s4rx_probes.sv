@@ -10,7 +10,7 @@ module s4rx_port_probe #(
   input wire [140:0] phy_word,
   input wire         i0_valid,
   input wire [140:0] i0_word,
-  input wire [15:0]  entries_committed
+  input wire [6:0]   entries_committed
 );
 
   import s4rx_model_pkg::*;
@@ -31,27 +31,20 @@ module s4rx_port_probe #(
     previous_known = 1;
   end
 
-`ifdef S4RX_ENTRIES_COMMITTED
   // Queued descriptors, the one being written and reserved entries together stay within the 32 entries.
   always @(posedge clk) begin
     if (armed) begin
       if ($isunknown(entries_committed))
         bench_fail($sformatf("port %0d entries_committed is unknown", PORT));
-      else if (entries_committed > 32)
-        bench_fail($sformatf("port %0d commits %0d queue entries, more than 32", PORT, entries_committed));
       else if (entries_committed > most_committed)
         most_committed = entries_committed;
+      if (entries_committed > 32)
+        bench_fail($sformatf("port %0d commits %0d queue entries, more than 32", PORT, entries_committed));
     end
   end
-`endif
 
-  final begin
-`ifdef S4RX_ENTRIES_COMMITTED
+  final
     $display("probe port %0d: %0d I0 words checked, at most %0d queue entries committed", PORT, words, most_committed);
-`else
-    $display("probe port %0d: %0d I0 words checked, entries_committed not checked", PORT, words);
-`endif
-  end
 
 endmodule
 
@@ -65,14 +58,8 @@ endmodule
                          s4rx_tb.dut.u_port``N.u_path.u_input.i0_sop, s4rx_tb.dut.u_port``N.u_path.u_input.i0_eop, \
                          s4rx_tb.dut.u_port``N.u_path.u_input.i0_bytes, s4rx_tb.dut.u_port``N.u_path.u_input.i0_abort, \
                          s4rx_tb.dut.u_port``N.u_path.u_input.i0_dip4}), \
-    .entries_committed (`S4RX_COMMITTED(N)) \
+    .entries_committed (s4rx_tb.dut.u_port``N.u_status.entries_committed) \
   );
-
-`ifdef S4RX_ENTRIES_COMMITTED
-`define S4RX_COMMITTED(N) 16'(s4rx_tb.dut.u_port``N.u_status.entries_committed)
-`else
-`define S4RX_COMMITTED(N) 16'd0
-`endif
 
 module s4rx_probes;
   `S4RX_PROBE_PORT(0)

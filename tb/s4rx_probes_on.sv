@@ -1,0 +1,1 @@
+`define S4RX_PROBES
