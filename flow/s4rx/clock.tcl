@@ -31,5 +31,46 @@ if {[llength $far]} {
 }
 insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
 
+# ROOT GATES AT THEIR UNITS
+# The placer puts a root gate between its enable logic and the clock net, which left the core access's
+# gate 900 um from its registers and their tree 0.4 ns late. Each root gate moves to the middle of the
+# registers and gates that it clocks, and the legalizer finds it a site there.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*gcp* [[$inst getMaster] getName]]} {
+      lappend loads $inst {*}[clock_loads [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set root 0
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern $name]} { set root 1 }
+  }
+  if {!$root} continue
+  set xs {}
+  set ys {}
+  foreach load [clock_loads [[$inst findITerm GCLK] getNet]] {
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { error "root gate $name clocks nothing" }
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  incr moved
+}
+if {$moved != [llength $::env(ROOT_GATES)] + 3} {
+  error "$moved root gates found for the patterns in ROOT_GATES"
+}
+utl::info FLW 27 "Moved $moved root gates to the middle of their registers."
+
 repair_design
 detailed_placement

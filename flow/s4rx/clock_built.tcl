@@ -31,19 +31,58 @@ foreach name [partition_names] {
 
 # RAM CLOCK PINS
 # The RAMs need 0.37 ns of hold on their inputs at the fast corner, and the flops that drive them sit on
-# the same leaves of the statistics tree, so each RAM clock pin is hung one buffer level nearer the gate.
-# That takes hold buffers out of the crowded rows above the RAMs, and the pins stay inside the window of
-# both levels' registers.
+# the same leaves of the statistics tree, so each RAM's clock pins are hung two buffer levels nearer the
+# gate, behind a buffer of their own that keeps their net a leaf. That takes hold buffers out of the
+# crowded rows above the RAMs, and the pins stay inside the window of both levels' registers.
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]] && ![string match sg13g2_inv* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
+}
+set ram_lead 0.25                       ;# ns ahead of the top's register mean, slow corner
 set block [ord::get_db_block]
 foreach name [ram_names] {
-  foreach pin [ram_clock_pins $name] {
+  set pins [ram_clock_pins $name]
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set inverted 0
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set parent [tree_parent $net]
+    if {$parent eq ""} break
+    set net $parent
+  }
+  if {$level < 2 || $inverted} {
+    utl::info FLW 26 "$name: clock pins left on their leaf"
+    continue
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
-    set upper [[$buffer findITerm A] getNet]
     $iterm disconnect
-    $iterm connect $upper
+    $iterm connect $net
+  }
+  set box [[$block findInst $name] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 4.0}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name ${name}_clock -location $location
+  estimate_parasitics -placement
+
+  # Two levels up the pins came out 0.47 ns ahead of the registers' mean, which costs the skew limit of
+  # both levels. Buffers in front of them bring them back to 0.25 ns ahead.
+  set target [expr {$top_mean - $ram_lead}]
+  set step 0.1
+  set added 0
+  set gap [expr {$target - [clock_arrival slow [lindex $pins 0]]}]
+  while {$gap > $step / 2 && $added < 4} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name ${name}_clock_delay -location $location
+    estimate_parasitics -placement
+    set left [expr {$target - [clock_arrival slow [lindex $pins 0]]}]
+    set step [expr {$gap - $left}]
+    set gap $left
+    incr added
   }
 }
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ proc nearest_cell {name box} {
   set best ""
   set best_distance 0
   foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set pin [$iterm getBBox]
     set distance [expr {hypot(($x - ([$pin xMin] + [$pin xMax]) / 2.0), ($y - ([$pin yMin] + [$pin yMax]) / 2.0))}]
     if {$best eq "" || $distance < $best_distance} {
@@ -106,6 +107,7 @@ if {[llength $faults] && $nudges > 0} {
     set cells {}
     foreach fault $faults {
       set cell [nearest_cell {*}$fault]
+      if {$cell eq ""} continue
       set name [$cell getName]
       if {![dict exists $starts $name]} {
         dict set starts $name [$cell getLocation]
@@ -143,7 +145,8 @@ if {[llength $faults] && $nudges > 0} {
       [[lindex $cells 0] getName], [dict size $names] nets routed again."
     global_route -start_incremental
     foreach name [dict keys $names] {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
