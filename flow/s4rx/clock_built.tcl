@@ -31,8 +31,8 @@ foreach name [partition_names] {
 
 # RAM CLOCK PINS
 # The RAMs need 0.37 ns of hold on their inputs at the fast corner, and the flops that drive them sit on
-# the same leaves of the statistics tree, so each RAM's clock pins are hung two buffer levels nearer the
-# gate, behind a buffer of their own that keeps their net a leaf. That takes hold buffers out of the
+# the same leaves of the statistics tree, so each RAM's clock pins are hung up to two buffer levels nearer
+# the gate, behind a buffer of their own that keeps their net a leaf. That takes hold buffers out of the
 # crowded rows above the RAMs, and the pins stay inside the window of both levels' registers.
 proc tree_parent {net} {
   set driver [$net getFirstOutput]
@@ -47,31 +47,59 @@ set ram_lead 0.25                       ;# ns ahead of the top's register mean, 
 set block [ord::get_db_block]
 foreach name [ram_names] {
   set pins [ram_clock_pins $name]
-  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set leaf [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set leaf_arrival [clock_arrival slow [lindex $pins 0]]
+
+  # Nets up to two levels above the leaf that carry the clock uninverted and have room for one more
+  # load within the fanout limit of 8, the higher first.
+  set candidates {}
+  set net $leaf
   set inverted 0
-  for {set level 0} {$level < 2} {incr level} {
+  for {set up 1} {$up <= 2} {incr up} {
     set driver [[$net getFirstOutput] getInst]
-    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
     set parent [tree_parent $net]
     if {$parent eq ""} break
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
     set net $parent
+    if {!$inverted && [llength [$net getITerms]] <= 8} {
+      set candidates [linsert $candidates 0 $net]
+    }
   }
-  if {$level < 2 || $inverted} {
-    utl::info FLW 26 "$name: clock pins left on their leaf"
-    continue
-  }
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $net
-  }
+
+  # A level is kept only if it brings the pins at least 0.05 ns earlier; a far branch can come out later.
   set box [[$block findInst $name] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 4.0}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name ${name}_clock -location $location
-  estimate_parasitics -placement
+  set kept 0
+  foreach net $candidates {
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name ${name}_clock -location $location
+    estimate_parasitics -placement
+    if {[clock_arrival slow [lindex $pins 0]] < $leaf_arrival - 0.05} {
+      set kept 1
+      break
+    }
+    set own [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [[$own getFirstOutput] getInst]
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own
+    estimate_parasitics -placement
+  }
+  if {!$kept} {
+    utl::info FLW 26 "$name: clock pins left on their leaf, as no level above brings them earlier"
+    continue
+  }
 
-  # Two levels up the pins came out 0.47 ns ahead of the registers' mean, which costs the skew limit of
-  # both levels. Buffers in front of them bring them back to 0.25 ns ahead.
+  # Two levels up the pins can come out 0.47 ns ahead of the registers' mean, which costs the skew limit
+  # of both levels. Buffers in front of them bring them back to 0.25 ns ahead.
   set target [expr {$top_mean - $ram_lead}]
   set step 0.1
   set added 0

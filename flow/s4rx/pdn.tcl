@@ -98,9 +98,13 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # STATISTICS RAMS
 # Metal5 straps centred between reserved tracks cross the RAMs' Metal4 supply pins. Each RAM's lower edge
-# lies on a reserved track, so the offsets give the strap centres.
+# lies on a reserved track, so the offsets give the strap centres. Over these two RAMs the straps stand
+# twice as far apart as over the partition's banks, because the statistics engine's nets between the
+# two RAM sites cross them on Metal5, and at the partition's pitch global routing was short of tracks
+# there. The RAMs draw under 1 mA each, so the wider pitch costs little drop.
+set ram_strap_pitch [expr {2 * $grid::sram_strap_pitch}]
 define_pdn_grid -name ram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid ram -layer Metal5 -width $grid::sram_strap_width -pitch $grid::sram_strap_pitch \
-  -offset [expr {$grid::reserved_pitch / 2}] -spacing [expr {$grid::sram_strap_pitch / 2 - $grid::sram_strap_width}]
+add_pdn_stripe -grid ram -layer Metal5 -width $grid::sram_strap_width -pitch $ram_strap_pitch \
+  -offset [expr {$grid::reserved_pitch / 2}] -spacing [expr {$ram_strap_pitch / 2 - $grid::sram_strap_width}]
 add_pdn_connect -grid ram -layers {Metal4 Metal5}
 add_pdn_connect -grid ram -layers {Metal5 TopMetal1}

@@ -23,6 +23,11 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_s
 HOOKS = $(PROJECT_ROOT)/flow/s4rx_port
 COMMON = $(PROJECT_ROOT)/flow/common
 export PRE_FLOORPLAN_TCL = $(HOOKS)/outline.tcl
+# The outline is the specification's (1,030.56 x 1,436.40 um), which the script derived from the netlist
+# of commit 14bb6d1. It is frozen here, so that later netlists keep it, and the script only reports the
+# utilization that they start at.
+export DIE_AREA = 0 0 1030.56 1436.40
+export CORE_AREA = 4.80 3.99 1025.76 1432.41
 export MAKE_TRACKS = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(HOOKS)/layers.tcl
 export FOOTPRINT_TCL = $(HOOKS)/pins.tcl

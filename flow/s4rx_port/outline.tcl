@@ -37,8 +37,12 @@ set width [expr {ceil($width / 0.48) * 0.48}]
 set height [expr {round($aspect * $width / $y_step) * $y_step}]
 set core_top [expr {$height - $margin_y}]
 
-# An outline frozen in the configuration stands; this one is then only reported.
-if {![info exists ::env(DIE_AREA)]} {
+# An outline frozen in the configuration stands; the derived one is then only reported.
+set derived [format "%.2f x %.2f um" $width $height]
+if {[info exists ::env(DIE_AREA)]} {
+  lassign $::env(DIE_AREA) - - width height
+  lassign $::env(CORE_AREA) - - - core_top
+} else {
   set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $width $height]
   set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x [grid::row_origin $margin_y] [expr {$width - $margin_x}] $core_top]
 }
@@ -46,7 +50,8 @@ if {![info exists ::env(DIE_AREA)]} {
 set core_free [expr {($width - 2 * $margin_x) * ($core_top - [grid::row_origin $margin_y]) - $macro_area}]
 set report [open $::env(REPORTS_DIR)/2_outline.rpt w]
 puts $report [format "flops %d, cell area with scan flops %.0f um2, macro area %.0f um2" $flops $cell_area $macro_area]
-puts $report [format "die %.2f x %.2f um, aspect %.3f" $width $height [expr {$height / $width}]]
+puts $report [format "die %.2f x %.2f um, aspect %.3f (the netlist alone would give %s)" $width $height \
+  [expr {$height / $width}] $derived]
 puts $report [format "starting utilization %.1f%%" [expr {100 * $cell_area / $core_free}]]
 close $report
 utl::info FLW 2 [format "Outline %.2f x %.2f um for %.0f um2 of cells with scan flops." $width $height $cell_area]
