@@ -31,7 +31,7 @@ PORT_PLACE_FILES = flow/s4rx_port/padding.tcl flow/s4rx_port/capture.tcl flow/s4
   flow/s4rx_port/placed.tcl
 PORT_CTS_FILES = flow/s4rx_port/clock.tcl flow/s4rx_port/clock_built.tcl flow/s4rx_port/report_stage.tcl \
   flow/s4rx_port/arrivals.tcl
-PORT_ROUTE_FILES = flow/s4rx_port/layers.tcl flow/s4rx_port/before_global_route.tcl flow/s4rx_port/global_routed.tcl \
+PORT_ROUTE_FILES = tools/routed_repair.tcl flow/s4rx_port/layers.tcl flow/s4rx_port/before_global_route.tcl flow/s4rx_port/global_routed.tcl \
   flow/s4rx_port/before_route.tcl flow/s4rx_port/routed.tcl flow/s4rx_port/clock_nets.tcl flow/s4rx_port/padding.tcl \
   flow/s4rx_port/report_stage.tcl tools/net_layers.tcl
 PORT_FINAL_FILES = flow/s4rx_port/final.tcl flow/s4rx_port/clock_nets.tcl flow/common/grid.tcl

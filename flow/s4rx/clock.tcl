@@ -31,10 +31,11 @@ if {[llength $far]} {
 }
 insert_buffer -buffer_cell sg13g2_buf_4 -net test_mode -buffer_name test_mode_port
 
-# ROOT GATES AT THEIR UNITS
-# The placer puts a root gate between its enable logic and the clock net, which left the core access's
-# gate 900 um from its registers and their tree 0.4 ns late. Each root gate moves to the middle of the
-# registers and gates that it clocks, and the legalizer finds it a site there.
+# CLOCK GATES AT THEIR REGISTERS
+# The placer puts a clock gate between its enable logic and the clock net, which left the core access's
+# root gate 900 um from its registers and their tree 0.4 ns late. Every gate moves to the middle of the
+# registers that it clocks, the gates below the root gates first, and the legalizer finds it a site
+# there.
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -47,6 +48,28 @@ proc clock_loads {net} {
     }
   }
   return $loads
+}
+proc move_to_loads {inst} {
+  set xs {}
+  set ys {}
+  foreach load [clock_loads [[$inst findITerm GCLK] getNet]] {
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { error "clock gate [$inst getName] clocks nothing" }
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+}
+set inner 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} continue
+  set root 0
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern [$inst getName]]} { set root 1 }
+  }
+  if {$root} continue
+  move_to_loads $inst
+  incr inner
 }
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -70,7 +93,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$moved != [llength $::env(ROOT_GATES)] + 3} {
   error "$moved root gates found for the patterns in ROOT_GATES"
 }
-utl::info FLW 27 "Moved $moved root gates to the middle of their registers."
+utl::info FLW 27 "Moved $inner clock gates and $moved root gates to the middle of their registers."
 
 repair_design
 detailed_placement

@@ -7,26 +7,28 @@ estimate_parasitics -placement
 # The top's registers sit behind root gates, whose trees the builder does not balance against the
 # partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
 # at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
-# window to the mean of the top's registers, since the skew limit counts both levels.
-set top_mean [mean [lmap pin [register_clock_pins] { clock_arrival slow $pin }]]
+# window to the middle of the top's, since the skew limit counts both levels.
+set top_times [lmap pin [register_clock_pins] { clock_arrival slow $pin }]
+set top_mean [mean $top_times]
+set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2}]
 foreach name [partition_names] {
   set step 0.1                          ;# one buffer's delay, until the first is measured
   set added 0
   lassign [partition_arrivals slow $name] at_pin slew earliest latest
-  set gap [expr {$top_mean - ($earliest + $latest) / 2}]
+  set gap [expr {$top_middle - ($earliest + $latest) / 2}]
   while {$gap > $step / 2 && $added < 6} {
     set box [[[ord::get_db_block] findITerm $name/core_clk] getBBox]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/core_clk] -buffer_name ${name}_clock_delay \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0 - 4.0}]]
     estimate_parasitics -placement
     lassign [partition_arrivals slow $name] at_pin slew earliest latest
-    set left [expr {$top_mean - ($earliest + $latest) / 2}]
+    set left [expr {$top_middle - ($earliest + $latest) / 2}]
     set step [expr {$gap - $left}]
     set gap $left
     incr added
   }
-  utl::info FLW 24 [format "%s: %d clock buffers, registers inside %.3f to %.3f ns against the top's mean %.3f ns" \
-    $name $added $earliest $latest $top_mean]
+  utl::info FLW 24 [format "%s: %d clock buffers, registers inside %.3f to %.3f ns against the top's middle %.3f ns" \
+    $name $added $earliest $latest $top_middle]
 }
 
 # RAM CLOCK PINS

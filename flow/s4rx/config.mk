@@ -77,6 +77,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 # added 1,800 buffers that crowded the north strip.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
+# Hold is repaired once more on the routed design, to this margin in ns.
+export ROUTED_HOLD_MARGIN = 0.03
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/s4rx_port/routed.tcl

@@ -40,7 +40,13 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The I0 registers are clocked through u_data_gate, and the hold of the PHY inputs into them read up to
+# 0.03 ns worse at sign-off's slow corner than in the placement estimate that the repair works on. They
+# are repaired to 0.05 ns more hold slack than the rest, and the extra uncertainty is taken off again.
+set input_clock_pins [get_pins -of_objects [get_cells $::env(INPUT_REGISTERS)] -filter "is_clock == true"]
+set_clock_uncertainty -hold 0.1 $input_clock_pins
 repair_timing_helper
+unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
 check_placement -verbose
 

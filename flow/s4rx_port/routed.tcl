@@ -38,6 +38,15 @@ proc nets_across {boxes} {
 }
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# HOLD ON THE ROUTED DESIGN
+# Where the configuration sets ROUTED_HOLD_MARGIN, hold is repaired on the extracted parasitics of the
+# routed design before the clock checks below, because the placement estimate that the tree step
+# repairs on reads some paths of the top up to 0.03 ns better than extraction does.
+if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+  repair_routed_hold $::env(ROUTED_HOLD_MARGIN) $drc_report
+}
 set margin [expr {round($::env(CLOCK_PIN_ACCESS) * 1000)}]
 set faults [clock_access_faults]
 for {set round 1} {[llength $faults] && $round <= 3} {incr round} {
