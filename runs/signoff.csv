@@ -20,17 +20,18 @@ s4rx,wire_length_um,1.29044e+06
 s4rx_port,bench_idle_end_ns,30764.9
 s4rx_port,bench_idle_start_ns,5336.3
 s4rx_port,bench_port_gbps,15.105
+s4rx_port,bench_port_in_gbps,14.675
 s4rx_port,bench_window_end_ns,53975.1
 s4rx_port,bench_window_start_ns,13316.9
-s4rx_port,cell_area_um2,482327
+s4rx_port,cell_area_um2,484013
 s4rx_port,core_area_um2,1.45493e+06
 s4rx_port,die_area_um2,1.4803e+06
 s4rx_port,excepted_endpoints,0
 s4rx_port,exceptions,2
-s4rx_port,hold_slack_ns,0.031628
+s4rx_port,hold_slack_ns,0.035604
 s4rx_port,period_ns,8.474
-s4rx_port,power_mw,20.94
-s4rx_port,setup_slack_ns,0.672713
-s4rx_port,synth_cells,16734
-s4rx_port,timed_endpoints,24600
-s4rx_port,wire_length_um,1.60814e+06
+s4rx_port,power_mw,14.8109
+s4rx_port,setup_slack_ns,0.955821
+s4rx_port,synth_cells,16807
+s4rx_port,timed_endpoints,24700
+s4rx_port,wire_length_um,1.60236e+06
