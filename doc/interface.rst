@@ -425,7 +425,8 @@ takes it, and its entry stays counted as reserved meanwhile.
 
 The reader streams a good or marked packet through a skid buffer that covers
 its read pipeline, so ``np_ready`` low never loses a word. While ``np_valid``
-is 1 and ``np_ready`` is 0, every ``np_*`` output holds its value. A
+is 1 and ``np_ready`` is 0, every ``np_*`` output holds its value, and while
+``np_valid`` is 0 the other ``np_*`` outputs keep the last word sent. A
 discarded packet frees one page per cycle with no output. A page is freed once
 its last read is issued. The reader does not start a descriptor whose
 channel's statistics deltas are near full (see Statistics) and waits for it
