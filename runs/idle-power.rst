@@ -97,15 +97,111 @@ is not committed, for two reasons found on the way:
   NP words (1,851 bench failures); that part was taken out before the 21.5%
   figure.
 
-What is left to 15%
--------------------
+Third attempt: root clock gates by unit (committed)
+---------------------------------------------------
 
-At 21.5% the idle run still spends about 1.0 mW per partition in the
-free-running clock tree, which reaches some 150 clock gates spread over the
-whole partition, 0.2 mW in those gates' clock pins, and 0.45 mW in the
-FIFO status, whose calendar, timers and offer rotation run by design with
-every port idle. The top's own clock buffers take 0.6 to 0.8 mW. Reaching
-6.6 mW (15% of the workload) needs root gates that keep the gated groups of
-each unit off the free-running tree, contexts whose registers sit together,
-and a floorplan with more room at the corner of bank 0. The target stays
-open in ``signoff/pending``.
+Every unit of both levels now sits behind a root clock gate whose enable is
+a registered term of the unit's own pending work (the plan, section "Clock
+gating"). The six root gates of the partition are fixed in the rows over its
+clock pin, and with every port idle the free-running tree reaches only
+them, ``i0_valid`` and the FIFO status. At the top the statistics engine,
+each band, the core side of the crossing and the AHB slave have one each,
+moved to the middle of the registers they clock. The FIFO status runs by
+design at idle, and its pointer now moves only while a channel is eligible.
+Synthesis infers enable gates below the root gates too (158 gates for
+1,088 bits in the partition). The change was reviewed before its RTL was
+written (the design review, rows 25 to 35).
+
+``make check-idle-power`` on the layouts of commit ba401ea (the sign-off
+layouts of this round) gave 4.469 mW idle against 42.725 mW under the
+workload, **10.5%** (limit 15%):
+
+.. code-block:: text
+
+   run       window (ns)          clock toggles                annotated cells (mW) sequential    combin.      clock
+   workload  13410.1 to 53178.6   core_clk 9387, fab_clk 7954  99.7%         42.725     20.544      9.259     12.922
+   idle      5336.3 to 30764.9    core_clk 6002, fab_clk 5085  99.7%          4.469      1.847      0.305      2.317
+   idle over workload of s4rx: 10.5% of standard-cell power, limit 15%
+   IDLE POWER PASS
+
+``make power-breakdown`` of the idle run, per copy of the partition and for
+the top's own cells, before (the end-to-end run of commit 14bb6d1) and
+after:
+
+================================================  ==========  ==========
+item                                              before      after
+================================================  ==========  ==========
+partition, all cells                              2.618 mW    0.998 mW
+partition, clock buffers with no gate above       114 cells,  33 cells,
+                                                  1.17 mW     0.33 mW
+partition, clock gates on the free tree           153 cells,  60 cells,
+                                                  0.24 mW     0.11 mW
+partition, registers with no gate above           358 cells   108 cells,
+                                                              0.26 mW
+partition, FIFO status registers                  0.47 mW     0.43 mW
+top, own cells                                    1.130 mW    0.508 mW
+top, clock buffers                                425 cells,  462 cells,
+                                                  0.73 mW     0.39 mW
+whole top, idle against workload                  26.7%       10.5%
+================================================  ==========  ==========
+
+The workload's own power fell too (43.32 to 42.73 mW, and the partition's
+sign-off figure from 20.94 to 14.81 mW), because the units also stop while
+a busy port has nothing for them. What still runs at idle is the FIFO
+status (calendar, framing, DIP-2 and the admission registers, 108 free
+registers and 60 of the gates that synthesis put on its registers), the
+short free tree up to the root gates, and the top's trunk to the partition
+pins and its root gates.
+
+The corner of bank 0
+~~~~~~~~~~~~~~~~~~~~
+
+The second round had not routed because of the south-east corner of bank 0.
+The cause was the input registers' region: the placer keeps every other
+cell out of a region, and the region over the whole band east of the SRAM
+column left that band 13% full, so the logic between the south band and
+the east column (the input stage's channel multiplexers, the port
+registers' per-channel fields and their clock trees) crowded into the rows
+under the bank's corner. The region now covers only the 13 rows under the
+pins (commit b8b8791). The table gives the global route's use of the corner's
+tightest gcell edges, counted from the route guides, against the capacity
+that the router reported for them; before is the committed design of commit
+14bb6d1, after the root-gated design of commit ba401ea:
+
+==========================================  ========  ==========  ==========
+gcell edge (um)                             capacity  before      after
+==========================================  ========  ==========  ==========
+horizontal at (684.0, 187.2)                26        26 (0 left)  16 (10 left)
+horizontal at (684.0, 201.6)                21        19 (2 left)  17 (4 left)
+vertical at (691.2, 201.6)                  25        24 (1 left)  21 (4 left)
+vertical at (698.4, 201.6)                  25        23 (2 left)  18 (7 left)
+==========================================  ========  ==========  ==========
+
+The router's tightest area moved from the corner, (662.4, 172.8) um at 113%
+of what detailed routing can fill, to (720.0, 662.4) um at 102%, with 0.1%
+of the die over 100% in place of 0.6%. Global routing of the partition ends
+with no overflow after 4 extra rounds, in place of 17, and at full capacity
+there is no adjustment left that hides a shortage.
+
+The top's RAM strips
+~~~~~~~~~~~~~~~~~~~~
+
+At the top the root gates moved the statistics engine's placement enough
+that global routing was 26 to 48 tracks short at the west mouth of the strip
+above the byte RAM. The band nets that pass a statistics RAM from end to
+end (332 nets) now run on Metal4 and Metal5 over the RAM, Metal2 keeps all
+its tracks and the RAM straps stand twice as far apart (the plan, section
+"Floorplan", Top). Global routing of the top then ends with no overflow and
+its tightest area at 122%. The detailed router reports the die as hard to
+route (wires on tracks fitted to pins, vias and straps) and takes about a
+minute more than before.
+
+Not checked or still weak
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The figure comes from the layout flow's parasitics, as before, not from
+  the sign-off runs' extraction.
+- The gated registers still cost 0.19 mW per partition at idle (clock pins
+  of closed gates' registers and leakage); they were not broken down further.
+- The idle run holds every port idle for its whole window; partly idle
+  traffic was not measured.
