@@ -110,7 +110,7 @@ if level == "s4rx":
     x, y = centre("u_stats.")
     label("statistics engine", x, y + 60)
     x, y = centre("u_ahb.")
-    label("AHB slave", min(x, top.dbbox().right - 60), y)
+    label("AHB slave", min(x, top.dbbox().right - 150), y)
     for band in range(4):
         x, y = centre(f"u_band{band}.")
         label(f"band {band}", x, y + 20)
