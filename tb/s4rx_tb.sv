@@ -2191,6 +2191,71 @@ module s4rx_tb;
         set_channel(p, c, 1, 0);
   endtask
 
+  task automatic read_settled(int p, int c, int kind, output longint value);
+    int code;
+    read_counter(p, c, kind, value, code);
+    if (code != OKAY)
+      bench_fail($sformatf("counter port %0d chan %0d kind %0d answered %0d", p, c, kind, code));
+  endtask
+
+  // Each channel in turn is disabled alone with a 144-byte packet open, so the service pointer has to
+  // find it among enabled channels and the closed length has bit 7 set. The packet holds three pages,
+  // and the free pages show whether the reader got its whole length.
+  task automatic disable_each_channel();
+    logic [31:0] info;
+    longint earlier [PORTS][MAX_CHANNELS][3];
+    longint value;
+    longint added;
+
+    // counters before
+    while (cycle - last_word_cycle < 2000)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        for (int kind = 0; kind < 3; kind++)
+          read_settled(p, c, kind, earlier[p][c][kind]);
+
+    for (int c = 0; c < channels; c++) begin
+      for (int p = 0; p < PORTS; p++)
+        script_packet(p, c, 144, 0, -1, 1, 0);
+      wait_sent(500);
+      wait_cycles(10);
+      for (int p = 0; p < PORTS; p++)
+        set_channel(p, c, 0, 0);
+      wait_cycles(60);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(p, PORT_INFO, info);
+        if (info[15:8] !== PAGES || info[21:16] !== 0)
+          bench_fail($sformatf("port %0d PORT_INFO %h after disabling channel %0d alone with 144 bytes open",
+                               p, info, c));
+      end
+
+      // delivery after the enable
+      for (int p = 0; p < PORTS; p++)
+        set_channel(p, c, 1, 0);
+      for (int p = 0; p < PORTS; p++)
+        script_packet(p, c, 144);
+      wait_sent(500);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        if (model[p].awaited() != 0)
+          bench_fail($sformatf("port %0d channel %0d: packet after the enable not delivered", p, c));
+    end
+
+    // one discard and one packet of 144 bytes each
+    while (cycle - last_word_cycle < 2000)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        for (int kind = 0; kind < 3; kind++) begin
+          read_settled(p, c, kind, value);
+          added = value - earlier[p][c][kind];
+          if (added != ((kind == 1) ? 144 : 1))
+            bench_fail($sformatf("port %0d chan %0d %s went up by %0d across its disabled close and the packet after",
+                                 p, c, kind == 0 ? "packets" : kind == 1 ? "bytes" : "discards", added));
+        end
+  endtask
+
   // The disabling write lands while the channel streams a word in every cycle, so in some trial the
   // channel's own word and the close of the open packet meet in one cycle. The packet must close once.
   task automatic disable_streaming();
@@ -2246,6 +2311,7 @@ module s4rx_tb;
   task automatic run_config_packets();
     stop_offers(256);
     disable_open_packets();
+    disable_each_channel();
     disable_streaming();
 
     // policy switch between packets
