@@ -43,3 +43,12 @@ e2e-top,2026-12-26,s4rx,sign-off,1.070,0.000,0.059,0,0,177494,14bb6d1,"make sign
 ci-clean,2026-12-26,both,CI,,,,,,,0016f7e,".ci/run from a clean clone with an empty HOME and a new build folder: 9 steps passed in 695 s (coverage now in the two RTL steps)"
 gating-2-metal2,2026-12-26,s4rx_port,global route,,,,1/1,,,uncommitted RTL on 4db96f1,"second round's RTL with Metal2 kept at 75% of its tracks in place of 70%: still one track short at the corner of bank 0 (the router stops once no edge is short of real tracks); not committed"
 ci-clean-2,2026-12-26,both,CI,,,,,,,4db96f1,".ci/run from a clean clone with an empty HOME and a new build folder, after the shared scan swap: 9 steps passed in 631 s"
+port-input-region,2026-12-26,s4rx_port,global route,,,,0,,,b8b8791,"input-register region cut to 13 rows under the pins: first-route overflow 1568 tracks (2920 before), clean after 4 extra rounds (17), tightest area 103% away from bank 0 (113% at its corner)"
+port-root-gates,2026-12-26,s4rx_port,final,0.976,0,0.016,0,0,,ef8c749,"root gates by unit, synthesis gates below them (158 gates, 1088 bits): routed in 85 s, tightest area 105%; partition outline still derived from the netlist (1032.00 x 1451.52 um)"
+port-signoff-1,2026-12-26,s4rx_port,sign-off,0.984,,0.040,,0,1498000,5df34e8,"SIGNOFF FAIL on goals (die 1,497,969 um2 over 1,480,300) and record; outline then frozen to the specification's"
+port-signoff-2,2026-12-26,s4rx_port,sign-off,,,-0.012,,0,1480296,35a41e1,"SIGNOFF FAIL on slack: hold -0.012 ns at the slow corner, phy_data into the I0 registers behind u_data_gate; 0.05 ns more hold margin on the I0 registers followed"
+port-signoff-3,2026-12-26,s4rx_port,sign-off,0.956,,0.036,,0,1480296,ba401ea,"SIGNOFF PASS, 29 checks: 14.81 mW (20.94 before root gates), mutants 28 of 30 and 20 of 20"
+top-grt-root-gates,2026-12-26,s4rx,global route,,,,26-48,,,5df34e8,"root-gated top: the west mouth of the byte RAM's strip 26 to 48 tracks short in every variant with band nets on Metal3 (Metal2 at 80% and 100%, density 0.40, routing blockage under the RAMs, RAM straps at twice the pitch)"
+top-grt-over-rams,2026-12-26,s4rx,global route,,,,0,,,35a41e1,"332 band nets across a statistics RAM held to Metal4 and Metal5: 0 overflow, tightest area 122%; detailed routing reports a hard die and takes 2 to 11 minutes"
+top-signoff-1,2026-12-26,s4rx,sign-off,1.134,,0.013,,0,7642485,ba401ea,"SIGNOFF FAIL on mutants (25 of 30, bar 85%); a directed case for the service path followed (27 of 30); flat timing then read hold -0.029 ns on scan paths and skew 0.799 ns over both levels"
+idle-power-3,2026-12-26,s4rx,idle power,,,,,,,ba401ea,"check-idle-power 4.469 mW idle against 42.725 mW, 10.5% (26.7% before); partition 0.998 mW idle a copy, top's own cells 0.508 mW"

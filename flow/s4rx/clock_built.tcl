@@ -8,9 +8,13 @@ estimate_parasitics -placement
 # partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
 # at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
 # window to the middle of the top's, since the skew limit counts both levels.
+# The partitions' views come from the layout's own extraction, and sign-off's extraction at the slow
+# corner reads the top's trees behind the root gates up to 0.28 ns later and the partitions' 0.15 ns
+# later, so the partitions are aimed TOP_TREE_ALLOWANCE later than the middle of the top's window.
 set top_times [lmap pin [register_clock_pins] { clock_arrival slow $pin }]
 set top_mean [mean $top_times]
-set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2}]
+set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2 \
+  + $::env(TOP_TREE_ALLOWANCE)}]
 foreach name [partition_names] {
   set step 0.1                          ;# one buffer's delay, until the first is measured
   set added 0
@@ -139,9 +143,16 @@ report_stage 4_cts_tree
 set ram_clock_pins [get_pins -of_objects [get_cells [ram_names]] -filter "is_clock == true"]
 set_clock_uncertainty -hold 0.25 $ram_clock_pins
 
+# PARTITION INPUT HOLD
+# The partitions' pins are aimed late (TOP_TREE_ALLOWANCE), and the clock buffers in front of them come
+# out slower once routed, so the inputs into the partitions are repaired to 0.1 ns more hold slack.
+set partition_clock_pins [get_pins [lmap name [partition_names] { string cat $name /core_clk }]]
+set_clock_uncertainty -hold 0.15 $partition_clock_pins
+
 # REPAIR
 repair_timing_helper
 unset_clock_uncertainty -hold $ram_clock_pins
+unset_clock_uncertainty -hold $partition_clock_pins
 
 # RESET SYNCHRONIZERS
 # Shift mode times each reset port as a tester input, and its removal check at the synchronizer sees little

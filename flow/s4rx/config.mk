@@ -53,6 +53,8 @@ export CTS_MAX_SKEW = 0.25
 export CTS_MAX_SLEW = 0.20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(HOOKS)/clock.tcl
+# ns by which the partitions' register windows are aimed later than the middle of the top's (see clock_built.tcl)
+export TOP_TREE_ALLOWANCE = 0.20
 export ROOT_GATES = u_stats_gate.u_cell u_access_gate.u_cell u_ahb_gate.u_cell u_band*.u_band_gate.u_cell
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
@@ -77,8 +79,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 # added 1,800 buffers that crowded the north strip.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
-# Hold is repaired once more on the routed design, to this margin in ns.
-export ROUTED_HOLD_MARGIN = 0.03
+# Hold is repaired once more on the routed design, to this margin in ns: the scan paths of the band read
+# up to 0.10 ns worse at sign-off's fast corner, with its minimum RC, than on the layout's own extraction.
+export ROUTED_HOLD_MARGIN = 0.14
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/s4rx_port/routed.tcl
