@@ -86,7 +86,7 @@ flat_session = ( rm -f $(CHECKS)/clock_latency_$(1).txt; \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_corner,$(1))) \
   FLAT_BLOCK_NETLIST=$(PORT_RUN)/layout/final.v \
   FLAT_BLOCK_SPEF=$(PORT_RUN)/parasitics/$(CHECK_SPEF_$(call flat_corner,$(1))) \
-  FLAT_BLOCK_INSTANCES="$(CHECK_INSTANCES)" $(if $(filter func_slow,$(1)),FLAT_LATENCY=$(CHECKS)/clock_latency_$(1).txt) \
+  FLAT_BLOCK_INSTANCES="$(CHECK_INSTANCES)" $(if $(filter func_slow func_fast,$(1)),FLAT_LATENCY=$(CHECKS)/clock_latency_$(1).txt) \
   $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_$(1).log 2>&1; code=$$?; \
   $(call checks_quiet,$(CHECKS)/flat_$(1).log) > $(CHECKS)/flat_$(1).rpt; \
   grep -q '^pass\|^FAIL' $(CHECKS)/flat_$(1).rpt || { tail -5 $(CHECKS)/flat_$(1).rpt; code=1; }; exit $$code )
@@ -134,6 +134,15 @@ check-clock-tree: flat-prepare
 	  status=$$?; cat $(CHECKS)/clock_tree.rpt; exit $$status
 
 # IR DROP OVER BOTH LEVELS
+# CLOCK LATENCIES AT THE FAST CORNER
+# A report for the integration notes, not a check: the limits are judged at the slow corner above, so the
+# summary's own verdict on the corner is left out.
+.PHONY: clock-report-fast
+clock-report-fast: flat-prepare
+	@$(call flat_session,func_fast) || grep '^FAIL' $(CHECKS)/flat_func_fast.rpt; \
+	  tclsh scripts/check_clock_tree.tcl $(CHECKS)/clock_latency_func_fast.txt | grep -v '^clock_\|not func at slow' \
+	  | tee $(CHECKS)/clock_tree_fast.rpt; test -s $(CHECKS)/clock_tree_fast.rpt
+
 check-ir-sum:
 	@$(call checks_current,$(PORT_RUN),$(CHECK_PORT_DEF))
 	@$(call checks_current,$(TOP_RUN),$(CHECK_TOP_DEF))
