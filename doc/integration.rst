@@ -15,9 +15,8 @@ Outline and placement
 The built block is 4,283.52 x 1,784.16 um (7,642,485 um2), with its origin at
 the lower left corner of the outline. The four partitions (1,030.56 x
 1,436.40 um each) sit unrotated at x = 20.16 + 1,070.88 N um and y =
-317.52 um. These figures are from the end-to-end sign-off run of commit
-14bb6d1, as are all figures below unless another run is named, and the
-release run refreshes them.
+317.52 um. These figures are from the release run of commit d6c2ce7 (run
+record "Release 1.0"), as are all figures below unless another run is named.
 
 The chip must place the block unrotated with its origin on a multiple of
 1.68 um in y and of 0.48 um in x, both counted from the chip's own Metal5 and
@@ -91,7 +90,7 @@ Hand-off views
 ``make handoff`` builds every view of both levels from the final databases
 and the sign-off runs' extraction into ``handoff/`` under the build folder,
 and fails unless both sign-off runs judged the same final layouts. It took
-20 s on four threads for the run of commit 14bb6d1.
+14 s on eight threads in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +162,8 @@ We compared the top's model with flat timing of both routed levels, with the
 hand-off netlists and extraction, under the same constraints and derates and
 with every port budget at 0 ns. The table gives the largest difference of
 slack per interface (model less flat, so a positive figure means that the
-model is optimistic), from ``make handoff`` on the end-to-end sign-off run of
-commit 14bb6d1.
+model is optimistic), from ``make handoff`` in the release run of commit
+d6c2ce7 (``build/handoff/model_check.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -178,39 +177,39 @@ commit 14bb6d1.
      - Hold, fast
    * - ``phyN_*`` inputs
      - 568
-     - +0.002 ns
-     - -0.002 ns
-     - +0.002 ns
-     - -0.002 ns
+     - -0.008 ns
+     - +0.008 ns
+     - -0.006 ns
+     - +0.005 ns
    * - ``fsN_stat`` outputs
      - 8
-     - -0.004 ns
-     - +0.002 ns
+     - -0.006 ns
+     - -0.003 ns
      - -0.002 ns
-     - +0.001 ns
+     - -0.002 ns
    * - ``npN_ready`` inputs
      - 4
-     - -0.001 ns
-     - +0.001 ns
-     - -0.001 ns
-     - -0.001 ns
+     - -0.000 ns
+     - +0.000 ns
+     - -0.000 ns
+     - +0.000 ns
    * - ``npN_*`` outputs
      - 564
-     - -0.007 ns
-     - +0.002 ns
-     - -0.004 ns
-     - +0.002 ns
+     - -0.005 ns
+     - -0.003 ns
+     - -0.001 ns
+     - -0.001 ns
    * - ``ahb_*`` inputs
      - 63
-     - -0.012 ns
+     - -0.007 ns
      - 0.000 ns
-     - -0.006 ns
+     - -0.004 ns
      - 0.000 ns
    * - ``ahb_*`` outputs
      - 34
      - -0.001 ns
      - 0.000 ns
-     - 0.000 ns
+     - -0.001 ns
      - 0.000 ns
 
 The check fails where a port differs by more than 0.05 ns. The eight AHB
@@ -227,12 +226,16 @@ own track grid from the die origin. It routes every signal pin straight out
 to the die edge on Metal2 to Metal5, and four Metal5 wires from the west to
 the east edge of the die: three on reserved tracks in the band, over a
 partition and in the north strip, and one that starts halfway between two
-reserved tracks. In the run of commit 14bb6d1:
+reserved tracks. In the release run:
 
-- All 1,287 signal pins had access points and routed, with no violation. The
-  only warning was that the chip had no timing. Global routing found 39 nets
-  to the block's pins over the antenna ratio, which the abstract's antenna
-  figures allow it to see, and mended them with jumpers.
+- All 1,287 signal pins had access points and routed, with no violation
+  (1,291 nets, none without wire). Global routing found 47 nets to the
+  block's pins over the antenna ratio, which the abstract's antenna figures
+  allow it to see, and mended all but two with jumpers. It warned that it
+  could not repair ``phy2_data[48]`` and one more, both leading into the
+  block, because the test die has no rows for diodes near their wires. A
+  chip must repair the antenna on its own nets into the block pins, as on
+  any other block. The other warning was that the test die had no timing.
 - The router saw one obstruction over the outline on each of Metal1 to
   Metal4, 1,062 Metal5 obstructions between the reserved tracks and 109 on
   TopMetal1 between the straps.
@@ -288,12 +291,14 @@ kit's TM2.bR), in power straps too.
 
 The block takes 3% of static IR drop per rail at the slow corner, shared as
 2.0% for the partition and 1.0% for the top, with the chip's supply taken as
-ideal at the straps. The sum of the worst drops of the two levels was 0.295%
-on VDD (partition 0.210%, top 0.085%) and 0.389% on VSS (partition 0.293%,
-top 0.096%). The chip's grid
-must hold every strap at the supply within the chip's own budget, which comes
-on top of the block's share. The block drew 87.83 mW over the workload in the
-top's sign-off run. The SRAMs' ``VDDARRAY!`` is tied to VDD inside the block.
+ideal at the straps. The sum of the worst drops of the two levels was 0.312%
+on VDD (partition 0.190%, top 0.122%) and 0.422% on VSS (partition 0.291%,
+top 0.131%). The chip's grid must hold every strap at the supply within the
+chip's own budget, which comes on top of the block's share. The block drew
+63.11 mW over the workload in the top's sign-off run (typical corner) and
+4.50 mW with every port idle at the slow corner (10.4% of the workload's
+43.09 mW there, ``signoff/reports/idle_power.txt``). The SRAMs'
+``VDDARRAY!`` is tied to VDD inside the block.
 
 
 Clocks and resets
@@ -327,13 +332,13 @@ Clocks and resets
 
 The chip balances the NP core's clock against the block's insertion delay.
 The figures below are the latencies from the ``core_clk`` pin to every
-``core_clk`` register and SRAM clock pin of both levels (21,398 sinks), each
+``core_clk`` register and SRAM clock pin of both levels (21,378 sinks), each
 taken midway between its early and late arrival, from flat timing of the
-routed levels with the sign-off extraction in ``func`` mode. The slow corner
-is from the clock tree check of the end-to-end sign-off run of commit
-14bb6d1, and the fast corner from the same flat timing session with its
-latency list, run at the fast corner on that run's build. For ``fab_clk``
-they are the mean over its registers from the top's sign-off run.
+routed levels with the sign-off extraction in ``func`` mode: the slow corner
+from the clock tree check (``make check-clock-tree``) and the fast corner
+from ``make clock-report-fast``, both on the layouts of the release run. For
+``fab_clk`` they are the mean over the AHB slave's port registers from the
+top's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -345,29 +350,32 @@ they are the mean over its registers from the top's sign-off run.
      - Latest sink
      - Skew
    * - ``core_clk``, slow
-     - 2.119 ns
-     - 2.434 ns
-     - 2.553 ns
-     - 0.434 ns
+     - 2.877 ns
+     - 3.171 ns
+     - 3.469 ns
+     - 0.592 ns
    * - ``core_clk``, fast
-     - 0.936 ns
-     - 0.989 ns
-     - 1.081 ns
-     - 0.145 ns
+     - 1.159 ns
+     - 1.344 ns
+     - 1.478 ns
+     - 0.319 ns
    * - ``fab_clk``, slow
      - 
-     - 0.589 ns
+     - 0.916 ns
      - 
      - 
    * - ``fab_clk``, fast
      - 
-     - 0.246 ns
+     - 0.380 ns
      - 
      - 
 
-The latest late arrival with the derate was 2.681 ns at the slow corner and
-1.135 ns at the fast one. The partitions' registers have mean latencies of
-2.232 to 2.296 ns at the slow corner and 0.990 to 1.004 ns at the fast one.
+The latest late arrival with the derate was 3.643 ns at the slow corner and
+1.552 ns at the fast one. The partitions' registers have mean latencies of
+3.129 to 3.225 ns at the slow corner and 1.321 to 1.363 ns at the fast one.
+Every unit's registers sit behind a root clock gate, whose tree adds to the
+insertion, and the top aims the partitions' windows at its own (the plan,
+section "Clocks and modes").
 The port budgets count from the mean register arrival, so the timing models
 carry these latencies in their arcs.
 

@@ -112,9 +112,10 @@ Synthesis infers enable gates below the root gates too (158 gates for
 1,088 bits in the partition). The change was reviewed before its RTL was
 written (the design review, rows 25 to 35).
 
-``make check-idle-power`` on the layouts of commit ba401ea (the sign-off
-layouts of this round) gave 4.469 mW idle against 42.725 mW under the
-workload, **10.5%** (limit 15%):
+``make check-idle-power`` on the layouts of commit ba401ea gave 4.469 mW
+idle against 42.725 mW under the workload, **10.5%** (limit 15%). In the
+release run (run record "Release 1.0") it gave 4.501 against 43.085 mW,
+**10.4%**, on the final layouts. The first figures:
 
 .. code-block:: text
 
@@ -168,14 +169,14 @@ tightest gcell edges, counted from the route guides, against the capacity
 that the router reported for them; before is the committed design of commit
 14bb6d1, after the root-gated design of commit ba401ea:
 
-==========================================  ========  ==========  ==========
-gcell edge (um)                             capacity  before      after
-==========================================  ========  ==========  ==========
-horizontal at (684.0, 187.2)                26        26 (0 left)  16 (10 left)
-horizontal at (684.0, 201.6)                21        19 (2 left)  17 (4 left)
-vertical at (691.2, 201.6)                  25        24 (1 left)  21 (4 left)
-vertical at (698.4, 201.6)                  25        23 (2 left)  18 (7 left)
-==========================================  ========  ==========  ==========
+==============================  ========  ============  ============
+gcell edge (um)                 capacity  before        after
+==============================  ========  ============  ============
+horizontal at (684.0, 187.2)    26        26 (0 left)   16 (10 left)
+horizontal at (684.0, 201.6)    21        19 (2 left)   17 (4 left)
+vertical at (691.2, 201.6)      25        24 (1 left)   21 (4 left)
+vertical at (698.4, 201.6)      25        23 (2 left)   18 (7 left)
+==============================  ========  ============  ============
 
 The router's tightest area moved from the corner, (662.4, 172.8) um at 113%
 of what detailed routing can fill, to (720.0, 662.4) um at 102%, with 0.1%

@@ -52,3 +52,9 @@ top-grt-root-gates,2026-12-26,s4rx,global route,,,,26-48,,,5df34e8,"root-gated t
 top-grt-over-rams,2026-12-26,s4rx,global route,,,,0,,,35a41e1,"332 band nets across a statistics RAM held to Metal4 and Metal5: 0 overflow, tightest area 122%; detailed routing reports a hard die and takes 2 to 11 minutes"
 top-signoff-1,2026-12-26,s4rx,sign-off,1.134,,0.013,,0,7642485,ba401ea,"SIGNOFF FAIL on mutants (25 of 30, bar 85%); a directed case for the service path followed (27 of 30); flat timing then read hold -0.029 ns on scan paths and skew 0.799 ns over both levels"
 idle-power-3,2026-12-26,s4rx,idle power,,,,,,,ba401ea,"check-idle-power 4.469 mW idle against 42.725 mW, 10.5% (26.7% before); partition 0.998 mW idle a copy, top's own cells 0.508 mW"
+top-final-3c22ed2,2026-12-26,s4rx,final,0.918,0,0.123,0,0,,3c22ed2,"partitions aimed 0.20 ns late, routed hold repair to 0.14 ns (211 buffers): on sign-off's extraction flat timing passes both modes and corners, skew 0.592 ns, insertion 3.469 ns"
+top-signoff-2,2026-12-26,s4rx,sign-off,1.076,,0.046,,0,7642485,3c22ed2,"SIGNOFF PASS, 30 checks, mutants 27 of 30 and 18 of 20, 63.11 mW; figures recorded in runs/signoff.csv"
+release-port,2026-12-26,s4rx_port,sign-off --release,0.956,,0.036,,0,1480296,d6c2ce7,"release run from a clean clone: SIGNOFF PASS, 30 checks (record included), layout byte for byte the working build's"
+release-top,2026-12-26,s4rx,sign-off --release,1.076,,0.046,,0,7642485,d6c2ce7,"release run: SIGNOFF PASS, 31 checks; make signoff 35 min 55 s on 8 threads, exit 2 for the top's clock-layer rule alone"
+release-own,2026-12-26,both,own checks,0.955,0,0.035,,,,d6c2ce7,"release run: flat timing passes (func slow +0.955/+0.186, fast +3.391/+0.035 ns), skew 0.592, insertion 3.469 ns, IR sum 0.422%, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.4% (4.501 against 43.085 mW); clock layers at the top FAIL, 57.0 um on 10 nets"
+release-handoff,2026-12-26,both,handoff,,,,,,,d6c2ce7,"make handoff in 14 s: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins"
