@@ -18,6 +18,9 @@ final DEF) and the top's final DEF were byte for byte those of the working
 build whose sign-off figures stand in ``runs/signoff.csv``, and the record
 check compared every figure with them.
 
+The test command, ``bash .ci/run``, passed all 10 steps from a clean clone
+of the release commit with an empty HOME and a new build folder in 574 s.
+
 Verdicts
 --------
 
