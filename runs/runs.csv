@@ -59,3 +59,4 @@ release-top,2026-12-26,s4rx,sign-off --release,1.076,,0.046,,0,7642485,d6c2ce7,"
 release-own,2026-12-26,both,own checks,0.955,0,0.035,,,,d6c2ce7,"release run: flat timing passes (func slow +0.955/+0.186, fast +3.391/+0.035 ns), skew 0.592, insertion 3.469 ns, IR sum 0.422%, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.4% (4.501 against 43.085 mW); clock layers at the top FAIL, 57.0 um on 10 nets"
 release-handoff,2026-12-26,both,handoff,,,,,,,d6c2ce7,"make handoff in 14 s: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins"
 ci-release,2026-12-26,both,CI,,,,,,,d6c2ce7,".ci/run from a clean clone of the release commit with an empty HOME and a new build folder: 10 steps passed in 574 s"
+top-strip-metal5,2026-12-26,s4rx,global route,,,,short,,,4ef6058 with a change not committed,"Metal5 global-routing capacity cut by 50% and then 25% in each statistics RAM strip, to send the held band nets over the RAMs and free the clock layers: both failed global routing; not committed"

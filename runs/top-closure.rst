@@ -86,6 +86,24 @@ margin      hold buffers added      flat hold, fast corner
 0.14 ns     211 in two rounds       passes (func and shift, both corners)
 ==========  ======================  ==================================
 
+Clock layers in the strip (open)
+--------------------------------
+
+In the final top, 22 pieces of clock wire above the leaves (57.0 um on 10
+nets, among them ``core_clk`` and the trees of five gates of the statistics
+engine) reach their pins on Metal2 or Metal3 farther than 1.5 um away, all in
+the strip over the byte RAM. The band nets held to Metal4 and Metal5 take
+the shortest way along the strip on Metal5, and the routed hold repair adds
+buffers there, so the clock layers are full over those pins. The routed
+hook's three reroute rounds and eight nudge rounds brought the pieces down
+but left these. Two tries to send the held nets over the RAM instead, by
+taking a share of Metal5's global-routing capacity in each strip, failed
+global routing: with half of it and with a quarter of it taken, the strips
+were short of tracks. The rule check fails on it, and the item stays open in
+``signoff/pending``. Closing it needs the band nets off the strip (for
+example the configuration buses to the bands on a path that does not pass
+the RAMs) or the capture rows' clock cells outside it.
+
 Result
 ------
 
@@ -93,7 +111,8 @@ The top of commit 3c22ed2: setup +0.918 ns and hold +0.123 ns on the layout's
 final report, router DRC 0, and on sign-off's extraction flat timing passes
 in both modes at both corners, skew over both levels 0.592 ns and insertion
 3.469 ns. The whole sign-off of this layout is the end-to-end run recorded in
-the run record "Release 1.0".
+the run record "Release 1.0". The clock-layer rule above is the one own
+check that fails on it.
 
 Still weak
 ----------
