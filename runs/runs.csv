@@ -60,3 +60,4 @@ release-own,2026-12-26,both,own checks,0.955,0,0.035,,,,d6c2ce7,"release run: fl
 release-handoff,2026-12-26,both,handoff,,,,,,,d6c2ce7,"make handoff in 14 s: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins"
 ci-release,2026-12-26,both,CI,,,,,,,d6c2ce7,".ci/run from a clean clone of the release commit with an empty HOME and a new build folder: 10 steps passed in 574 s"
 top-strip-metal5,2026-12-26,s4rx,global route,,,,short,,,4ef6058 with a change not committed,"Metal5 global-routing capacity cut by 50% and then 25% in each statistics RAM strip, to send the held band nets over the RAMs and free the clock layers: both failed global routing; not committed"
+top-nudges-16,2026-12-26,s4rx,route,,,,,,,01ac9f9 with a change not committed,"clock-access nudges raised from 8 to 16 rounds: 16 pieces of clock wire below Metal4 left (22 with 8), the last rounds moved cells without rerouting any net; partitions aimed 0.12 ns late in place of 0.20 left 55 pieces; neither committed"

@@ -99,8 +99,10 @@ hook's three reroute rounds and eight nudge rounds brought the pieces down
 but left these. Two tries to send the held nets over the RAM instead, by
 taking a share of Metal5's global-routing capacity in each strip, failed
 global routing: with half of it and with a quarter of it taken, the strips
-were short of tracks. The rule check fails on it, and the item stays open in
-``signoff/pending``. Closing it needs the band nets off the strip (for
+were short of tracks. Sixteen nudge rounds in place of eight left 16 pieces,
+the last rounds moving cells without rerouting any net, and aiming the
+partitions 0.12 ns late in place of 0.20 ns left 55. The rule check fails on
+it, and the item stays open in ``signoff/pending``. Closing it needs the band nets off the strip (for
 example the configuration buses to the bands on a path that does not pass
 the RAMs) or the capture rows' clock cells outside it.
 
