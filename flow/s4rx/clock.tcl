@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] buffer_chains.tcl]
 source [file join [file dirname [info script]] arrivals.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 # RESET BUFFER CHAINS
 # Setup repair in placement strings buffers one after another on the core reset, 23 levels deep to the
@@ -94,6 +95,40 @@ if {$moved != [llength $::env(ROOT_GATES)] + 3} {
   error "$moved root gates found for the patterns in ROOT_GATES"
 }
 utl::info FLW 27 "Moved $inner clock gates and $moved root gates to the middle of their registers."
+
+# CLOCK CELLS OUT OF THE RAM STRIPS
+# The band's nets across a RAM crowd Metal4 and Metal5 in its strip, and a clock net above the leaves that
+# reached a cell in the capture rows took Metal2 and Metal3 there, away from its pins. So no cell that
+# passes the clock on stands in a strip: a gate whose registers' middle lies in one goes to its nearer end,
+# and while the tree is built the capture rows are closed to new cells, so that the tree's buffers stand
+# at the ends too and only leaf nets run along the strips. The cells already in the capture rows are held
+# in place meanwhile; the tree step opens the rows again.
+set ::ram_strips [ram_strips]
+set block [ord::get_db_block]
+set out 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set strip [strip_at $::ram_strips [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![llength $strip]} continue
+  $inst setLocation [strip_end_x $strip [$box xMin] [$box getDX] 2000] [$box yMin]
+  incr out
+}
+set ::capture_blockages {}
+set ::capture_held {}
+foreach strip $::ram_strips {
+  lassign $strip x0 y0 x1 y1 capture_top
+  lappend ::capture_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $capture_top]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $capture_top} {
+      $inst setPlacementStatus FIRM
+      lappend ::capture_held $inst
+    }
+  }
+}
+utl::info FLW 46 "Moved $out clock gates to the ends of the RAM strips; [llength $::capture_held] cells held in the capture rows while the tree is built."
 
 repair_design
 detailed_placement

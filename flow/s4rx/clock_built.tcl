@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] ../s4rx_port/clock_nets.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -8,9 +9,10 @@ estimate_parasitics -placement
 # partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
 # at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
 # window to the middle of the top's, since the skew limit counts both levels.
-# The partitions' views come from the layout's own extraction, and sign-off's extraction at the slow
-# corner reads the top's trees behind the root gates up to 0.28 ns later and the partitions' 0.15 ns
-# later, so the partitions are aimed TOP_TREE_ALLOWANCE later than the middle of the top's window.
+# The placement estimate that the tree is judged on here reads the top's trees about 0.19 ns later than
+# the routed layout's extraction does, and the partitions' registers only about 0.07 ns later, so the
+# partitions are aimed TOP_TREE_ALLOWANCE from the middle of the top's window (a negative value aims them
+# earlier); routed, both the layout's and sign-off's extraction then put them about its middle.
 set top_times [lmap pin [register_clock_pins] { clock_arrival slow $pin }]
 set top_mean [mean $top_times]
 set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2 \
@@ -49,7 +51,7 @@ proc tree_parent {net} {
   }
   return [[$inst findITerm A] getNet]
 }
-set ram_lead 0.25                       ;# ns ahead of the top's register mean, slow corner
+set ram_lead 0.20                       ;# ns ahead of the top's register mean, slow corner
 set block [ord::get_db_block]
 foreach name [ram_names] {
   set pins [ram_clock_pins $name]
@@ -72,9 +74,14 @@ foreach name [ram_names] {
     }
   }
 
-  # A level is kept only if it brings the pins at least 0.05 ns earlier; a far branch can come out later.
+  # The RAM's own clock buffers stand at the end of its strip nearer to its clock pin, so that only their
+  # leaf net runs along the strip (strips.tcl).
   set box [[$block findInst $name] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 4.0}]]
+  set pin_box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+  set strip [strip_at $::ram_strips [$pin_box xMin] [expr {[$box yMax] + 1}]]
+  set end_x [strip_end_x $strip [$pin_box xMin] 10000 2000]
+  set location [list [expr {$end_x / 1000.0}] [expr {[$box yMax] / 1000.0 + 4.0}]]
+  # A level is kept only if it brings the pins at least 0.05 ns earlier; a far branch can come out later.
   set kept 0
   foreach net $candidates {
     foreach pin $pins {
@@ -105,7 +112,8 @@ foreach name [ram_names] {
   }
 
   # Two levels up the pins can come out 0.47 ns ahead of the registers' mean, which costs the skew limit
-  # of both levels. Buffers in front of them bring them back to 0.25 ns ahead.
+  # of both levels. Buffers in front of them bring them back to 0.20 ns ahead on the placement estimate,
+  # within half a buffer's delay; routed, the lead comes out about 0.04 ns larger.
   set target [expr {$top_mean - $ram_lead}]
   set step 0.1
   set added 0
@@ -127,6 +135,16 @@ foreach name [ram_names] {
   }
 }
 
+# The RAMs' clock buffers find their sites while the capture rows are still closed. The rows then open
+# again for the repairs, which put the RAM inputs' hold delays beside the pins.
+detailed_placement
+foreach blockage $::capture_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $::capture_held {
+  if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+
 # PORT BUDGETS BEHIND THE TREE
 # The constraints are read again with the tree built, so that port delays count from the mean register
 # arrival, and the repair that the tree step skipped runs on them.
@@ -144,8 +162,8 @@ set ram_clock_pins [get_pins -of_objects [get_cells [ram_names]] -filter "is_clo
 set_clock_uncertainty -hold 0.25 $ram_clock_pins
 
 # PARTITION INPUT HOLD
-# The partitions' pins are aimed late (TOP_TREE_ALLOWANCE), and the clock buffers in front of them come
-# out slower once routed, so the inputs into the partitions are repaired to 0.1 ns more hold slack.
+# The partitions' clock pins move against the top's registers once routed (TOP_TREE_ALLOWANCE above), so
+# the inputs into the partitions are repaired with 0.15 ns more hold uncertainty.
 set partition_clock_pins [get_pins [lmap name [partition_names] { string cat $name /core_clk }]]
 set_clock_uncertainty -hold 0.15 $partition_clock_pins
 
@@ -172,6 +190,8 @@ foreach sync {u_core_reset_sync u_fab_reset_sync} {
 }
 detailed_placement
 check_placement -verbose
+set in_strips [clock_cells_in_strips $::ram_strips]
+utl::info FLW 47 "[llength $in_strips] cells on clock nets above the leaves stand in the RAM strips [lrange $in_strips 0 4]"
 
 # REPORTS
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ TOP_FLOORPLAN_HOOKS = flow/s4rx/config.mk flow/s4rx/wire_rc.tcl flow/s4rx/plan.t
   flow/s4rx/pdn.tcl flow/s4rx/pdn_checks.tcl flow/common/grid.tcl flow/common/tracks.tcl flow/common/checks.tcl
 TOP_PLACE_HOOKS = flow/s4rx/padding.tcl flow/s4rx/capture.tcl flow/s4rx/scan_stitch.tcl flow/s4rx/placed.tcl
 TOP_CTS_HOOKS = flow/s4rx/clock.tcl flow/s4rx/clock_built.tcl flow/s4rx/buffer_chains.tcl flow/s4rx/report_stage.tcl \
-  flow/s4rx/arrivals.tcl
+  flow/s4rx/arrivals.tcl flow/s4rx/strips.tcl flow/s4rx_port/clock_nets.tcl
 TOP_ROUTE_HOOKS = tools/routed_repair.tcl flow/s4rx/layers.tcl flow/s4rx/before_global_route.tcl flow/s4rx/global_routed.tcl \
   flow/s4rx/before_route.tcl flow/s4rx/report_stage.tcl flow/s4rx_port/clock_nets.tcl flow/s4rx_port/routed.tcl \
   tools/net_layers.tcl

@@ -43,7 +43,10 @@ set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 # Where the configuration sets ROUTED_HOLD_MARGIN, hold is repaired on the extracted parasitics of the
 # routed design before the clock checks below, because the placement estimate that the tree step
 # repairs on reads some paths of the top up to 0.03 ns better than extraction does.
+# The repair legalizes its buffers, so the padding of the placement steps is set again first: this session
+# starts from the global route's database, which does not keep it.
 if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
+  source [file join [file dirname [info script]] padding.tcl]
   source $::env(ROUTED_REPAIR_TCL)
   repair_routed_hold $::env(ROUTED_HOLD_MARGIN) $drc_report
 }
