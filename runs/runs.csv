@@ -61,3 +61,8 @@ release-handoff,2026-12-26,both,handoff,,,,,,,d6c2ce7,"make handoff in 14 s: eve
 ci-release,2026-12-26,both,CI,,,,,,,d6c2ce7,".ci/run from a clean clone of the release commit with an empty HOME and a new build folder: 10 steps passed in 574 s"
 top-strip-metal5,2026-12-26,s4rx,global route,,,,short,,,4ef6058 with a change not committed,"Metal5 global-routing capacity cut by 50% and then 25% in each statistics RAM strip, to send the held band nets over the RAMs and free the clock layers: both failed global routing; not committed"
 top-nudges-16,2026-12-26,s4rx,route,,,,,,,01ac9f9 with a change not committed,"clock-access nudges raised from 8 to 16 rounds: 16 pieces of clock wire below Metal4 left (22 with 8), the last rounds moved cells without rerouting any net; partitions aimed 0.12 ns late in place of 0.20 left 55 pieces; neither committed"
+top-eco-first,2026-12-26,s4rx,route ECO,,,,,,,"d78bd22 layout, scratch script not committed","three reroute rounds of the clock nets with faults and every net beside them, the clock nets routed first: 22 pieces of clock wire below Metal4 became 25 on 13 nets; with the router's timing off, 42 on 16 nets; not committed"
+top-strips-1,2026-12-26,s4rx,final,1.233,0,0.137,0,0,,"d78bd22 with the strip change, not committed","no clock cell in the RAM strips, from the tree step on: clock_layers 0.0 um (57.0 before), detailed route about a minute; padding FAIL 46 crowded sides (routed hold repair without padding); skew over both levels 0.907 ns (layout), 0.927 ns (sign-off extraction): the old aims no longer fit"
+top-strips-2,2026-12-26,s4rx,final,1.232,0,0.136,0,0,,"d78bd22 with the strip change, not committed","padding set again before the routed hold repair: all rules met; skew unchanged (0.907 ns)"
+top-strips-3,2026-12-26,s4rx,final,1.054,0,0.140,0,0,,"d78bd22 with the strip change, not committed","partitions aimed 0.10 ns before the top's middle (TOP_TREE_ALLOWANCE -0.10), RAM clock pins 0.20 ns ahead: skew 0.489 ns (layout), 0.517 ns (sign-off extraction), flat timing passes (fast hold +0.035 ns); one RAM clock delay buffer legalized into a strip"
+top-final-b3e755d,2026-12-26,s4rx,final,1.108,0,0.059,0,0,,b3e755d,"RAM clock buffers legalized before the capture rows open: 0 clock cells in the strips, all rules met, clock_layers 0.0 um; sign-off extraction: skew 0.524 ns, insertion 2.657 ns, flat func slow +0.955/+0.187, fast +3.555/+0.028 ns; the stricter copy of the kit's antenna deck that 'signoff help closing' gives, flat on the merged GDS: 0 markers in 10 min 13 s"

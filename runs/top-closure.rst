@@ -68,6 +68,10 @@ inputs was tried first: routed hold fell to -0.258 ns, the routed repair and
 the clock-access nudges that followed moved the root clock buffer, and skew
 went to 1.070 ns.
 
+These aims were set again once the tree's cells left the RAM strips
+(section "Clock layers in the strip" below): the partitions are now aimed
+0.10 ns before the top's middle and the RAM clock pins 0.20 ns ahead.
+
 Hold on the band's scan paths
 -----------------------------
 
@@ -86,43 +90,102 @@ margin      hold buffers added      flat hold, fast corner
 0.14 ns     211 in two rounds       passes (func and shift, both corners)
 ==========  ======================  ==================================
 
-Clock layers in the strip (open)
---------------------------------
+Clock layers in the strip
+-------------------------
 
-In the final top, 22 pieces of clock wire above the leaves (57.0 um on 10
-nets, among them ``core_clk`` and the trees of five gates of the statistics
-engine) reach their pins on Metal2 or Metal3 farther than 1.5 um away, all in
-the strip over the byte RAM. The band nets held to Metal4 and Metal5 take
-the shortest way along the strip on Metal5, and the routed hold repair adds
-buffers there, so the clock layers are full over those pins. The routed
-hook's three reroute rounds and eight nudge rounds brought the pieces down
-but left these. Two tries to send the held nets over the RAM instead, by
-taking a share of Metal5's global-routing capacity in each strip, failed
-global routing: with half of it and with a quarter of it taken, the strips
-were short of tracks. Sixteen nudge rounds in place of eight left 16 pieces,
-the last rounds moving cells without rerouting any net, and aiming the
-partitions 0.12 ns late in place of 0.20 ns left 55. The rule check fails on
-it, and the item stays open in ``signoff/pending``. Closing it needs the band nets off the strip (for
-example the configuration buses to the bands on a path that does not pass
-the RAMs) or the capture rows' clock cells outside it.
+In the top of commit 3c22ed2, 22 pieces of clock wire above the leaves (57.0 um
+on 10 nets, among them ``core_clk`` and the trees of five gates of the
+statistics engine) reached their pins on Metal2 or Metal3 farther than 1.5 um
+away, all in the strip over the byte RAM. The routed hook's three reroute
+rounds and eight nudge rounds brought the pieces down but left these.
+
+The cause, read from the wires at the pieces: the tree builder had put the
+roots of these trees (``core_clk``'s first buffer among them) and the
+statistics engine's gates into the capture rows along the RAM's pin edge,
+where the centre of their sinks lies, because the blockage over the strip
+above those rows left them the only sites. Each net above the leaves then
+had to come down through the strip to a pin in those rows, on Metal4 and
+Metal5 that the band's nets across the RAM fill, and made its short
+sideways steps on Metal3. At the longest piece of ``clknet_0__00475_``, for
+example, a Metal4 descent moved 7.4 um sideways on Metal3 under a Metal5
+supply strap, where the strap and the reserved tracks beside it close
+Metal5 over 1.9 um of height.
+
+Tries, each on the routed top or from the tree step on:
+
+===================================================  ==============================
+try                                                  pieces left
+===================================================  ==============================
+release layout, 3 reroute and 8 nudge rounds          22 (57.0 um on 10 nets)
+Metal5 global-routing share in the strips cut to      global routing short
+half, then a quarter
+16 nudge rounds                                       16
+partitions aimed 0.12 ns late in place of 0.20        55
+3 reroute rounds with the clock nets routed first     25 on 13 nets
+the same, with the router's timing off                42 on 16 nets
+no clock cell in the strips (commit b3e755d)          0
+===================================================  ==============================
+
+The fix is the last line: no cell that passes the clock on stands in a
+strip (``flow/s4rx/strips.tcl``). Clock gates whose registers' middle lies in
+one move to its nearer end before the tree is built; while it is built the
+capture rows are closed to new cells, with the 759 cells already in them held
+in place, so the tree's buffers stand at the strip's ends; the RAMs' own
+clock buffers go to the end nearer their pin and find their sites before the
+rows open again for the repairs. Only leaf nets, which the rule leaves free,
+run along the strips. The tree step reports the cells left on clock nets
+above the leaves in a strip (0). Global routing then ends with no overflow
+(tightest area 119%, at the byte RAM's west mouth), the detailed route takes
+about a minute in place of 2 to 11, one reroute round leaves no piece, and no
+nudge round runs.
+
+Two things followed from it. The routed hold repair had relied on the nudge
+rounds to lay out the placement padding again; with no nudges its buffers
+stood against 46 scan flops, so the repair now sets the padding first. And
+the trees came out faster once routed than the placement estimate that the
+tree step judges them on: top registers 2.346 ns mean routed against
+2.538 ns estimated, the partitions' registers only about 0.07 ns earlier.
+With the old aims (partitions 0.20 ns after the top's middle, RAM clock pins
+0.25 ns ahead) skew over both levels read 0.907 ns on the layout's report and
+0.927 ns on sign-off's extraction. The layout's and sign-off's extractions
+now agree within 0.01 ns on where the partitions stand against the top, so the
+aim only has to undo the estimate's error: the partitions are aimed 0.10 ns
+before the top's middle (``TOP_TREE_ALLOWANCE`` = -0.10) and the RAM clock
+pins 0.20 ns ahead. That gave 0.517 ns on sign-off's extraction in the trial
+build, and the committed flow gives 0.524 ns.
 
 Result
 ------
 
 The top of commit 3c22ed2: setup +0.918 ns and hold +0.123 ns on the layout's
-final report, router DRC 0, and on sign-off's extraction flat timing passes
+final report, router DRC 0, and on sign-off's extraction flat timing passed
 in both modes at both corners, skew over both levels 0.592 ns and insertion
-3.469 ns. The whole sign-off of this layout is the end-to-end run recorded in
-the run record "Release 1.0". The clock-layer rule above is the one own
-check that fails on it.
+3.469 ns. Its whole sign-off is the end-to-end run in the run record
+"Release 1.0"; the clock-layer rule was the one own check that failed on it.
+
+The top of commit b3e755d (``make final views top-final``, the partition's
+DEF unchanged): setup +1.108 ns and hold +0.059 ns on the layout's final
+report, router DRC 0, every manufacturability rule met (clock layers
+0.0 um). On sign-off's extraction skew over both levels is 0.524 ns,
+insertion 2.657 ns, and flat timing passes (func slow +0.955 / +0.187 ns,
+fast +3.555 / +0.028 ns). The partition's sign-off with ``--record`` passed
+(29 checks), and the top's with ``--record`` and every group but drc passed
+all 29 groups it ran: setup +1.076 ns, hold +0.028 ns (a scan-data pin of
+``u_band2``), 62.81 mW, cell area 178,196 um2 (189,764 before, fewer hold
+and clock buffers), wire 1.35 m. The stricter copy of the kit's antenna deck
+that ``signoff help closing`` gives, run flat on the merged GDS, found no
+marker (10 min 13 s). The whole sign-off of this layout is the end-to-end
+run in the run record "Release 1.1".
 
 Still weak
 ----------
 
-- The allowance and the hold margin make up for a difference between two
-  extractions that was measured on this design, not derived. A layout that
-  changes much may need them measured again.
+- The aims of the clock balance (partitions 0.10 ns before the top's middle,
+  RAM clock pins 0.20 ns ahead) and the routed hold margin make up for the
+  placement estimate's error against the routed trees, measured on this
+  design, not derived. A layout that changes much may need them measured
+  again.
+- Hold at the top is +0.028 ns on sign-off's extraction (fast corner),
+  against +0.14 ns that the routed repair reaches on the layout's own.
 - The partitions' timing models for the top are written from the layout's
-  extraction, not sign-off's (integration notes, "Views").
-- The detailed router needs up to 11 minutes on the top, and the clock-access
-  nudges still move clock cells after the routed repair.
+  extraction, not sign-off's (integration notes, "Hand-off views").
