@@ -15,8 +15,8 @@ Outline and placement
 The built block is 4,283.52 x 1,784.16 um (7,642,485 um2), with its origin at
 the lower left corner of the outline. The four partitions (1,030.56 x
 1,436.40 um each) sit unrotated at x = 20.16 + 1,070.88 N um and y =
-317.52 um. These figures are from the release run of commit d6c2ce7 (run
-record "Release 1.0"), as are all figures below unless another run is named.
+317.52 um. These figures are from the release run of commit 078f655 (run
+record "Release 1.1"), as are all figures below unless another run is named.
 
 The chip must place the block unrotated with its origin on a multiple of
 1.68 um in y and of 0.48 um in x, both counted from the chip's own Metal5 and
@@ -90,7 +90,7 @@ Hand-off views
 ``make handoff`` builds every view of both levels from the final databases
 and the sign-off runs' extraction into ``handoff/`` under the build folder,
 and fails unless both sign-off runs judged the same final layouts. It took
-14 s on eight threads in the release run.
+15 s on eight threads in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ hand-off netlists and extraction, under the same constraints and derates and
 with every port budget at 0 ns. The table gives the largest difference of
 slack per interface (model less flat, so a positive figure means that the
 model is optimistic), from ``make handoff`` in the release run of commit
-d6c2ce7 (``build/handoff/model_check.rpt``).
+078f655 (``build/handoff/model_check.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -178,30 +178,30 @@ d6c2ce7 (``build/handoff/model_check.rpt``).
    * - ``phyN_*`` inputs
      - 568
      - -0.008 ns
-     - +0.008 ns
+     - +0.007 ns
      - -0.006 ns
      - +0.005 ns
    * - ``fsN_stat`` outputs
      - 8
+     - -0.002 ns
      - -0.006 ns
-     - -0.003 ns
      - -0.002 ns
      - -0.002 ns
    * - ``npN_ready`` inputs
      - 4
      - -0.000 ns
-     - +0.000 ns
+     - -0.000 ns
      - -0.000 ns
      - +0.000 ns
    * - ``npN_*`` outputs
      - 564
-     - -0.005 ns
      - -0.003 ns
-     - -0.001 ns
+     - -0.006 ns
+     - -0.002 ns
      - -0.001 ns
    * - ``ahb_*`` inputs
      - 63
-     - -0.007 ns
+     - -0.008 ns
      - 0.000 ns
      - -0.004 ns
      - 0.000 ns
@@ -210,7 +210,7 @@ d6c2ce7 (``build/handoff/model_check.rpt``).
      - -0.001 ns
      - 0.000 ns
      - -0.001 ns
-     - 0.000 ns
+     - +0.000 ns
 
 The check fails where a port differs by more than 0.05 ns. The eight AHB
 inputs that the slave does not read (``ahb_hburst``, ``ahb_hprot`` and
@@ -229,10 +229,10 @@ partition and in the north strip, and one that starts halfway between two
 reserved tracks. In the release run:
 
 - All 1,287 signal pins had access points and routed, with no violation
-  (1,291 nets, none without wire). Global routing found 47 nets to the
+  (1,291 nets, none without wire). Global routing found 55 nets to the
   block's pins over the antenna ratio, which the abstract's antenna figures
   allow it to see, and mended all but two with jumpers. It warned that it
-  could not repair ``phy2_data[48]`` and one more, both leading into the
+  could not repair ``phy2_data[80]`` and one more, both leading into the
   block, because the test die has no rows for diodes near their wires. A
   chip must repair the antenna on its own nets into the block pins, as on
   any other block. The other warning was that the test die had no timing.
@@ -291,13 +291,13 @@ kit's TM2.bR), in power straps too.
 
 The block takes 3% of static IR drop per rail at the slow corner, shared as
 2.0% for the partition and 1.0% for the top, with the chip's supply taken as
-ideal at the straps. The sum of the worst drops of the two levels was 0.312%
-on VDD (partition 0.190%, top 0.122%) and 0.422% on VSS (partition 0.291%,
-top 0.131%). The chip's grid must hold every strap at the supply within the
+ideal at the straps. The sum of the worst drops of the two levels was 0.262%
+on VDD (partition 0.190%, top 0.072%) and 0.395% on VSS (partition 0.291%,
+top 0.104%). The chip's grid must hold every strap at the supply within the
 chip's own budget, which comes on top of the block's share. The block drew
-63.11 mW over the workload in the top's sign-off run (typical corner) and
-4.50 mW with every port idle at the slow corner (10.4% of the workload's
-43.09 mW there, ``signoff/reports/idle_power.txt``). The SRAMs'
+62.81 mW over the workload in the top's sign-off run (typical corner) and
+4.44 mW with every port idle at the slow corner (10.4% of the workload's
+42.70 mW there, ``signoff/reports/idle_power.txt``). The SRAMs'
 ``VDDARRAY!`` is tied to VDD inside the block.
 
 
@@ -350,15 +350,15 @@ top's sign-off run.
      - Latest sink
      - Skew
    * - ``core_clk``, slow
-     - 2.877 ns
-     - 3.171 ns
-     - 3.469 ns
-     - 0.592 ns
+     - 2.134 ns
+     - 2.388 ns
+     - 2.657 ns
+     - 0.524 ns
    * - ``core_clk``, fast
-     - 1.159 ns
-     - 1.344 ns
-     - 1.478 ns
-     - 0.319 ns
+     - 0.869 ns
+     - 0.964 ns
+     - 1.098 ns
+     - 0.229 ns
    * - ``fab_clk``, slow
      - 
      - 0.916 ns
@@ -370,9 +370,9 @@ top's sign-off run.
      - 
      - 
 
-The latest late arrival with the derate was 3.643 ns at the slow corner and
-1.552 ns at the fast one. The partitions' registers have mean latencies of
-3.129 to 3.225 ns at the slow corner and 1.321 to 1.363 ns at the fast one.
+The latest late arrival with the derate was 2.790 ns at the slow corner and
+1.152 ns at the fast one. The partitions' registers have mean latencies of
+2.379 to 2.473 ns at the slow corner and 0.980 to 1.051 ns at the fast one.
 Every unit's registers sit behind a root clock gate, whose tree adds to the
 insertion, and the top aims the partitions' windows at its own (the plan,
 section "Clocks and modes").

@@ -115,7 +115,9 @@ written (the design review, rows 25 to 35).
 ``make check-idle-power`` on the layouts of commit ba401ea gave 4.469 mW
 idle against 42.725 mW under the workload, **10.5%** (limit 15%). In the
 release run (run record "Release 1.0") it gave 4.501 against 43.085 mW,
-**10.4%**, on the final layouts. The first figures:
+**10.4%**, on the final layouts, and in the release run of release 1.1, whose
+top keeps its clock cells out of the RAM strips, 4.441 against 42.701 mW,
+**10.4%**. The first figures:
 
 .. code-block:: text
 

@@ -66,3 +66,10 @@ top-strips-1,2026-12-26,s4rx,final,1.233,0,0.137,0,0,,"d78bd22 with the strip ch
 top-strips-2,2026-12-26,s4rx,final,1.232,0,0.136,0,0,,"d78bd22 with the strip change, not committed","padding set again before the routed hold repair: all rules met; skew unchanged (0.907 ns)"
 top-strips-3,2026-12-26,s4rx,final,1.054,0,0.140,0,0,,"d78bd22 with the strip change, not committed","partitions aimed 0.10 ns before the top's middle (TOP_TREE_ALLOWANCE -0.10), RAM clock pins 0.20 ns ahead: skew 0.489 ns (layout), 0.517 ns (sign-off extraction), flat timing passes (fast hold +0.035 ns); one RAM clock delay buffer legalized into a strip"
 top-final-b3e755d,2026-12-26,s4rx,final,1.108,0,0.059,0,0,,b3e755d,"RAM clock buffers legalized before the capture rows open: 0 clock cells in the strips, all rules met, clock_layers 0.0 um; sign-off extraction: skew 0.524 ns, insertion 2.657 ns, flat func slow +0.955/+0.187, fast +3.555/+0.028 ns; the stricter copy of the kit's antenna deck that 'signoff help closing' gives, flat on the merged GDS: 0 markers in 10 min 13 s"
+top-record-078f655,2026-12-26,both,sign-off --record,1.076,,0.028,,0,7642485,b3e755d,"working build: partition --record SIGNOFF PASS, 29 checks, with the kit's extra DRC rules (862), figures unchanged; top --record with every group but drc, all 29 passed: hold +0.028 ns, 62.81 mW, cell area 178,196 um2; top drc alone with the extra rules (862) passed in 896 s; the full top run before it was stopped, its LVS in error because the partition's GDS had a new date and no sign-off"
+release-1.1-first,2026-12-26,both,sign-off --release,1.076,,0.028,,0,7642485,078f655,"clean clone outside the project's usual place: SIGNOFF PASS 29 and 30 checks, lock not applicable (no lock to compare there); every own check passed; 32 min 6 s; replaced by the run below"
+release-1.1-port,2026-12-26,s4rx_port,sign-off --release,0.956,,0.036,,0,1480296,078f655,"release run from a clean clone: SIGNOFF PASS, 30 checks (record included), final DEF byte for byte release 1.0's"
+release-1.1-top,2026-12-26,s4rx,sign-off --release,1.076,,0.028,,0,7642485,078f655,"release run: SIGNOFF PASS, 31 checks, DRC with the kit's extra rules (862, 876 s); make signoff 30 min 15 s on 8 threads, exit 0"
+release-1.1-own,2026-12-26,both,own checks,0.955,0,0.028,,,,078f655,"release run: every own check passed: rules of both levels (clock layers 0.0 um), flat timing (func slow +0.955/+0.187, fast +3.555/+0.028 ns), skew 0.524, insertion 2.657 ns, IR sum 0.395%, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.4% (4.441 against 42.701 mW); by hand: flat typical func +2.902/+0.107 ns"
+release-1.1-handoff,2026-12-26,both,handoff,,,,,,,078f655,"make handoff in 15 s: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins"
+ci-release-1.1,2026-12-26,both,CI,,,,,,,078f655,".ci/run from a clean clone of the release commit with an empty HOME and a new build folder: 10 steps passed in 624 s"
