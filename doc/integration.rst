@@ -482,5 +482,12 @@ What the chip must provide
   per channel. Longer maxima are served at the same rate with fewer channels
   open at once.
 - The TopMetal2 supply grid and the connections to the TopMetal1 straps.
+- Fill to the kit's density rules. The block carries no fill of its own. The
+  kit's density deck, run on the merged GDS of release 1.1's layout (run
+  record "Release 1.1"), read Activ 33.7% (minimum 35%), Metal1 28.2%,
+  Metal2 19.8%, Metal3 22.3%, Metal4 22.3%, Metal5 11.8% (minimum 35% each),
+  TopMetal1 5.6% (minimum 25%) and GatPoly 20.7% (minimum 15%, met), with
+  110 fill-window markers on Metal1 to Metal5 and one on Activ. Fill on Metal5 must keep
+  clear of the reserved tracks (Reserved tracks and layers).
 - A placement of the block on its track grid, as given under Outline and
   placement, and only minimum-width wires on the reserved Metal5 tracks.

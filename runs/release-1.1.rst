@@ -159,10 +159,20 @@ Checked besides, on the same layouts
   without driving cells; the fast view's clock-to-output (0.93 ns on the
   first arc) is the fast corner's, not the slow one's (2.22 ns).
 
+- The kit's density deck (``density.drc``), run flat on the top's merged
+  GDS of the working build, in 18 min 35 s: the block carries no fill, and
+  the global densities fall under the kit's minimums on Activ (33.7% against
+  35%), Metal1 to Metal5 (28.2, 19.8, 22.3, 22.3 and 11.8% against 35%) and
+  TopMetal1 (5.6% against 25%; TopMetal2 0%, the chip's), with 110
+  fill-window markers on Metal1 to Metal5 and one on Activ; GatPoly meets its minimum
+  (20.7% against 15%). Sign-off does not check density. The chip's fill, or
+  a block fill step that the project does not have, must bring these up
+  (integration notes, "What the chip must provide").
+
 Not run or not checked
 ----------------------
 
-- Density, at both levels.
+- Density as a pass or fail check, and fill: see above.
 - The top's model is not compared with flat timing at the typical corner.
 - The layout pictures were drawn from the working build, whose final DEFs
   are byte for byte this run's. The idle-power figure comes from the layout

@@ -73,3 +73,4 @@ release-1.1-top,2026-12-26,s4rx,sign-off --release,1.076,,0.028,,0,7642485,078f6
 release-1.1-own,2026-12-26,both,own checks,0.955,0,0.028,,,,078f655,"release run: every own check passed: rules of both levels (clock layers 0.0 um), flat timing (func slow +0.955/+0.187, fast +3.555/+0.028 ns), skew 0.524, insertion 2.657 ns, IR sum 0.395%, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.4% (4.441 against 42.701 mW); by hand: flat typical func +2.902/+0.107 ns"
 release-1.1-handoff,2026-12-26,both,handoff,,,,,,,078f655,"make handoff in 15 s: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins"
 ci-release-1.1,2026-12-26,both,CI,,,,,,,078f655,".ci/run from a clean clone of the release commit with an empty HOME and a new build folder: 10 steps passed in 624 s"
+top-density,2026-12-26,s4rx,density (kit deck),,,,,,,078f655 layout (working build),"the kit's density deck flat on the merged GDS, 18 min 35 s: no fill in the block; Activ 33.7% (min 35), Metal1-5 28.2/19.8/22.3/22.3/11.8% (min 35), TopMetal1 5.6% (min 25), GatPoly 20.7% (min 15, met); 110 fill-window markers on Metal1-5, one on Activ; left to the chip's fill"
