@@ -329,3 +329,148 @@ a finding with its case.
        SRAM clock balancing covers all eight pins
      - The partition's clock-tree report (SRAM clock pins within 0.05 ns of
        the mean register arrival)
+
+Flow control by credits
+-----------------------
+
+The change in the document "Flow control by credits" was reviewed in its
+first version, before any RTL of it existed, with only the requirements, the
+plan, the Interface specification with the change, and the change itself as
+inputs. Each row is a finding with its case, and the fix is in the change's
+present version. None of the bench runs named here exists yet, because the
+change has not reached main's RTL. They are the runs that the change's
+section "Verification" plans, and the column says which one is to cover the
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 36
+     - A credit that the source never uses never lapses. After reset with
+       no traffic, channels 0 and 1 are offered and booked, time out into
+       HOLD and stay booked, and the port bound then offers no other
+       channel
+     - Serious
+     - A channel in HOLD reads hungry once, which sets the source's credit
+       to ``MAXBURST2``, and goes to IDLE once its window has run out,
+       whatever its count. The port bound counts every channel that is not
+       booked at ``MAXBURST2`` words of credit and a packet opened with them
+     - Bench run credit_edges (every channel offered in turn on an idle
+       port, then traffic on the last). Message model
+   * - 37
+     - Words that arrive inside a credit's window were never taken off its
+       count, so a source that spends its last credit promptly leaves the
+       channel counted as credited in HOLD for good, and credits do not
+       resume after an NP stall
+     - Serious
+     - A word takes from ``replaced(c)``, the words of replaced credits,
+       before ``credit(c)``, so every word lowers the count, and no state
+       waits for a count to reach 0
+     - Bench run short_stall (credits resume once ``np_ready`` rises)
+   * - 38
+     - Offers do not rotate under traffic. At an EOP the hungry words still
+       in the loop give the source credit for its next packet, the channel
+       goes back to OPEN, and two booked channels of 1,518-byte packets
+       keep the link while six channels are never offered
+     - Serious
+     - None that the store can hold: parking the next packet of every
+       withdrawn channel needs more pages than the port bound leaves. The
+       change states the limit under Fairness, and its sustained workload
+       keeps a 448-byte maximum, at which more channels are booked
+     - Bench run workload (448 bytes, every channel delivering). Open for
+       1,518-byte maxima
+   * - 39
+     - With the reset ``MAXBURST2`` of 4 two booked channels carry at most
+       16 words per 18-cycle pass under any calendar (0.89 words per
+       cycle, 13.4 Gb/s)
+     - Moderate
+     - None at the reset values, because a larger ``MAXBURST2`` is what
+       every withdrawn channel keeps and costs booked channels under the
+       port bound. The change's traffic table gives the figure, and
+       ``MAXBURST1`` = 4 books three channels at 1,518 bytes
+     - Bench run workload (figures ``port_gbps`` and ``port_in_gbps``)
+   * - 40
+     - A closing channel was left out of the entries booked with its whole
+       credit, not only the entry its descriptor takes. One channel of
+       16-byte packets in every slot with ``np_ready`` low reaches 65
+       descriptors for 64 entries
+     - Serious
+     - Entries are booked per open packet, from the context's open flag,
+       and per counted word. The descriptor takes the open packet's entry
+       on the edge the packet closes, with no other exception
+     - Bench run short_stall with one channel in every slot, and the probe
+       of committed entries (at most 64)
+   * - 41
+     - The port bound counted only ``MAXBURST1``, so a larger ``MAXBURST2``
+       broke it, a ``MAXBURST1`` of 20 or more stopped every offer without
+       notice, and the reset-values text misstated where one channel is left
+     - Moderate
+     - The bound takes the larger MaxBurst, the change states where the
+       bound holds no channel (``MAXBURST1`` above 14 at the reset
+       ``MAXBURST2`` and a 1,518-byte maximum), and the text was corrected
+     - Bench run credit_edges (``CREDIT`` written while idle and while
+       traffic runs)
+   * - 42
+     - A raised ``HOLD_CYCLES`` while channels are booked broke the port
+       bound, which counted the window
+     - Moderate
+     - The port bound no longer counts a window, since it holds once the
+       windows have run out. A raised value costs only rate, and its
+       outcome is in the change's Where requests meet
+     - Bench run credit_edges
+   * - 43
+     - An open channel's page booking stepped up without a pool test when
+       its credit ran out
+     - Minor
+     - A packet opened with credit books no pages of its own. Only a packet
+       opened without credit books the pages to finish it, from its
+       admission, which is tested
+     - Message model
+   * - 44
+     - A disabling write added a queue entry without a test
+     - Minor
+     - The open packet's entry passes to its descriptor, and HOLD books no
+       entry of its own
+     - Bench run credit_edges (disabling write in the middle of a credit)
+   * - 45
+     - The source model left open what a pass with a wrong DIP-2 does, how
+       long 2'b11 means lost status, and whether ``MAXBURST2`` may exceed
+       ``MAXBURST1``
+     - Moderate
+     - The source ignores a pass with a wrong DIP-2, drops its credit after
+       a whole pass of 2'b11, and keeps ``MAXBURST2`` at most ``MAXBURST1``,
+       and the block's bounds take the larger of the two
+     - The bench's credit source
+   * - 46
+     - The minimum core reset of 16 cycles is shorter than the 40-cycle
+       loop, so words sent under a credit from before the reset arrive after
+       it
+     - Minor
+     - Stated outside the guarantee. A core reset of at least the loop and
+       a pass keeps them out
+     - Bench run credit_edges (core reset in the middle of a credit)
+   * - 47
+     - No outcome was stated for a ``QUEUE_HIGH`` write during traffic
+     - Minor
+     - A row in the change's Where requests meet
+     - Bench run credit_edges
+   * - 48
+     - The partition's outline was not derived anew for the added cells
+     - Moderate
+     - None yet. A trial synthesis gave 24,741 cells, about 67% starting
+       utilization in the locked outline, so the RTL waits for a cheaper
+       bookkeeping or a new floorplan
+     - Run record "Credit bookkeeping trial". Open
+   * - 49
+     - Figures of release 1.1 (the probe's 32 entries, the register table,
+       the queue size) stood next to the change
+     - Minor
+     - The change is kept in its own document until its RTL lands, and the
+       plan and the specification keep release 1.1's figures for main
+     - None needed

@@ -385,7 +385,7 @@ to its EOP and it is counted once as a discard of its channel.
      - Dropped, one discard
    * - No free page at its SOP
      - Dropped, one discard
-   * - SOP on a channel that is not booked (IDLE, see FIFO status) that
+   * - SOP on a channel with no reservation (IDLE, see FIFO status) that
        the pool of pages or queue entries cannot hold
      - Dropped, one discard
    * - No free page later in the packet
@@ -410,19 +410,18 @@ Completion queue and reader
 
 The open packet's descriptor (head page, length, channel and verdict) lives
 in its channel's context. At EOP, or at an early discard, it is written to a
-64-entry completion queue, and the reader takes descriptors in that order.
+32-entry completion queue, and the reader takes descriptors in that order.
 The queue takes one descriptor per cycle. A new one goes first, else one
 pending descriptor, chosen round-robin among the channels that hold one.
 
 An EOP that finds the queue full leaves its descriptor pending in the
 channel's context. The channel then reports satisfied and its later packets
 are dropped, one discard each, until the descriptor is queued. No descriptor
-is ever lost. Every booked channel holds a queue entry and every word of a
-credit books one (see Admission states), so only a packet sent beyond its
-credit, outside the source model, can find the queue full. A packet closed by
-a disabling write in a cycle in which another descriptor is written also
-waits as pending until the queue takes it, and its entry stays booked
-meanwhile.
+is ever lost. Because every admitted packet holds a queue entry (see
+Admission states), only a packet started against the source requirements
+can find the queue full. A packet closed by a disabling write in a cycle in
+which another descriptor is written also waits as pending until the queue
+takes it, and its entry stays counted as reserved meanwhile.
 
 The reader streams a good or marked packet through a skid buffer that covers
 its read pipeline, so ``np_ready`` low never loses a word. While ``np_valid``
@@ -457,213 +456,155 @@ Latency and rate, with ``np_ready`` high:
 FIFO status
 -----------
 
-The store is shared by all channels and works store-and-forward. Flow
-control follows the SPI-4.2 credit rules: a starving or hungry status word
-gives the source a credit of ``MAXBURST1`` or ``MAXBURST2`` blocks on its
-channel, and the source may send that many words on it. The block books every
-credit it gives against the page pool and the completion queue before the
-word leaves ``fs_stat``, so every word that a source sends inside its credit
-finds a page and, if it starts a packet, a queue entry. The channel's own page
-count only chooses between starving and hungry.
-
-Source model
-~~~~~~~~~~~~
-
-The block reads the standard's flow-control rules as follows, and its
-guarantee assumes a source that keeps them on every channel c:
-
-- A block is one word, 16 bytes, or an EOP word of any length.
-- Each starving word of c that the source receives sets its credit for c to
-  ``MAXBURST1`` blocks, each hungry word to ``MAXBURST2`` blocks. The credit
-  is set, not added to what is left. A satisfied word leaves the credit as it
-  is, so the source may still send the credit it holds.
-- Every word of c that the source sends takes one block of credit, and the
-  source sends on c only with credit left. Packets may start anywhere inside
-  the credit, any number of them, and the channels may interleave word by
-  word.
-- The status loop L is at most ``HOLD_CYCLES - 4`` cycles (40 with the reset
-  value). A status word that leaves ``fs_stat`` on edge t has been applied to
-  the credit of every word that reaches the PHY pins on edge t + L or later.
-- After a core reset the source has no credit. ``fs_stat`` holds 2'b11 during
-  the reset, which the standard treats as lost status, and a source drops its
-  credit then.
-
-The standard leaves two choices open, and we take the worst case of each.
-It lets a source end a burst early or keep the credit it holds across a
-satisfied word. The block never assumes that credit is returned unused, and
-it never assumes that a satisfied word stops the source.
-
-Credit bookkeeping
-~~~~~~~~~~~~~~~~~~
-
-The block counts for every channel the words that its source may still send.
-The code of a slot is decided on the edge before it leaves ``fs_stat``, and a
-starving or hungry code is booked on that edge. For channel c:
-
-- ``credit(c)`` is set to the credit of the word (``MAXBURST1`` or
-  ``MAXBURST2``) at each booking.
-- ``window(c)`` is loaded with ``HOLD_CYCLES`` at each booking and counts
-  down to 0.
-- A word of c at the PHY pins while ``window(c)`` is 0 takes one from
-  ``credit(c)``, down to 0. Words of c that are dropped count as well, since
-  they used the source's credit.
-
-The port has one more counter, ``window``, loaded with ``HOLD_CYCLES`` at any
-booking and counting down to 0. It covers the words that arrive under a credit
-that a later word has replaced. Until ``window(c)`` has run out the block
-cannot tell whether a word of c used the old credit or the new one, so it
-takes no word from ``credit(c)`` meanwhile. The port's words in those cycles
-are at most one per cycle and at most ``window`` in all, and after them every
-channel's words are under its last credit. The words that the sources may
-still send on a port are therefore at most
-
-  exposure = window + sum of credit(c) over the channels
-
-A channel is credited while ``credit(c)`` or ``window(c)`` is above 0.
-
-Every word of the exposure may start a one-word packet, so the block books
-one page and one queue entry for each. These bookings are all that keeps a
-word from being lost, since no word arrives outside a credit.
+The store is shared by all channels and works store-and-forward, so the
+status admits packets against the pool. The channel's own page count only
+sets starving or hungry.
 
 Admission states
 ~~~~~~~~~~~~~~~~
 
-Each channel has an admission state, which decides which channels may be
-given credit. ``maxpages(c)`` is the channel's maximum length divided by 64
-and rounded up, and at most 128.
+``maxpages(c)`` is the channel's maximum length divided by 64 and rounded up,
+and at most 128. Each channel has an admission state and a reservation of
+pages and of one completion queue entry. Every packet needs one queue entry
+for its descriptor, whatever its length, so the queue is reserved like the
+pages and a short packet behind a stalled NP core finds its entry as a long
+one finds its pages.
+
+The pool test below always covers both resources:
+
+- pages: the free pages, less every channel's page reservation and less the
+  page reservations still in flight, hold the pages asked for,
+- queue: the 32 entries, less the entries committed and the entries in
+  flight, hold one more entry.
+
+Both queue terms are taken from the registers of the cycle in which the test
+is made. The entries committed are
+
+  committed = Q + D + R
+
+where Q is the number of descriptors in the queue, D is 1 while a descriptor
+is being written into it, and R is the number of channels that are OFFERED,
+OPEN or HOLD or hold a pending descriptor. A channel whose close is seen in
+this cycle is left out of R, because its entry is then the descriptor being
+written, or the queued one of a one-word packet. The entries in flight are
+one each for:
+
+- an SOP without a reservation that may be admitted in this cycle,
+- an SOP without a reservation admitted in the cycle before,
+- a close in this cycle that may go back to OFFERED,
+- an offer that may be made in this cycle.
+
+An SOP judged without a reservation also keeps back one entry for a close in
+the next cycle that goes back to OFFERED on its promise. Every offer, close
+back to OFFERED, promise and SOP without a reservation therefore finds a free
+entry, and committed never exceeds 32.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 14 48
+   :widths: 12 22 16 50
 
    * - State
-     - Pages booked
-     - Queue entries booked
+     - Pages reserved
+     - Queue entries
      - Left by
    * - IDLE
      - 0
      - 0
      - OFFERED at an offer. OPEN at an SOP that passes the pool test
    * - OFFERED
-     - ``credit``
-     - ``1 + credit``
+     - ``maxpages``
+     - 1
      - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` without an SOP, or when
        the queue reaches ``QUEUE_HIGH``
    * - OPEN
-     - ``credit`` while credited, else ``maxpages`` less the pages its open
-       packet holds, not below 0
-     - ``1 + credit``
-     - OFFERED, HOLD or IDLE when the packet closes
+     - ``maxpages`` less the pages its open packet holds, not below 0
+     - 1
+     - OFFERED or IDLE when the packet closes
    * - HOLD
-     - ``credit``
-     - ``1 + credit``
-     - OPEN at an SOP. IDLE once the channel is not credited
+     - ``maxpages``
+     - 1
+     - OPEN at an SOP, IDLE after ``HOLD_CYCLES``
 
-OFFERED, OPEN and HOLD are the booked states. A channel leaves them for IDLE
-only when it is not credited, so no credit is outstanding on an IDLE channel.
-The one entry of a booked state is for the descriptor of the channel's open
-packet, whose SOP was taken from an earlier credit. An OPEN channel without
-credit books the pages to finish its packet, so that words sent beyond the
-credit (outside the source model) cannot take pages booked for credit. A
-channel holding a pending descriptor books one entry for it. The port books
-``window`` pages and ``window`` entries.
-
-The pool test, which every booking below must pass, covers both resources:
-
-- pages: the free pages, less every booking and less the bookings still in
-  flight, hold the pages asked for,
-- queue: the 64 entries, less the descriptors queued and being written, the
-  entries booked and the bookings in flight, hold the entries asked for.
-
-Both queue terms are taken from the registers of the cycle in which the test
-is made. A channel whose close is seen in this cycle is left out of the
-entries booked, because its entry is then the descriptor being written, or the
-queued one of a one-word packet. In every cycle the pages held by stored
-packets and the pages booked are at most 128, and the descriptors queued and
-being written and the entries booked are at most 64.
-
-Credit. The slot's channel is given the code of the table in Reported status
-only if the pool test passes for the increase that its booking makes: the
-rise of ``credit(c)`` to the new credit in pages and entries, and the rise of
-``window`` to ``HOLD_CYCLES`` in pages and entries. The pages that an OPEN
-channel without credit had booked for its packet are given back by the same
-booking. If the test fails the slot reads satisfied and nothing is booked. A
-credit goes before an offer or a close decided in the same cycle.
-
-Port bound. Once the NP core has read every stored packet, the pages held
-are those of the open packets, at most ``maxpages`` for each booked channel.
-A new credit for any open packet must then fit, whatever credit the source
-still holds on the other channels. The booked channels are therefore limited
-so that
-
-- ``HOLD_CYCLES`` plus the sum of ``maxpages + MAXBURST1`` over them is at
-  most 128, and
-- ``HOLD_CYCLES`` plus the sum of ``1 + MAXBURST1`` over them is at most 64.
-
-An offer is made only if both still hold with the offered channel counted.
-This bound sets how many channels can hold credit at once (section Reset
-values).
+HOLD is entered only from OFFERED, so every reservation was granted by a pool
+test. An OPEN channel's entry is the one its descriptor takes at the close.
+Queued descriptors, the descriptor being written and reserved entries
+together never exceed 32, so a packet admitted through the pool test always
+finds a queue entry at its EOP.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled, and has neither a pending descriptor nor an open packet. The
 pointer stops on the first eligible channel it reaches and stays there until
 that channel is offered or stops being eligible. While no channel is eligible
 the pointer stays where it is. The channel is offered when the queue holds
-fewer than ``QUEUE_HIGH`` descriptors, the pool test for one entry passes and
-the port bound holds with the channel counted. At most one new offer is made
-in any 4 cycles.
+fewer than ``QUEUE_HIGH`` descriptors and the pool test for ``maxpages(c)``
+pages and one entry passes. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write. The channel goes back to OFFERED when
-all of these hold:
+all of these hold, and to IDLE otherwise:
 
 - the channel is enabled and has no pending descriptor,
 - the queue holds fewer than ``QUEUE_HIGH`` descriptors,
-- the pool test passes for one queue entry, since the closed packet's
-  descriptor takes the entry that its state had booked,
-- no channel waits at the pointer for an offer that the port bound cannot
-  hold.
+- the pool test passes for the closed packet's pages and one more, which
+  restores a full reservation while the closed packet waits to be read, and
+  for one queue entry, since the closed packet's descriptor takes the entry
+  that its reservation held,
+- no channel waits at the pointer for an offer that the pool cannot hold.
 
-Otherwise a credited channel goes to HOLD and keeps its credit booked, and a
-channel that is not credited goes to IDLE. The last rule makes offers rotate.
-Without it, channels that stream packets back to back would stay booked, and
-a waiting channel would never be offered.
+The last rule makes offers rotate. Without it, channels that stream packets
+back to back would take every page that is freed, and a waiting channel
+would never be offered.
 
-SOP without a booking. A source that keeps the source model never sends on
-an IDLE channel, since an IDLE channel has no credit outstanding. Such an SOP
-opens a packet only if the pool test passes for one queue entry and ``M``
-pages, the bitwise OR of ``maxpages`` over the port's channels, which equals
-``maxpages`` when the channels share one maximum. Otherwise the packet is
-dropped whole and counted once as a discard. It is never cut short. Because
-the admission of an SOP reaches the pool only one cycle later, the test also
-keeps back the pages that may go in that cycle:
+SOP without a reservation. An SOP on an IDLE channel opens a packet only if
+the pool test passes for the reservation it needs, else the packet is dropped
+whole and counted once as a discard. It is never cut short. The test asks for
+one queue entry and ``M`` pages, the bitwise OR of ``maxpages`` over the
+port's channels, which equals ``maxpages`` when the channels share one
+maximum. Because the admission of an SOP reaches the pool only one cycle
+later, the test also keeps back the pages that may go in that cycle:
 
 - ``M`` for an SOP that may be admitted in the same cycle on another channel,
 - one page for a one-word packet admitted in the cycle before,
-- the increase of a credit booked in that cycle.
+- ``maxpages`` of the channel at the pointer, when an offer can be made in
+  that cycle,
+- the pages of a close in that cycle, and the pages of the largest open
+  packet plus one for a close that may go back to OFFERED in the next cycle.
 
-The port bound is not tested for it, so such packets can hold back the credit
-of other channels' open packets until the NP core has read them.
+An SOP without a reservation is therefore always dropped when the free pages
+less every reservation are below ``maxpages(c)``, or when no queue entry is
+left beyond the queued descriptors and the reserved entries. It is always
+admitted when the pages are at least ``2 M + W + P + 2``, where ``W`` is
+``maxpages`` of the channel at the pointer and ``P`` the pages of the largest
+open packet, and at least 4 entries are left. Both outcomes are possible in
+between.
 
 SOP right after its channel's EOP. The close is seen by the admission logic
-one cycle after the EOP, so an SOP of that channel in the next cycle is judged
-in advance. On a credited channel it is taken, since the channel stays
-booked through the close. On a channel that is not credited it is judged as
+one cycle after the EOP, so an SOP of that channel in the next cycle is
+judged in advance. If the close can go back to OFFERED by the rules above,
+with the pool test for the packet's pages and one more and for one queue
+entry, the SOP is taken on
+that offer and the close does go to OFFERED. Otherwise the SOP is judged as
 on an IDLE channel. Two or more cycles after the EOP the channel's new state
 decides.
 
-An SOP in the same cycle as a withdrawal (offer timeout or the queue reaching
-``QUEUE_HIGH``) goes first, so the packet moves the channel to OPEN. A
-disabled channel gets no offer and no credit, and reads satisfied. It stays
-booked until its credit has run out, so the source may send the rest of its
-credit after the channel is enabled again.
+An SOP in the same cycle as a withdrawal (offer timeout, hold timeout or the
+queue reaching ``QUEUE_HIGH``) goes first, so the packet moves the channel
+to OPEN. A disabled channel gets no offer, and a reservation it holds lapses
+with its offer and hold timers.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
-other channel is offered and every close goes to HOLD or IDLE, so the other
-booked channels only lapse: an unused offer after ``OFFER_CYCLES``, and a
-channel in HOLD once its source has sent its credit and ``window(c)`` has run
-out. A source that holds credit on a channel and sends nothing keeps that
-channel booked, and the pointer waits for it.
+other channel is offered and every close goes to IDLE, so the other
+reservations only lapse: an unused offer within ``OFFER_CYCLES +
+HOLD_CYCLES + 8`` cycles, an open packet's at its close, and the pages and
+queue entries of queued packets as they are read. With these bounds:
+
+- a channel that stays eligible while the pool holds every reservation is
+  offered within ``4 * CHANNELS`` cycles,
+- on a port without traffic, a channel that stays eligible is offered within
+  ``CHANNELS * (OFFER_CYCLES + HOLD_CYCLES + 8)`` cycles (2,624 with the
+  reset values at ``CHANNELS`` = 8),
+- with traffic, the wait for each channel ahead of it grows by the time its
+  open packets take to close and its queued pages take to be read.
 
 Reported status
 ~~~~~~~~~~~~~~~
@@ -683,12 +624,9 @@ queued packets. It counts up at each grant and down at each free.
      - Starving if the page count is below ``LOW``, else hungry
    * - OFFERED
      - Starving below ``LOW``, hungry below ``HIGH``, else satisfied
-   * - Any, when the pool test for the credit fails
-     - Satisfied
 
-An open packet is therefore satisfied only while the pool cannot book its
-next credit. The port bound makes that booking fit once the stored packets
-have been read, so its packet can always finish.
+A channel with an open packet is therefore never satisfied on its own count,
+and its packet can always finish.
 
 Framing and encoding
 ~~~~~~~~~~~~~~~~~~~~
@@ -702,118 +640,170 @@ inverted XOR of their bit 0. A status word reports its channel's state of at
 most three cycles earlier. While the partition is in reset ``fs_stat`` holds
 2'b11, and the first word after reset is a framing word.
 
-Guarantee
-~~~~~~~~~
+Source requirements
+~~~~~~~~~~~~~~~~~~~
 
-A source that keeps the source model loses no good packet, at any packet
-length from 16 bytes, under any NP back-pressure and any mix of channels, and
-nothing deadlocks: a packet once open completes once the NP core reads.
+A source loses no good packet, at any packet length and under any NP
+back-pressure, and nothing deadlocks, when it keeps these rules on every
+channel c:
 
-- Every word it sends is inside a booked credit, so it finds a page, and a
-  queue entry if it starts a packet.
-- Its channels are booked while it holds credit on them, so every one of its
-  descriptors finds an entry at its close, and none goes pending.
-- A packet left open when the credit runs out waits for new credit. Once the
-  stored packets have been read, the port bound leaves room for that credit
-  whatever the source holds on the other channels.
+- A status word of c that reads starving or hungry allows exactly one packet
+  start (one SOP) on c. A packet starts only on such a word, and no word
+  allows a second SOP.
+- The word that allows an SOP left ``fs_stat`` at least 8 cycles after the
+  EOP of every earlier packet of c was sampled at the PHY pins, so it shows
+  the state that the last close led to. A word that leaves while a packet of
+  c is open allows no SOP, also where ``CALENDAR`` lists c more than once.
+- The status loop L, from a status word leaving ``fs_stat`` to an SOP started
+  on it arriving at the PHY pins, is at most ``HOLD_CYCLES - SLOTS - 8``
+  cycles (40 with the reset values).
 
-The loop bound follows from the bookkeeping. A credit booked on edge d leaves
-``fs_stat`` on edge d + 1, and is applied to every word at the pins from edge
-d + 1 + L on. A word at the pins on edge e is counted on edge e + 1, and
-``window(c)`` is 0 in that cycle only if e is at least d + ``HOLD_CYCLES``.
-Every word taken from ``credit(c)`` was therefore sent under the last credit
-when L is at most ``HOLD_CYCLES - 1``. The rule keeps 3 cycles of margin.
+The words of a started packet may follow at any rate and on any status. The
+design does not report satisfied for an open packet of a compliant source, so
+a source that also stops on satisfied loses nothing. The source's MaxBurst
+settings do not affect correctness, only how the link is shared between
+channels. Note that one SOP per status word limits a channel to one packet
+per calendar slot, so a port that must carry one-word packets at one word per
+cycle gives its channels more than one slot each in ``CALENDAR``.
 
-Outside the guarantee:
+The 8 cycles follow from the pipeline. An EOP sampled at the pins on edge 0
+closes its context on edge 1, the close is seen by the admission logic on
+edge 2 (edge 3 for a one-word packet, which is seen through its page grant),
+the admission state changes on that edge, and a status word reports a state
+of at most three cycles earlier. A word that leaves ``fs_stat`` on edge 6 or
+later therefore shows OFFERED, which holds a reservation, or IDLE, which reads
+satisfied, and the rule keeps two cycles of margin.
 
-- A source that sends beyond its credit. Its words on an IDLE channel are
-  judged as SOPs without a booking, and a packet that the pool or the queue
-  cannot hold is dropped whole and counted once as a discard. Its words
-  beyond the credit of a booked channel can take pages booked for others.
-- A packet that passes its maximum under the mark policy, and a raised
-  maximum on a booked channel. Their words stay inside the credit, but the
-  port bound counted the old maximum, so other open packets may wait for
-  credit until such a packet has been read. Maximum lengths should be
-  changed while the channel is disabled and not booked.
-- Raising ``MAXBURST1`` while channels are booked. Every credit is tested
-  with the value in force, so no word is lost, but the port bound of the
-  channels already booked was checked with the old value. Raise it while
-  the port is idle.
-- Packets of a disabled channel. A disabling write closes the channel's open
-  packet, and its later words are dropped.
+The loop bound follows from the worst case of HOLD. A channel enters HOLD and
+waits up to ``SLOTS + 2`` cycles for its slot, and the status word may be
+three cycles old. The source still acts on the older status for L cycles, the
+SOP reaches the admission logic at most two cycles after the pins, and one
+cycle is kept for the hold timer. The sum must stay within ``HOLD_CYCLES``.
+
+With these rules every SOP finds its channel OFFERED or HOLD, so its
+reservation of ``maxpages`` pages and one queue entry is in place. The packets
+that one status loop can still bring after the status turns satisfied are
+therefore bounded by the reservations, at most one per channel, and they fit
+by construction. The queue bound is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Descriptors queued, being written and reserved, at any time
+     - At most 32
+   * - Descriptors that can wait in the queue while every channel holds a
+       reservation
+     - At least ``32 - CHANNELS - 3`` (21 at ``CHANNELS`` = 8)
+   * - Packets a compliant source can have in flight after its channel's
+       last reservation was granted
+     - One per channel
+   * - Descriptor of a compliant packet left pending
+     - Never
+
+Packets of a disabled channel are outside these rules. A disabling write
+closes the channel's open packet, and an SOP of the channel in flight at the
+write is dropped.
+
+A source that breaks the first or second rule can lose a packet whole. It may,
+for example, start a packet on the hungry status of an open packet after that
+packet's close has moved the channel to IDLE. That SOP is judged as one
+without a reservation, and a packet that the pool or the queue cannot hold is
+dropped and counted once as a discard. A source that breaks the third rule
+can find a HOLD lapsed in the same way.
+
+Two cases are not covered. A packet that passes its maximum under the mark
+policy, and a raised maximum on a channel that is OFFERED, OPEN or HOLD, add
+pages that no offer was checked against, so another packet may run out of
+pages. Maximum lengths should be changed while the channel is disabled.
 
 Reset values of the thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bookings, not the thresholds, keep the pool and the queue from running
-out. We chose the reset values as follows.
+The reservations, not the thresholds, keep the pool and the queue from
+running out. We chose the reset values as follows.
 
-- ``HOLD_CYCLES`` = 44 covers a status loop of 40 cycles. ``window`` then
-  books 44 pages and 44 queue entries while any credit is recent, and the
-  queue has 64 entries so that 20 are left for stored packets and credits.
-- ``MAXBURST1`` = 8 blocks (128 bytes). With the reset maximum of 1,518
-  bytes (``maxpages`` 24) the port bound admits two booked channels:
-  44 + 2 x (24 + 8) = 108 pages and 44 + 2 x (1 + 8) = 62 entries. One
-  channel can stream while another closes, so the link is not idle while
-  offers rotate. A larger value leaves one.
-- ``MAXBURST2`` = 4 blocks (64 bytes). The gap between two status words of
-  a channel listed in every slot is at most 3 cycles (the DIP-2 and framing
-  words), so a credit of 4 keeps such a channel at one word per cycle. An
-  open packet past ``LOW`` pages reads hungry, so this is the credit that
-  carries long packets.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
   channel read slowly does not take the offers of the others.
-- ``LOW`` = 2 pages. A channel holding less than that is starving and gets
-  the larger credit.
-- ``OFFER_CYCLES`` = 256 lets the source serve the other channels before it
-  starts the offered packet.
-- ``QUEUE_HIGH`` = 64 sets no limit of its own. The queue entries are
-  booked, so the queue cannot overflow whatever the packet length, and a
+- ``LOW`` = 2 pages (128 bytes, a MaxBurst1 of 8 blocks). A channel holding
+  less than that is starving.
+- ``HOLD_CYCLES`` = 64 covers a status loop of 40 cycles at ``SLOTS`` = 16.
+- ``OFFER_CYCLES`` = 256 lets the source serve the other 15 channels with
+  bursts of up to 16 words before it starts the offered packet.
+- ``QUEUE_HIGH`` = 32 sets no limit of its own. The queue entries are
+  reserved, so the queue cannot overflow whatever the packet length, and a
   lower value only stops offers earlier (for example to bound the delay of
   packets behind a slow NP core).
 
-The worst case for the queue is the shortest packet. With ``np_ready`` low
-and every channel sending 16-byte packets, each word is a packet with one
-page and one entry. Credits stop when the queued descriptors, the descriptor
-being written and the entries booked would pass 64, and every slot then reads
-satisfied. The source sends the credit it holds, every word of it finds its
-booked entry, and nothing is dropped. When ``np_ready`` rises the reader
-empties the queue and credits resume.
+The worst case for the queue is the shortest packet. With ``np_ready`` low,
+every channel sending 16-byte packets and a maximum of at most 64 bytes (one
+page), each packet takes one page and one entry, so the queue runs out long
+before the 128 pages. Every close then
+needs one new entry to go back to OFFERED. Once the queued descriptors, the
+descriptor being written, the reserved entries and the keep-back reach 32, a
+closing channel goes to IDLE and every status word of it that leaves
+``fs_stat`` from 6 cycles after its EOP was sampled reads satisfied.
+A compliant source starts nothing more on it, and every packet already
+started holds its reservation. No packet is dropped, and the queue fills to
+at most 32 descriptors. When ``np_ready`` rises the reader empties the queue,
+entries return to the pool, and offers resume in pointer order. With the
+reset maximum of 1,518 bytes (24 pages) the pages run out first, after fewer
+than eight queued packets, and the same holds for them.
 
 Traffic the store sustains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The input and the reader each move one word per cycle whatever the packet
-length. A source keeps one word per cycle only while its credit covers the
-loop, and the bookings of ``window`` and of every credited channel come out
-of the same 128 pages and 64 entries. With the reset values:
+length. The length limits how many channels can be open at once. When a
+packet closes and its channel is to be offered again at once, the pool must
+hold the other open channels' reservations, the closed packet while it waits
+to be read, and the new reservation. For n channels with equal ``maxpages``
+m and q pages waiting to be read this needs (n - 1) m + q + m <= 128.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 15 55
 
    * - Traffic
+     - m
      - Result
-   * - One channel in every slot, any length, ``np_ready`` high
-     - One word per cycle. The port books 44 + 4 pages and 44 + 5 entries,
-       which leaves 80 pages and 15 entries for stored packets
-   * - Several channels, maximum 1,518 bytes
-     - At most two channels are booked at once. A channel listed n times in
-       a pass of ``SLOTS + 2`` cycles gets at most n credits in it, so one
-       word per cycle needs the credits of the booked channels to cover the
-       pass
-   * - More than about 15 stored descriptors
-     - Credits stop until the reader has taken descriptors, because each word
-       in flight may be a packet. Short packets behind a long one cost rate
-       this way, never a packet
-   * - 16-byte packets, ``np_ready`` low
-     - The queue fills until the bookings reach 64 entries, then every slot
-       reads satisfied, with no drop
+   * - 16 channels, packets up to 448 bytes
+     - 7
+     - 16 x 7 = 112 pages, leaving 16 pages (about two packets) waiting to
+       be read. 512-byte packets (m = 8) would leave none
+   * - 1,518-byte packets
+     - 24
+     - Five reservations fit (120 pages). While the reader holds one full
+       packet, four channels are open and the fifth waits at the pointer
+   * - 8 channels, 16-byte packets, loop of 1 cycle
+     - 1
+     - One start per channel in each 18-cycle pass, 0.44 words per cycle
+       (6.7 Gb/s, 52 million packets per second)
+   * - 8 channels, 16-byte packets, loop of 40 cycles
+     - 1
+     - One start per channel in 54 cycles, 0.15 words per cycle (2.2 Gb/s)
+   * - 8 channels, 64-byte packets, loop of 1 cycle
+     - 1
+     - One start per channel in each pass would allow 1.8 words per cycle, so
+       the input's one word per cycle is the limit
+   * - 8 channels, 64-byte packets, loop of 40 cycles
+     - 1
+     - One start per channel in 54 cycles, 0.59 words per cycle (9.0 Gb/s)
 
-A shorter loop allows a smaller ``HOLD_CYCLES``, which leaves more pages and
-entries for stored packets. The sustained workload's figures and the directed runs' rates are given with
-their runs in the bench notes.
+The rows for short packets follow from the source requirements, with each
+channel in one slot of the reset ``CALENDAR`` (a pass of 18 cycles). After an
+EOP at cycle e the next SOP of the channel needs a status word that leaves at
+e + 8 or later, in the channel's slot, and arrives L cycles after that word.
+With L = 40 the first such slot is three passes after the one that started
+the packet, so a channel starts a packet every 54 cycles. A port that must
+carry short packets faster gives each channel more slots.
+
+The sustained workload therefore sets every channel's maximum to 448 bytes.
+Queue entries do not limit this traffic while the reader keeps up, since at
+most ``CHANNELS`` of the 32 are reserved at any time.
 
 
 Port registers
@@ -868,8 +858,8 @@ ended sees the new value.
    * - 0x041
      - ``STATUS_TIMING``
      - [9:0] RW
-     - 44
-     - ``HOLD_CYCLES``, the credit window
+     - 64
+     - ``HOLD_CYCLES``
    * - 
      - 
      - [25:16] RW
@@ -877,9 +867,9 @@ ended sees the new value.
      - ``OFFER_CYCLES``
    * - 0x042
      - ``QUEUE_HIGH``
-     - [6:0] RW
-     - 64
-     - Queue occupancy at which offers stop. Values above 64 act as 64
+     - [5:0] RW
+     - 32
+     - Queue occupancy at which offers stop
    * - 0x043
      - ``PORT_INFO``
      - [7:0] RO
@@ -892,20 +882,9 @@ ended sees the new value.
      - Free pages (not granted), 0 to 128
    * - 
      - 
-     - [22:16] RO
+     - [21:16] RO
      - 0
-     - Queue occupancy, 0 to 64
-   * - 0x044
-     - ``CREDIT``
-     - [5:0] RW
-     - 8
-     - ``MAXBURST1``, the credit of a starving word in blocks of 16 bytes
-   * - 
-     - 
-     - [13:8] RW
-     - 4
-     - ``MAXBURST2``, the credit of a hungry word. A value of 0 in either
-       field gives no credit, and the word reads satisfied
+     - Queue occupancy, 0 to 32
    * - 0x060 + s
      - ``CALENDAR[s]``
      - [4:0] RW
@@ -1091,27 +1070,10 @@ Where requests meet
    * - SOP and a withdrawal of that channel's offer in one cycle
      - The SOP goes first, the channel is OPEN
    * - SOP in the cycle after its channel's EOP
-     - Taken on a credited channel. On one that is not credited, judged as an
-       SOP without a booking
-   * - SOPs of two channels without a booking in consecutive cycles
+     - Taken if the close goes back to OFFERED, else judged as an SOP
+       without a reservation
+   * - SOPs of two channels without a reservation in consecutive cycles
      - The second is judged with the first counted as admitted
-   * - A word of a channel in the cycle its credit is booked
-     - The word is counted against the old credit (``window(c)`` is loaded
-       on that edge, so it takes nothing from the new one)
-   * - ``CREDIT`` write while channels are booked
-     - Credits booked from the cycle after ``cfg_ack`` use the new values.
-       Credits already booked keep theirs, and ``credit(c)`` of a channel is
-       only lowered by its words. No word is lost. A raised ``MAXBURST1``
-       is outside the port bound until the booked channels lapse
-   * - ``STATUS_TIMING`` write while credits are booked
-     - Bookings from the cycle after ``cfg_ack`` load the new
-       ``HOLD_CYCLES``. Windows already running count down from the old
-       value, and ``window`` is never lowered by the write. A smaller value
-       shortens the loop that the next credits cover
-   * - Disabling write in the middle of a credit
-     - The open packet closes as discarded. The channel reads satisfied and
-       gets no new credit, and its words are dropped and still taken from
-       ``credit(c)``. It stays booked until the credit has run out
    * - ``CALENDAR`` write during a pass
      - Each slot of that pass reports the old or the new channel. The next
        pass uses the new map
@@ -1173,10 +1135,7 @@ No port takes a transfer while the logic behind it is in reset:
      - ``np_valid`` is low. ``np_ready`` is ignored
    * - FIFO status
      - 2'b11 steadily, then a framing word. Every channel starts in IDLE
-       with no credit booked and reports satisfied until offered. A source
-       drops its credit while ``fs_stat`` holds 2'b11 (section Source
-       model), so words from a credit given before the reset are outside the
-       guarantee
+       and reports satisfied until offered
    * - AHB
      - Core domain accesses get ERROR while ``STATUS[0]`` is 1. The slave
        holds ``ahb_hreadyout`` low while it is in reset

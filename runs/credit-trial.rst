@@ -1,0 +1,128 @@
+Credit bookkeeping trial
+========================
+
+A first implementation of the document "Flow control by credits" was built
+outside main to learn what the change costs and how it behaves. Its RTL is
+``runs/credit-trial/rtl.diff`` against commit 2c3a639: the FIFO status with
+``credit(c)``, ``replaced(c)``, ``window(c)``, the port window, the page and
+entry bookings, the credit test and the port bound, a 64-entry completion
+queue, the ``CREDIT`` register and the I0 word's channel brought to the FIFO
+status. Main's RTL stays that of release 1.1.
+
+Synthesis
+---------
+
+The partition was synthesized by the project's script (``make
+build/s4rx_port/synth/s4rx_port.v`` with the diff applied), and the FIFO
+status also alone, in a wrapper that sets ``CHANNELS`` to 8.
+
+==================  ===========  =====
+cells               release 1.1  trial
+==================  ===========  =====
+partition, all      16,811       24,741
+partition, flops    4,912        6,001
+partition, gates    390          417
+FIFO status, all    3,886        8,844
+FIFO status, flops  471          648
+==================  ===========  =====
+
+The FIFO status grew by 4,958 cells, in the sums of the credit and replaced
+counts, the per-channel count updates, the bound's products and the slot
+channel's multiplexers. The queue's 32 more entries of 28 bits and its wider
+read multiplexer make most of the rest.
+
+Floorplan
+---------
+
+``make check-floorplan`` with the diff applied, on the locked outline:
+
+::
+
+  flops 6001, cell area with scan flops 570876 um2, macro area 602601 um2
+  die 1030.56 x 1436.40 um, aspect 1.394 (the netlist alone would give 1124.16 x 1572.48 um)
+  starting utilization 66.7%
+  utilization                  FAIL  71.2% of the core less macros, 74.7% of the rows
+  region south_band            FAIL  76.0% of 159525 um2 of rows
+  region east_column           FAIL  77.8% of 329038 um2 of rows
+  region north_band            FAIL  79.7% of 257062 um2 of rows
+
+Release 1.1 starts at 50.6% and places at 54.3%. The outline that the trial's
+netlist would derive at 50% is 1,767,700 um2, over the locked 1,480,300 um2,
+so the RTL cannot land in this floorplan as it is. The other checks of the
+report pass.
+
+Behaviour
+---------
+
+``runs/credit-trial/tb_credit.sv`` drives one partition with a source that
+keeps the change's source model: it applies each status word L - 1 cycles
+after it leaves ``fs_stat``, sets the credit to ``MAXBURST1`` or
+``MAXBURST2``, keeps it across satisfied words and sends one word per cycle
+round-robin over the channels with credit. ``CALENDAR[s]`` is s mod n for n
+channels, the unused channels are disabled, and 17,800 cycles of traffic are
+counted. It is a scratch bench, not the project's testbench, and checks only
+the rate, the discards and the packets delivered per channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 12 28
+
+   * - Traffic (L = 40 unless stated)
+     - Words per cycle
+     - Discards
+     - Packets per channel
+   * - 1 channel, 16 bytes
+     - 1.000
+     - 0
+     - 17,799
+   * - 1 channel, 64 bytes
+     - 1.000
+     - 0
+     - 4,449
+   * - 1 channel, 1,504 bytes
+     - 1.000
+     - 0
+     - 189
+   * - 1 channel, 16 bytes, np_ready low for the first half
+     - 0.446
+     - 0
+     - 7,935
+   * - 8 channels, 16 bytes
+     - 0.868
+     - 0
+     - 1,850 to 1,998
+   * - 8 channels, 64 bytes, maximum 1,518
+     - 0.866
+     - 0
+     - 2,360 and 1,490 on two, 0 or 1 on six
+   * - 8 channels, 1,504 bytes
+     - 0.887
+     - 0
+     - 84 and 83 on two, 0 on six
+   * - 8 channels, 1,504 bytes, CREDIT 4/4
+     - 0.963
+     - 0
+     - 80, 69 and 32 on three, 0 on five
+   * - 8 channels, 448 bytes, maximum 448
+     - 0.600
+     - 0
+     - 17 to 71
+   * - 8 channels, 448 bytes, maximum 448, CREDIT 6/6
+     - 0.901
+     - 0
+     - 5 to 179
+   * - The same at L = 10 with HOLD_CYCLES 14
+     - 1.000
+     - 0
+     - 79 on each
+
+No run lost a packet. One channel keeps one word per cycle at every length.
+With several channels two limits show, as the design review found (rows 38
+and 39): at the reset maximum the port bound books two or three channels and
+a source that always has a next packet keeps them, and at a 40-cycle loop
+the credits and the window of several booked channels fill the 64 entries
+before the link is full. A 10-cycle loop leaves room for eight channels.
+
+Not run: the project's testbench on the trial (it is being written for the
+change), coverage, mutants, equivalence, timing, the message model, the top
+and idle power.
