@@ -4,9 +4,10 @@ Flow control by credits
 Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source can run at one word per cycle and lose
-nothing. This document is the change to the plan and the specification. It was
-reviewed before any RTL of it was written, and the findings are in the design
-review, section "Flow control by credits". A first implementation was tried
+nothing. This document is the change to the plan and the specification. Its
+first version was reviewed before any RTL of it was written, and this version
+was reviewed again. The findings of both reviews are in the design review,
+section "Flow control by credits". A first implementation was tried
 outside main (run record "Credit bookkeeping trial"). Main's RTL, testbench
 and sign-off still follow release 1.1 until the change lands, and the last
 section says what keeps it from landing.
@@ -44,9 +45,9 @@ guarantee assumes a source that keeps them on every channel c:
 - After a core reset the source has no credit. ``fs_stat`` holds 2'b11 during
   the reset, which the standard treats as lost status, and a source drops its
   credit once it has seen 2'b11 for a whole pass (``SLOTS + 2`` cycles).
-- The source ignores the status words of a pass whose DIP-2 is wrong, so they
-  leave its credit as it was. The block books every credit it sends, so a
-  rejected pass only leaves the block's count above the source's.
+- The source applies each status word as it arrives. After a pass whose
+  DIP-2 is wrong it holds no more than the larger of what the pass left it
+  and what it held before the pass.
 - ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it. The block's
   bounds use the larger of the two, so a larger ``MAXBURST2`` loses nothing
   but costs booked channels.
@@ -70,9 +71,12 @@ starving or hungry code is booked on that edge. For channel c it keeps:
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
 
-At a booking, ``replaced(c)`` takes what is left of ``credit(c)``,
+At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``,
 ``credit(c)`` is set to the word's credit and ``window(c)`` is loaded with
-``HOLD_CYCLES`` (a longer window still running is kept). ``window(c)`` then
+``HOLD_CYCLES`` (a longer window still running is kept), and on every edge
+``replaced(c)`` is cut to ``window(c)``. The rise of the exposure that a
+booking makes is netted: a credit smaller than what is left lowers
+``credit(c)``. ``window(c)`` then
 counts down to 0. Each word of c takes one from ``replaced(c)`` while that is
 above 0, and otherwise one from ``credit(c)``, since the block cannot tell
 which credit it was sent under. The link brings at most one word per cycle, so
@@ -131,8 +135,10 @@ length divided by 64 and rounded up, and at most 128.
        most ``MAXBURST2``, and no packet is open
 
 The hungry word of HOLD sets the source's credit to ``MAXBURST2``, whatever it
-held. Every channel that leaves a place therefore holds at most ``MAXBURST2``
-words of credit, real or only counted, and the port bound can count them.
+held, unless its pass has a wrong DIP-2. Every channel that leaves a place
+then holds at most ``MAXBURST2`` words of credit, real or only counted, and
+the port bound can count them. The second review showed that a line error on
+that pass breaks this (design review, row 51), which is open.
 
 Bookings. Besides the exposure, each open packet books the queue entry its
 descriptor takes at the close, and each pending descriptor its own. A packet
@@ -389,8 +395,10 @@ entries as the stored packets. With the reset values:
    * - Traffic
      - Result
    * - One channel in every slot, any length, ``np_ready`` high
-     - One word per cycle. The exposure is at most 48 words, which leaves 80
-       pages and 16 entries for stored packets
+     - One word per cycle, while no other channel waits at the pointer (the
+       other channels disabled). The exposure is at most 52 words
+       (``MAXBURST1`` + ``HOLD_CYCLES``), which leaves 76 pages and 11
+       entries for stored packets
    * - Several channels, maximum 1,518 bytes
      - At most two channels are booked at once. A channel listed n times in
        a pass of ``SLOTS + 2`` cycles gets at most n credits in it, so two
@@ -398,7 +406,7 @@ entries as the stored packets. With the reset values:
        2 x 2 x 4 = 16 words per 18-cycle pass (0.89 words per cycle). With
        ``MAXBURST1`` = 4 three channels are booked and get up to 24 words
        per pass
-   * - More than about 16 stored descriptors while a channel streams
+   * - More than about 11 stored descriptors while a channel streams
      - Credits stop until the reader has taken descriptors, because each word
        in flight may be a packet. Short packets behind a long one cost rate
        this way, never a packet
@@ -496,6 +504,10 @@ and on SOPs without a booking, and add the rest.
      - From the cycle after ``cfg_ack`` offers and closes compare the queue
        with the new value. Channels already OFFERED go to HOLD at once if
        the queue holds at least the new value
+   * - ``CALENDAR`` write while channels are booked
+     - Outside the guarantee, since the source's copy of the calendar may
+       change in another pass. Change ``CALENDAR`` only while the channels
+       it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
      - The open packet closes as discarded and the channel goes to HOLD. It
        gets no new credit except the one hungry word of HOLD, its words are
@@ -511,7 +523,8 @@ reset of 16 cycles is shorter than the 40-cycle loop, so words that the
 source sent under a credit from before the reset can still arrive after it.
 They are outside the guarantee and are judged as SOPs without a booking. A
 core reset of at least the loop and a pass (58 cycles at the reset values)
-keeps them out.
+keeps them out, and the change is to raise the specification's minimum core
+reset to that length (design review, row 57).
 
 Verification
 ------------
@@ -553,6 +566,14 @@ protocol (Protocol models) takes the credit source before the RTL changes.
 What keeps the change from landing
 ----------------------------------
 
+- Three serious findings of the second review are open (design review, rows
+  50 to 52): a channel in every slot loses most of its rate while another
+  channel waits at the pointer, a line error on the hungry word of HOLD
+  leaves a source more credit than is counted, and two booked channels that
+  chain packets on their leftover credit keep a packet opened on an IDLE
+  channel from ever completing. The guarantee as stated does not hold until
+  they are fixed.
+
 - Cost. The trial implementation (run record "Credit bookkeeping trial")
   synthesized to 24,741 cells for the partition against 16,811 for release
   1.1, 8,844 of them in the FIFO status against 3,886, and most of the rest
@@ -577,4 +598,18 @@ What keeps the change from landing
   With two booked channels that starves the other six of credit, which the
   workload's measuring window, opened once every channel has delivered a
   packet, does not allow.
+
+What the targets would need
+---------------------------
+
+The change's own targets, one word per cycle for the sustained workload of
+eight channels interleaved at the reset maximum of 1,518 bytes with a
+40-cycle loop and every channel served, need every channel booked at once.
+The port bound for eight booked channels at ``MAXBURST1`` = ``MAXBURST2`` =
+4 is 8 x (24 + 4) + 4 = 228 pages, so the store would need 256 pages, eight
+SRAMs per partition instead of four and 34 in the block against the 18 that
+the requirements set. While the eight stream, their credits and the window
+reach 8 x 4 + 44 = 76 queue entries, so the queue would need about 96. Within
+the store of the requirements the change can keep its guarantee, but not
+that rate on that traffic.
 

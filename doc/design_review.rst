@@ -474,3 +474,99 @@ row.
      - The change is kept in its own document until its RTL lands, and the
        plan and the specification keep release 1.1's figures for main
      - None needed
+
+The change's second version (the document as it now stands, with the fixes
+above) was reviewed again in the same way, with the requirements, the plan,
+the specification of release 1.1 and the change as the only inputs. Rows 53,
+54, 56 and 58 are fixed in the change's text. The others are open, and the
+change does not land until the serious ones are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 50
+     - With every channel enabled, one channel in every slot and another
+       channel waiting at the pointer, every close of the streaming channel
+       goes to HOLD. With 16-byte packets it runs well under 0.1 words per
+       cycle, and with 48-byte packets it idles about one cycle in 30
+     - Serious
+     - Open. Suggested: withdraw a booked channel by a turn timer while
+       another waits instead of at every close, and offer no channel that
+       ``CALENDAR`` does not list
+     - Bench runs one_chan_64 and one_chan_1518 with every channel enabled,
+       and the same at 16 and 48 bytes
+   * - 51
+     - A wrong DIP-2 on the pass that carries the hungry word of HOLD leaves
+       the source 8 words while 4 are counted. Sent into a full queue, they
+       take entries booked for other channels, whose descriptors then go
+       pending and whose later good packets are dropped
+     - Serious
+     - Open. Suggested: ``MAXBURST1`` = ``MAXBURST2`` (4 at reset), so that
+       no booking gives less than the credit it replaces and HOLD needs no
+       hungry word; the port bound then books three channels at 1,518 bytes
+     - Bench run credit_edges with a DIP-2 error on that pass
+   * - 52
+     - Two booked channels whose sources start each 1,504-byte packet on
+       the leftover of the last hungry credit (1 or 3 words, never 0) stay
+       booked for good, the pointer never moves, and a packet opened on an
+       IDLE channel never completes although the NP core reads everything
+     - Serious
+     - Open. Suggested: serve a channel with an open packet first at the
+       pointer, bound a booked channel's turn while another waits (row 50),
+       and derive the port bound again for the packets such a turn leaves
+     - Bench run workload at 1,518 bytes, and credit_edges with the chaining
+       source
+   * - 53
+     - The source model did not say whether a source waits for a pass's
+       DIP-2 before it applies the pass (which caps a channel at 4 or 8
+       words per pass) or what it holds after a wrong DIP-2
+     - Moderate
+     - The source applies each word as it arrives and after a wrong DIP-2
+       holds no more than the larger of what the pass left and what it held
+       before
+     - The bench's credit source
+   * - 54
+     - "``replaced(c)`` takes what is left of ``credit(c)``" read as a load
+       undercounts by five words when three starving bookings come three
+       cycles apart, and read as an add breaks the cap by the window
+     - Moderate
+     - What is left is added, and ``replaced(c)`` is cut to ``window(c)`` on
+       every edge, as the trial RTL does. The rise of the exposure is netted
+     - Message model
+   * - 55
+     - After traffic on eight channels, the seven idle ones keep their
+       counts of 4 for good, 28 pages and 28 entries, which caps one channel
+       streaming alone at 0.85 words per cycle
+     - Moderate
+     - Open. Suggested: give the traffic figures with the idle counts, or
+       win them back with a pass of 2'b11 after which every source drops its
+       credit
+     - Bench run one_chan_64 after the workload
+   * - 56
+     - A ``CALENDAR`` write during traffic books a credit for one channel
+       while the source credits another
+     - Moderate
+     - ``CALENDAR`` writes are outside the guarantee unless the channels
+       they touch are disabled and IDLE (row in the change's Where requests
+       meet)
+     - Bench run config
+   * - 57
+     - With the minimum core reset of 16 cycles, words under credit from
+       before the reset arrive after it, and the third such SOP is dropped
+       whole
+     - Moderate
+     - Open. The change is to raise the minimum core reset to a pass and the
+       loop (58 cycles at the reset values)
+     - Bench runs reset_core and reset_random at that length
+   * - 58
+     - The exposure of one channel in every slot is ``MAXBURST1`` +
+       ``HOLD_CYCLES`` = 52 words, not 48
+     - Minor
+     - Corrected: 52 words, 76 pages and 11 entries left
+     - None needed
