@@ -123,6 +123,70 @@ a source that always has a next packet keeps them, and at a 40-cycle loop
 the credits and the window of several booked channels fill the 64 entries
 before the link is full. A 10-cycle loop leaves room for eight channels.
 
+Second variant: turns and parked packets
+----------------------------------------
+
+``runs/credit-trial/rtl-turns.diff``, on top of the first, tries the fixes
+that the second review suggested for its rows 50 to 52: a booked channel
+keeps its place for a turn of ``OFFER_CYCLES`` and is withdrawn only at a
+close after its turn while another channel waits, every credit is counted at
+the larger MaxBurst and HOLD sends no hungry word, a channel that no slot
+lists is not offered, a packet that the source opens in HOLD waits there
+without credit and stays open when the channel goes to IDLE, and the port
+bound counts the pages of such packets. With the reset ``CREDIT`` of 8 and 4
+the bound, now at 8 words for every channel, holds no channel at 1,518 bytes
+and nothing is sent, so every run below writes 4 and 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 12 28
+
+   * - Traffic (L = 40, CREDIT 4/4)
+     - Words per cycle
+     - Discards
+     - Packets per channel
+   * - 1 channel, 64 bytes
+     - 1.000
+     - 0
+     - 4,449
+   * - 1 channel, 1,504 bytes
+     - 1.000
+     - 0
+     - 189
+   * - 1 channel, 16 bytes, np_ready low for the first half
+     - 0.448
+     - 0
+     - 7,967
+   * - 8 channels, 16 bytes
+     - 0.959
+     - 0
+     - 1,478 to 2,646
+   * - 8 channels, 64 bytes
+     - 0.792
+     - 0
+     - 373 to 563
+   * - 8 channels, 1,504 bytes
+     - 0.062
+     - 0
+     - 1 or 2 on each
+   * - 8 channels, 448 bytes, maximum 448
+     - 0.973
+     - 0
+     - 63 to 134
+   * - 8 channels, 64 bytes, np_ready low for the first half
+     - 0.364
+     - 0
+     - 172 to 226
+
+Offers now rotate: every channel is served at 16, 64 and 448 bytes, where
+the first variant served two or three. At 1,504 bytes the port nearly stops,
+because every withdrawn channel leaves a packet of up to a dozen pages open
+on its IDLE state, and those packets fill the pool until the bound admits
+almost no channel. A pointer that offered such packets first gave their
+places back to the channels that had just left them (8 channels of 1,504
+bytes: 0.805 words per cycle, two channels served). Neither variant keeps
+both one word per cycle and every channel served at the reset maximum.
+
 Not run: the project's testbench on the trial (it is being written for the
 change), coverage, mutants, equivalence, timing, the message model, the top
 and idle power.
