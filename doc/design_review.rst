@@ -519,7 +519,11 @@ change does not land until the serious ones are fixed.
      - Serious
      - Open. Suggested: serve a channel with an open packet first at the
        pointer, bound a booked channel's turn while another waits (row 50),
-       and derive the port bound again for the packets such a turn leaves
+       and derive the port bound again for the packets such a turn leaves. The second variant of the run record "Credit
+       bookkeeping trial" tried turns with such packets left open on IDLE
+       channels: offers rotate up to 448 bytes, but at 1,504 bytes those
+       packets fill the pool, and serving them first gives the places back
+       to the channels that left them
      - Bench run workload at 1,518 bytes, and credit_edges with the chaining
        source
    * - 53
