@@ -187,6 +187,47 @@ places back to the channels that had just left them (8 channels of 1,504
 bytes: 0.805 words per cycle, two channels served). Neither variant keeps
 both one word per cycle and every channel served at the reset maximum.
 
-Not run: the project's testbench on the trial (it is being written for the
-change), coverage, mutants, equivalence, timing, the message model, the top
-and idle power.
+Testbench for the change
+------------------------
+
+The project's testbench was written for the change from its document, apart
+from the RTL, and is kept as ``runs/credit-trial/bench.diff`` against commit
+2c3a639 until the change lands, because main's RTL follows release 1.1. Its
+PHY source is the source model's credit source and a second reading of
+``fs_stat`` fails any run in which it sends a word outside its credit (seen
+to fail with one block of slack given). It adds the runs one_chan_64,
+one_chan_1518, reader_busy, short_stall, credit_edges and pending. It was run
+on the first variant, which follows the change's first version, so its
+failures there say little about the change as it now stands. The figures it
+printed on that variant, in the simulator with the probes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Note
+   * - ``port_gbps`` / ``port_in_gbps``
+     - 8.533 / 8.561
+     - Workload, 8 channels of 64 to 1,518 bytes, ``CREDIT`` 4/4, each
+       channel twice in ``CALENDAR``, a source that pauses after an EOP
+   * - ``one_chan_64_gbps``
+     - 15.092
+     -
+   * - ``one_chan_1518_gbps``
+     - 15.105
+     -
+   * - ``short_stall_gbps``
+     - 12.631
+     - 100 packets per channel, no drop
+
+The runs errors, stats, reset_fab, reset_random and one_chan_1518 passed on
+that variant. Among its failures, the probe found up to 67 queue entries
+committed against 64 in the workload, one_chan_64 missed one word per cycle
+by 5 words in 5,977 cycles on one port, and the pending run could not make a
+descriptor go pending (the queue peaked at 50). None of the new checks has
+yet been seen to pass on a design that follows the change.
+
+Not run: coverage, mutants, equivalence, timing, the message model, the top
+and idle power on either variant.
