@@ -187,7 +187,8 @@ places back to the channels that had just left them (8 channels of 1,504
 bytes: 0.805 words per cycle, two channels served). Allowing a withdrawal
 only while no other channel is in HOLD or holds such a packet, so that at most
 one is left open, brought 1,504 bytes back to 0.873 words per cycle but with
-two or three channels served again (this third step is not kept as a diff).
+two or three channels served again (``runs/credit-trial/rtl-one-parked.diff``
+on top of the second).
 No variant keeps both one word per cycle and every channel served at the reset
 maximum.
 
