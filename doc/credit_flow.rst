@@ -5,9 +5,10 @@ Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
-first version was reviewed before any RTL of it was written, and this version
-was reviewed again. The findings of both reviews are in the design review,
-section "Flow control by credits". A first implementation was tried
+first version was reviewed before any RTL of it was written, and its second
+version was reviewed again. This third version answers the second review's
+open findings and has not been reviewed yet. The findings of the reviews are
+in the design review, section "Flow control by credits". A first implementation was tried
 outside main (run record "Credit bookkeeping trial"). Main's RTL, testbench
 and sign-off still follow release 1.1 until the change lands, and the last
 section says what keeps it from landing.
@@ -64,25 +65,26 @@ Credit bookkeeping
 
 The block counts for every channel the words that its source may still send.
 The code of a slot is decided on the edge before it leaves ``fs_stat``, and a
-starving or hungry code is booked on that edge. For channel c it keeps:
+starving or hungry code is booked on that edge. Every booking counts ``B``
+words, the larger of ``MAXBURST1`` and ``MAXBURST2``, whichever of the two
+codes it sends. A pass that the source reads with a wrong DIP-2 then leaves it
+no more than is counted, since it holds at most the larger of two credits
+that are both at most ``B`` (design review, row 51). For channel c the block
+keeps:
 
-- ``credit(c)``, the words left of the last credit,
+- ``credit(c)``, the words left of the last credit, at most ``B``,
 - ``replaced(c)``, the words that credits replaced by the last one may still
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
 
 At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``,
-``credit(c)`` is set to the word's credit and ``window(c)`` is loaded with
-``HOLD_CYCLES`` (a longer window still running is kept), and on every edge
-``replaced(c)`` is cut to ``window(c)``. The rise of the exposure that a
-booking makes is netted: a credit smaller than what is left lowers
-``credit(c)``. ``window(c)`` then
-counts down to 0. Each word of c takes one from ``replaced(c)`` while that is
-above 0, and otherwise one from ``credit(c)``, since the block cannot tell
-which credit it was sent under. The link brings at most one word per cycle, so
-``replaced(c)`` is never above ``window(c)``, and it is 0 once the window has
-run out. Words of c that are dropped count as well, since they used the
-source's credit.
+which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to ``B`` and
+``window(c)`` is loaded with ``HOLD_CYCLES``. ``window(c)`` then counts down
+to 0, and ``replaced(c)`` is cleared on the edge on which ``window(c)``
+reaches 0. Each word of c takes one from ``replaced(c)`` while that is above
+0, and otherwise one from ``credit(c)``, since the block cannot tell which
+credit it was sent under. Words of c that are dropped count as well, since
+they used the source's credit.
 
 The port also keeps ``window``, loaded with ``HOLD_CYCLES`` at any booking and
 counting down to 0. All replaced credits of the port together bring at most
@@ -97,18 +99,26 @@ books one page and one queue entry for each. A word is counted at the PHY pins
 one edge before it takes its page, its entry and its credit, and it is booked
 for that edge as well.
 
-The block's count is an upper bound. A source that spends its credit soon
-after a booking leaves ``credit(c)`` above what it really holds, and only its
-later words bring the count down. The admission states below therefore never
-wait for a count to reach 0.
+These counts are upper bounds. A source that spends its credit soon after a
+booking leaves ``credit(c)`` above what it really holds, and a source that
+keeps a credit it does not use leaves its count standing. The block may count
+more than this section does, never less: for example a sum kept as a running
+register, or the rise of both terms of the smaller in place of the rise of the
+smaller. Counting more costs rate, never a packet.
+
+Words beyond the credit. A word of a channel that has no credit outstanding
+is outside the source model, and it is dropped. An SOP drops its packet whole
+and counts one discard. Any other such word closes the channel's open packet
+as discarded. A dropped word of this kind takes no page, no entry and no
+credit. Release 1.1's admission of an SOP without a booking, which tested the
+pool for a whole packet, is gone.
 
 Admission states
 ~~~~~~~~~~~~~~~~
 
 Each channel has an admission state, which decides which channels may be
-given credit. OFFERED, OPEN and HOLD are the booked states, and each holds one
-place under the port bound below. ``maxpages(c)`` is the channel's maximum
-length divided by 64 and rounded up, and at most 128.
+given credit. OFFERED, OPEN and TAPER are the booked states. Each holds one
+place under the port bound below, and only a booked channel is given credit.
 
 .. list-table::
    :header-rows: 1
@@ -118,37 +128,64 @@ length divided by 64 and rounded up, and at most 128.
      - Meaning
      - Left by
    * - IDLE
-     - No place. Reads satisfied. It may still hold up to ``MAXBURST2``
-       words of credit and a packet opened with them
+     - No place, no credit. Reads satisfied. Its source may still hold up
+       to ``2B`` words of credit from its last place, and a packet opened
+       with them (a parked packet)
      - OFFERED at an offer, or OPEN if a packet is open
    * - OFFERED
-     - Place held, no packet open. Reads starving or hungry
-     - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` without a packet, or when
-       the queue reaches ``QUEUE_HIGH``
+     - Place held, turn running, no packet open. Credit in every slot
+     - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet, at
+       the end of its turn, at a disabling write, or when the queue reaches
+       ``QUEUE_HIGH``
    * - OPEN
-     - Place held, packet open. Reads starving or hungry
-     - OFFERED or HOLD when the packet closes
-   * - HOLD
-     - Place held, withdrawn. Reads hungry once while ``credit(c)`` is above
-       ``MAXBURST2``, then satisfied
-     - OPEN at an SOP. IDLE once ``window(c)`` is 0 and ``credit(c)`` is at
-       most ``MAXBURST2``, and no packet is open
+     - Place held, turn running, packet open. Credit in every slot
+     - OFFERED when the packet closes. TAPER at the end of its turn or at a
+       disabling write
+   * - TAPER
+     - Place held, turn over. No credit, except one credit at a time for
+       the last packet
+     - IDLE once the last packet has closed and ``window(c)`` is 0
 
-The hungry word of HOLD sets the source's credit to ``MAXBURST2``, whatever it
-held, unless its pass has a wrong DIP-2. Every channel that leaves a place
-then holds at most ``MAXBURST2`` words of credit, real or only counted, and
-the port bound can count them. The second review showed that a line error on
-that pass breaks this (design review, row 51), which is open.
+Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
+timer counts down to 0. The turn ends when the timer is 0 and another channel
+waits at the pointer, eligible but not offered because the port bound cannot
+hold it. While no channel waits the turn goes on, so a channel that is alone
+on its port, or the only one listed in ``CALENDAR``, keeps its place and its
+rate for good (design review, row 50). A source that starts each packet on
+the leftover of its last credit cannot keep a place past its turn either
+(row 52).
+
+TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
+the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
+TAPER, every credit of the turn has reached the source, which then holds at
+most ``B`` words, and the packet open on the channel at that edge, if any, is
+its last packet. A channel has at most one packet open, since an SOP inside
+an open packet closes it. The last packet is given credit one booking at a
+time: the slot reads hungry, and ``B`` words are booked, when the pool test
+passes and either ``credit(c)`` and ``replaced(c)`` are both 0 or
+``window(c)`` is 0. Once the last packet has closed, or at once if none was
+open, the channel gets no more credit, and it goes to IDLE on the first edge
+on which ``window(c)`` is 0. A packet that the source opens in TAPER after
+the last packet gets no credit of its own. If it is still open when the
+channel goes to IDLE, it is parked.
+
+What a channel leaves behind. When the last packet closes, the source holds
+at most ``2B`` words of credit: ``B`` of the last booking and at most ``B``
+that it replaced, since a booking for the last packet follows either a count
+of 0 or a window that has run out. Without a last packet it holds at most
+``B``. The words that it sends after its channel has gone to IDLE, and the
+pages of a packet that they open, are therefore at most ``2B``, counted one
+page per word. An IDLE channel that may still hold credit or has a packet
+open is called dirty: ``credit(c)`` or ``replaced(c)`` is above 0, or a packet
+is open. An IDLE channel becomes dirty only by leaving a place, and clean
+again once its counts are 0 and no packet is open.
 
 Bookings. Besides the exposure, each open packet books the queue entry its
-descriptor takes at the close, and each pending descriptor its own. A packet
-opened without credit (an SOP without a booking, below) books the pages to
-finish it, ``maxpages`` less the pages it holds, until its channel is given
-credit. In every cycle the pages held by stored packets and the pages booked
-are at most 128, and the descriptors queued and being written and the entries
-booked are at most 64.
+descriptor takes at the close, parked packets included. In every cycle the
+pages held by stored packets and the pages booked are at most 128, and the
+descriptors queued and being written and the entries booked are at most 64.
 
-The pool test, which every booking below must pass, covers both resources:
+The pool test, which every booking must pass, covers both resources:
 
 - pages: the free pages, less every booking and less the bookings still in
   flight, hold the pages asked for,
@@ -160,90 +197,65 @@ is made. A close writes its descriptor in the cycle in which its packet stops
 being open, so the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
-only if the pool test passes for the rise of the exposure that its booking
-makes: the rise of ``credit(c)`` to the new credit, and the rise of the
-smaller term, which is the rise of ``replaced(c)`` when the sum of
+only if it is booked and the pool test passes for the rise of the exposure
+that its booking makes: the rise of ``credit(c)`` to ``B``, and the rise of
+the smaller term, which is the rise of ``replaced(c)`` when the sum of
 ``replaced`` is the smaller and the rise of ``window`` otherwise. If the test
 fails the slot reads satisfied and nothing is booked.
 
 Port bound. Once the NP core has read every stored packet and the windows
-have run out, a booked channel holds at most an open packet of ``maxpages``
-pages and ``MAXBURST1`` words of credit, and any other channel at most
-``MAXBURST2`` words of credit and a packet of as many pages opened with them.
-A new credit of ``MAXBURST1`` for any open packet must then fit. With k booked
-channels out of ``CHANNELS``, this needs
+have run out, a booked channel holds at most an open packet of ``M`` pages
+and ``B`` words of credit, and a dirty channel at most ``2B`` pages and words
+together and ``B + 1`` queue entries. ``M`` is the bitwise OR of ``maxpages``
+over the port's channels, ``maxpages(c)`` being the channel's maximum length
+divided by 64 and rounded up; it equals ``maxpages`` when the channels share
+one maximum. A new credit of ``B`` for any booked channel must then fit. With
+k booked and D dirty channels this needs
 
-- pages: the sum of ``maxpages + MAXBURST1`` over the booked channels, plus
-  (``CHANNELS`` - k) x 2 x ``MAXBURST2``, plus ``MAXBURST1``, at most 128,
-- entries: k x (1 + ``MAXBURST1``), plus (``CHANNELS`` - k) x (1 +
-  ``MAXBURST2``), plus ``MAXBURST1``, at most 64.
+- pages: k x (``M`` + ``B``) + D x 2 x ``B`` + ``B``, at most 128,
+- entries: (k + D) x (1 + ``B``) + ``B``, at most 64.
 
-An offer is made only if both hold with the offered channel counted. This
-bound sets how many channels can be booked at once (section Reset values).
+An offer is made only if both hold with the offered channel counted as
+booked and no longer as dirty. A channel that leaves its place turns a booked
+term into a dirty one, which is smaller, so the bound goes on holding, and a
+dirty channel that is offered again is already inside it. Clean channels do
+not count, so a port whose sources have used few of its channels books more
+of them at once.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
-is IDLE, enabled and has no pending descriptor. The pointer stops on the first
-eligible channel it reaches and stays there until that channel is offered or
-stops being eligible. While no channel is eligible the pointer stays where it
-is. The channel is offered when the queue holds fewer than ``QUEUE_HIGH``
-descriptors and the port bound holds with it counted. It goes to OPEN if it
-has a packet open, else to OFFERED. At most one new offer is made in any 4
-cycles.
+is IDLE, enabled and listed in at least one slot of ``CALENDAR``. The pointer
+stops on the first eligible channel it reaches and stays there until that
+channel is offered or stops being eligible. While no channel is eligible the
+pointer stays where it is. The channel is offered when the queue holds fewer
+than ``QUEUE_HIGH`` descriptors and the port bound holds with it counted. It
+goes to OPEN if it has a packet open, else to OFFERED, and its turn starts.
+At most one new offer is made in any 4 cycles.
 
-Closes. A packet of a booked channel closes at its EOP, at an early discard,
-at an SOP that interrupts it or at a disabling write, and a one-word packet
-closes at once. The channel goes back to OFFERED, with its offer timer
-reloaded, when it is enabled, has no pending descriptor, the queue holds
-fewer than ``QUEUE_HIGH`` descriptors and no channel waits at the pointer for
-an offer that the port bound cannot hold. Otherwise it goes to HOLD. The last
-rule makes offers rotate. Without it, channels that stream packets back to
-back would keep their places, and a waiting channel would never be offered.
+Closes. A packet closes at its EOP, at an early discard, at an SOP that
+interrupts it or at a disabling write, and a one-word packet closes at once.
+An OPEN channel then goes to OFFERED and keeps its turn. An OFFERED channel
+whose source opens a packet goes to OPEN. An SOP in the same cycle as a move
+to TAPER goes first.
 
 Packets on an IDLE channel. A source may send the credit it still holds on an
-IDLE channel, at most ``MAXBURST2`` words, and open a packet with it. The
-channel stays IDLE. The packet's words are booked, and it waits for an offer
-to get more credit.
+IDLE channel, at most ``2B`` words, and open a packet with it. The channel
+stays IDLE and dirty, and the packet waits for the channel's next offer.
 
-SOP without a booking. A source that keeps the source model sends no word on
-a channel that has no credit outstanding. Such an SOP opens a packet only if
-the pool test passes for one queue entry and ``M`` pages, the bitwise OR of
-``maxpages`` over the port's channels, which equals ``maxpages`` when the
-channels share one maximum. Otherwise the packet is dropped whole and counted
-once as a discard. It is never cut short. Because the admission of an SOP
-reaches the pool only one cycle later, the test also keeps back:
-
-- ``M`` pages and one entry for an SOP that may be admitted in the same cycle
-  on another channel,
-- one page for a one-word packet admitted in the cycle before,
-- the rise of a credit booked in that cycle, and room for the largest credit
-  that the next cycle may book (``MAXBURST1`` plus ``HOLD_CYCLES``).
-
-The port bound does not count such packets, so they can hold back the credit
-of other channels' open packets until the NP core has read them.
-
-SOP right after its channel's EOP. An SOP is taken whenever its channel has
-credit outstanding, also in the cycles in which the admission logic has not
-yet seen the close. Otherwise it is judged as an SOP without a booking.
-
-An SOP in the same cycle as a withdrawal (offer timeout or the queue reaching
-``QUEUE_HIGH``) goes first, so the packet moves the channel to OPEN. A channel
-in HOLD also goes to OPEN at an SOP (see Fairness). A
-disabled channel gets no offer and no credit and reads satisfied, except for
-the one hungry word of HOLD. It keeps its place until the window has run out.
+Disabling. A disabling write closes the channel's open packet as discarded
+and moves a booked channel to TAPER with no last packet. A disabled channel
+gets no offer and no credit and reads satisfied. Its later words are dropped
+and still taken from its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
-other channel is offered and every close goes to HOLD, so the booked channels
-lapse: an unused offer after ``OFFER_CYCLES``, and a channel in HOLD
-``HOLD_CYCLES`` after its last credit. A channel in HOLD that opens a packet
-with the credit it still holds goes back to OPEN, since the packet must be
-given credit to finish and the pool cannot park it. A source that starts its
-next packet on the leftover of every credit therefore keeps its channel
-booked, and offers rotate only when a booked channel's source pauses after an
-EOP for the window. The port bound is what limits this: with few booked
-channels (two at the reset maximum of 1,518 bytes) a source that keeps them
-busy takes the whole link for them. This is no loss and no deadlock, since
-every open packet still completes, but other channels get no credit until
-the booked ones pause.
+other channel is offered, and every booked channel's turn ends once its timer
+has run out. A place is then given back within ``HOLD_CYCLES`` and the time
+that the last packet takes at ``B`` words a loop, at most ``M`` x 4 / ``B``
+loops, or at once if the source does not send it. Every enabled channel that
+``CALENDAR`` lists is therefore offered in turn, and a parked packet gets its
+credit at its channel's next offer. A channel can wait for good only while
+dirty channels whose sources keep their credit unused fill the port bound.
+That loses no packet and leaves no open packet without credit, since every
+dirty channel with a packet open is offered in its turn.
 
 Reported status
 ~~~~~~~~~~~~~~~
@@ -259,20 +271,22 @@ queued packets. It counts up at each grant and down at each free.
      - Status
    * - At or above ``CHANNELS``, IDLE
      - Satisfied
-   * - Disabled or pending descriptor, in OFFERED or OPEN
+   * - Disabled
      - Satisfied
    * - OPEN
      - Starving if the page count is below ``LOW``, else hungry
    * - OFFERED
      - Starving below ``LOW``, hungry below ``HIGH``, else satisfied
-   * - HOLD
-     - Hungry while ``credit(c)`` is above ``MAXBURST2``, else satisfied
+   * - TAPER
+     - Hungry when the last packet is given credit (above), else satisfied
    * - Any, when the pool test for the credit fails
      - Satisfied
 
-An open packet is therefore satisfied only while the pool cannot book its
-next credit, and the port bound makes that credit fit once the stored packets
-have been read.
+Every starving or hungry word books ``B`` words. With ``MAXBURST1`` equal to
+``MAXBURST2`` the two codes give the same credit and differ only in what they
+tell the source of the channel's pages. An open packet is satisfied only
+while the pool cannot book its next credit, and the port bound makes that
+credit fit once the stored packets have been read.
 
 Framing and encoding
 ~~~~~~~~~~~~~~~~~~~~
@@ -291,18 +305,20 @@ Guarantee
 
 A source that keeps the source model loses no good packet, at any packet
 length from 16 bytes, under any NP back-pressure and any mix of channels, and
-nothing deadlocks: a packet once open completes once the NP core reads.
+nothing deadlocks: a packet once open completes once the NP core reads and the
+source sends it.
 
 - Every word it sends is inside a booked credit, so it finds a page, and a
-  queue entry if it starts a packet.
-- Every packet it opens is open on a channel with credit outstanding, so its
-  SOP is taken, and its descriptor's entry is booked from then on. The
-  completion queue is never full at its EOP and no descriptor of it goes
-  pending.
-- A packet left open when the credit runs out waits for new credit. Once the
-  stored packets have been read and the windows have run out, the port bound
-  leaves room for that credit whatever the source holds on the other
-  channels, and an IDLE channel's packet gets its offer in pointer order.
+  queue entry if it starts a packet. Words beyond the credit are dropped
+  before they take either, so no source, keeping the model or not, can take
+  a page or an entry that was booked for another.
+- The completion queue is never full at a close, since every open packet
+  books its entry, and no descriptor waits outside it.
+- A packet left open when the credit runs out waits for new credit. A booked
+  channel's packet gets it once the stored packets have been read and the
+  windows have run out, by the port bound. A parked packet gets it at its
+  channel's next offer, which the port bound lets through once the booked
+  channels have given their places back.
 
 The loop bound follows from the bookkeeping. A credit booked on edge d leaves
 ``fs_stat`` on edge d + 1 and is applied to every word at the pins from edge
@@ -311,25 +327,26 @@ from the counts of the cycle after edge e + 1, and ``replaced(c)`` is 0 then
 if e + 1 is at least d + ``HOLD_CYCLES``. Every word taken from ``credit(c)``
 after the window was therefore sent under the last credit when L is at most
 ``HOLD_CYCLES - 2``, and the words of replaced credits, which arrive by edge
-d + L, are within the window. The rule keeps 2 cycles of margin.
+d + L, are within the window. The rule keeps 2 cycles of margin. The same
+margin makes TAPER's first window end after the last credit of the turn has
+reached the source.
 
 Outside the guarantee:
 
-- A source that sends beyond its credit. Its SOPs on a channel without credit
-  are judged as SOPs without a booking, and a packet that the pool or the
-  queue cannot hold is dropped whole and counted once as a discard. Its words
-  beyond the credit of a channel with credit outstanding can take pages and
-  entries booked for others, and a descriptor can then find the queue full
-  and wait as pending.
+- A source that sends beyond its credit. Its words on a channel without
+  credit outstanding are dropped (section Credit bookkeeping). Its words
+  beyond its credit on a channel whose count is still above 0 take pages and
+  entries booked for that channel, and they can hold back credit, never
+  take what was booked for another channel.
 - A packet that passes its maximum under the mark policy, and a raised
-  maximum on a booked channel. Their words stay inside the credit, but the
-  port bound counted the old maximum, so other open packets may wait for
-  credit until such a packet has been read. Maximum lengths should be
-  changed while the channel is disabled and IDLE.
-- Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked. Every
-  credit is tested with the value in force, so no word is lost, but the port
-  bound of the channels already booked was checked with the old values.
-  Raise them while the port is idle.
+  maximum on a booked channel. Their words stay inside the credit and find
+  their pages, but the port bound counted the old ``M``, so other open
+  packets may wait for credit until such a packet has been read. Maximum
+  lengths should be changed while the channel is disabled and IDLE.
+- Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
+  Every credit is counted with the value in force, so no word is lost, but
+  the port bound of the channels already booked was checked with the old
+  values. Raise them while the port is idle.
 - Packets of a disabled channel. A disabling write closes the channel's open
   packet, and its later words are dropped.
 
@@ -342,29 +359,31 @@ out. We chose the reset values as follows.
 - ``HOLD_CYCLES`` = 44 covers a status loop of 40 cycles. While a channel is
   given credit in every slot, its replaced credits and the port window book
   up to 44 pages and 44 queue entries, so the queue has 64 entries.
-- ``MAXBURST2`` = 4 blocks (64 bytes). The gap between two status words of
-  a channel listed in every slot is at most 3 cycles (the DIP-2 and framing
-  words), so a credit of 4 keeps such a channel at one word per cycle. An
-  open packet past ``LOW`` pages reads hungry, so this is the credit that
-  carries long packets, and it is also what a withdrawn channel is left with.
-- ``MAXBURST1`` = 8 blocks (128 bytes), the credit of a channel that holds
-  less than ``LOW`` pages. With the reset maximum of 1,518 bytes
-  (``maxpages`` 24) and ``CHANNELS`` = 8 the port bound admits two booked
-  channels: 2 x 32 + 6 x 8 + 8 = 120 pages and 2 x 9 + 6 x 5 + 8 = 56
-  entries. With ``MAXBURST1`` = 4 it admits three: 3 x 28 + 5 x 8 + 4 = 128
-  pages and 3 x 5 + 5 x 5 + 4 = 44 entries. With a maximum of 448 bytes
-  (``maxpages`` 7) the reset values admit four (4 x 15 + 4 x 8 + 8 = 100
-  pages, 4 x 9 + 4 x 5 + 8 = 64 entries), and ``MAXBURST1`` = 6 admits all
-  eight (8 x 13 + 6 = 110 pages, 8 x 7 + 6 = 62 entries).
-- A port bound that cannot hold a single channel makes no offer at all, and
-  the port carries nothing. With ``MAXBURST2`` = 4, eight channels and a
-  1,518-byte maximum this happens for ``MAXBURST1`` above 14, where one
-  booked channel needs 1 + 15 + 7 x 5 + 15 = 66 entries.
+- ``MAXBURST1`` = ``MAXBURST2`` = 4 blocks (64 bytes), so ``B`` = 4. The gap
+  between two status words of a channel listed in every slot is at most 3
+  cycles (the DIP-2 and framing words), so a credit of 4 keeps such a channel
+  at one word per cycle. Equal values make the count of every booking the
+  credit that it gives, so counting the larger costs nothing. A larger ``B``
+  costs each dirty channel ``2B`` pages and ``B + 1`` entries in the port
+  bound.
+- With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
+  all dirty or booked, the port bound admits three booked channels: 3 x 28 +
+  5 x 8 + 4 = 128 pages and 8 x 5 + 4 = 44 entries. One booked channel with
+  every other of 16 channels dirty would need 28 + 15 x 8 + 4 = 152 pages, so
+  with all 16 in use at that maximum some channels wait until dirty channels
+  are clean again (section Admission states, Fairness). With a maximum of
+  448 bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92 pages, 8 x 5 + 4
+  = 44 entries). The entries admit at most 12 channels booked or dirty at
+  once.
+- ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
+  ``HOLD_CYCLES`` and the last packet, which at 1,518 bytes and ``B`` words a
+  loop takes up to 24 loops. A turn of 2,048 cycles keeps that cost to about
+  a third of the place's time at the reset maximum, and every listed channel
+  of 8 is offered within about 8 / 3 turns and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
-  channel read slowly does not take the offers of the others.
-- ``LOW`` = 2 pages. A channel holding less than that is starving and gets
-  the larger credit.
+  channel read slowly does not take the credit of the others.
+- ``LOW`` = 2 pages. A channel holding less than that is starving.
 - ``OFFER_CYCLES`` = 256 lets the source serve the other channels before it
   starts the offered packet.
 - ``QUEUE_HIGH`` = 64 sets no limit of its own. The queue entries are
@@ -386,7 +405,8 @@ Traffic the store sustains
 The input and the reader each move one word per cycle whatever the packet
 length. A source keeps one word per cycle only while the credits booked for it
 cover the loop, and the exposure comes out of the same 128 pages and 64
-entries as the stored packets. With the reset values:
+entries as the stored packets. The rows below are worked from the rules with
+the reset values; the rates that the bench measures are given with its runs.
 
 .. list-table::
    :header-rows: 1
@@ -394,19 +414,23 @@ entries as the stored packets. With the reset values:
 
    * - Traffic
      - Result
-   * - One channel in every slot, any length, ``np_ready`` high
-     - One word per cycle, while no other channel waits at the pointer (the
-       other channels disabled). The exposure is at most 52 words
-       (``MAXBURST1`` + ``HOLD_CYCLES``), which leaves 76 pages and 11
-       entries for stored packets
+   * - One channel listed in every slot, any length, ``np_ready`` high
+     - One word per cycle. The exposure is at most 48 words (``B`` +
+       ``HOLD_CYCLES``), which leaves 80 pages and 16 entries for stored
+       packets
+   * - The same after traffic on 8 channels whose sources keep their last
+       credits
+     - The seven dirty channels may count up to 28 words, and with them the
+       exposure of 48 would need 76 entries of 64: the streaming channel's
+       credits stop short of the loop, and it falls below one word per
+       cycle (design review, row 55)
    * - Several channels, maximum 1,518 bytes
-     - At most two channels are booked at once. A channel listed n times in
-       a pass of ``SLOTS + 2`` cycles gets at most n credits in it, so two
-       booked channels listed twice each, mostly hungry, get at most
-       2 x 2 x 4 = 16 words per 18-cycle pass (0.89 words per cycle). With
-       ``MAXBURST1`` = 4 three channels are booked and get up to 24 words
-       per pass
-   * - More than about 11 stored descriptors while a channel streams
+     - Three booked channels. A channel listed n times in a pass of ``SLOTS
+       + 2`` cycles is given at most n credits in it, so three booked
+       channels listed twice each get at most 3 x 2 x 4 = 24 words per
+       18-cycle pass, and two, while the third tapers, 16 (0.89 words per
+       cycle)
+   * - More than about 16 stored descriptors while a channel streams
      - Credits stop until the reader has taken descriptors, because each word
        in flight may be a packet. Short packets behind a long one cost rate
        this way, never a packet
@@ -415,8 +439,7 @@ entries as the stored packets. With the reset values:
        reads satisfied, with no drop
 
 A shorter loop allows a smaller ``HOLD_CYCLES``, which leaves more pages and
-entries for stored packets. The rates of the directed runs and the sustained
-workload are given with those runs in the bench notes.
+entries for stored packets.
 
 
 Register changes
@@ -451,7 +474,7 @@ Register changes
    * - 0x044
      - ``CREDIT``
      - [5:0] RW
-     - 8
+     - 4
      - ``MAXBURST1``, the credit of a starving word in blocks of 16 bytes.
        A value of 0 acts as 1
    * - 
@@ -459,16 +482,26 @@ Register changes
      - [13:8] RW
      - 4
      - ``MAXBURST2``, the credit of a hungry word. A value of 0 acts as 1
+   * - 
+     - 
+     - [27:16] RW
+     - 2048
+     - ``TURN_CYCLES``, the turn of a booked channel while another waits.
+       A value of 0 ends a turn as soon as another channel waits
+
+The chip's PHY is to be set to the same ``MAXBURST1`` and ``MAXBURST2`` as
+the port's ``CREDIT``.
 
 Completion queue
 ----------------
 
-The queue holds 64 descriptors. An EOP that finds the queue full still leaves
-its descriptor pending in the channel's context, and the channel then reports
-satisfied and drops its later packets until the descriptor is queued. Every
-open packet books its entry and every word of credit books one, so only a
-packet sent beyond its credit, outside the source model, can find the queue
-full.
+The queue holds 64 descriptors. Every open packet books its entry and every
+word of credit books one, and words beyond the credit are dropped before
+they take one, so a close always finds its entry. The pending descriptor of
+release 1.1, which the bench no longer reached, is removed: a channel no
+longer reads satisfied or drops packets for a descriptor that waits. A close
+that found the queue full, which the bookings rule out, would drop its packet
+and count a discard, and the bench fails any run in which that happens.
 
 Where requests meet
 -------------------
@@ -483,48 +516,50 @@ and on SOPs without a booking, and add the rest.
    * - Case
      - Outcome
    * - SOP in the cycle after its channel's EOP
-     - Taken while the channel has credit outstanding, else judged as an SOP
-       without a booking
-   * - SOPs of two channels without a booking in consecutive cycles
-     - The second is judged with the first counted as admitted
+     - Taken while the channel has credit outstanding, else dropped as a
+       word beyond the credit
    * - A word of a channel in the cycle its credit is booked
      - The word is taken from the counts before the booking, and what is
        left of them becomes ``replaced(c)``
+   * - An SOP in the cycle in which its channel moves to TAPER
+     - The SOP goes first: the channel moves to TAPER with the packet open
+   * - The turn timer reaching 0 while no channel waits
+     - The turn goes on. It ends on the first edge on which a channel waits
    * - ``CREDIT`` write while channels are booked
      - Credits booked from the cycle after ``cfg_ack`` use the new values.
        Credits already booked keep theirs, and the counts are lowered only
        by words. No word is lost. A raised value is outside the port bound
-       of the channels already booked until they lapse
+       of the channels already booked or dirty until they are clean. A new
+       ``TURN_CYCLES`` is loaded at the next offer
    * - ``STATUS_TIMING`` write while credits are booked
      - Bookings from the cycle after ``cfg_ack`` load the new
        ``HOLD_CYCLES``. Windows already running count down from their old
        value and are never lowered by the write. A smaller value shortens
        the loop that the next credits cover
    * - ``QUEUE_HIGH`` write while the queue holds descriptors
-     - From the cycle after ``cfg_ack`` offers and closes compare the queue
-       with the new value. Channels already OFFERED go to HOLD at once if
-       the queue holds at least the new value
+     - From the cycle after ``cfg_ack`` offers compare the queue with the
+       new value. Channels already OFFERED go to TAPER at once if the queue
+       holds at least the new value
    * - ``CALENDAR`` write while channels are booked
      - Outside the guarantee, since the source's copy of the calendar may
        change in another pass. Change ``CALENDAR`` only while the channels
        it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
-     - The open packet closes as discarded and the channel goes to HOLD. It
-       gets no new credit except the one hungry word of HOLD, its words are
-       dropped and still taken from its counts, and it goes to IDLE when its
-       window has run out
+     - The open packet closes as discarded and the channel goes to TAPER
+       with no last packet. It gets no new credit, its words are dropped and
+       still taken from its counts, and it goes to IDLE when its window has
+       run out
 
 Resets
 ------
 
-After a core reset every channel is IDLE with no credit counted, and the
-source has dropped its credit while ``fs_stat`` held 2'b11. The minimum core
-reset of 16 cycles is shorter than the 40-cycle loop, so words that the
-source sent under a credit from before the reset can still arrive after it.
-They are outside the guarantee and are judged as SOPs without a booking. A
-core reset of at least the loop and a pass (58 cycles at the reset values)
-keeps them out, and the change is to raise the specification's minimum core
-reset to that length (design review, row 57).
+After a core reset every channel is IDLE and clean, and the source has
+dropped its credit while ``fs_stat`` held 2'b11 for a pass. Words sent under
+a credit from before the reset could still arrive for up to the loop after
+it, so the minimum core reset becomes 64 cycles, which covers a pass and the
+loop at the reset values (18 + 40 = 58; design review, row 57). Such a word
+that arrives anyway, after a shorter reset, finds its channel without credit
+and is dropped.
 
 Verification
 ------------
@@ -540,13 +575,15 @@ counter checked, besides the runs of the plan rewritten for credits:
      - Content
    * - workload
      - Four ports, 8 channels each interleaved on 16-byte bursts with
-       packets of 64 to 1,518 bytes, the PHY model a credit source,
-       ``np_ready`` high and continuous AHB counter reads. Prints
-       ``FIGURE port_gbps`` and ``FIGURE port_in_gbps``
+       packets of 64 to 1,518 bytes, the PHY model a credit source that
+       starts its next packet on the leftover of its credit, ``np_ready``
+       high and continuous AHB counter reads. Prints ``FIGURE port_gbps``
+       and ``FIGURE port_in_gbps``, and fails if a channel is not served
    * - one_chan_64, one_chan_1518
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
-       back to back, the source offering one word per cycle. Prints the
-       accepted rate
+       back to back, the source offering one word per cycle, every channel
+       enabled. Prints the accepted rate. Repeated at 16 and 48 bytes, and
+       after the workload's traffic (design review, rows 50 and 55)
    * - reader_busy
      - One channel sending 64-byte packets back to back while the reader is
        busy with another channel's 1,518-byte packet
@@ -557,7 +594,14 @@ counter checked, besides the runs of the plan rewritten for credits:
    * - credit_edges
      - A credit across an EOP and the next SOP, a satisfied word in the
        middle of a credit, ``CREDIT`` written while idle and while traffic
-       runs, a disabling write and each reset in the middle of a credit
+       runs, a wrong DIP-2 on a pass that carries a smaller credit than the
+       one it replaces (row 51), a turn that ends in the middle of a packet,
+       a parked packet completed at its next offer, a disabling write and
+       each reset in the middle of a credit, at the minimum reset length
+       (row 57)
+   * - beyond_credit
+     - A source that sends words beyond its credit on one channel: its
+       words are dropped and counted, and the other channels lose nothing
 
 The PHY source of the bench becomes the standard's credit source and checks
 every block it sends against its credit. The message model of the page
@@ -566,50 +610,37 @@ protocol (Protocol models) takes the credit source before the RTL changes.
 What keeps the change from landing
 ----------------------------------
 
-- Three serious findings of the second review are open (design review, rows
-  50 to 52): a channel in every slot loses most of its rate while another
-  channel waits at the pointer, a line error on the hungry word of HOLD
-  leaves a source more credit than is counted, and two booked channels that
-  chain packets on their leftover credit keep a packet opened on an IDLE
-  channel from ever completing. The guarantee as stated does not hold until
-  they are fixed.
-
-- Cost. The trial implementation (run record "Credit bookkeeping trial")
-  synthesized to 24,741 cells for the partition against 16,811 for release
-  1.1, 8,844 of them in the FIFO status against 3,886, and most of the rest
-  in the 64-entry queue and its read multiplexer. In the locked outline that
-  is a starting utilization of about 67%, against the 50% that the
-  requirements set and the floorplan check's 65% limit for every region.
-  The bookkeeping's sums and the queue must get cheaper, or the floorplan be
-  derived anew within the locked die area, before the RTL lands.
-- Rate with many channels at a 40-cycle loop. Each booked channel books its
-  whole credit in queue entries, and the credits of the loop add the window,
-  so the 64 entries run out before the link is full once several channels
-  are booked. In the trial, eight channels of 448-byte packets at a 40-cycle
-  loop reached 0.60 words per cycle with the reset ``CREDIT`` and 0.90 with
-  ``MAXBURST1`` = ``MAXBURST2`` = 6, every packet delivered. The same traffic
-  at a 10-cycle loop with ``HOLD_CYCLES`` = 14 reached 1.000 words per cycle
-  with every channel served. One channel in every slot reached 1.000 words
-  per cycle at the 40-cycle loop at 16, 64 and 1,504 bytes. The sustained
-  workload at the reset maximum of 1,518 bytes cannot reach one word per cycle
-  with every channel served, since the port bound books two channels.
-- Fairness. A source that starts its next packet on the leftover of every
-  credit keeps its channels booked (section Admission states, Fairness).
-  With two booked channels that starves the other six of credit, which the
-  workload's measuring window, opened once every channel has delivered a
-  packet, does not allow.
+- This third version answers the open findings of the second review (design
+  review, rows 50 to 52, 55 and 57) with turns, TAPER, counting every
+  booking at ``B``, the dirty count in the port bound and the dropping of
+  words beyond the credit. It has not been reviewed yet, and the message
+  model of the credit source (Protocol models) has not yet run on it.
+- Cost. The trial implementation of the first version (run record "Credit
+  bookkeeping trial") synthesized to 24,741 cells for the partition against
+  16,811 for release 1.1, 8,844 of them in the FIFO status against 3,886,
+  and most of the rest in the 64-entry queue and its read multiplexer. In the
+  locked outline that is a starting utilization of about 67%, against the
+  50% that the requirements set and the floorplan check's 65% limit for
+  every region. This version drops the pool test for SOPs without a booking,
+  the pending descriptor, HOLD's hungry word and the per-channel sum in the
+  port bound, and lets every sum be a running register. Whether that brings
+  the partition inside the floorplan is not known until it is built.
+- Rate. One channel alone keeps one word per cycle. With several channels at
+  the reset maximum of 1,518 bytes the port bound books three at once, and a
+  place that tapers carries little, so the sustained workload's rate is
+  expected below one word per cycle; the change's bar for it, 12.8 Gb/s at
+  64 bytes and longer, is to be measured.
 
 What the targets would need
 ---------------------------
 
-The change's own targets, one word per cycle for the sustained workload of
-eight channels interleaved at the reset maximum of 1,518 bytes with a
-40-cycle loop and every channel served, need every channel booked at once.
-The port bound for eight booked channels at ``MAXBURST1`` = ``MAXBURST2`` =
-4 is 8 x (24 + 4) + 4 = 228 pages, so the store would need 256 pages, eight
+One word per cycle for the sustained workload of eight channels interleaved
+at the reset maximum of 1,518 bytes with a 40-cycle loop and every channel
+booked at once would need the port bound to hold eight booked channels:
+8 x (24 + 4) + 4 = 228 pages at ``B`` = 4, so a store of 256 pages, eight
 SRAMs per partition instead of four and 34 in the block against the 18 that
 the requirements set. While the eight stream, their credits and the window
 reach 8 x 4 + 44 = 76 queue entries, so the queue would need about 96. Within
-the store of the requirements the change can keep its guarantee, but not
-that rate on that traffic.
-
+the store of the requirements the change keeps its guarantee by booking fewer
+channels at a time and rotating them by turns, at a rate that the bench is to
+measure.
