@@ -478,8 +478,10 @@ row.
 The change's second version (the document as it now stands, with the fixes
 above) was reviewed again in the same way, with the requirements, the plan,
 the specification of release 1.1 and the change as the only inputs. Rows 53,
-54, 56 and 58 are fixed in the change's text. The others are open, and the
-change does not land until the serious ones are fixed.
+54, 56 and 58 were fixed in the second version's text. The change's third
+version answers rows 50 to 52, 55 and 57 with the fixes in their rows. Those
+rows stay open until the message model and the bench runs named in them have
+run on the third version, and the third version has been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +498,10 @@ change does not land until the serious ones are fixed.
        goes to HOLD. With 16-byte packets it runs well under 0.1 words per
        cycle, and with 48-byte packets it idles about one cycle in 30
      - Serious
-     - Open. Suggested: withdraw a booked channel by a turn timer while
-       another waits instead of at every close, and offer no channel that
-       ``CALENDAR`` does not list
+     - Third version: a booked channel keeps its place for a turn of
+       ``TURN_CYCLES``, which ends only while another channel waits, and a
+       channel that no slot of ``CALENDAR`` lists is not offered. Open
+       until checked
      - Bench runs one_chan_64 and one_chan_1518 with every channel enabled,
        and the same at 16 and 48 bytes
    * - 51
@@ -507,9 +510,10 @@ change does not land until the serious ones are fixed.
        take entries booked for other channels, whose descriptors then go
        pending and whose later good packets are dropped
      - Serious
-     - Open. Suggested: ``MAXBURST1`` = ``MAXBURST2`` (4 at reset), so that
-       no booking gives less than the credit it replaces and HOLD needs no
-       hungry word; the port bound then books three channels at 1,518 bytes
+     - Third version: every booking is counted at the larger of
+       ``MAXBURST1`` and ``MAXBURST2`` (both 4 at reset), and the hungry
+       word of HOLD is gone with HOLD. The port bound books three channels
+       at 1,518 bytes. Open until checked
      - Bench run credit_edges with a DIP-2 error on that pass
    * - 52
      - Two booked channels whose sources start each 1,504-byte packet on
@@ -517,13 +521,16 @@ change does not land until the serious ones are fixed.
        booked for good, the pointer never moves, and a packet opened on an
        IDLE channel never completes although the NP core reads everything
      - Serious
-     - Open. Suggested: serve a channel with an open packet first at the
-       pointer, bound a booked channel's turn while another waits (row 50),
-       and derive the port bound again for the packets such a turn leaves. The second variant of the run record "Credit
-       bookkeeping trial" tried turns with such packets left open on IDLE
-       channels: offers rotate up to 448 bytes, but at 1,504 bytes those
-       packets fill the pool, and serving them first gives the places back
-       to the channels that left them
+     - The second variant of the run record "Credit bookkeeping trial" tried
+       turns with such packets left open on IDLE channels: offers rotate up
+       to 448 bytes, but at 1,504 bytes those packets fill the pool, because
+       a channel withdrawn at a close still had up to a loop of credits in
+       flight. Third version: at the end of its turn a channel tapers. It
+       gets no credit until its window has run out, then one credit at a
+       time for the packet open at that point, and gives its place back once
+       that packet has closed and its window has run out, leaving at most
+       ``2B`` words behind. The port bound counts such dirty channels at
+       ``2B`` pages. Open until checked
      - Bench run workload at 1,518 bytes, and credit_edges with the chaining
        source
    * - 53
@@ -548,9 +555,11 @@ change does not land until the serious ones are fixed.
        counts of 4 for good, 28 pages and 28 entries, which caps one channel
        streaming alone at 0.85 words per cycle
      - Moderate
-     - Open. Suggested: give the traffic figures with the idle counts, or
-       win them back with a pass of 2'b11 after which every source drops its
-       credit
+     - Third version: the traffic table gives the case (a channel alone
+       after traffic on 8 channels whose sources keep their last credits
+       falls below one word per cycle). A pass of 2'b11 to win the counts
+       back was not taken, because a source reads it as lost status. Open
+       until the bench gives the figure
      - Bench run one_chan_64 after the workload
    * - 56
      - A ``CALENDAR`` write during traffic books a credit for one channel
@@ -565,8 +574,9 @@ change does not land until the serious ones are fixed.
        before the reset arrive after it, and the third such SOP is dropped
        whole
      - Moderate
-     - Open. The change is to raise the minimum core reset to a pass and the
-       loop (58 cycles at the reset values)
+     - Third version: the minimum core reset becomes 64 cycles, and a word
+       from before a shorter reset is dropped as a word beyond the credit.
+       Open until checked
      - Bench runs reset_core and reset_random at that length
    * - 58
      - The exposure of one channel in every slot is ``MAXBURST1`` +
