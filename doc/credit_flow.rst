@@ -65,7 +65,7 @@ Credit bookkeeping
 
 The block counts for every channel the words that its source may still send.
 The code of a slot is decided on the edge before it leaves ``fs_stat``, and a
-starving or hungry code is booked on that edge. Every booking counts ``B``
+starving or hungry code is booked on that edge (table below). Every booking counts ``B``
 words, the larger of ``MAXBURST1`` and ``MAXBURST2``, whichever of the two
 codes it sends. A pass that the source reads with a wrong DIP-2 then leaves it
 no more than is counted, since it holds at most the larger of two credits
@@ -79,14 +79,15 @@ keeps:
 
 At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``,
 which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to ``B`` and
-``window(c)`` is loaded with ``HOLD_CYCLES``. ``window(c)`` then counts down
+``window(c)`` is loaded with ``HOLD_CYCLES``, or keeps what is left of it if
+that is longer. ``window(c)`` then counts down
 to 0, and ``replaced(c)`` is cleared on the edge on which ``window(c)``
 reaches 0. Each word of c takes one from ``replaced(c)`` while that is above
 0, and otherwise one from ``credit(c)``, since the block cannot tell which
 credit it was sent under. Words of c that are dropped count as well, since
 they used the source's credit.
 
-The port also keeps ``window``, loaded with ``HOLD_CYCLES`` at any booking and
+The port also keeps ``window``, loaded in the same way at any booking and
 counting down to 0. All replaced credits of the port together bring at most
 ``window`` words, one per cycle. The words that the sources of a port may
 still send are therefore at most
@@ -95,9 +96,28 @@ still send are therefore at most
 
 A channel has credit outstanding while ``credit(c)`` or ``replaced(c)`` is
 above 0. Every word of the exposure may start a one-word packet, so the block
-books one page and one queue entry for each. A word is counted at the PHY pins
-one edge before it takes its page, its entry and its credit, and it is booked
-for that edge as well.
+books one page and one queue entry for each. The counts move on these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - d
+     - A slot's code is decided from the counts and states of the cycle
+       before d. A starving or hungry code is booked: the counts and windows
+       hold it from edge d on
+   * - d + 1
+     - The code leaves ``fs_stat``. A source applies it to every word that
+       it puts on the pins from edge d + 1 + L on
+   * - e
+     - A word is sampled at the PHY pins
+   * - e + 1
+     - The word is taken from ``replaced(c)`` or ``credit(c)``, and the
+       bookings of page and entry pass to it
+   * - e + 2
+     - The word takes its page, and an SOP its queue entry
 
 These counts are upper bounds. A source that spends its credit soon after a
 booking leaves ``credit(c)`` above what it really holds, and a source that
@@ -133,8 +153,11 @@ place under the port bound below, and only a booked channel is given credit.
        with them (a parked packet)
      - OFFERED at an offer, or OPEN if a packet is open
    * - OFFERED
-     - Place held, turn running, no packet open. Credit in every slot
-     - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet, at
+     - Place held, turn running, no packet open. Credit in every slot once
+       the source has opened a packet in this turn, before that only while
+       ``window(c)`` is 0
+     - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet (the
+       timer is loaded at every entry to OFFERED), at
        the end of its turn, at a disabling write, or when the queue reaches
        ``QUEUE_HIGH``
    * - OPEN
@@ -187,29 +210,31 @@ descriptors queued and being written and the entries booked are at most 64.
 
 The pool test, which every booking must pass, covers both resources:
 
-- pages: the free pages, less every booking and less the bookings still in
-  flight, hold the pages asked for,
+- pages: the free pages, less every booking, hold the pages asked for,
 - queue: the 64 entries, less the descriptors queued and being written and
   the entries booked, hold the entries asked for.
 
-The queue terms are taken from the registers of the cycle in which the test
-is made. A close writes its descriptor in the cycle in which its packet stops
+The test counts every booking made on an earlier edge and every word taken
+on an earlier edge. The queue terms are taken from the registers of the cycle
+in which the test is made. A close writes its descriptor in the cycle in which its packet stops
 being open, so the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
-that its booking makes: the rise of ``credit(c)`` to ``B``, and the rise of
-the smaller term, which is the rise of ``replaced(c)`` when the sum of
-``replaced`` is the smaller and the rise of ``window`` otherwise. If the test
+that its booking makes: the rise of ``credit(c)`` to ``B``, plus the smaller
+term after the booking less the smaller term before it. On a quiet port, with
+no credit left anywhere, both terms are 0 before and after, and the rise is
+``B``. If the test
 fails the slot reads satisfied and nothing is booked.
 
 Port bound. Once the NP core has read every stored packet and the windows
 have run out, a booked channel holds at most an open packet of ``M`` pages
 and ``B`` words of credit, and a dirty channel at most ``2B`` pages and words
-together and ``B + 1`` queue entries. ``M`` is the bitwise OR of ``maxpages``
-over the port's channels, ``maxpages(c)`` being the channel's maximum length
-divided by 64 and rounded up; it equals ``maxpages`` when the channels share
-one maximum. A new credit of ``B`` for any booked channel must then fit. With
+together and ``B + 1`` queue entries. ``M`` is the largest ``maxpages``
+over the port's enabled channels, ``maxpages(c)`` being the channel's maximum
+length divided by 64 and rounded up. Only enabled channels count as dirty,
+because a disabling write closes the channel's open packet and its later
+words are dropped before they take a page or an entry. A new credit of ``B`` for any booked channel must then fit. With
 k booked and D dirty channels this needs
 
 - pages: k x (``M`` + ``B``) + D x 2 x ``B`` + ``B``, at most 128,
@@ -221,6 +246,20 @@ term into a dirty one, which is smaller, so the bound goes on holding, and a
 dirty channel that is offered again is already inside it. Clean channels do
 not count, so a port whose sources have used few of its channels books more
 of them at once.
+
+Settings. The pointer waits for good if the port bound cannot hold even one
+booked channel beside every other enabled channel dirty. With E enabled
+channels the settings must therefore meet
+
+- pages: (``M`` + ``B``) + (E - 1) x 2 x ``B`` + ``B``, at most 128,
+- entries: E x (1 + ``B``) + ``B``, at most 64.
+
+Then every waiting channel is offered once the booked channels have given
+their places back, whatever the sources keep. At the reset ``B`` of 4 and a
+maximum of 1,518 bytes this allows 12 enabled channels. With 16 enabled
+channels ``CREDIT`` must be at most 2 and 2 (26 + 15 x 4 + 2 = 88 pages,
+16 x 3 + 2 = 50 entries). Settings outside this range lose no packet, but a
+channel can then wait for good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled and listed in at least one slot of ``CALENDAR``. The pointer
@@ -241,8 +280,8 @@ Packets on an IDLE channel. A source may send the credit it still holds on an
 IDLE channel, at most ``2B`` words, and open a packet with it. The channel
 stays IDLE and dirty, and the packet waits for the channel's next offer.
 
-Disabling. A disabling write closes the channel's open packet as discarded
-and moves a booked channel to TAPER with no last packet. A disabled channel
+Disabling. A disabling write closes the channel's open packet as discarded,
+in a cycle in which no packet closes at the input, and moves a booked channel to TAPER with no last packet. A disabled channel
 gets no offer and no credit and reads satisfied. Its later words are dropped
 and still taken from its counts.
 
@@ -250,12 +289,10 @@ Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
 has run out. A place is then given back within ``HOLD_CYCLES`` and the time
 that the last packet takes at ``B`` words a loop, at most ``M`` x 4 / ``B``
-loops, or at once if the source does not send it. Every enabled channel that
-``CALENDAR`` lists is therefore offered in turn, and a parked packet gets its
-credit at its channel's next offer. A channel can wait for good only while
-dirty channels whose sources keep their credit unused fill the port bound.
-That loses no packet and leaves no open packet without credit, since every
-dirty channel with a packet open is offered in its turn.
+loops. A source that never sends the rest of its last packet keeps the place,
+as it would keep any booked channel's. Within the settings above every
+enabled channel that ``CALENDAR`` lists is therefore offered in turn, and a
+parked packet gets its credit at its channel's next offer.
 
 Reported status
 ~~~~~~~~~~~~~~~
@@ -296,8 +333,8 @@ framing word 2'b11, then ``SLOTS`` status words in which slot s reports
 channel ``CALENDAR[s]``, then the DIP-2 word. Status words are 2'b00 for
 starving, 2'b01 for hungry and 2'b10 for satisfied. DIP-2 bit 1 is the
 inverted XOR of bit 1 of the pass's ``SLOTS`` status words, and bit 0 the
-inverted XOR of their bit 0. A status word reports its channel's state of at
-most three cycles earlier. While the partition is in reset ``fs_stat`` holds
+inverted XOR of their bit 0. A status word is decided on the edge before it
+leaves ``fs_stat``, from the state of the cycle before that edge. While the partition is in reset ``fs_stat`` holds
 2'b11, and the first word after reset is a framing word.
 
 Guarantee
@@ -320,14 +357,14 @@ source sends it.
   channel's next offer, which the port bound lets through once the booked
   channels have given their places back.
 
-The loop bound follows from the bookkeeping. A credit booked on edge d leaves
-``fs_stat`` on edge d + 1 and is applied to every word at the pins from edge
-d + 1 + L on. A word at the pins on edge e takes its credit on edge e + 2,
-from the counts of the cycle after edge e + 1, and ``replaced(c)`` is 0 then
-if e + 1 is at least d + ``HOLD_CYCLES``. Every word taken from ``credit(c)``
-after the window was therefore sent under the last credit when L is at most
-``HOLD_CYCLES - 2``, and the words of replaced credits, which arrive by edge
-d + L, are within the window. The rule keeps 2 cycles of margin. The same
+The loop bound follows from the edges of Credit bookkeeping. A credit booked
+on edge d is applied to every word sampled at the pins from edge d + 1 + L
+on, so a word of a credit that it replaced is sampled by edge d + L and taken
+from the counts by edge d + L + 1. ``replaced(c)`` is cleared on edge d +
+``HOLD_CYCLES`` at the earliest, which comes later when L is at most
+``HOLD_CYCLES - 2``, and every word taken from ``credit(c)`` after that was
+sent under the last credit. The source model's ``HOLD_CYCLES - 4`` keeps 2
+cycles of margin. The same
 margin makes TAPER's first window end after the last credit of the turn has
 reached the source.
 
@@ -349,6 +386,16 @@ Outside the guarantee:
   values. Raise them while the port is idle.
 - Packets of a disabled channel. A disabling write closes the channel's open
   packet, and its later words are dropped.
+- A line error that turns a status word into a larger credit than the block
+  sent, for example a satisfied word read as starving. The pass's DIP-2 is
+  then wrong, but a source that applies each word as it arrives has already
+  used the credit, and words beyond the count are dropped and counted as
+  discards. A source that waited for the DIP-2 word before it applied a pass
+  would be safe from this, but with credits set, not added, it could send no
+  more than ``B`` words per channel in a pass.
+- Settings outside the range given in Admission states, and a ``CREDIT`` or
+  ``HOLD_CYCLES`` lowered in the block before the source (see Where requests
+  meet).
 
 Reset values of the thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,18 +415,16 @@ out. We chose the reset values as follows.
   bound.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
-  5 x 8 + 4 = 128 pages and 8 x 5 + 4 = 44 entries. One booked channel with
-  every other of 16 channels dirty would need 28 + 15 x 8 + 4 = 152 pages, so
-  with all 16 in use at that maximum some channels wait until dirty channels
-  are clean again (section Admission states, Fairness). With a maximum of
-  448 bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92 pages, 8 x 5 + 4
-  = 44 entries). The entries admit at most 12 channels booked or dirty at
-  once.
+  5 x 8 + 4 = 128 pages and 8 x 5 + 4 = 44 entries. With a maximum of 448
+  bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92 pages, 44 entries). The
+  settings rule of Admission states allows up to 12 enabled channels at these
+  values.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
   ``HOLD_CYCLES`` and the last packet, which at 1,518 bytes and ``B`` words a
-  loop takes up to 24 loops. A turn of 2,048 cycles keeps that cost to about
-  a third of the place's time at the reset maximum, and every listed channel
-  of 8 is offered within about 8 / 3 turns and tapers.
+  loop takes up to 24 loops of 50 to 65 cycles. A turn of 2,048 cycles keeps
+  that cost to about 40% of the place's time at the reset maximum in the
+  worst case, and every listed channel of 8 is offered within about 8 / 3
+  turns and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
   channel read slowly does not take the credit of the others.
@@ -416,8 +461,8 @@ the reset values; the rates that the bench measures are given with its runs.
      - Result
    * - One channel listed in every slot, any length, ``np_ready`` high
      - One word per cycle. The exposure is at most 48 words (``B`` +
-       ``HOLD_CYCLES``), which leaves 80 pages and 16 entries for stored
-       packets
+       ``HOLD_CYCLES``), which leaves 80 pages and, with the open packet's
+       entry, 15 entries for stored packets
    * - The same after traffic on 8 channels whose sources keep their last
        credits
      - The seven dirty channels may count up to 28 words, and with them the
@@ -528,14 +573,17 @@ and on SOPs without a booking, and add the rest.
    * - ``CREDIT`` write while channels are booked
      - Credits booked from the cycle after ``cfg_ack`` use the new values.
        Credits already booked keep theirs, and the counts are lowered only
-       by words. No word is lost. A raised value is outside the port bound
-       of the channels already booked or dirty until they are clean. A new
+       by words. A raised value is outside the port bound of the channels
+       already booked or dirty until they are clean. A lowered value must
+       reach the source before the block, and a raised value the block
+       before the source, or the source may hold more than is counted. A new
        ``TURN_CYCLES`` is loaded at the next offer
    * - ``STATUS_TIMING`` write while credits are booked
      - Bookings from the cycle after ``cfg_ack`` load the new
-       ``HOLD_CYCLES``. Windows already running count down from their old
-       value and are never lowered by the write. A smaller value shortens
-       the loop that the next credits cover
+       ``HOLD_CYCLES``, or keep what is left of a longer window, so a
+       running window is never shortened by the write. A smaller value
+       shortens the loop that the next credits cover, so the loop must be
+       shortened first
    * - ``QUEUE_HIGH`` write while the queue holds descriptors
      - From the cycle after ``cfg_ack`` offers compare the queue with the
        new value. Channels already OFFERED go to TAPER at once if the queue
@@ -545,7 +593,9 @@ and on SOPs without a booking, and add the rest.
        change in another pass. Change ``CALENDAR`` only while the channels
        it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
-     - The open packet closes as discarded and the channel goes to TAPER
+     - The open packet closes as discarded in the first cycle in which no
+       packet closes at the input, since the queue takes one descriptor a
+       cycle, and ``cfg_ack`` follows. The channel goes to TAPER
        with no last packet. It gets no new credit, its words are dropped and
        still taken from its counts, and it goes to IDLE when its window has
        run out
@@ -556,8 +606,9 @@ Resets
 After a core reset every channel is IDLE and clean, and the source has
 dropped its credit while ``fs_stat`` held 2'b11 for a pass. Words sent under
 a credit from before the reset could still arrive for up to the loop after
-it, so the minimum core reset becomes 64 cycles, which covers a pass and the
-loop at the reset values (18 + 40 = 58; design review, row 57). Such a word
+it, so the minimum core reset becomes L + ``SLOTS`` + 2 cycles, which is 58
+at the reset values and a 40-cycle loop (design review, row 57). The
+specification's minimum becomes 64 cycles, which covers loops up to 46. Such a word
 that arrives anyway, after a shorter reset, finds its channel without credit
 and is dropped.
 
@@ -613,8 +664,18 @@ What keeps the change from landing
 - This third version answers the open findings of the second review (design
   review, rows 50 to 52, 55 and 57) with turns, TAPER, counting every
   booking at ``B``, the dirty count in the port bound and the dropping of
-  words beyond the credit. It has not been reviewed yet, and the message
-  model of the credit source (Protocol models) has not yet run on it.
+  words beyond the credit. Its review (rows 59 to 69) found four more
+  serious faults, and the text now carries the fixes of rows 59, 60, 62 and
+  64 to 69. Row 61, a line error that creates a credit, is listed outside
+  the guarantee. The message model of the credit source (Protocol models)
+  and the bench have not yet run on the text as it stands.
+- Departures from the requirements. The requirements set a 16-entry
+  completion queue and partitions at 50% starting utilization. Release 1.1
+  already has 32 entries (design review, row 18). With a 40-cycle loop the
+  credits of one streaming channel alone need 48 entries, so the change
+  needs 64, and its cost raises the partition's utilization in the locked
+  outline. Both need the requirements' owner's consent before the change
+  lands.
 - Cost. The trial implementation of the first version (run record "Credit
   bookkeeping trial") synthesized to 24,741 cells for the partition against
   16,811 for release 1.1, 8,844 of them in the FIFO status against 3,886,
@@ -626,10 +687,14 @@ What keeps the change from landing
   port bound, and lets every sum be a running register. Whether that brings
   the partition inside the floorplan is not known until it is built.
 - Rate. One channel alone keeps one word per cycle. With several channels at
-  the reset maximum of 1,518 bytes the port bound books three at once, and a
-  place that tapers carries little, so the sustained workload's rate is
-  expected below one word per cycle; the change's bar for it, 12.8 Gb/s at
-  64 bytes and longer, is to be measured.
+  the reset maximum of 1,518 bytes the port bound books three at once, a
+  place that tapers carries little, and the window's 44 entries with the
+  booked and dirty channels' credits exhaust the 64 entries. The third
+  review's own cycle model, which favours the design, gave 0.79 words per
+  cycle (11.9 Gb/s) for 8 channels listed twice each at 1,518 bytes, 0.87
+  with 96 entries, and 0.64 with each channel listed once (design review,
+  row 63). That is below the change's bar of 12.8 Gb/s at 64 bytes and
+  longer, and the bench has not yet measured it.
 
 What the targets would need
 ---------------------------

@@ -584,3 +584,122 @@ run on the third version, and the third version has been reviewed.
      - Minor
      - Corrected: 52 words, 76 pages and 11 entries left
      - None needed
+
+The third version was reviewed in the same way, with the requirements, the
+plan, the specification of release 1.1 and the change as the only inputs. The
+review worked the cases by hand and in a small cycle model of the change's
+rules, written for the review and kept outside the project, so its rates are
+upper bounds and not project runs. Rows 59, 60, 62 and 64 to 69 are fixed in
+the change's text and open until the model and the bench check them. Row 61
+is listed outside the guarantee, and row 63 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 59
+     - Counts fall only by words, so sources that keep their credit leave
+       their channels dirty. With 16 channels at the reset values, after 12
+       channels have been offered and have tapered, the next offer needs 69
+       entries of 64, the pointer waits for good, and a packet that a dirty
+       channel's source then opens is never offered. Mixed maxima (1,518 and
+       4,096 bytes) give a bitwise OR of 88 pages, which locks after 5
+     - Serious
+     - ``M`` is the largest ``maxpages`` of the enabled channels, only
+       enabled channels count as dirty, and the settings must let one
+       booked channel fit beside every other enabled channel dirty (12
+       enabled channels at the reset values, 16 with ``CREDIT`` 2 and 2).
+       A pass of 2'b11 to win the counts back was not taken (row 55)
+     - Message model with 3 channels at the limit of the settings rule.
+       Bench run with 16 channels that idle, then all send
+   * - 60
+     - The rise of the smaller term read two ways. Read as the rise of the
+       window on a quiet port, where both terms are 0, every booking asks
+       for 48 words, and 8 channels at 1,518 bytes stopped for good with
+       four packets open and 44 pages free. "Bookings still in flight" was
+       not defined
+     - Serious
+     - The rise is the smaller term after the booking less the smaller term
+       before it. The test counts every booking and every word of earlier
+       edges, and the in-flight term is gone
+     - Bench run workload. Message model
+   * - 61
+     - A line error that turns a satisfied word into starving gives the
+       source a credit that was never booked. Its words are dropped as
+       beyond the credit, and a good packet is lost
+     - Serious
+     - Outside the guarantee, listed in the change: a source that applies
+       each word as it arrives cannot undo it, and one that waits for the
+       DIP-2 word could send no more than ``B`` words a pass
+     - Bench run credit_edges with such an error, to show that the loss is
+       counted and confined to that channel
+   * - 62
+     - With the pending descriptor gone, a disabling write and another
+       channel's EOP in one cycle both need the queue, which takes one
+       descriptor a cycle
+     - Serious
+     - The disabling close waits for a cycle without a close at the input,
+       and ``cfg_ack`` follows it
+     - Bench run config with the write at every offset from an EOP, then
+       128 free pages
+   * - 63
+     - 8 channels at 1,518 bytes, each listed twice, reach about 0.79 words
+       per cycle in the review's model, refused mostly for queue entries
+       (3 streaming and 5 dirty channels need 84 of 64), 0.87 with 96
+       entries, and 0.64 with each channel listed once
+     - Moderate
+     - Open. The rate falls below the change's bar of 12.8 Gb/s. A larger
+       queue or a shorter loop would raise it
+     - Bench run workload, with ``port_in_gbps``
+   * - 64
+     - An OFFERED channel whose source has not started is credited in every
+       slot. It books up to 59 pages and entries with no word sent and is
+       left dirty
+     - Moderate
+     - Until its source opens a packet in the turn, an OFFERED channel is
+       credited only while ``window(c)`` is 0
+     - Bench run one_chan_64 with a second channel offered and silent
+   * - 65
+     - The offer timer was not said to be reloaded at a close. If not, a
+       lone channel tapers after 256 cycles in OFFERED and drops to 0.93
+       words per cycle at 64 bytes
+     - Moderate
+     - The timer is loaded at every entry to OFFERED
+     - Bench runs one_chan_64 and one_chan_16 over 10,000 cycles
+   * - 66
+     - TAPER's exit in the state table and the Fairness text disagreed on a
+       source that stalls its last packet
+     - Moderate
+     - The table's rule stands: the place comes back when the last packet
+       has closed. Fairness now says so
+     - Bench run credit_edges with a stalled last packet
+   * - 67
+     - The edges on which a word takes its credit and a code is decided
+       were stated two ways, one of which left an SOP's entry counted
+       nowhere for a cycle
+     - Moderate
+     - One table of edges in Credit bookkeeping, and the loop bound derived
+       from it
+     - Message model and the RTL's assertions
+   * - 68
+     - Lowering ``HOLD_CYCLES`` or ``CREDIT`` under traffic undercounts: a
+       new booking loaded a shorter window while words of a longer loop
+       still arrived, and a lower ``CREDIT`` in the block before the source
+       let the source hold more than counted
+     - Moderate
+     - A booking keeps what is left of a longer window. The order of writes
+       (source first when lowering, block first when raising) is stated
+     - Bench run credit_edges with both writes under traffic
+   * - 69
+     - Figures: 15 entries, not 16, are left beside one streaming channel;
+       TAPER costs up to about 40% of a place's time; the 64-cycle reset
+       holds only for loops up to 46; the queue and the utilization depart
+       from the requirements
+     - Minor
+     - Corrected, and the departures listed in the change
+     - None needed
