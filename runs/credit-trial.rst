@@ -236,3 +236,121 @@ yet been seen to pass on a design that follows the change.
 
 Not run: coverage, mutants, equivalence, timing, the message model, the top
 and idle power on either variant.
+
+Third version
+-------------
+
+``runs/credit-trial/rtl-v3.diff`` (against commit 2c3a639, the earlier
+variants included) follows the change's third version as committed in
+2a6b304: TAPER in place of HOLD, turns of ``TURN_CYCLES`` that end only while
+another channel waits, ``CREDIT`` 4 and 4 with every booking counted at the
+larger value, ``replaced(c)`` cleared when its window runs out, the port bound
+over booked and dirty channels, words without credit outstanding dropped, no
+pending descriptor and no pool test for SOPs without a booking, and offers
+only to channels that ``CALENDAR`` lists. Where the implementation counts more
+than the text, it says so in the code: ``replaced(c)`` is 6 bits with 63
+standing for any number, a booking loads the larger of the port window and
+``HOLD_CYCLES``, the pool test takes the exposure after the booking, and the
+port bound is summed over the channels one a cycle, so offers come at most one
+in 8 to 16 cycles.
+
+Two rules of the text failed as written, and the trial departs from them:
+
+- Testing the rise of both terms of the exposure's smaller term, which the
+  text allowed as a cheaper overcount, deadlocks. 8 channels of 1,504 bytes
+  delivered 2 packets in 17,800 cycles: four OPEN channels held about 80
+  pages with every window run out, and each booking asked for 4 + 44 + 2
+  pages against 49 free. The port bound assumes that the counts are exact
+  once the windows have run out. Testing the smaller term alone fixed it.
+- A booked channel is not always counted above a dirty one: ``M + B`` is 5
+  and ``2B`` is 8 at a 64-byte maximum. The trial counts a booked channel at
+  the larger of ``M`` and ``B``, plus ``B``.
+
+Synthesis by the project's script, the partition and each unit alone with
+``CHANNELS`` 8 (release 1.1's FIFO status gives 3,987 cells this way):
+
+==================  ===============  ===============  ===============
+cells (flops)       release 1.1      second variant   third version
+==================  ===============  ===============  ===============
+partition           16,811 (4,912)   24,882 (6,013)   18,843 (5,636)
+FIFO status         3,987 (471)      9,806 (660)      5,058 (586)
+completion queue    1,834 (912)      3,637 (1,811)    3,323 (1,619)
+==================  ===============  ===============  ===============
+
+The savings against the second variant came from ``replaced(c)`` at 6 bits
+(451 cells), a running credit sum (116), the port bound summed one channel a
+cycle in place of multipliers (223), the ``CALENDAR`` listing gathered once a
+pass (214), one shared booking adder (310), and the queue's channel field at
+3 bits (189) and length less one at 13 bits (125). ``replaced(c)`` at 4 bits
+cost rate (8 channels at 64 bytes from 0.816 to 0.732 words per cycle), and
+dropping the sum of replaced credits cost more (0.679, one channel at 1,504
+bytes never served). The queue now holds 29% of the partition's flops.
+
+``make check-floorplan`` on the locked outline (release 1.1 in brackets):
+
+::
+
+  starting utilization 57.4%   [50.6%]
+  utilization          pass  61.9% of the core less macros, 64.9% of the rows   [54.4%]
+  region south_band    FAIL  69.0% of 159525 um2 of rows   [61.4% of 202659]
+  region east_column   FAIL  67.2% of 329038 um2 of rows   [58.0%]
+  region north_band    FAIL  66.6% of 257062 um2 of rows   [57.9% of 213928]
+
+The larger queue widens the north band at the south band's cost. Setup slack
+after placement fell to +0.097 ns (release 1.1: +0.837 ns). The third version
+therefore does not fit the locked outline either.
+
+The scratch bench ``runs/credit-trial/tb_credit_v3.sv`` drives one partition
+(``CHANNELS`` 8) from the simulator with the RTL and the kit's cell models, at
+L = 40 and ``CREDIT`` 4 and 4, over 17,800 cycles. Its source starts a packet
+only on a credit that arrived after its last EOP, or, with ``+chain``, on the
+leftover of its credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Traffic
+     - Words per cycle
+     - Packets per channel
+   * - 1 channel, 16, 64, 1,504 bytes
+     - 0.889, 0.889, 0.995
+     - 15,821, 3,956, 188
+   * - The same, chaining source
+     - 1.000, 1.000, 1.000
+     - 17,799, 4,449, 189
+   * - 1 channel listed, all 8 enabled
+     - as alone
+     - as alone
+   * - 1 channel after traffic on 8, chaining, 16, 64, 1,504 bytes
+     - 0.556, 0.170, 0.236
+     - 6,488, 468, 25
+   * - 8 channels, chaining, 16 / 64 / 448 / 1,504 bytes
+     - 0.901 / 0.816 / 0.825 / 0.756
+     - 1,830-3,021 / 351-716 / 33-96 / 13-24
+   * - 8 channels, chaining, 448 bytes, maximum 448
+     - 0.957
+     - 62-124
+   * - 8 channels, pausing source, 64 / 1,504 bytes
+     - 0.697 / 0.604
+     - 270-557 / 11-19
+   * - 16 bytes, ``np_ready`` low for the first half, 1 / 8 channels
+     - 0.398 / 0.416
+     - 7,087 / 450-1,651
+   * - 8 channels, 1,504 bytes, L = 10, ``HOLD_CYCLES`` 14
+     - 0.984
+     - 18-31
+
+Every run had no discard, no lost close and no word dropped as beyond the
+credit, and every channel was served. Tapers, last packets and parked
+packets all occurred. One channel alone under the pausing source is held
+below one word per cycle by the source itself. Eight channels of 64 and
+1,504 bytes reach 12.3 and 11.4 Gb/s, under the change's bar of 12.8 Gb/s,
+because the booked channels' replaced credits and the window fill the 64
+entries. One channel after traffic on eight falls to 0.17 to 0.56 words per
+cycle, because the seven dirty channels keep 28 words counted (design
+review, row 55), much worse than the third version's text expected.
+
+Not run on the third version: a source beyond its credit, disabling writes,
+resets, DIP-2 errors, ``CREDIT`` writes under traffic, the project's
+testbench, equivalence, the message model.

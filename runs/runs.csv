@@ -76,3 +76,4 @@ ci-release-1.1,2026-12-26,both,CI,,,,,,,078f655,".ci/run from a clean clone of t
 top-density,2026-12-26,s4rx,density (kit deck),,,,,,,078f655 layout (working build),"the kit's density deck flat on the merged GDS, 18 min 35 s: no fill in the block; Activ 33.7% (min 35), Metal1-5 28.2/19.8/22.3/22.3/11.8% (min 35), TopMetal1 5.6% (min 25), GatPoly 20.7% (min 15, met); 110 fill-window markers on Metal1-5, one on Activ; left to the chip's fill"
 credit-trial,2026-12-26,s4rx_port,placement (floorplan check),,,,,,570876,runs/credit-trial/rtl.diff on 2c3a639,"first implementation of flow control by credits, outside main: 24,741 cells (16,811 in release 1.1), starting utilization 66.7%, placed 71.2% against the 65% limit; scratch credit source: no loss, 1.000 words/cycle on one channel at a 40-cycle loop, 0.60-0.96 on eight"
 top-views-trial,2026-12-26,s4rx,final (layout flow),+0.496,0.000,+0.072,0,0,,runs/top-views-trial/flow.diff on 3414e41,"partition views from the sign-off extraction: views optimistic by up to 0.124 ns (slow, outputs) and 0.036 ns (fast, outputs); route needed the capture rows closed and new RAM-crossing nets on Metal4-Metal5; tree deeper, skew over both levels 0.726 ns at slow (limit 0.7); not taken"
+credit-trial-v3,2026-12-26,s4rx_port,placement (floorplan check),,,,,,,runs/credit-trial/rtl-v3.diff on 2c3a639,"third version of flow control by credits, outside main: 18,843 cells (16,811 in release 1.1; queue 3,323, FIFO status 5,058), starting utilization 57.4%, three regions over 65%; scratch bench: no loss, 1.000 words/cycle on one chaining channel, 0.756-0.901 on eight, 0.17-0.56 for one channel after eight"
