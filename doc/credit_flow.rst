@@ -6,9 +6,11 @@ specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and its second
-version was reviewed again. This third version answers the second review's
-open findings and has not been reviewed yet. The findings of the reviews are
-in the design review, section "Flow control by credits". A first implementation was tried
+version was reviewed again. The third version answered the second review's
+open findings and was reviewed in turn. This fourth version answers that
+review and the third version's trial, and has not been reviewed yet. The
+findings of the reviews are in the design review, section "Flow control by
+credits". A first implementation was tried
 outside main (run record "Credit bookkeeping trial"). Main's RTL, testbench
 and sign-off still follow release 1.1 until the change lands, and the last
 section says what keeps it from landing.
@@ -49,9 +51,8 @@ guarantee assumes a source that keeps them on every channel c:
 - The source applies each status word as it arrives. After a pass whose
   DIP-2 is wrong it holds no more than the larger of what the pass left it
   and what it held before the pass.
-- ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it. The block's
-  bounds use the larger of the two, so a larger ``MAXBURST2`` loses nothing
-  but costs booked channels.
+- ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it. The
+  port's ``CREDIT`` must hold the same values as the source.
 
 The standard leaves two choices open, and we take the worst case of each. It
 lets a source end a burst early and keep the credit it holds across a
@@ -65,20 +66,21 @@ Credit bookkeeping
 
 The block counts for every channel the words that its source may still send.
 The code of a slot is decided on the edge before it leaves ``fs_stat``, and a
-starving or hungry code is booked on that edge (table below). Every booking counts ``B``
-words, the larger of ``MAXBURST1`` and ``MAXBURST2``, whichever of the two
-codes it sends. A pass that the source reads with a wrong DIP-2 then leaves it
-no more than is counted, since it holds at most the larger of two credits
-that are both at most ``B`` (design review, row 51). For channel c the block
-keeps:
+starving or hungry code is booked on that edge (table below). A starving
+code books ``MAXBURST1`` words and a hungry code ``MAXBURST2`` words, the
+credit that it gives. Booked channels read starving, and a channel reads
+hungry only once, as it gives its place back (section Admission states), so
+that its source keeps no more than ``MAXBURST2`` words. For channel c the
+block keeps:
 
-- ``credit(c)``, the words left of the last credit, at most ``B``,
+- ``credit(c)``, the words left of the last credit, at most ``MAXBURST1``,
 - ``replaced(c)``, the words that credits replaced by the last one may still
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
 
 At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``,
-which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to ``B`` and
+which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to the credit of
+the code and
 ``window(c)`` is loaded with ``HOLD_CYCLES``, or keeps what is left of it if
 that is longer. ``window(c)`` then counts down
 to 0, and ``replaced(c)`` is cleared on the edge on which ``window(c)``
@@ -96,7 +98,25 @@ still send are therefore at most
 
 A channel has credit outstanding while ``credit(c)`` or ``replaced(c)`` is
 above 0. Every word of the exposure may start a one-word packet, so the block
-books one page and one queue entry for each. The counts move on these edges:
+books one page for each. Queue entries are booked by the port's shortest
+packet. ``MW``, the minimum words, is the largest of 1, 2 and 4 that is at most
+the smallest ``MINLEN`` of the port's enabled channels divided by 16, where
+``MINLEN`` is a channel's minimum length in bytes (``CHAN_LEN[c]``, bits
+[13:0]). A packet
+that closes with fewer than ``MW`` words is shorter than its minimum and is
+discarded as before, but it frees its one page from the input and takes no
+queue entry, so every descriptor stands for at least ``MW`` words of its
+channel. w words of one channel can then bring at most e(w) descriptors,
+counting a packet that they open and leave open:
+
+- e(w) = w when ``MW`` is 1,
+- e(w) = w / ``MW``, rounded down, + 1 otherwise.
+
+The exposure books e(exposure) entries when ``MW`` is 1, and otherwise the
+exposure divided by ``MW`` and rounded down, plus one for every channel with
+credit outstanding, which is at least the sum of e over the channels.
+
+The counts move on these edges:
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +142,12 @@ books one page and one queue entry for each. The counts move on these edges:
 These counts are upper bounds. A source that spends its credit soon after a
 booking leaves ``credit(c)`` above what it really holds, and a source that
 keeps a credit it does not use leaves its count standing. The block may count
-more than this section does, never less: for example a sum kept as a running
-register, or the rise of both terms of the smaller in place of the rise of the
-smaller. Counting more costs rate, never a packet.
+more than this section does while a window runs, for example a sum kept as a
+running register or a replaced count that saturates, but once the windows
+have run out its counts must be exactly these. The port bound below relies on
+that: a trial that tested the rise of both terms of the smaller one, 48 words
+for a credit of 4 on a quiet port, deadlocked (run record "Credit bookkeeping
+trial", section Third version).
 
 Words beyond the credit. A word of a channel that has no credit outstanding
 is outside the source model, and it is dropped. An SOP drops its packet whole
@@ -149,8 +172,8 @@ place under the port bound below, and only a booked channel is given credit.
      - Left by
    * - IDLE
      - No place, no credit. Reads satisfied. Its source may still hold up
-       to ``2B`` words of credit from its last place, and a packet opened
-       with them (a parked packet)
+       to ``MAXBURST2`` words of credit from its last place, and a packet
+       opened with what it held as it left (a parked packet)
      - OFFERED at an offer, or OPEN if a packet is open
    * - OFFERED
      - Place held, turn running, no packet open. Credit in every slot once
@@ -166,8 +189,8 @@ place under the port bound below, and only a booked channel is given credit.
        disabling write
    * - TAPER
      - Place held, turn over. No credit, except one credit at a time for
-       the last packet
-     - IDLE once the last packet has closed and ``window(c)`` is 0
+       the last packet and one hungry word at the end
+     - IDLE once the hungry word has been booked and ``window(c)`` is 0
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and another channel
@@ -181,85 +204,102 @@ the leftover of its last credit cannot keep a place past its turn either
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
 the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
 TAPER, every credit of the turn has reached the source, which then holds at
-most ``B`` words, and the packet open on the channel at that edge, if any, is
-its last packet. A channel has at most one packet open, since an SOP inside
-an open packet closes it. The last packet is given credit one booking at a
-time: the slot reads hungry, and ``B`` words are booked, when the pool test
-passes and either ``credit(c)`` and ``replaced(c)`` are both 0 or
-``window(c)`` is 0. Once the last packet has closed, or at once if none was
-open, the channel gets no more credit, and it goes to IDLE on the first edge
-on which ``window(c)`` is 0. A packet that the source opens in TAPER after
-the last packet gets no credit of its own. If it is still open when the
-channel goes to IDLE, it is parked.
+most ``MAXBURST1`` words, and the packet open on the channel at that edge, if
+any, is its last packet. A channel has at most one packet open, since an SOP
+inside an open packet closes it. The last packet is given credit one booking
+at a time: the slot reads starving when the pool test passes and either
+``credit(c)`` and ``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the
+last packet has closed, or at once if none was open, the channel's next slot
+whose pool test passes reads hungry, and every later slot satisfied. The
+channel goes to IDLE on the first edge after that booking on which
+``window(c)`` is 0, when the hungry word has reached the source. A packet that
+the source opens in TAPER after the last packet gets no credit of its own. If
+it is still open when the channel goes to IDLE, it is parked.
 
 What a channel leaves behind. When the last packet closes, the source holds
-at most ``2B`` words of credit: ``B`` of the last booking and at most ``B``
-that it replaced, since a booking for the last packet follows either a count
-of 0 or a window that has run out. Without a last packet it holds at most
-``B``. The words that it sends after its channel has gone to IDLE, and the
-pages of a packet that they open, are therefore at most ``2B``, counted one
-page per word. An IDLE channel that may still hold credit or has a packet
-open is called dirty: ``credit(c)`` or ``replaced(c)`` is above 0, or a packet
-is open. An IDLE channel becomes dirty only by leaving a place, and clean
-again once its counts are 0 and no packet is open.
+at most ``2 x MAXBURST1`` words of credit: one credit of the last booking and
+at most one that it replaced, since a booking for the last packet follows
+either a count of 0 or a window that has run out. The hungry word then sets
+its credit to ``MAXBURST2``. The words that it sends after the last packet's
+close are therefore at most ``W`` = 2 x ``MAXBURST1`` + ``MAXBURST2``, and
+once its channel is IDLE it holds at most ``MAXBURST2``. A parked packet,
+opened with some of those words, holds at most ``W`` / 4 pages, rounded up.
+An IDLE channel that may still hold credit or has a packet open is called
+dirty: ``credit(c)`` or ``replaced(c)`` is above 0, or a packet is open. An
+IDLE channel becomes dirty only by leaving a place, and clean again once its
+counts are 0 and no packet is open.
+
+A line error on the pass that carries the hungry word can leave the source
+its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
+are then dropped, and that channel alone loses packets, which are counted
+(section Guarantee, Outside the guarantee).
 
 Bookings. Besides the exposure, each open packet books the queue entry its
 descriptor takes at the close, parked packets included. In every cycle the
 pages held by stored packets and the pages booked are at most 128, and the
-descriptors queued and being written and the entries booked are at most 64.
+descriptors queued and being written and the entries booked are at most 48.
 
 The pool test, which every booking must pass, covers both resources:
 
 - pages: the free pages, less every booking, hold the pages asked for,
-- queue: the 64 entries, less the descriptors queued and being written and
+- queue: the 48 entries, less the descriptors queued and being written and
   the entries booked, hold the entries asked for.
 
 The test counts every booking made on an earlier edge and every word taken
 on an earlier edge. The queue terms are taken from the registers of the cycle
-in which the test is made. A close writes its descriptor in the cycle in which its packet stops
-being open, so the entry is counted once.
+in which the test is made. A close writes its descriptor in the cycle in
+which its packet stops being open, so the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
-that its booking makes: the rise of ``credit(c)`` to ``B``, plus the smaller
-term after the booking less the smaller term before it. On a quiet port, with
-no credit left anywhere, both terms are 0 before and after, and the rise is
-``B``. If the test
+that its booking makes: the rise of ``credit(c)`` to the code's credit, plus
+the smaller term after the booking less the smaller term before it. On a
+quiet port, with no credit left anywhere, both terms are 0 before and after,
+and the rise is the code's credit. Entries are tested for the rise of the
+exposure's entries in the same way. If the test
 fails the slot reads satisfied and nothing is booked.
 
 Port bound. Once the NP core has read every stored packet and the windows
 have run out, a booked channel holds at most an open packet of ``M`` pages
-and ``B`` words of credit, and a dirty channel at most ``2B`` pages and words
-together and ``B + 1`` queue entries. ``M`` is the largest ``maxpages``
+and ``MAXBURST1`` words of credit, and a dirty channel at most a parked
+packet and ``MAXBURST2`` words of credit. ``M`` is the largest ``maxpages``
 over the port's enabled channels, ``maxpages(c)`` being the channel's maximum
 length divided by 64 and rounded up. Only enabled channels count as dirty,
 because a disabling write closes the channel's open packet and its later
-words are dropped before they take a page or an entry. A new credit of ``B`` for any booked channel must then fit. With
-k booked and D dirty channels this needs
+words are dropped before they take a page or an entry. Each kind of channel
+is therefore counted at most at
 
-- pages: k x (``M`` + ``B``) + D x 2 x ``B`` + ``B``, at most 128,
-- entries: (k + D) x (1 + ``B``) + ``B``, at most 64.
+- a dirty channel: ``Pd`` = ``W`` / 4 rounded up + ``MAXBURST2`` pages, and
+  ``Ed`` = 1 + e(``MAXBURST2``) entries,
+- a booked channel: ``Pb``, the larger of ``M`` + ``MAXBURST1`` and ``Pd``,
+  pages, and ``Eb`` = 1 + e(``MAXBURST1``) entries.
+
+A new credit of ``MAXBURST1`` for any booked channel must then fit. With k
+booked and D dirty channels this needs
+
+- pages: k x ``Pb`` + D x ``Pd`` + ``MAXBURST1``, at most 128,
+- entries: k x ``Eb`` + D x ``Ed`` + e(``MAXBURST1``), at most 48.
 
 An offer is made only if both hold with the offered channel counted as
 booked and no longer as dirty. A channel that leaves its place turns a booked
-term into a dirty one, which is smaller, so the bound goes on holding, and a
-dirty channel that is offered again is already inside it. Clean channels do
-not count, so a port whose sources have used few of its channels books more
-of them at once.
+term into a dirty one, which is not larger, so the bound goes on holding, and
+a dirty channel that is offered again is already inside it. Clean channels
+do not count, so a port whose sources have used few of its channels books
+more of them at once.
 
 Settings. The pointer waits for good if the port bound cannot hold even one
 booked channel beside every other enabled channel dirty. With E enabled
 channels the settings must therefore meet
 
-- pages: (``M`` + ``B``) + (E - 1) x 2 x ``B`` + ``B``, at most 128,
-- entries: E x (1 + ``B``) + ``B``, at most 64.
+- pages: ``Pb`` + (E - 1) x ``Pd`` + ``MAXBURST1``, at most 128,
+- entries: ``Eb`` + (E - 1) x ``Ed`` + e(``MAXBURST1``), at most 48.
 
 Then every waiting channel is offered once the booked channels have given
-their places back, whatever the sources keep. At the reset ``B`` of 4 and a
-maximum of 1,518 bytes this allows 12 enabled channels. With 16 enabled
-channels ``CREDIT`` must be at most 2 and 2 (26 + 15 x 4 + 2 = 88 pages,
-16 x 3 + 2 = 50 entries). Settings outside this range lose no packet, but a
-channel can then wait for good.
+their places back, whatever the sources keep. At the reset values (``CREDIT``
+4 and 1, a maximum of 1,518 bytes, ``MW`` 1) ``Pd`` is 4 pages, ``Pb`` 28,
+``Ed`` 2 and ``Eb`` 5, and the rule allows 20 enabled channels (28 + 19 x 4 +
+4 = 108 pages, 5 + 19 x 2 + 4 = 47 entries). Settings outside this range
+lose no packet, but a channel can then wait for good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled and listed in at least one slot of ``CALENDAR``. The pointer
@@ -277,19 +317,22 @@ whose source opens a packet goes to OPEN. An SOP in the same cycle as a move
 to TAPER goes first.
 
 Packets on an IDLE channel. A source may send the credit it still holds on an
-IDLE channel, at most ``2B`` words, and open a packet with it. The channel
-stays IDLE and dirty, and the packet waits for the channel's next offer.
+IDLE channel, at most ``MAXBURST2`` words, and open a packet with it. The
+channel stays IDLE and dirty, and the packet waits for the channel's next
+offer.
 
 Disabling. A disabling write closes the channel's open packet as discarded,
-in a cycle in which no packet closes at the input, and moves a booked channel to TAPER with no last packet. A disabled channel
-gets no offer and no credit and reads satisfied. Its later words are dropped
-and still taken from its counts.
+in a cycle in which no packet closes at the input, and moves a booked channel
+to TAPER with no last packet. A disabled channel gets no offer and no credit
+and reads satisfied, except for TAPER's hungry word, so that its source holds
+no more than ``MAXBURST2`` if the channel is enabled again. Its later words
+are dropped and still taken from its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
 has run out. A place is then given back within ``HOLD_CYCLES`` and the time
-that the last packet takes at ``B`` words a loop, at most ``M`` x 4 / ``B``
-loops. A source that never sends the rest of its last packet keeps the place,
+that the last packet takes at ``MAXBURST1`` words a loop, at most ``M`` x 4
+/ ``MAXBURST1`` loops, and one more loop for the hungry word. A source that never sends the rest of its last packet keeps the place,
 as it would keep any booked channel's. Within the settings above every
 enabled channel that ``CALENDAR`` lists is therefore offered in turn, and a
 parked packet gets its credit at its channel's next offer.
@@ -311,18 +354,19 @@ queued packets. It counts up at each grant and down at each free.
    * - Disabled
      - Satisfied
    * - OPEN
-     - Starving if the page count is below ``LOW``, else hungry
+     - Starving
    * - OFFERED
-     - Starving below ``LOW``, hungry below ``HIGH``, else satisfied
+     - Starving below ``HIGH`` pages, else satisfied
    * - TAPER
-     - Hungry when the last packet is given credit (above), else satisfied
+     - Starving when the last packet is given credit, hungry once at the
+       end (above), else satisfied
    * - Any, when the pool test for the credit fails
      - Satisfied
 
-Every starving or hungry word books ``B`` words. With ``MAXBURST1`` equal to
-``MAXBURST2`` the two codes give the same credit and differ only in what they
-tell the source of the channel's pages. An open packet is satisfied only
-while the pool cannot book its next credit, and the port bound makes that
+Booked channels read starving whatever their page count, because a hungry
+word would cut the source's credit to ``MAXBURST2``. ``LOW`` no longer sets a
+status and its field is kept only as a register. An open packet is satisfied
+only while the pool cannot book its next credit, and the port bound makes that
 credit fit once the stored packets have been read.
 
 Framing and encoding
@@ -392,7 +436,10 @@ Outside the guarantee:
   used the credit, and words beyond the count are dropped and counted as
   discards. A source that waited for the DIP-2 word before it applied a pass
   would be safe from this, but with credits set, not added, it could send no
-  more than ``B`` words per channel in a pass.
+  more than ``MAXBURST1`` words per channel in a pass. A wrong DIP-2 on the
+  pass that carries TAPER's hungry word is of the same kind: the source may
+  keep up to ``MAXBURST1`` words while ``MAXBURST2`` are counted. In both
+  cases only the channel whose status was hit loses packets.
 - Settings outside the range given in Admission states, and a ``CREDIT`` or
   ``HOLD_CYCLES`` lowered in the block before the source (see Where requests
   meet).
@@ -405,33 +452,38 @@ out. We chose the reset values as follows.
 
 - ``HOLD_CYCLES`` = 44 covers a status loop of 40 cycles. While a channel is
   given credit in every slot, its replaced credits and the port window book
-  up to 44 pages and 44 queue entries, so the queue has 64 entries.
-- ``MAXBURST1`` = ``MAXBURST2`` = 4 blocks (64 bytes), so ``B`` = 4. The gap
-  between two status words of a channel listed in every slot is at most 3
-  cycles (the DIP-2 and framing words), so a credit of 4 keeps such a channel
-  at one word per cycle. Equal values make the count of every booking the
-  credit that it gives, so counting the larger costs nothing. A larger ``B``
-  costs each dirty channel ``2B`` pages and ``B + 1`` entries in the port
-  bound.
+  up to 44 pages, and 44 queue entries when ``MW`` is 1.
+- ``MAXBURST1`` = 4 blocks (64 bytes). The gap between two status words of a
+  channel listed in every slot is at most 3 cycles (the DIP-2 and framing
+  words), so a credit of 4 keeps such a channel at one word per cycle. A
+  larger value costs every booked channel pages and entries in the port
+  bound and every dirty channel pages through ``W``.
+- ``MAXBURST2`` = 1 block, what a channel's source keeps after it has given
+  its place back. It sets the dirty channels' counts, which the streaming
+  channels' credits share the queue with (design review, row 55).
+- The queue holds 48 entries. One channel streaming at a 40-cycle loop books
+  48 words of exposure, which costs 13 entries when ``MW`` is 4 (packets of at
+  least 64 bytes) and 48 when it is 1. With ``MINLEN`` below 64 bytes one
+  channel therefore falls below one word per cycle, and the bench gives the
+  figure.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
-  5 x 8 + 4 = 128 pages and 8 x 5 + 4 = 44 entries. With a maximum of 448
-  bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92 pages, 44 entries). The
-  settings rule of Admission states allows up to 12 enabled channels at these
-  values.
+  5 x 4 + 4 = 108 pages, and 3 x 5 + 5 x 2 + 4 = 29 entries when ``MW`` is 1.
+  With a maximum of 448 bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92
+  pages, 8 x 5 + 4 = 44 entries). The settings rule of Admission states
+  allows up to 20 enabled channels at the reset values.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
-  ``HOLD_CYCLES`` and the last packet, which at 1,518 bytes and ``B`` words a
-  loop takes up to 24 loops of 50 to 65 cycles. A turn of 2,048 cycles keeps
-  that cost to about 40% of the place's time at the reset maximum in the
-  worst case, and every listed channel of 8 is offered within about 8 / 3
-  turns and tapers.
+  ``HOLD_CYCLES``, the last packet, which at 1,518 bytes and ``MAXBURST1``
+  words a loop takes up to 24 loops of 50 to 65 cycles, and a loop for the
+  hungry word. A turn of 2,048 cycles keeps that cost to about 40% of the
+  place's time at the reset maximum in the worst case, and every listed
+  channel of 8 is offered within about 8 / 3 turns and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
   channel read slowly does not take the credit of the others.
-- ``LOW`` = 2 pages. A channel holding less than that is starving.
 - ``OFFER_CYCLES`` = 256 lets the source serve the other channels before it
   starts the offered packet.
-- ``QUEUE_HIGH`` = 64 sets no limit of its own. The queue entries are
+- ``QUEUE_HIGH`` = 48 sets no limit of its own. The queue entries are
   booked, so the queue cannot overflow whatever the packet length, and a
   lower value only stops offers earlier (for example to bound the delay of
   packets behind a slow NP core).
@@ -439,7 +491,7 @@ out. We chose the reset values as follows.
 The worst case for the queue is the shortest packet. With ``np_ready`` low
 and every channel sending 16-byte packets, each word is a packet with one
 page and one entry. Credits stop when the queued descriptors, the descriptor
-being written and the entries booked would pass 64, and every slot then reads
+being written and the entries booked would pass 48, and every slot then reads
 satisfied. The source sends the credit it holds, every word of it finds its
 booked entry, and nothing is dropped. When ``np_ready`` rises the reader
 empties the queue and credits resume.
@@ -449,7 +501,7 @@ Traffic the store sustains
 
 The input and the reader each move one word per cycle whatever the packet
 length. A source keeps one word per cycle only while the credits booked for it
-cover the loop, and the exposure comes out of the same 128 pages and 64
+cover the loop, and the exposure comes out of the same 128 pages and 48
 entries as the stored packets. The rows below are worked from the rules with
 the reset values; the rates that the bench measures are given with its runs.
 
@@ -459,28 +511,31 @@ the reset values; the rates that the bench measures are given with its runs.
 
    * - Traffic
      - Result
-   * - One channel listed in every slot, any length, ``np_ready`` high
-     - One word per cycle. The exposure is at most 48 words (``B`` +
-       ``HOLD_CYCLES``), which leaves 80 pages and, with the open packet's
-       entry, 15 entries for stored packets
+   * - One channel listed in every slot, packets of at least 64 bytes and
+       ``MINLEN`` 64, ``np_ready`` high
+     - One word per cycle. The exposure is at most 48 words (``MAXBURST1``
+       + ``HOLD_CYCLES``), which leaves 80 pages, and 13 entries with the
+       open packet's, which leave 35 for stored packets
+   * - The same with ``MINLEN`` below 64 bytes
+     - The exposure's 48 entries and the open packet's fill the queue, so
+       the credits stop short of the loop whenever a descriptor is stored,
+       and the channel runs below one word per cycle
    * - The same after traffic on 8 channels whose sources keep their last
        credits
-     - The seven dirty channels may count up to 28 words, and with them the
-       exposure of 48 would need 76 entries of 64: the streaming channel's
-       credits stop short of the loop, and it falls below one word per
-       cycle (design review, row 55)
+     - The seven dirty channels count at most 7 words, which costs 7
+       entries at most
    * - Several channels, maximum 1,518 bytes
      - Three booked channels. A channel listed n times in a pass of ``SLOTS
        + 2`` cycles is given at most n credits in it, so three booked
        channels listed twice each get at most 3 x 2 x 4 = 24 words per
        18-cycle pass, and two, while the third tapers, 16 (0.89 words per
        cycle)
-   * - More than about 16 stored descriptors while a channel streams
-     - Credits stop until the reader has taken descriptors, because each word
-       in flight may be a packet. Short packets behind a long one cost rate
-       this way, never a packet
+   * - Stored descriptors while channels stream
+     - Credits stop until the reader has taken descriptors, because words
+       in flight may start packets. Short packets behind a long one cost
+       rate this way, never a packet
    * - 16-byte packets, ``np_ready`` low
-     - The queue fills until the bookings reach 64 entries, then every slot
+     - The queue fills until the bookings reach 48 entries, then every slot
        reads satisfied, with no drop
 
 A shorter loop allows a smaller ``HOLD_CYCLES``, which leaves more pages and
@@ -507,15 +562,15 @@ Register changes
        withdrawal)
    * - 0x042
      - ``QUEUE_HIGH``
-     - [6:0] RW
-     - 64
-     - Queue occupancy at which offers stop. A value above 64 never stops
-       them (was [5:0], reset 32)
+     - [5:0] RW
+     - 48
+     - Queue occupancy at which offers stop. A value above 48 never stops
+       them (reset was 32)
    * - 0x043
      - ``PORT_INFO``
-     - [22:16] RO
+     - [21:16] RO
      - 0
-     - Queue occupancy, 0 to 64 (was [21:16], 0 to 32)
+     - Queue occupancy, 0 to 48 (was 0 to 32)
    * - 0x044
      - ``CREDIT``
      - [5:0] RW
@@ -525,8 +580,9 @@ Register changes
    * - 
      - 
      - [13:8] RW
-     - 4
-     - ``MAXBURST2``, the credit of a hungry word. A value of 0 acts as 1
+     - 1
+     - ``MAXBURST2``, the credit of a hungry word, which the block sends
+       only as a channel gives its place back. A value of 0 acts as 1
    * - 
      - 
      - [27:16] RW
@@ -540,9 +596,12 @@ the port's ``CREDIT``.
 Completion queue
 ----------------
 
-The queue holds 64 descriptors. Every open packet books its entry and every
-word of credit books one, and words beyond the credit are dropped before
-they take one, so a close always finds its entry. The pending descriptor of
+The queue holds 48 descriptors. Every open packet books its entry, the
+exposure books the entries that its words can bring, packets shorter than
+``MW`` words free their page from the input without an entry, and words
+beyond the credit are dropped before they take one, so a close always finds
+its entry. The input frees at most one page a cycle this way, beside the
+reader's frees, and the short packet is counted as a discard as before. The pending descriptor of
 release 1.1, which the bench no longer reached, is removed: a channel no
 longer reads satisfied or drops packets for a descriptor that waits. A close
 that found the queue full, which the bookings rule out, would drop its packet
@@ -626,15 +685,17 @@ counter checked, besides the runs of the plan rewritten for credits:
      - Content
    * - workload
      - Four ports, 8 channels each interleaved on 16-byte bursts with
-       packets of 64 to 1,518 bytes, the PHY model a credit source that
+       packets of 64 to 1,518 bytes and ``MINLEN`` 64, the PHY model a
+       credit source that
        starts its next packet on the leftover of its credit, ``np_ready``
        high and continuous AHB counter reads. Prints ``FIGURE port_gbps``
        and ``FIGURE port_in_gbps``, and fails if a channel is not served
    * - one_chan_64, one_chan_1518
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
-       back to back, the source offering one word per cycle, every channel
-       enabled. Prints the accepted rate. Repeated at 16 and 48 bytes, and
-       after the workload's traffic (design review, rows 50 and 55)
+       back to back with ``MINLEN`` 64, the source offering one word per
+       cycle, every channel enabled. Prints the accepted rate. Repeated with
+       ``MINLEN`` 1, at 16 and 48 bytes, and after the workload's traffic
+       (design review, rows 50 and 55)
    * - reader_busy
      - One channel sending 64-byte packets back to back while the reader is
        busy with another channel's 1,518-byte packet
@@ -653,6 +714,11 @@ counter checked, besides the runs of the plan rewritten for credits:
    * - beyond_credit
      - A source that sends words beyond its credit on one channel: its
        words are dropped and counted, and the other channels lose nothing
+   * - short_packets
+     - Packets shorter than ``MINLEN`` on every channel between good ones,
+       ``MINLEN`` 64: each frees its page from the input and is counted as a
+       discard, no good packet is lost, and the queue never holds more than
+       its bookings
 
 The PHY source of the bench becomes the standard's credit source and checks
 every block it sends against its credit. The message model of the page
@@ -661,40 +727,34 @@ protocol (Protocol models) takes the credit source before the RTL changes.
 What keeps the change from landing
 ----------------------------------
 
-- This third version answers the open findings of the second review (design
-  review, rows 50 to 52, 55 and 57) with turns, TAPER, counting every
-  booking at ``B``, the dirty count in the port bound and the dropping of
-  words beyond the credit. Its review (rows 59 to 69) found four more
-  serious faults, and the text now carries the fixes of rows 59, 60, 62 and
-  64 to 69. Row 61, a line error that creates a credit, is listed outside
-  the guarantee. The message model of the credit source (Protocol models)
-  and the bench have not yet run on the text as it stands.
+- This fourth version answers the trial of the third (run record "Credit
+  bookkeeping trial", section Third version), in which eight channels
+  reached 0.756 words per cycle at 1,504 bytes, one channel after traffic on
+  eight fell to 0.17 to 0.56, and the partition started at 57.4% in the
+  locked outline. It books queue entries by the port's shortest packet, so
+  the queue holds 48 entries in place of 64, lets a channel keep only
+  ``MAXBURST2`` (1 at reset) after it gives its place back, and counts each
+  code's own credit. It also carries the fixes of the third version's review
+  (design review, rows 59 to 69), of which row 61, a line error that
+  creates a credit, is listed outside the guarantee. It has not been
+  reviewed, and neither the message model nor the bench has run on it.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue and partitions at 50% starting utilization. Release 1.1
-  already has 32 entries (design review, row 18). With a 40-cycle loop the
-  credits of one streaming channel alone need 48 entries, so the change
-  needs 64, and its cost raises the partition's utilization in the locked
-  outline. Both need the requirements' owner's consent before the change
-  lands.
-- Cost. The trial implementation of the first version (run record "Credit
-  bookkeeping trial") synthesized to 24,741 cells for the partition against
-  16,811 for release 1.1, 8,844 of them in the FIFO status against 3,886,
-  and most of the rest in the 64-entry queue and its read multiplexer. In the
-  locked outline that is a starting utilization of about 67%, against the
-  50% that the requirements set and the floorplan check's 65% limit for
-  every region. This version drops the pool test for SOPs without a booking,
-  the pending descriptor, HOLD's hungry word and the per-channel sum in the
-  port bound, and lets every sum be a running register. Whether that brings
-  the partition inside the floorplan is not known until it is built.
-- Rate. One channel alone keeps one word per cycle. With several channels at
-  the reset maximum of 1,518 bytes the port bound books three at once, a
-  place that tapers carries little, and the window's 44 entries with the
-  booked and dirty channels' credits exhaust the 64 entries. The third
-  review's own cycle model, which favours the design, gave 0.79 words per
-  cycle (11.9 Gb/s) for 8 channels listed twice each at 1,518 bytes, 0.87
-  with 96 entries, and 0.64 with each channel listed once (design review,
-  row 63). That is below the change's bar of 12.8 Gb/s at 64 bytes and
-  longer, and the bench has not yet measured it.
+  already has 32 entries (design review, row 18). With a 40-cycle loop one
+  streaming channel's credits need 13 entries when packets are at least 64
+  bytes long and 48 when they may be 16, and a dirty channel 2, so the
+  change needs 48. Its logic raises the partition's utilization in the
+  locked outline: the third version's trial started at 57.4%, with the
+  64-entry queue holding 29% of the partition's flops. Both need the
+  requirements' owner's consent before the change lands.
+- Rate. One channel alone keeps one word per cycle when ``MINLEN`` is at
+  least 64 bytes. With several channels at the reset maximum of 1,518 bytes
+  the port bound books three at once and a place that tapers carries little,
+  so the sustained workload is expected below one word per cycle. The bench
+  has not measured this version.
+- Packets shorter than 64 bytes. With ``MINLEN`` below 64 bytes every word of
+  credit books a queue entry, and one channel alone falls below one word per
+  cycle in the 48-entry queue.
 
 What the targets would need
 ---------------------------
@@ -702,10 +762,8 @@ What the targets would need
 One word per cycle for the sustained workload of eight channels interleaved
 at the reset maximum of 1,518 bytes with a 40-cycle loop and every channel
 booked at once would need the port bound to hold eight booked channels:
-8 x (24 + 4) + 4 = 228 pages at ``B`` = 4, so a store of 256 pages, eight
-SRAMs per partition instead of four and 34 in the block against the 18 that
-the requirements set. While the eight stream, their credits and the window
-reach 8 x 4 + 44 = 76 queue entries, so the queue would need about 96. Within
-the store of the requirements the change keeps its guarantee by booking fewer
-channels at a time and rotating them by turns, at a rate that the bench is to
-measure.
+8 x (24 + 4) + 4 = 228 pages at ``MAXBURST1`` = 4, so a store of 256 pages,
+eight SRAMs per partition instead of four and 34 in the block against the 18
+that the requirements set. Within the store of the requirements the change
+keeps its guarantee by booking fewer channels at a time and rotating them by
+turns, at a rate that the bench is to measure.
