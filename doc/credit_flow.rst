@@ -5,15 +5,14 @@ Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
-first version was reviewed before any RTL of it was written, and its second
-version was reviewed again. The third version answered the second review's
-open findings and was reviewed in turn. This fourth version answers that
-review and the third version's trial, and has not been reviewed yet. The
-findings of the reviews are in the design review, section "Flow control by
-credits". A first implementation was tried
-outside main (run record "Credit bookkeeping trial"). Main's RTL, testbench
-and sign-off still follow release 1.1 until the change lands, and the last
-section says what keeps it from landing.
+first version was reviewed before any RTL of it was written, and every
+version since answers the review and the trial of the one before. This is
+the fifth version, and it has not been reviewed yet. The findings of the
+reviews are in the design review, section "Flow control by credits", and the
+trials of the first three versions, built outside main, in the run record
+"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
+release 1.1 until the change lands, and the last section says what keeps it
+from landing.
 
 FIFO status with credits
 ------------------------
@@ -50,7 +49,7 @@ guarantee assumes a source that keeps them on every channel c:
   credit once it has seen 2'b11 for a whole pass (``SLOTS + 2`` cycles).
 - The source applies each status word as it arrives. After a pass whose
   DIP-2 is wrong it holds no more than the larger of what the pass left it
-  and what it held before the pass.
+  and what it held before the pass less the words that it has sent since.
 - ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it. The
   port's ``CREDIT`` must hold the same values as the source.
 
@@ -98,23 +97,31 @@ still send are therefore at most
 
 A channel has credit outstanding while ``credit(c)`` or ``replaced(c)`` is
 above 0. Every word of the exposure may start a one-word packet, so the block
-books one page for each. Queue entries are booked by the port's shortest
-packet. ``MW``, the minimum words, is the largest of 1, 2 and 4 that is at most
-the smallest ``MINLEN`` of the port's enabled channels divided by 16, where
-``MINLEN`` is a channel's minimum length in bytes (``CHAN_LEN[c]``, bits
-[13:0]). A packet
-that closes with fewer than ``MW`` words is shorter than its minimum and is
-discarded as before, but it frees its one page from the input and takes no
-queue entry, so every descriptor stands for at least ``MW`` words of its
-channel. w words of one channel can then bring at most e(w) descriptors,
-counting a packet that they open and leave open:
+books one page for each.
 
-- e(w) = w when ``MW`` is 1,
-- e(w) = w / ``MW``, rounded down, + 1 otherwise.
+Queue entries are booked by the shortest packet that can take one. A
+channel's minimum words ``mw(c)`` is the largest of 1, 2 and 4 that is at most
+its minimum length in bytes (``CHAN_LEN[c]``, bits [13:0]) divided by 16, or
+1 when that is below 16 bytes or the channel has the mark policy, which
+delivers short packets. A packet of a discard-policy channel that closes with
+fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
+before, but it frees its one page from the input and takes no queue entry,
+so every descriptor of c stands for at least ``mw(c)`` words. A new value of
+``mw(c)`` takes effect only on an edge on which c has no credit outstanding
+and no packet open, so that no credit is counted with a larger value than
+the one its words are judged by. ``MW`` is the smallest ``mw(c)`` in effect
+over the port's channels.
 
-The exposure books e(exposure) entries when ``MW`` is 1, and otherwise the
-exposure divided by ``MW`` and rounded down, plus one for every channel with
-credit outstanding, which is at least the sum of e over the channels.
+A channel with a packet open of j words and w words of credit to come can
+then bring at most (j' + w) / ``MW``, rounded down, + 1 descriptors, the open
+packet's included, where j' is j held at most ``MW`` - 1. The block books for
+the queue
+
+  entries = (exposure + J) / ``MW``, rounded down, + m
+
+where J is the sum of j' over the open packets and m the number of channels
+with credit outstanding or a packet open. A word taken from the counts never
+raises this figure, and a close moves one entry from it into the queue.
 
 The counts move on these edges:
 
@@ -193,19 +200,23 @@ place under the port bound below, and only a booked channel is given credit.
      - IDLE once the hungry word has been booked and ``window(c)`` is 0
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
-timer counts down to 0. The turn ends when the timer is 0 and another channel
-waits at the pointer, eligible but not offered because the port bound cannot
-hold it. While no channel waits the turn goes on, so a channel that is alone
-on its port, or the only one listed in ``CALENDAR``, keeps its place and its
-rate for good (design review, row 50). A source that starts each packet on
+timer counts down to 0. The turn ends when the timer is 0 and an active
+channel waits at the pointer, eligible but not offered because the port bound
+cannot hold it. A channel is active unless it was offered and its source sent
+no word in that place, and it is active again once a word of it arrives or it
+has a packet open. While no active channel waits the turn goes on, so a
+channel that is alone on its port, the only one listed in ``CALENDAR`` or the
+only one whose source sends keeps its place and its rate for good (design
+review, rows 50 and 77). A source that starts each packet on
 the leftover of its last credit cannot keep a place past its turn either
 (row 52).
 
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
 the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
-TAPER, every credit of the turn has reached the source, which then holds at
-most ``MAXBURST1`` words, and the packet open on the channel at that edge, if
-any, is its last packet. A channel has at most one packet open, since an SOP
+TAPER, or at once if it is 0 when the channel enters TAPER, every credit of
+the turn has reached the source, which then holds at most ``MAXBURST1``
+words, and the packet open on the channel at that edge, if any, is its last
+packet. A channel has at most one packet open, since an SOP
 inside an open packet closes it. The last packet is given credit one booking
 at a time: the slot reads starving when the pool test passes and either
 ``credit(c)`` and ``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the
@@ -234,8 +245,8 @@ its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
 are then dropped, and that channel alone loses packets, which are counted
 (section Guarantee, Outside the guarantee).
 
-Bookings. Besides the exposure, each open packet books the queue entry its
-descriptor takes at the close, parked packets included. In every cycle the
+Bookings. The queue entries above cover every open packet's descriptor,
+parked packets included. In every cycle the
 pages held by stored packets and the pages booked are at most 128, and the
 descriptors queued and being written and the entries booked are at most 48.
 
@@ -256,29 +267,35 @@ that its booking makes: the rise of ``credit(c)`` to the code's credit, plus
 the smaller term after the booking less the smaller term before it. On a
 quiet port, with no credit left anywhere, both terms are 0 before and after,
 and the rise is the code's credit. Entries are tested for the rise of the
-exposure's entries in the same way. If the test
-fails the slot reads satisfied and nothing is booked.
+booked entries in the same way. If the test fails the slot reads satisfied
+and nothing is booked.
+
+Claims. A booking that tops up a credit asks for little, and one for a
+channel whose count is 0 asks for the whole credit, so streaming channels
+could take every freed page before a channel that waits for its first or
+last credit. The first booked channel whose booking fails the pool test
+therefore holds a claim for its rise, and until it is booked the pool test of
+every other channel counts that rise as booked.
 
 Port bound. Once the NP core has read every stored packet and the windows
 have run out, a booked channel holds at most an open packet of ``M`` pages
 and ``MAXBURST1`` words of credit, and a dirty channel at most a parked
 packet and ``MAXBURST2`` words of credit. ``M`` is the largest ``maxpages``
-over the port's enabled channels, ``maxpages(c)`` being the channel's maximum
-length divided by 64 and rounded up. Only enabled channels count as dirty,
-because a disabling write closes the channel's open packet and its later
-words are dropped before they take a page or an entry. Each kind of channel
-is therefore counted at most at
-
-- a dirty channel: ``Pd`` = ``W`` / 4 rounded up + ``MAXBURST2`` pages, and
-  ``Ed`` = 1 + e(``MAXBURST2``) entries,
-- a booked channel: ``Pb``, the larger of ``M`` + ``MAXBURST1`` and ``Pd``,
-  pages, and ``Eb`` = 1 + e(``MAXBURST1``) entries.
+over the port's channels, ``maxpages(c)`` being the channel's maximum length
+divided by 64 and rounded up. A disabled channel counts as well: its words
+take no page, but it keeps its counts and its state when it is enabled
+again. A dirty channel is counted at ``Pd`` = ``W`` / 4 rounded up +
+``MAXBURST2`` pages, and a booked channel at ``Pb``, the larger of ``M`` +
+``MAXBURST1`` and ``Pd``.
 
 A new credit of ``MAXBURST1`` for any booked channel must then fit. With k
-booked and D dirty channels this needs
+booked and D dirty channels, and the entries counted as the bookings count
+them with every open packet at ``MW`` - 1 words, this needs
 
 - pages: k x ``Pb`` + D x ``Pd`` + ``MAXBURST1``, at most 128,
-- entries: k x ``Eb`` + D x ``Ed`` + e(``MAXBURST1``), at most 48.
+- entries: (k x (``MAXBURST1`` + ``MW`` - 1) + D x (``MAXBURST2`` + ``MW``
+  - 1) + ``MAXBURST1``) / ``MW``, rounded down, + k + D, at most the queue's
+  depth.
 
 An offer is made only if both hold with the offered channel counted as
 booked and no longer as dirty. A channel that leaves its place turns a booked
@@ -288,18 +305,14 @@ do not count, so a port whose sources have used few of its channels books
 more of them at once.
 
 Settings. The pointer waits for good if the port bound cannot hold even one
-booked channel beside every other enabled channel dirty. With E enabled
-channels the settings must therefore meet
-
-- pages: ``Pb`` + (E - 1) x ``Pd`` + ``MAXBURST1``, at most 128,
-- entries: ``Eb`` + (E - 1) x ``Ed`` + e(``MAXBURST1``), at most 48.
-
-Then every waiting channel is offered once the booked channels have given
-their places back, whatever the sources keep. At the reset values (``CREDIT``
-4 and 1, a maximum of 1,518 bytes, ``MW`` 1) ``Pd`` is 4 pages, ``Pb`` 28,
-``Ed`` 2 and ``Eb`` 5, and the rule allows 20 enabled channels (28 + 19 x 4 +
-4 = 108 pages, 5 + 19 x 2 + 4 = 47 entries). Settings outside this range
-lose no packet, but a channel can then wait for good.
+booked channel beside every other channel dirty. With C = ``CHANNELS`` the
+settings must therefore meet the bound with k = 1 and D = C - 1. The queue
+holds 48 entries, or 2 x C + 8 when that is more, which meets it at the reset
+values for every ``CHANNELS`` at ``MW`` 1: (4 + (C - 1) x 1 + 4) + C = 2 x C
++ 7 entries. At the reset values and a maximum of 1,518 bytes ``Pd`` is 4
+pages and ``Pb`` 28, and the pages allow 25 channels (28 + 24 x 4 + 4 = 128).
+Settings outside this range lose no packet, but a channel can then wait for
+good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled and listed in at least one slot of ``CALENDAR``. The pointer
@@ -321,9 +334,9 @@ IDLE channel, at most ``MAXBURST2`` words, and open a packet with it. The
 channel stays IDLE and dirty, and the packet waits for the channel's next
 offer.
 
-Disabling. A disabling write closes the channel's open packet as discarded,
-in a cycle in which no packet closes at the input, and moves a booked channel
-to TAPER with no last packet. A disabled channel gets no offer and no credit
+Disabling. A disabling write closes the channel's open packet as discarded
+and moves a booked channel to TAPER with no last packet. The queue takes two
+descriptors a cycle, so that this close and one from the input can meet. A disabled channel gets no offer and no credit
 and reads satisfied, except for TAPER's hungry word, so that its source holds
 no more than ``MAXBURST2`` if the channel is enabled again. Its later words
 are dropped and still taken from its counts.
@@ -332,10 +345,12 @@ Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
 has run out. A place is then given back within ``HOLD_CYCLES`` and the time
 that the last packet takes at ``MAXBURST1`` words a loop, at most ``M`` x 4
-/ ``MAXBURST1`` loops, and one more loop for the hungry word. A source that never sends the rest of its last packet keeps the place,
-as it would keep any booked channel's. Within the settings above every
-enabled channel that ``CALENDAR`` lists is therefore offered in turn, and a
-parked packet gets its credit at its channel's next offer.
+/ ``MAXBURST1`` loops, and one more loop for the hungry word. Its claim
+keeps streaming channels from taking the pages that its credits need. A
+source that never sends the rest of its last packet keeps the place, as it
+would keep any booked channel's. Within the settings above every enabled
+channel that ``CALENDAR`` lists is therefore offered in turn, and a parked
+packet gets its credit at its channel's next offer.
 
 Reported status
 ~~~~~~~~~~~~~~~
@@ -461,22 +476,23 @@ out. We chose the reset values as follows.
 - ``MAXBURST2`` = 1 block, what a channel's source keeps after it has given
   its place back. It sets the dirty channels' counts, which the streaming
   channels' credits share the queue with (design review, row 55).
-- The queue holds 48 entries. One channel streaming at a 40-cycle loop books
-  48 words of exposure, which costs 13 entries when ``MW`` is 4 (packets of at
-  least 64 bytes) and 48 when it is 1. With ``MINLEN`` below 64 bytes one
-  channel therefore falls below one word per cycle, and the bench gives the
-  figure.
+- The queue holds 48 entries, and 2 x ``CHANNELS`` + 8 above 20 channels
+  (section Admission states, Settings). One channel streaming at a 40-cycle
+  loop books 48 words of exposure, which costs (48 + 3) / 4 + 1 = 13 entries
+  when ``MW`` is 4 (every channel's minimum length at least 64 bytes) and 49
+  when it is 1. With a shorter minimum one channel therefore falls below one
+  word per cycle, and the bench gives the figure.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
-  5 x 4 + 4 = 108 pages, and 3 x 5 + 5 x 2 + 4 = 29 entries when ``MW`` is 1.
-  With a maximum of 448 bytes (``M`` = 7) it admits all 8 (8 x 11 + 4 = 92
-  pages, 8 x 5 + 4 = 44 entries). The settings rule of Admission states
-  allows up to 20 enabled channels at the reset values.
+  5 x 4 + 4 = 108 pages, and (3 x 4 + 5 x 1 + 4) + 8 = 29 entries when
+  ``MW`` is 1. With a maximum of 448 bytes (``M`` = 7) it admits all 8 (8 x
+  11 + 4 = 92 pages, (8 x 4 + 4) + 8 = 44 entries). The settings rule of
+  Admission states holds for up to 25 channels at the reset values.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
   ``HOLD_CYCLES``, the last packet, which at 1,518 bytes and ``MAXBURST1``
   words a loop takes up to 24 loops of 50 to 65 cycles, and a loop for the
-  hungry word. A turn of 2,048 cycles keeps that cost to about 40% of the
-  place's time at the reset maximum in the worst case, and every listed
+  hungry word. A turn of 2,048 cycles keeps that cost to at most about 45%
+  of the place's time at the reset maximum, and every listed
   channel of 8 is offered within about 8 / 3 turns and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
@@ -512,24 +528,25 @@ the reset values; the rates that the bench measures are given with its runs.
    * - Traffic
      - Result
    * - One channel listed in every slot, packets of at least 64 bytes and
-       ``MINLEN`` 64, ``np_ready`` high
+       every enabled channel's minimum length 64 bytes, ``np_ready`` high
      - One word per cycle. The exposure is at most 48 words (``MAXBURST1``
        + ``HOLD_CYCLES``), which leaves 80 pages, and 13 entries with the
        open packet's, which leave 35 for stored packets
-   * - The same with ``MINLEN`` below 64 bytes
+   * - The same with a minimum length below 64 bytes on an enabled channel
      - The exposure's 48 entries and the open packet's fill the queue, so
        the credits stop short of the loop whenever a descriptor is stored,
        and the channel runs below one word per cycle
    * - The same after traffic on 8 channels whose sources keep their last
        credits
-     - The seven dirty channels count at most 7 words, which costs 7
-       entries at most
+     - The seven dirty channels count at most 7 words, which costs 14
+       entries at most with their parked packets at ``MW`` 1
    * - Several channels, maximum 1,518 bytes
      - Three booked channels. A channel listed n times in a pass of ``SLOTS
        + 2`` cycles is given at most n credits in it, so three booked
        channels listed twice each get at most 3 x 2 x 4 = 24 words per
        18-cycle pass, and two, while the third tapers, 16 (0.89 words per
-       cycle)
+       cycle). With the reset ``CALENDAR``, which lists each of 16 channels
+       once, three booked channels get at most 12 words per pass (0.67)
    * - Stored descriptors while channels stream
      - Credits stop until the reader has taken descriptors, because words
        in flight may start packets. Short packets behind a long one cost
@@ -554,6 +571,12 @@ Register changes
      - Bits
      - Reset
      - Meaning
+   * - 0x000 + c
+     - ``CHAN_CTRL[c]``
+     - [0] RW
+     - 0
+     - Enable, now 0 after reset so that no credit is given before
+       ``CREDIT`` is set (was 1)
    * - 0x041
      - ``STATUS_TIMING``
      - [9:0] RW
@@ -652,24 +675,31 @@ and on SOPs without a booking, and add the rest.
        change in another pass. Change ``CALENDAR`` only while the channels
        it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
-     - The open packet closes as discarded in the first cycle in which no
-       packet closes at the input, since the queue takes one descriptor a
-       cycle, and ``cfg_ack`` follows. The channel goes to TAPER
-       with no last packet. It gets no new credit, its words are dropped and
-       still taken from its counts, and it goes to IDLE when its window has
-       run out
+     - The open packet closes as discarded, beside any close at the input
+       in the same cycle, and ``cfg_ack`` follows as for any write. The
+       channel goes to TAPER with no last packet. It gets no credit but
+       TAPER's hungry word, its words are dropped and still taken from its
+       counts, and it goes to IDLE when its window has run out
+   * - Minimum length, policy or enabling write while the channel has credit
+       outstanding
+     - The new ``mw(c)`` takes effect once the channel has no credit
+       outstanding and no packet open. Until then its short packets are
+       judged by the old value
 
 Resets
 ------
 
-After a core reset every channel is IDLE and clean, and the source has
-dropped its credit while ``fs_stat`` held 2'b11 for a pass. Words sent under
-a credit from before the reset could still arrive for up to the loop after
-it, so the minimum core reset becomes L + ``SLOTS`` + 2 cycles, which is 58
-at the reset values and a 40-cycle loop (design review, row 57). The
-specification's minimum becomes 64 cycles, which covers loops up to 46. Such a word
-that arrives anyway, after a shorter reset, finds its channel without credit
-and is dropped.
+After a core reset every channel is IDLE, clean and disabled, and the source
+has dropped its credit while ``fs_stat`` held 2'b11 for a pass. The enable
+bits of ``CHAN_CTRL`` reset to 0 (release 1.1: 1), so that no credit is given
+before software has set ``CREDIT`` to the PHY's values (design review, row
+75). Words sent under a credit from before the reset could still arrive for
+up to the loop after it, so a core reset must last at least ``HOLD_CYCLES``
++ ``SLOTS`` + 2 cycles of the values in force before it, which is 62 at the
+reset values (design review, row 57). The specification's minimum becomes 64
+cycles, and longer loops need longer resets. Such a word that arrives
+anyway, after a shorter reset, finds its channel without credit and is
+dropped.
 
 Verification
 ------------
@@ -685,16 +715,16 @@ counter checked, besides the runs of the plan rewritten for credits:
      - Content
    * - workload
      - Four ports, 8 channels each interleaved on 16-byte bursts with
-       packets of 64 to 1,518 bytes and ``MINLEN`` 64, the PHY model a
+       packets of 64 to 1,518 bytes and a minimum length of 64 bytes, the PHY model a
        credit source that
        starts its next packet on the leftover of its credit, ``np_ready``
        high and continuous AHB counter reads. Prints ``FIGURE port_gbps``
        and ``FIGURE port_in_gbps``, and fails if a channel is not served
    * - one_chan_64, one_chan_1518
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
-       back to back with ``MINLEN`` 64, the source offering one word per
+       back to back with a minimum length of 64 bytes, the source offering one word per
        cycle, every channel enabled. Prints the accepted rate. Repeated with
-       ``MINLEN`` 1, at 16 and 48 bytes, and after the workload's traffic
+       a minimum length of 1 byte, at 16 and 48 bytes, and after the workload's traffic
        (design review, rows 50 and 55)
    * - reader_busy
      - One channel sending 64-byte packets back to back while the reader is
@@ -715,10 +745,12 @@ counter checked, besides the runs of the plan rewritten for credits:
      - A source that sends words beyond its credit on one channel: its
        words are dropped and counted, and the other channels lose nothing
    * - short_packets
-     - Packets shorter than ``MINLEN`` on every channel between good ones,
-       ``MINLEN`` 64: each frees its page from the input and is counted as a
-       discard, no good packet is lost, and the queue never holds more than
-       its bookings
+     - Packets shorter than the minimum length of 64 bytes on every channel
+       between good ones, one channel under the mark policy, and a minimum
+       length lowered during traffic: each short packet of a discard-policy
+       channel frees its page from the input and is counted as a discard,
+       no good packet is lost, and the queue never holds more than its
+       bookings
 
 The PHY source of the bench becomes the standard's credit source and checks
 every block it sends against its credit. The message model of the page
@@ -727,34 +759,39 @@ protocol (Protocol models) takes the credit source before the RTL changes.
 What keeps the change from landing
 ----------------------------------
 
-- This fourth version answers the trial of the third (run record "Credit
+- The fourth version answered the trial of the third (run record "Credit
   bookkeeping trial", section Third version), in which eight channels
   reached 0.756 words per cycle at 1,504 bytes, one channel after traffic on
   eight fell to 0.17 to 0.56, and the partition started at 57.4% in the
-  locked outline. It books queue entries by the port's shortest packet, so
-  the queue holds 48 entries in place of 64, lets a channel keep only
-  ``MAXBURST2`` (1 at reset) after it gives its place back, and counts each
-  code's own credit. It also carries the fixes of the third version's review
-  (design review, rows 59 to 69), of which row 61, a line error that
-  creates a credit, is listed outside the guarantee. It has not been
-  reviewed, and neither the message model nor the bench has run on it.
+  locked outline. It books queue entries by the shortest packet that can
+  take one, so the queue holds 48 entries in place of 64, lets a channel
+  keep only ``MAXBURST2`` (1 at reset) after it gives its place back, and
+  counts each code's own credit. Its review (design review, rows 70 to 83)
+  found seven serious faults, and this text carries the fixes of all rows
+  but 78, whose rates the bench is to measure. The text as it stands has not
+  been reviewed, and neither the message model nor the bench has run on it.
 - Departures from the requirements. The requirements set a 16-entry
-  completion queue and partitions at 50% starting utilization. Release 1.1
-  already has 32 entries (design review, row 18). With a 40-cycle loop one
-  streaming channel's credits need 13 entries when packets are at least 64
-  bytes long and 48 when they may be 16, and a dirty channel 2, so the
-  change needs 48. Its logic raises the partition's utilization in the
-  locked outline: the third version's trial started at 57.4%, with the
-  64-entry queue holding 29% of the partition's flops. Both need the
-  requirements' owner's consent before the change lands.
-- Rate. One channel alone keeps one word per cycle when ``MINLEN`` is at
-  least 64 bytes. With several channels at the reset maximum of 1,518 bytes
-  the port bound books three at once and a place that tapers carries little,
-  so the sustained workload is expected below one word per cycle. The bench
-  has not measured this version.
-- Packets shorter than 64 bytes. With ``MINLEN`` below 64 bytes every word of
-  credit books a queue entry, and one channel alone falls below one word per
-  cycle in the 48-entry queue.
+  completion queue, channels enabled as they are now after reset, and
+  partitions at 50% starting utilization. Release 1.1 already has 32 entries
+  (design review, row 18). With a 40-cycle loop one streaming channel's
+  credits need 13 entries when packets are at least 64 bytes long and 49
+  when they may be 16, and every other channel 2 at most, so the change
+  needs 48, or 2 x ``CHANNELS`` + 8 above 20 channels. Its logic raises the
+  partition's utilization in the locked outline: the third version's trial
+  started at 57.4%, with the 64-entry queue holding 29% of the partition's
+  flops. These need the requirements' owner's consent before the change
+  lands.
+- Rate. One channel alone keeps one word per cycle when every enabled
+  channel's minimum length is at least 64 bytes. With several channels at
+  the reset maximum of 1,518 bytes the port bound books three at once and a
+  place that tapers carries little, so the sustained workload is expected
+  below one word per cycle. The bench has not measured this version.
+- Packets shorter than 64 bytes. With a shorter minimum length every word of
+  credit books a queue entry, and one channel alone falls below one word
+  per cycle in the 48-entry queue.
+- The input's frees of short packets make two frees a cycle into the
+  allocator's one-cycle loop beside the reader's, a timing risk that only
+  the RTL can settle.
 
 What the targets would need
 ---------------------------

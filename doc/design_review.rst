@@ -703,3 +703,130 @@ is listed outside the guarantee, and row 63 is open.
      - Minor
      - Corrected, and the departures listed in the change
      - None needed
+
+The fourth version, which booked queue entries by the port's shortest packet
+and withdrew a channel with one hungry word, was reviewed in the same way,
+again with a small model of the booking counts written for the review and
+kept outside the project. The fixes below are in the change's fifth version,
+which has not been reviewed, and every row stays open until the model and
+the bench check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 70
+     - Short packets of a mark-policy channel are delivered marked, so
+       freeing them at the input loses them, and delivering them takes
+       entries that the minimum words never booked
+     - Serious
+     - A mark-policy channel has minimum words 1, and only discard-policy
+       channels free short packets at the input
+     - Bench run short_packets with one mark-policy channel and
+       ``np_ready`` low
+   * - 71
+     - Enabling a channel or lowering a minimum length during traffic drops
+       the port's minimum words from 4 to 1 while 44 words of credit are
+       booked at 4, and up to 44 descriptors meet 14 booked entries
+     - Serious
+     - Each channel has its own minimum words, which changes only while
+       the channel has no credit outstanding and no packet open, and short
+       packets are judged by it
+     - Bench run config during one_chan_64 with ``np_ready`` low
+   * - 72
+     - At minimum words 2 or 4 the port bound's entries differed from what
+       the pool books (one per channel with credit and one per open
+       packet); 16 channels at a 640-byte maximum could deadlock
+     - Serious
+     - One entry count for the pool and the bound: (exposure + the open
+       packets' words held at ``MW`` - 1) / ``MW`` + the channels with
+       credit or a packet open
+     - Message model at ``MW`` 2
+   * - 73
+     - Disabled channels keep counts that the bound left out, and enabling
+       one made it dirty without a check
+     - Serious
+     - Disabled channels count in the bound like any other
+     - Bench run config in that state
+   * - 74
+     - Read literally, the source model let a wrong DIP-2 restore an old
+       credit after its window had run out
+     - Serious
+     - The source holds what it held before the pass less the words that
+       it has sent since
+     - Bench run credit_edges with that sequence
+   * - 75
+     - A core reset restored ``CREDIT`` and enabled every channel, so a PHY
+       with other MaxBurst values lost packets at once; the 64-cycle
+       minimum reset covered loops up to 46 only
+     - Serious
+     - The enables reset to 0, and the minimum reset is ``HOLD_CYCLES`` +
+       ``SLOTS`` + 2 of the values in force
+     - Bench run reset_core with another ``CREDIT``
+   * - 76
+     - At 21 to 24 channels the reset values broke the settings rule (55
+       entries of 48), and once every channel was dirty no offer fitted
+     - Serious
+     - The queue holds 2 x ``CHANNELS`` + 8 entries above 20 channels
+     - A run at ``CHANNELS`` 24
+   * - 77
+     - Quiet channels listed in ``CALENDAR`` ended the only active
+       channel's turns, which then held its place about 40% of the time
+     - Moderate
+     - Only an active channel ends another's turn: one that has not been
+       offered without sending, or that has a packet open
+     - Bench run one_chan_1518 after the workload with the reset
+       ``CALENDAR``
+   * - 78
+     - The reset ``CALENDAR`` lists each channel once, so three booked
+       channels reach 0.67 words per cycle, not 0.89; the window is missing
+       from the rate estimates
+     - Moderate
+     - Open: the traffic table gives both calendars, and the bench is to
+       measure the workload
+     - Bench run workload with the reset and a doubled ``CALENDAR``
+   * - 79
+     - The one-channel run read two ways, since other enabled channels with
+       a 1-byte minimum set the port's minimum words to 1
+     - Moderate
+     - The run states every enabled channel's minimum, and channels reset
+       disabled
+     - Bench run one_chan_64
+   * - 80
+     - A disabling close that waits for a cycle without an input close can
+       hold ``cfg_ack`` past the interface's 4 cycles, and the text
+       disagreed on the disabled channel's hungry word
+     - Moderate
+     - The queue takes two descriptors a cycle, and a disabled channel gets
+       TAPER's hungry word in every statement
+     - Bench run config over back-to-back EOPs
+   * - 81
+     - The booked entries rose on some words at minimum words 2 and 4, so
+       a probe on them would fail
+     - Moderate
+     - The count of row 72, which no word raises
+     - The probe of booked and queued entries
+   * - 82
+     - A channel that waits for its whole credit lost every race for freed
+       pages to channels topping theirs up, and TAPER's last packet was
+       undefined for a channel entering with its window at 0
+     - Moderate
+     - The first refused booked channel holds a claim that the others'
+       tests count, and the last packet is the one open on the first edge
+       in TAPER with the window at 0, the entry's included
+     - Message model with three streaming channels
+   * - 83
+     - Figures and wording: 14 entries, not 13, beside one channel in the
+       fourth version's count; 8 entries for dirty channels with parked
+       packets; a taper share up to 45%; minimum words below 16 bytes;
+       OFFERED's satisfied at ``HIGH``; two frees a cycle in the
+       allocator; two discards on one channel in one cycle
+     - Minor
+     - Corrected in the text; the two frees a cycle are listed as a timing
+       risk for the RTL
+     - None needed
