@@ -378,7 +378,8 @@ queued packets. It counts up at each grant and down at each free.
    * - Any, when the pool test for the credit fails
      - Satisfied
 
-Booked channels read starving whatever their page count, because a hungry
+Booked channels read starving whatever their page count, except an OFFERED
+channel that holds ``HIGH`` pages or more, which reads satisfied. A hungry
 word would cut the source's credit to ``MAXBURST2``. ``LOW`` no longer sets a
 status and its field is kept only as a register. An open packet is satisfied
 only while the pool cannot book its next credit, and the port bound makes that

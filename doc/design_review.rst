@@ -827,6 +827,7 @@ the bench check it.
        OFFERED's satisfied at ``HIGH``; two frees a cycle in the
        allocator; two discards on one channel in one cycle
      - Minor
-     - Corrected in the text; the two frees a cycle are listed as a timing
-       risk for the RTL
+     - Corrected in the text. The two frees a cycle are listed as a timing
+       risk for the RTL, and the two discards in one cycle are open for the
+       RTL's statistics events
      - None needed
