@@ -354,3 +354,124 @@ review, row 55), much worse than the third version's text expected.
 Not run on the third version: a source beyond its credit, disabling writes,
 resets, DIP-2 errors, ``CREDIT`` writes under traffic, the project's
 testbench, equivalence, the message model.
+
+Fourth version
+--------------
+
+``runs/credit-trial/rtl-v4.diff`` (against commit 2c3a639, the third
+version included) follows the change's fourth version as committed in
+403576b: each code counts its own credit with ``CREDIT`` at 4 and 1, booked
+channels read starving, TAPER ends with one hungry word (disabled channels
+included), a fresh offer is credited only while its window is 0, the port
+bound with the dirty term per parked packet, queue entries booked by the
+port's minimum words, short packets freed from the input, and a 48-entry
+queue. It departs from the text in these points: a booking loads the larger
+of the port window and ``HOLD_CYCLES``; ``M`` and the minimum words change
+only at the end of a scan of the channels, and offers wait for a scan over
+which they held; a lowered minimum words is not guarded; short packets of
+mark-policy channels are discarded as well; ``cfg_ack`` of a disabling write
+waits until the channel's packet has closed. The pool test became limits on
+the exposure, built in parallel, and ``replaced(c)`` is 5 bits.
+
+Synthesis as for the third version (cell area without the SRAMs):
+
+==================  ======================  ======================  ======================
+cells (flops), um2  release 1.1             third version           fourth version
+==================  ======================  ======================  ======================
+partition           16,811 (4,912), 361.6k  18,843 (5,636), 409.4k  18,110 (5,258), 386.7k
+FIFO status         3,987 (471), 56.8k      5,058 (586), 70.1k      5,108 (599), 71.5k
+completion queue    1,834 (912), 54.8k      3,323 (1,619), 97.6k    2,561 (1,218), 73.8k
+==================  ======================  ======================  ======================
+
+The 48-entry queue saved 762 cells, the pool test as limits 1,035 cells over
+the partition (and took the placed setup slack from -0.104 to +0.441 ns),
+and ``replaced(c)`` at 5 bits 131 cells with no loss of rate.
+
+``make check-floorplan`` on the locked outline:
+
+::
+
+  starting utilization 54.1%   [third version 57.4%; release 1.1 50.6%]
+  utilization          pass  58.3% of the core less macros, 61.1% of the rows
+  region south_band    pass  65.0% of 176054 um2 of rows
+  region east_column   pass  62.9% of 329038 um2 of rows
+  region north_band    pass  62.5% of 240533 um2 of rows
+
+Every check of the report passes, the south band exactly at its limit, and
+setup slack after placement is +0.728 ns. The starting utilization is still
+above the requirements' 50%.
+
+``runs/credit-trial/tb_credit_v4.sv`` runs at L = 40 over 17,800 cycles from
+100 cycles after configuration, with a chaining source unless a row says
+pausing. The change's bar of 12.8 Gb/s is 0.847 words per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 20 12
+
+   * - Traffic
+     - Words per cycle
+     - Packets per channel
+     - Queue peak
+   * - 1 channel, minimum 1 byte, 16 / 64 / 1,504 bytes
+     - 0.528 / 0.288 / 0.267
+     - 9,344 / 1,274 / 50
+     - 1
+   * - 1 channel, minimum 16 bytes at 16 bytes, 64 at 64 and 1,504
+     - 0.533 / 1.000 / 1.000
+     - 9,408 / 4,412 / 188
+     - 1
+   * - 1 channel after traffic on 8, minimum 64, at 64 / 1,504 bytes
+     - 1.000 / 0.998
+     -
+     - 3
+   * - 8 channels, minimum 64, 64 / 448 / 1,504 bytes
+     - 0.960 / 0.942 / 0.848
+     - 373-700 / 62-96 / 16-25
+     - 3
+   * - The same, pausing source
+     - 0.868 / 0.935 / 0.839
+     - 401-724 / 59-101 / 14-25
+     - 3
+   * - 8 channels, 16 bytes, minimum 16
+     - 0.819
+     - 510-2,688
+     - 1
+   * - 16 bytes, ``np_ready`` low for the first half, 1 / 8 channels
+     - 0.237 / 0.370
+     - 4,219 / 191-1,188
+     - 47 / 48
+   * - Packets under a 64-byte minimum mixed in: 1 channel 64 bytes, 8
+       channels 64 and 448 bytes, 8 channels 64 bytes pausing
+     - 1.000, 0.959, 0.926, 0.860
+     - all served
+     - 3
+
+No run had an unexpected discard, a lost close or a word beyond the credit,
+every channel was served, and the discards equalled the short packets sent.
+A disabling write in the middle of a packet discarded that packet alone, and
+a model of the counts in the bench matched the block at every check taken
+with the windows out. With a 64-byte minimum one channel keeps one word per
+cycle and eight channels reach 0.848 to 0.960 words per cycle with the
+chaining source, just above the bar at 1,504 bytes, and 0.839 with the
+pausing source there, just below it. With a 1-byte minimum one channel runs
+at 0.27 to 0.53 words per cycle, because 48 words of exposure cannot fit in
+48 entries beside an open packet, so its credits come in bursts.
+
+Found in these runs:
+
+- A ``CALENDAR`` write that stopped listing three channels in TAPER left
+  them without a slot for their hungry word, so they kept their places for
+  good and held channel 0 without credit for 11,000 cycles. Such writes are
+  outside the guarantee, but the third version survived them. The change
+  should let a channel that no slot lists leave TAPER without the word, or
+  state the hazard.
+- At 16 bytes with a 16-byte minimum, one channel was booked for 5,351
+  cycles against 12,063 for another. The cause was not found.
+- ``replaced(c)`` at 5 bits raised 8 channels at 1,504 bytes from 0.802 to
+  0.848 words per cycle, which is not understood either.
+
+Not run on the fourth version: DIP-2 errors, resets, ``CREDIT`` writes under
+traffic, a source beyond its credit, the project's testbench, equivalence,
+timing after placement, the message model. The fifth version's fixes (design
+review, rows 70 to 83) are not in this RTL.
