@@ -475,3 +475,72 @@ Not run on the fourth version: DIP-2 errors, resets, ``CREDIT`` writes under
 traffic, a source beyond its credit, the project's testbench, equivalence,
 timing after placement, the message model. The fifth version's fixes (design
 review, rows 70 to 83) are not in this RTL.
+
+Testbench on the third version
+------------------------------
+
+``runs/credit-trial/bench-v3.diff`` (against commit 2c3a639, ``tb/`` and
+``designs/*.json`` only) brings the project's testbench to the third version,
+written from its text apart from the RTL: ``CREDIT`` 4 and 4 with
+``TURN_CYCLES``, a source that keeps the larger credit after a wrong DIP-2
+(``dip2_faults`` corrupts DIP-2 words on the wire), the model's view of the
+counts and of the words dropped beyond the credit, the run beyond_credit in
+place of pending, probes for at most 64 committed entries and for a close
+that finds the queue full, a workload that fails any channel not served
+within 8 turns, one_chan runs at 16, 48, 64 and 1,518 bytes with every
+channel enabled and one after traffic on 8 channels, and credit_edges with a
+wrong DIP-2, a turn that ends inside a packet with a parked packet, and a
+64-cycle core reset. The sign-off command allows 12 bench runs, so ``+test``
+takes a list of runs.
+
+Each new check was seen to fail once on a bad input, in a scratch copy of the
+bench: the second reading of ``fs_stat`` with one block of slack (29 to 30
+words outside the credit per port), the queue-full probe with its room tied
+to 0, the entry probe with a word left uncounted (65 entries), the drop view
+with the verdict forced to taken, beyond_credit with the rogue channel
+obeying the status, the service check with channel 7 left out of
+``CALENDAR``, the DIP-2 case with one block more kept, and the parked-packet
+order with ``TURN_CYCLES`` 4,095.
+
+On the third version's trial RTL, in the four-state simulator with the
+probes and in Verilator through the sign-off's design and bench checks, 11
+of the 12 run lists passed and errors,beyond_credit failed in both:
+
+::
+
+  BENCH FAIL 113208.4 ns: port 2: 341 words queued and none sent for 6000 cycles
+  P 11005 slot chan 4 state 2 wanted 01 credit_sum 16 window_term 44 exposure_after 64 entries_booked 65 fits 0
+
+Channels 0 to 3 had finished, and their sources kept 4 words each. After
+each ``OFFER_CYCLES`` they tapered, went IDLE and were offered again, and
+every booking reloaded the window, so the exposure stayed at 60 and channel
+4's open packet never got its credit. It happens with the rogue source
+obeying the status too, and the text gives the same answer as the RTL: its
+port bound assumes that the windows run out, which channels offered again and
+again prevent. This is a deadlock of the third version's rules. The fifth
+version's claim for a refused credit is meant to end it, and it is a case
+for the review of that version. The drop checks passed: the rogue lost 257
+to 357 words and no other channel lost anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (third version's trial, simulator)
+     - Value
+   * - ``port_gbps`` / ``port_in_gbps``
+     - 12.466 / 12.933 (Verilator 12.524 / 12.396)
+   * - one_chan at 16, 48, 64 and 1,518 bytes
+     - 15.105 each
+   * - one_chan_64 after traffic on 8 channels
+     - 2.568
+   * - short_stall
+     - 12.371
+   * - Longest wait of a channel in the workload
+     - 9,054 cycles
+
+The 12 run lists take 47 to 51 s in Verilator against the sign-off's budget
+of 40 s (release 1.1's bench takes 24.5 s). Not done: the configuration
+run's exact credit test and the idle run's rotation checks for the
+exposure, a 64-cycle fabric reset in credit_edges, coverage, mutants, gate
+runs and ``make check-probes``. The probes use the trial RTL's signal names.
