@@ -7,7 +7,7 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the fifth version, and it has not been reviewed yet. The findings of the
+the sixth version, and it has not been reviewed yet. The findings of the
 reviews are in the design review, section "Flow control by credits", and the
 trials of the first three versions, built outside main, in the run record
 "Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -89,11 +89,14 @@ credit it was sent under. Words of c that are dropped count as well, since
 they used the source's credit.
 
 The port also keeps ``window``, loaded in the same way at any booking and
-counting down to 0. All replaced credits of the port together bring at most
-``window`` words, one per cycle. The words that the sources of a port may
-still send are therefore at most
+counting down to 0. The words of replaced credits are taken from the counts
+by the edge ``HOLD_CYCLES`` - 3 after their booking at the latest (table
+below), one per cycle, so all of them together bring at most ``window`` - 3
+words. The words that the sources of a port may still send are therefore at
+most
 
-  exposure = sum of credit(c) + the smaller of (sum of replaced(c)) and window
+  exposure = sum of credit(c) + the smaller of (sum of replaced(c)) and
+  (``window`` - 3, and at least 0)
 
 A channel has credit outstanding while ``credit(c)`` or ``replaced(c)`` is
 above 0. Every word of the exposure may start a one-word packet, so the block
@@ -106,11 +109,14 @@ its minimum length in bytes (``CHAN_LEN[c]``, bits [13:0]) divided by 16, or
 delivers short packets. A packet of a discard-policy channel that closes with
 fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
 before, but it frees its one page from the input and takes no queue entry,
-so every descriptor of c stands for at least ``mw(c)`` words. A new value of
-``mw(c)`` takes effect only on an edge on which c has no credit outstanding
-and no packet open, so that no credit is counted with a larger value than
-the one its words are judged by. ``MW`` is the smallest ``mw(c)`` in effect
-over the port's channels.
+so every descriptor of c stands for at least ``mw(c)`` words. ``MW`` is the
+smallest ``mw(c)`` in effect over the channels that are enabled or not
+clean (see Admission states). A new value of ``mw(c)`` that does not lower
+``MW`` takes effect at once. One that lowers ``MW`` takes effect on the first
+edge on which the booked entries, counted with the lower ``MW``, fit the
+queue, and no credit is booked until then, so that no word is ever counted
+with a larger ``MW`` than the one it is judged by (design review, rows 87
+and 88).
 
 A channel with a packet open of j words and w words of credit to come can
 then bring at most (j' + w) / ``MW``, rounded down, + 1 descriptors, the open
@@ -121,7 +127,9 @@ the queue
 
 where J is the sum of j' over the open packets and m the number of channels
 with credit outstanding or a packet open. A word taken from the counts never
-raises this figure, and a close moves one entry from it into the queue.
+raises this figure, and a close at the input moves one entry from it into
+the queue. A disabling close can raise it by one for a cycle, so the pool
+test keeps one entry back for it.
 
 The counts move on these edges:
 
@@ -200,14 +208,12 @@ place under the port bound below, and only a booked channel is given credit.
      - IDLE once the hungry word has been booked and ``window(c)`` is 0
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
-timer counts down to 0. The turn ends when the timer is 0 and an active
-channel waits at the pointer, eligible but not offered because the port bound
-cannot hold it. A channel is active unless it was offered and its source sent
-no word in that place, and it is active again once a word of it arrives or it
-has a packet open. While no active channel waits the turn goes on, so a
-channel that is alone on its port, the only one listed in ``CALENDAR`` or the
-only one whose source sends keeps its place and its rate for good (design
-review, rows 50 and 77). A source that starts each packet on
+timer counts down to 0. The turn ends when the timer is 0 and a channel waits
+at the pointer, eligible but not offered because the port bound cannot hold
+it. While no channel waits the turn goes on, so a channel that is alone on
+its port, the only one listed in ``CALENDAR`` or the only one whose source
+sends keeps its place and its rate for good (design review, rows 50, 77 and
+84). A source that starts each packet on
 the leftover of its last credit cannot keep a place past its turn either
 (row 52).
 
@@ -220,30 +226,37 @@ packet. A channel has at most one packet open, since an SOP
 inside an open packet closes it. The last packet is given credit one booking
 at a time: the slot reads starving when the pool test passes and either
 ``credit(c)`` and ``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the
-last packet has closed, or at once if none was open, the channel's next slot
-whose pool test passes reads hungry, and every later slot satisfied. The
-channel goes to IDLE on the first edge after that booking on which
-``window(c)`` is 0, when the hungry word has reached the source. A packet that
+last packet has closed, or at once if none was open, the channel reads hungry
+in its first slot whose pool test passes in each of two passes, and
+satisfied in every other slot. The channel goes to IDLE on the first edge
+after the second hungry booking on which ``window(c)`` is 0, when both hungry
+words have reached the source. Two passes keep a wrong DIP-2 on one of them
+from leaving the source more than ``MAXBURST2`` (design review, row 85). A
+channel that no slot of ``CALENDAR`` lists cannot be sent the words, and goes
+to IDLE once its window is 0; ``CALENDAR`` writes are outside the guarantee,
+and its source may keep up to ``MAXBURST1``. A packet that
 the source opens in TAPER after the last packet gets no credit of its own. If
 it is still open when the channel goes to IDLE, it is parked.
 
 What a channel leaves behind. When the last packet closes, the source holds
 at most ``2 x MAXBURST1`` words of credit: one credit of the last booking and
 at most one that it replaced, since a booking for the last packet follows
-either a count of 0 or a window that has run out. The hungry word then sets
+either a count of 0 or a window that has run out. Each hungry word then sets
 its credit to ``MAXBURST2``. The words that it sends after the last packet's
-close are therefore at most ``W`` = 2 x ``MAXBURST1`` + ``MAXBURST2``, and
-once its channel is IDLE it holds at most ``MAXBURST2``. A parked packet,
+close are therefore at most ``W`` = 2 x ``MAXBURST1`` + 2 x ``MAXBURST2``,
+and once its channel is IDLE it holds at most ``MAXBURST2``. A parked packet,
 opened with some of those words, holds at most ``W`` / 4 pages, rounded up.
 An IDLE channel that may still hold credit or has a packet open is called
 dirty: ``credit(c)`` or ``replaced(c)`` is above 0, or a packet is open. An
 IDLE channel becomes dirty only by leaving a place, and clean again once its
 counts are 0 and no packet is open.
 
-A line error on the pass that carries the hungry word can leave the source
+Line errors on both passes that carry the hungry words can leave the source
 its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
 are then dropped, and that channel alone loses packets, which are counted
-(section Guarantee, Outside the guarantee).
+(section Guarantee, Outside the guarantee). A source that drops a pass with
+a wrong DIP-2 whole may also be left with no credit at all, and its channel,
+inactive, is then not offered again until software disables and enables it.
 
 Bookings. The queue entries above cover every open packet's descriptor,
 parked packets included. In every cycle the
@@ -274,8 +287,11 @@ Claims. A booking that tops up a credit asks for little, and one for a
 channel whose count is 0 asks for the whole credit, so streaming channels
 could take every freed page before a channel that waits for its first or
 last credit. The first booked channel whose booking fails the pool test
-therefore holds a claim for its rise, and until it is booked the pool test of
-every other channel counts that rise as booked.
+therefore holds a claim for its rise, recomputed on every edge as the rise
+that its booking would make then, and until it is booked the pool test of
+every other channel counts that rise as booked. The test compares signed
+figures, so a booking that asks for nothing still fails while the pool is
+short of the claim (design review, row 89).
 
 Port bound. Once the NP core has read every stored packet and the windows
 have run out, a booked channel holds at most an open packet of ``M`` pages
@@ -315,7 +331,13 @@ Settings outside this range lose no packet, but a channel can then wait for
 good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
-is IDLE, enabled and listed in at least one slot of ``CALENDAR``. The pointer
+is IDLE, enabled, listed in at least one slot of ``CALENDAR`` and active. A
+channel is active unless it was offered and its source sent no word in that
+place. It is active again once a word of it arrives: its source keeps the
+``MAXBURST2`` of TAPER's hungry words, which it can send as soon as it has
+traffic, so a quiet channel is not offered again and again, and its
+bookings do not keep the windows running (run record "Credit bookkeeping
+trial", section Testbench on the third version). The pointer
 stops on the first eligible channel it reaches and stays there until that
 channel is offered or stops being eligible. While no channel is eligible the
 pointer stays where it is. The channel is offered when the queue holds fewer
@@ -479,10 +501,11 @@ out. We chose the reset values as follows.
   channels' credits share the queue with (design review, row 55).
 - The queue holds 48 entries, and 2 x ``CHANNELS`` + 8 above 20 channels
   (section Admission states, Settings). One channel streaming at a 40-cycle
-  loop books 48 words of exposure, which costs (48 + 3) / 4 + 1 = 13 entries
-  when ``MW`` is 4 (every channel's minimum length at least 64 bytes) and 49
-  when it is 1. With a shorter minimum one channel therefore falls below one
-  word per cycle, and the bench gives the figure.
+  loop books 45 words of exposure, which costs (45 + 3) / 4 + 1 = 13 entries
+  when ``MW`` is 4 (every enabled channel's minimum length at least 64
+  bytes) and 46 when it is 1. With a shorter minimum one channel keeps one
+  word per cycle only while at most 2 descriptors are stored, and the bench
+  gives the figure.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
   5 x 4 + 4 = 108 pages, and (3 x 4 + 5 x 1 + 4) + 8 = 29 entries when
@@ -530,24 +553,34 @@ the reset values; the rates that the bench measures are given with its runs.
      - Result
    * - One channel listed in every slot, packets of at least 64 bytes and
        every enabled channel's minimum length 64 bytes, ``np_ready`` high
-     - One word per cycle. The exposure is at most 48 words (``MAXBURST1``
-       + ``HOLD_CYCLES``), which leaves 80 pages, and 13 entries with the
-       open packet's, which leave 35 for stored packets
+     - One word per cycle. The exposure is at most 45 words (``MAXBURST1``
+       + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
+       the open packet's, which leave 35 for stored packets
    * - The same with a minimum length below 64 bytes on an enabled channel
-     - The exposure's 48 entries and the open packet's fill the queue, so
-       the credits stop short of the loop whenever a descriptor is stored,
-       and the channel runs below one word per cycle
+     - The exposure's 45 entries and the open packet's leave 2 for stored
+       descriptors. Once more are stored the channel's credits fall short
+       of the loop, and since each booking moves a stale count into
+       ``replaced(c)``, it can settle far below one word per cycle (0.19 in
+       the fifth version's review model, without the window's 3 cycles;
+       design review, row 86)
    * - The same after traffic on 8 channels whose sources keep their last
        credits
      - The seven dirty channels count at most 7 words, which costs 14
        entries at most with their parked packets at ``MW`` 1
    * - Several channels, maximum 1,518 bytes
-     - Three booked channels. A channel listed n times in a pass of ``SLOTS
-       + 2`` cycles is given at most n credits in it, so three booked
-       channels listed twice each get at most 3 x 2 x 4 = 24 words per
-       18-cycle pass, and two, while the third tapers, 16 (0.89 words per
-       cycle). With the reset ``CALENDAR``, which lists each of 16 channels
-       once, three booked channels get at most 12 words per pass (0.67)
+     - At most three booked channels, and only two with 16 channels used
+       once, since each is then dirty. A channel listed n times in a pass
+       of ``SLOTS + 2`` cycles is given at most n credits in it, so three
+       booked channels listed twice each get at most 3 x 2 x 4 = 24 words
+       per 18-cycle pass, and two, while the third tapers, 16 (0.89 words
+       per cycle). With the reset ``CALENDAR``, which lists each of 16
+       channels once, three get at most 12 words per pass (0.67) and two 8
+       (0.44). These are bounds: a place tapers for 700 to 1,300 cycles
+       after each turn of 2,048, and while three channels stream their
+       open packets, the exposure and the packet being read can need more
+       than the 128 pages, so credits stall (design review, row 90).
+       Channels that carry no traffic should stay disabled, so that they
+       are never offered and stay clean
    * - Stored descriptors while channels stream
      - Credits stop until the reader has taken descriptors, because words
        in flight may start packets. Short packets behind a long one cost
@@ -556,8 +589,9 @@ the reset values; the rates that the bench measures are given with its runs.
      - The queue fills until the bookings reach 48 entries, then every slot
        reads satisfied, with no drop
 
-A shorter loop allows a smaller ``HOLD_CYCLES``, which leaves more pages and
-entries for stored packets.
+The rows are worked from the rules as bounds, and the bench gives the
+measured rates. A shorter loop allows a smaller ``HOLD_CYCLES``, which
+leaves more pages and entries for stored packets.
 
 
 Register changes
@@ -695,12 +729,11 @@ has dropped its credit while ``fs_stat`` held 2'b11 for a pass. The enable
 bits of ``CHAN_CTRL`` reset to 0 (release 1.1: 1), so that no credit is given
 before software has set ``CREDIT`` to the PHY's values (design review, row
 75). Words sent under a credit from before the reset could still arrive for
-up to the loop after it, so a core reset must last at least ``HOLD_CYCLES``
-+ ``SLOTS`` + 2 cycles of the values in force before it, which is 62 at the
-reset values (design review, row 57). The specification's minimum becomes 64
-cycles, and longer loops need longer resets. Such a word that arrives
-anyway, after a shorter reset, finds its channel without credit and is
-dropped.
+up to the loop after it, so the specification's minimum core reset becomes
+``HOLD_CYCLES`` + ``SLOTS`` + 2 cycles of the values in force before it, 62
+at the reset values (design review, rows 57 and 92). Such a word that
+arrives anyway, after a shorter reset, finds its channel without credit and
+is dropped.
 
 Verification
 ------------
@@ -767,10 +800,14 @@ What keeps the change from landing
   locked outline. It books queue entries by the shortest packet that can
   take one, so the queue holds 48 entries in place of 64, lets a channel
   keep only ``MAXBURST2`` (1 at reset) after it gives its place back, and
-  counts each code's own credit. Its review (design review, rows 70 to 83)
-  found seven serious faults, and this text carries the fixes of all rows
-  but 78, whose rates the bench is to measure. The text as it stands has not
-  been reviewed, and neither the message model nor the bench has run on it.
+  counts each code's own credit. Its trial (section Fourth version of that
+  record) fits the floorplan regions at 54.1% starting utilization and,
+  with a 64-byte minimum, keeps one channel at one word per cycle and eight
+  at 0.848 to 0.960. The reviews of the fourth and fifth versions (design
+  review, rows 70 to 92) found seven and then two serious faults. This sixth
+  version carries their fixes, except rows 78 and 90, whose rates the bench
+  is to measure. It has not been reviewed, and neither the message model nor
+  the bench has run on it.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue, channels enabled as they are now after reset, and
   partitions at 50% starting utilization. Release 1.1 already has 32 entries

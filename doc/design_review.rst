@@ -831,3 +831,87 @@ the bench check it.
        risk for the RTL, and the two discards in one cycle are open for the
        RTL's statistics events
      - None needed
+
+The fifth version was reviewed in the same way, with a small cycle model of
+one channel written for the review and kept outside the project. The fixes
+are in the change's sixth version, which has not been reviewed, and every
+row stays open until the model and the bench check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 84
+     - A turn ended only when an active channel waited, but the pointer
+       stopped on any eligible channel: with three 1,518-byte channels
+       streaming and the pointer at an inactive one, their turns never
+       ended and a parked packet further on never got credit
+     - Serious
+     - An inactive channel is not eligible: it is offered again once a
+       word of it arrives, which the ``MAXBURST2`` left by TAPER lets its
+       source send. This also ends the churn of quiet channels offered
+       again and again that deadlocked the third version's bench
+     - Message model with two places, one streamer, one inactive and one
+       parked channel; the bench's beyond_credit list
+   * - 85
+     - A wrong DIP-2 on the one pass that carried the hungry word let a
+       source that keeps the model lose a packet
+     - Serious
+     - Hungry words in two passes; only errors on both are outside the
+       guarantee
+     - Bench run credit_edges with that DIP-2 error, expecting no discard
+   * - 86
+     - One entry short of the loop, a channel settled at about 0.19 words
+       per cycle in the review's model, because every booking moves a stale
+       count into ``replaced(c)`` and reloads the window
+     - Moderate
+     - The window term is ``window`` - 3, so one channel needs 46 entries
+       at ``MW`` 1; below that the rate is left to the bench to measure
+     - Bench run one_chan_64 at 1-byte minimums and with entries held by
+       others
+   * - 87
+     - ``MW`` read two ways (every channel or every enabled one), and
+       lowering an idle channel's minimum raised the booked entries from
+       13 to 49 without a test
+     - Moderate
+     - ``MW`` over channels enabled or not clean, and a lowering applied
+       only when the entries counted with it fit
+     - Bench run short_packets with the lowering on an idle channel
+   * - 88
+     - A channel in use is never clean, so a new minimum or policy never
+       took effect
+     - Moderate
+     - A raise applies at once, a lowering when its entries fit
+     - Bench run short_packets, from ``cfg_ack`` to the first short packet
+       delivered
+   * - 89
+     - The claim's size and the test of an ask of 0 against a short pool
+       were not defined
+     - Moderate
+     - The claim is the rise recomputed on every edge, and the test is
+       signed
+     - Cycle model or bench with two streamers and a claimant
+   * - 90
+     - The traffic table's rates leave out stalls for pages while three
+       channels stream, the taper's share, and channels made dirty by a
+       first offer
+     - Moderate
+     - Open: the rows are stated as bounds with these costs, unused
+       channels should stay disabled, and the bench is to measure
+     - Bench run workload with a count of stall cycles
+   * - 91
+     - A disabling close could raise the booked entries by one, and its
+       order against an input close was not given
+     - Minor
+     - The pool test keeps one entry back for it
+     - Bench run config with a disabling write in the cycle of an EOP
+   * - 92
+     - The minimum core reset was given by two rules
+     - Minor
+     - One formula, ``HOLD_CYCLES`` + ``SLOTS`` + 2 of the values in force
+     - Bench run reset_random at that length
