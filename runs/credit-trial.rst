@@ -544,3 +544,117 @@ of 40 s (release 1.1's bench takes 24.5 s). Not done: the configuration
 run's exact credit test and the idle run's rotation checks for the
 exposure, a 64-cycle fabric reset in credit_edges, coverage, mutants, gate
 runs and ``make check-probes``. The probes use the trial RTL's signal names.
+
+Fifth version
+-------------
+
+``runs/credit-trial/rtl-v5.diff`` (against commit 2c3a639, the fourth
+version included) follows the change's fifth version as committed in
+d589c32: per-channel minimum words, one entry count (exposure + J) / ``MW`` +
+m for the pool and the port bound, disabled channels in the bound, enables
+reset to 0, the claim for a refused credit, turns ended only by active
+channels, two descriptors a cycle into the queue. It departs from the text
+in these points: a channel that no slot lists leaves TAPER without its
+hungry word once its window is out (the fourth trial's ``CALENDAR``
+deadlock); the pool test takes the queue, m and J one edge late with the
+last booking added; the claim loads one edge late and claims its rise over
+``MW`` rounded up, plus one; the offer uses a registered bound test; a
+disabled channel's minimum words is 4 and short packets are judged by
+``mw(c)`` whatever the policy; a short disabling close waits for a cycle
+without an input drop; the 6-bit queue counts limit ``CHANNELS`` to 27.
+
+==================  ======================  ======================  ======================
+cells (flops), um2  release 1.1             fourth version          fifth version
+==================  ======================  ======================  ======================
+partition           16,811 (4,912), 361.6k  18,110 (5,258), 386.7k  19,159 (5,409), 402.8k
+FIFO status         3,987 (471), 56.8k      5,108 (599), 71.5k      6,089 (727), 85.6k
+completion queue    1,834 (912), 54.8k      2,561 (1,218), 73.8k    2,719 (1,218), 75.4k
+==================  ======================  ======================  ======================
+
+::
+
+  starting utilization 56.3%   [fourth 54.1%; release 1.1 50.6%]
+  utilization          pass  60.4% of the core less macros, 63.3% of the rows
+  region south_band    FAIL  66.6% of 179231 um2 of rows
+  region east_column   FAIL  65.7% of 329038 um2 of rows
+  region north_band    pass  64.9% of 237356 um2 of rows
+
+The fifth version costs 1,049 cells more than the fourth, most of them in
+the FIFO status, fails two floorplan regions again, and its setup slack
+after placement is +0.048 ns. The queue's second write port costs 158 cells.
+
+``runs/credit-trial/tb_credit_v5.sv``, L = 40, ``CREDIT`` 4 and 1, chaining
+source unless stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 18 10
+
+   * - Traffic
+     - Words per cycle
+     - Packets per channel
+     - Queue peak
+   * - 1 channel, minimum 1 byte, 16 / 64 / 1,504 bytes
+     - 0.259 / 0.259 / 0.213
+     - 4,584 / 1,147 / 40
+     - 1
+   * - 1 channel, minimum 64, 64 / 1,504 bytes
+     - 1.000 / 1.000
+     - 4,424 / 188
+     - 1
+   * - 1 channel after 8, minimum 64, 64 / 1,504 bytes
+     - 1.000 / 1.000
+     - 2,659 / 106
+     - 2
+   * - 8 channels, minimum 64, 64 / 448 / 1,504 bytes
+     - 0.963 / 0.936 / 0.788
+     - 443-728 / 62-98 / 14-25
+     - 3
+   * - The same, pausing source
+     - 0.879 / 0.923 / 0.773
+     - 376-704 / 57-101 / 13-22
+     - 3
+   * - 16 bytes, ``np_ready`` low for the first half, 1 / 8 channels
+     - 0.118 / 0.335
+     - 2,094 / 676-858
+     - 46 / 47
+   * - Mixed: short packets, one mark-policy channel, a minimum lowered
+       and a channel disabled during traffic, 64 / 448 bytes
+     - 0.663 / 0.661
+     - 324-386 / 40-67
+     - 2 / 4
+   * - 8 of 16 channels, reset against doubled ``CALENDAR``, 1,504 / 64
+       bytes
+     - 0.601 against 0.811 / 0.682 against 0.964
+     - 11-28 / 311-862
+     - 3
+   * - 1 active channel, 15 quiet ones listed, 16 / 64 / 1,504 bytes
+     - 0.177 / 0.217 / 0.185
+     - 3,113 / 957 / 34
+     - 1
+
+No close was lost, no word went beyond its credit and every channel was
+served. A ``CALENDAR`` rewrite during traffic ran at 1.000 words per cycle,
+and a disabling close beside an input close lost nothing. Found:
+
+- A lowered minimum never took effect, because channel 2 always held credit
+  or a parked packet, so its packets of 1 to 3 words were discarded although
+  the new minimum allowed them: a loss of good packets under the fifth
+  version's rule, which the sixth version changes (design review, row 88).
+- One channel with a 1-byte minimum fell to 0.26 words per cycle (fourth
+  trial 0.53), because m counts a channel with credit and no packet open,
+  which at ``MW`` 1 needs no entry.
+- A mark-policy channel sets ``MW`` to 1 for the port, and eight channels
+  at 64 bytes fell from 0.963 to 0.663.
+- Eight channels at 1,504 bytes fell below the bar (0.788 and 0.773); the
+  cause was not isolated.
+- The reset ``CALENDAR`` gives a channel one slot in 18 cycles, 0.222 words
+  per cycle at most.
+- The bench's probe of booked plus queued entries read up to 2 over 48 at
+  ``MW`` 1, because it reads m and J a cycle early; the queue peaked at 47.
+- Repeated disabling writes were not checked: the bench's mode for them
+  stalled after the first write.
+
+Not run on the fifth version: DIP-2 errors, resets, ``CREDIT`` writes under
+traffic, sources beyond their credit, ``CHANNELS`` 24, the project's
+testbench, equivalence and the message model.

@@ -79,3 +79,4 @@ top-views-trial,2026-12-26,s4rx,final (layout flow),+0.496,0.000,+0.072,0,0,,run
 credit-trial-v3,2026-12-26,s4rx_port,placement (floorplan check),,,,,,,runs/credit-trial/rtl-v3.diff on 2c3a639,"third version of flow control by credits, outside main: 18,843 cells (16,811 in release 1.1; queue 3,323, FIFO status 5,058), starting utilization 57.4%, three regions over 65%; scratch bench: no loss, 1.000 words/cycle on one chaining channel, 0.756-0.901 on eight, 0.17-0.56 for one channel after eight"
 credit-trial-v4,2026-12-26,s4rx_port,placement (floorplan check),,,,,,386700,runs/credit-trial/rtl-v4.diff on 2c3a639,"fourth version of flow control by credits, outside main: 18,110 cells (queue 2,561 at 48 entries), starting utilization 54.1%, every floorplan region within 65% (south band at 65.0%); scratch bench: no loss, minimum 64 bytes: one channel 1.000 words/cycle, eight 0.848-0.960; minimum 1 byte: one channel 0.27-0.53"
 credit-bench-v3,2026-12-26,s4rx_port,bench (trial RTL),,,,,,,runs/credit-trial/bench-v3.diff with rtl-v3.diff on 2c3a639,"project testbench for the third credit version: 11 of 12 run lists pass; errors,beyond_credit fails on a deadlock of the rules (re-offered idle channels keep the window loaded, a channel with an open packet never gets credit); workload port_gbps 12.466, one_chan 15.105, one_chan_64 after traffic 2.568, short_stall 12.371"
+credit-trial-v5,2026-12-26,s4rx_port,placement (floorplan check),,,,,,402800,runs/credit-trial/rtl-v5.diff on 2c3a639,"fifth version of flow control by credits, outside main: 19,159 cells, starting utilization 56.3%, south band 66.6% and east column 65.7% over the 65% limit; scratch bench: no lost close, but a lowered minimum never took effect (good short packets discarded); minimum 64: one channel 1.000, eight 0.788-0.963; minimum 1: one channel 0.26"
