@@ -126,7 +126,11 @@ the queue
   entries = (exposure + J) / ``MW``, rounded down, + m
 
 where J is the sum of j' over the open packets and m the number of channels
-with credit outstanding or a packet open. A word taken from the counts never
+with credit outstanding or a packet open. At ``MW`` 1 every word of credit
+already counts as a descriptor, so m counts only the channels with a packet
+open (run record "Credit bookkeeping trial", section Fifth version). One
+mark-policy channel, or one with a minimum below 64 bytes, sets ``MW`` to 1
+for the whole port, and the rate of every channel falls with it. A word taken from the counts never
 raises this figure, and a close at the input moves one entry from it into
 the queue. A disabling close can raise it by one for a cycle, so the pool
 test keeps one entry back for it.
@@ -804,10 +808,15 @@ What keeps the change from landing
   record) fits the floorplan regions at 54.1% starting utilization and,
   with a 64-byte minimum, keeps one channel at one word per cycle and eight
   at 0.848 to 0.960. The reviews of the fourth and fifth versions (design
-  review, rows 70 to 92) found seven and then two serious faults. This sixth
-  version carries their fixes, except rows 78 and 90, whose rates the bench
-  is to measure. It has not been reviewed, and neither the message model nor
-  the bench has run on it.
+  review, rows 70 to 92) found seven and then two serious faults. The fifth
+  version's trial cost 1,049 cells more than the fourth, started at 56.3%
+  with two regions over their limit, and ran slower (eight channels of
+  1,504 bytes at 0.788), and its rule for a lowered minimum discarded good
+  packets. This sixth version carries the fixes of both reviews and of that
+  trial, except rows 78 and 90, whose rates the bench is to measure. It has
+  not been built or reviewed, and the message model has not run on it. The
+  cells that the fifth version added (claims, per-channel minimum words, a
+  second queue write port) have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue, channels enabled as they are now after reset, and
   partitions at 50% starting utilization. Release 1.1 already has 32 entries
