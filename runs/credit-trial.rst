@@ -658,3 +658,87 @@ and a disabling close beside an input close lost nothing. Found:
 Not run on the fifth version: DIP-2 errors, resets, ``CREDIT`` writes under
 traffic, sources beyond their credit, ``CHANNELS`` 24, the project's
 testbench, equivalence and the message model.
+
+Testbench on the fifth version
+------------------------------
+
+``runs/credit-trial/bench-v5.diff`` (against commit 2c3a639, built on the
+third version's bench) brings the testbench to the fifth version: ``CREDIT``
+4 and 1 with each code booked at its own credit, enables reset to 0 (after
+every reset the bench checks two passes for no credit, writes ``CREDIT`` from
+the source's values and then enables channels), per-channel minimum words
+with short packets of mark-policy channels delivered, a run that fails when a
+compliant source loses a packet while the bench's count could not say
+whether its word was taken, probes of booked plus queued entries at most 48
+and of a full queue at an input or disabling close, short_packets rewritten,
+one_chan_64 and one_chan_1518 at 64-byte minimums judged at one word per
+cycle, four runs at 1-byte minimums for figures only, the workload at a
+64-byte minimum with the chaining source, one_chan after the workload, and a
+disabling write during back-to-back EOPs. There are still 12 run lists.
+
+Every new check was seen to fail once on a bad input: an RTL that credits
+before the channels are enabled (the fourth trial's), edited copies of the
+fifth RTL (one that never leaves TAPER's hungry state, one without short
+frees, one without the hungry word, one whose OPEN obeys ``HIGH``), and bench
+copies that book hungry words at ``MAXBURST1``, skip the ``CREDIT`` write
+after a reset, or apply a new minimum at once. Three reworked checks were not
+seen to fail: the calendar check, the place-length check and the disabled
+channel's single hungry word.
+
+On the fifth trial RTL, in Verilator through the sign-off's design and bench
+checks 11 of 12 lists passed (credit_edges failed), in the four-state
+simulator 10 (credit_edges and errors,beyond_credit failed), and with the
+probes 7 (backpressure, config and short_packets also failed). The causes,
+all in the trial RTL, which was not changed:
+
+- Its port bound was broken: channel 2 was offered while channel 1 was
+  booked with 138 pages counted against 128, because the registered test
+  was taken before channel 1's booking counted.
+- In beyond_credit a word that the block dropped still took the credit
+  booked on the same edge, so the rogue channel's next word, inside its
+  count, was dropped as well. Only the rogue channel lost anything.
+- Booked plus queued entries reached 49 for 1 to 17 cycles, because a
+  booking in the cycle of a close is tested with the queue count of the edge
+  before. No close found the queue full.
+
+The third version's failing case (finished channels that keep their credit,
+offered again and again, while another channel has a packet open) now
+passes. The minimum lowered in short_packets never took effect on 2 of the 4
+ports, as the fifth trial also found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - Figure
+     - Fifth, four-state
+     - Fifth, Verilator
+     - Fourth
+   * - ``port_gbps`` / ``port_in_gbps``
+     - 13.378 / 12.589
+     - 14.565 / 14.613
+     - 12.000 / 13.477
+   * - one_chan_64, one_chan_1518 (64-byte minimum)
+     - 15.105
+     - 15.105
+     - 15.105
+   * - one_chan at 16 / 48 / 64 / 1,518 bytes, 1-byte minimum
+     - 3.913 / 3.895 / 3.896 / 3.879
+     - the same
+     - 7.841 / 6.570 / 4.189 / 2.807
+   * - one_chan_64 / one_chan_1518 after the workload
+     - 15.105 / 3.322
+     - 15.105 / 3.322
+     - 15.105 / 2.292
+   * - short_stall
+     - 11.264
+     - 11.264
+     - not measured
+
+The 1,518-byte rate after the workload is the cap of the reset ``CALENDAR``
+(4 words a pass). The longest wait of a channel in the workload was 4,973
+cycles. The 12 lists took 32.9 s of the sign-off's 40 s budget on an idle
+machine (about 37 s if credit_edges ran to its end) and 49 s with other
+simulations sharing it. Not run: design review rows 71, 73, 76 and 78, a
+direct check of the claim, coverage, mutants, gate-level runs and ``make
+check-probes``.
