@@ -98,5 +98,75 @@ aims of the flow were set on the old views. Not run: sign-off, flat timing
 and the own checks on this layout.
 
 Main keeps the views from the layout's own extraction and the flow as it was.
-The next try is to set the clock aims from the new views and read why the
-tree grew before taking the flow diff.
+
+Second try: nested clock gates
+------------------------------
+
+The first try was rebuilt from committed files on a new machine (main at
+4332fb2 with ``runs/top-views-trial/flow.diff``) and gave the same layout and
+the same 0.726 ns. Read from the routed tree, the whole tree sat about 0.5 ns
+later than release 1.1's (partition pins at 1.29 to 1.37 ns against 0.87 to
+0.92 at the tree step), and the top's own registers spread 0.414 ns once
+routed against 0.289. The latest of them were the byte RAM's capture
+registers, behind ``u_stats.u_byte_capture_gate``, a clock gate below the
+statistics root gate. The tree builder takes such a gate as one sink and does
+not count the tree behind it, so it hung the gate at the depth of the other
+registers, and its own two levels and the gate's delay came on top (routed
+3.062 ns against 2.563 for the earliest register of the same root gate, in a
+run with strong tree buffers only). Restricting the tree to ``sg13g2_buf_4``
+to ``sg13g2_buf_16`` made it shallower but spread the top's registers more
+(0.499 ns, skew over both levels 0.713), so it was not kept.
+
+The fix, in the tree step after the RAM pins, moves the clock pin of every
+nested gate whose registers' mean is more than 0.10 ns after the top's
+register mean up to two levels nearer its root gate, at the level that
+brings that mean nearest the top's (``runs/top-views-trial/flow-nested-gates.diff``,
+which holds the first try's changes as well). It moved
+``u_stats.u_count_capture_gate`` (3.161 to 3.061 ns against 3.025). The
+whole sign-off of both levels then ran on this layout (``make signoff
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``, 28 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Second try
+   * - s4rx_port
+     - SIGNOFF PASS
+     - SIGNOFF PASS (same layout)
+   * - s4rx: setup / hold (sign-off)
+     - +1.076 / +0.028 ns
+     - +0.852 / +0.033 ns
+   * - s4rx verdict
+     - SIGNOFF PASS
+     - every check passed but record (cell area, setup and wire length
+       moved from the recorded figures)
+   * - Skew over both levels / insertion (own check)
+     - 0.524 / 2.657 ns
+     - 0.640 / 3.369 ns
+   * - Flat timing, func slow setup / hold
+     - +0.955 / +0.187 ns
+     - +0.851 / +0.009 ns
+   * - Flat timing, fast hold (func and shift)
+     - +0.028 ns
+     - -0.017 ns, one scan-data pin (``u_stats.g_port[2].u_fifo.g_entry[2].data[21]``)
+   * - IR sum, scan, reset, probes, rules, idle power
+     - pass
+     - pass (IR 0.383%, idle 10.4%)
+
+With views that agree with sign-off, the top's clock balance holds the skew
+limit again, but the flat hold check fails by 0.017 ns on one scan-data pin,
+so this layout is not a candidate either. Reading the routed logs showed why
+the margin that the flow sets for such paths did not act: the routed hold
+repair (``ROUTED_HOLD_MARGIN`` 0.14 ns) undid both of its rounds, in this run
+and in release 1.1's flow rebuilt on the same machine ("what it won weighs
+less than what it lost in total slack, hold or limits"), so release 1.1's
+flat hold of +0.028 ns does not come from that repair either. A third run
+raised the tree step's hold margin from 0.10 to 0.15 ns: 1,191 hold buffers
+against 375, hold +0.134 ns and skew 0.531 ns in the layout's own report, but
+setup fell to +0.046 ns on the scan-enable paths of ``u_ahb.hrdata``, so it was
+not signed off. The fix still to be made is a routed ECO stage for the few
+scan-data pins that sign-off's fast corner reads below the layout's
+extraction, or a routed repair whose rounds are kept.
