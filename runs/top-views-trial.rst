@@ -167,6 +167,9 @@ flat hold of +0.028 ns does not come from that repair either. A third run
 raised the tree step's hold margin from 0.10 to 0.15 ns: 1,191 hold buffers
 against 375, hold +0.134 ns and skew 0.531 ns in the layout's own report, but
 setup fell to +0.046 ns on the scan-enable paths of ``u_ahb.hrdata``, so it was
-not signed off. The fix still to be made is a routed ECO stage for the few
+not signed off. A fourth run let the routed repair keep a round for any
+gain (``-all_gains`` in the tools hook): both rounds were undone again, with
+the layout's worst hold unchanged at +0.031 ns. The fix still to be made is a
+routed ECO stage for the few
 scan-data pins that sign-off's fast corner reads below the layout's
 extraction, or a routed repair whose rounds are kept.
