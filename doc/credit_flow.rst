@@ -7,7 +7,8 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the sixth version, and it has not been reviewed yet. The findings of the
+the sixth version. Its review found three more serious faults, which are
+open (design review, rows 93 to 99). The findings of the
 reviews are in the design review, section "Flow control by credits", and the
 trials of the first three versions, built outside main, in the run record
 "Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -813,8 +814,12 @@ What keeps the change from landing
   with two regions over their limit, and ran slower (eight channels of
   1,504 bytes at 0.788), and its rule for a lowered minimum discarded good
   packets. This sixth version carries the fixes of both reviews and of that
-  trial, except rows 78 and 90, whose rates the bench is to measure. It has
-  not been built or reviewed, and the message model has not run on it. The
+  trial, except rows 78 and 90, whose rates the bench is to measure. Its
+  review by hand (rows 93 to 99) found three serious faults, all open: a
+  lowered ``MW`` that can stop every booking, two rules for when a new
+  minimum takes effect, and an inactive channel whose source has no word
+  left to ring with. It has not been built, and the message model has not
+  run on it. The
   cells that the fifth version added (claims, per-channel minimum words, a
   second queue write port) have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry
