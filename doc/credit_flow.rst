@@ -8,10 +8,10 @@ nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
 the sixth version. Its review found three more serious faults, which are
-open (design review, rows 93 to 99). The findings of the
-reviews are in the design review, section "Flow control by credits", and the
-trials of the first three versions, built outside main, in the run record
-"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
+open (design review, rows 93 to 99). The findings of the reviews are in the
+design review, section "Flow control by credits", and the trials of the
+first five versions, built outside main, in the run record "Credit
+bookkeeping trial". Main's RTL, testbench and sign-off still follow
 release 1.1 until the change lands, and the last section says what keeps it
 from landing.
 
