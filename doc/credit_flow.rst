@@ -7,8 +7,8 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the sixth version. Its review found three more serious faults, which are
-open (design review, rows 93 to 99). The findings of the reviews are in the
+the seventh version, which answers the sixth version's review (design
+review, rows 93 to 99) and has not been reviewed yet. The findings of the reviews are in the
 design review, section "Flow control by credits", and the trials of the
 first five versions, built outside main, in the run record "Credit
 bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -89,8 +89,10 @@ reaches 0. Each word of c takes one from ``replaced(c)`` while that is above
 credit it was sent under. Words of c that are dropped count as well, since
 they used the source's credit.
 
-The port also keeps ``window``, loaded in the same way at any booking and
-counting down to 0. The words of replaced credits are taken from the counts
+The port also keeps ``window``, loaded in the same way at a booking that
+adds a count above 0 to ``replaced(c)``, and counting down to 0. A booking
+that replaces nothing adds no word that the window has to cover, so it does
+not reload it (design review, row 96). The words of replaced credits are taken from the counts
 by the edge ``HOLD_CYCLES`` - 3 after their booking at the latest (table
 below), one per cycle, so all of them together bring at most ``window`` - 3
 words. The words that the sources of a port may still send are therefore at
@@ -112,12 +114,19 @@ fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
 before, but it frees its one page from the input and takes no queue entry,
 so every descriptor of c stands for at least ``mw(c)`` words. ``MW`` is the
 smallest ``mw(c)`` in effect over the channels that are enabled or not
-clean (see Admission states). A new value of ``mw(c)`` that does not lower
-``MW`` takes effect at once. One that lowers ``MW`` takes effect on the first
-edge on which the booked entries, counted with the lower ``MW``, fit the
-queue, and no credit is booked until then, so that no word is ever counted
-with a larger ``MW`` than the one it is judged by (design review, rows 87
-and 88).
+clean (see Admission states). A written minimum length or policy changes
+``mw(c)`` by one rule, under which judging and counting change on the same
+edge (design review, rows 87, 88, 93 and 94):
+
+- The new value takes effect on an edge on which c has no packet open, so
+  that each packet is judged by one value. Between two packets of a source
+  that sends them back to back there is such an edge.
+- A value that does not lower ``MW`` takes effect on the first such edge.
+- A value that lowers ``MW`` waits, in addition, for an edge on which the
+  booked entries counted with the lower ``MW`` fit the queue. Until then c
+  gets no offer and no credit, the other channels are still booked at the
+  old ``MW``, no other channel is offered, and every turn ends as if a
+  channel waited, so that the places drain and the entries fall.
 
 A channel with a packet open of j words and w words of credit to come can
 then bring at most (j' + w) / ``MW``, rounded down, + 1 descriptors, the open
@@ -132,9 +141,11 @@ already counts as a descriptor, so m counts only the channels with a packet
 open (run record "Credit bookkeeping trial", section Fifth version). One
 mark-policy channel, or one with a minimum below 64 bytes, sets ``MW`` to 1
 for the whole port, and the rate of every channel falls with it. A word taken from the counts never
-raises this figure, and a close at the input moves one entry from it into
-the queue. A disabling close can raise it by one for a cycle, so the pool
-test keeps one entry back for it.
+raises this figure except as below, and a close at the input moves one
+entry from it into
+the queue. A disabling close or an SOP that interrupts an open packet can
+raise it by one for a cycle, so the pool test keeps one entry back for them
+(design review, rows 91 and 98).
 
 The counts move on these edges:
 
@@ -209,8 +220,8 @@ place under the port bound below, and only a booked channel is given credit.
        disabling write
    * - TAPER
      - Place held, turn over. No credit, except one credit at a time for
-       the last packet and one hungry word at the end
-     - IDLE once the hungry word has been booked and ``window(c)`` is 0
+       the last packet and hungry words in two passes at the end
+     - IDLE once both hungry words have been booked and ``window(c)`` is 0
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and a channel waits
@@ -342,7 +353,11 @@ place. It is active again once a word of it arrives: its source keeps the
 ``MAXBURST2`` of TAPER's hungry words, which it can send as soon as it has
 traffic, so a quiet channel is not offered again and again, and its
 bookings do not keep the windows running (run record "Credit bookkeeping
-trial", section Testbench on the third version). The pointer
+trial", section Testbench on the third version). Reset and an enabling
+write make a channel active. A source may have lost those words to a wrong
+DIP-2, so an inactive channel is sent one hungry word every 256 passes,
+booked like any other, which gives it a word to ring with again (design
+review, row 95). The pointer
 stops on the first eligible channel it reaches and stays there until that
 channel is offered or stops being eligible. While no channel is eligible the
 pointer stays where it is. The channel is offered when the queue holds fewer
@@ -364,7 +379,7 @@ offer.
 Disabling. A disabling write closes the channel's open packet as discarded
 and moves a booked channel to TAPER with no last packet. The queue takes two
 descriptors a cycle, so that this close and one from the input can meet. A disabled channel gets no offer and no credit
-and reads satisfied, except for TAPER's hungry word, so that its source holds
+and reads satisfied, except for TAPER's hungry words, so that its source holds
 no more than ``MAXBURST2`` if the channel is enabled again. Its later words
 are dropped and still taken from its counts.
 
@@ -372,7 +387,7 @@ Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
 has run out. A place is then given back within ``HOLD_CYCLES`` and the time
 that the last packet takes at ``MAXBURST1`` words a loop, at most ``M`` x 4
-/ ``MAXBURST1`` loops, and one more loop for the hungry word. Its claim
+/ ``MAXBURST1`` loops, and a pass and a loop for the hungry words. Its claim
 keeps streaming channels from taking the pages that its credits need. A
 source that never sends the rest of its last packet keeps the place, as it
 would keep any booked channel's. Within the settings above every enabled
@@ -400,8 +415,8 @@ queued packets. It counts up at each grant and down at each free.
    * - OFFERED
      - Starving below ``HIGH`` pages, else satisfied
    * - TAPER
-     - Starving when the last packet is given credit, hungry once at the
-       end (above), else satisfied
+     - Starving when the last packet is given credit, hungry in one slot of
+       each of two passes at the end (above), else satisfied
    * - Any, when the pool test for the credit fails
      - Satisfied
 
@@ -479,8 +494,8 @@ Outside the guarantee:
   used the credit, and words beyond the count are dropped and counted as
   discards. A source that waited for the DIP-2 word before it applied a pass
   would be safe from this, but with credits set, not added, it could send no
-  more than ``MAXBURST1`` words per channel in a pass. A wrong DIP-2 on the
-  pass that carries TAPER's hungry word is of the same kind: the source may
+  more than ``MAXBURST1`` words per channel in a pass. A wrong DIP-2 on both
+  passes that carry TAPER's hungry words is of the same kind: the source may
   keep up to ``MAXBURST1`` words while ``MAXBURST2`` are counted. In both
   cases only the channel whose status was hit loses packets.
 - Settings outside the range given in Admission states, and a ``CREDIT`` or
@@ -495,7 +510,7 @@ out. We chose the reset values as follows.
 
 - ``HOLD_CYCLES`` = 44 covers a status loop of 40 cycles. While a channel is
   given credit in every slot, its replaced credits and the port window book
-  up to 44 pages, and 44 queue entries when ``MW`` is 1.
+  up to 41 pages, and 41 queue entries when ``MW`` is 1.
 - ``MAXBURST1`` = 4 blocks (64 bytes). The gap between two status words of a
   channel listed in every slot is at most 3 cycles (the DIP-2 and framing
   words), so a credit of 4 keeps such a channel at one word per cycle. A
@@ -520,7 +535,7 @@ out. We chose the reset values as follows.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
   ``HOLD_CYCLES``, the last packet, which at 1,518 bytes and ``MAXBURST1``
   words a loop takes up to 24 loops of 50 to 65 cycles, and a loop for the
-  hungry word. A turn of 2,048 cycles keeps that cost to at most about 45%
+  hungry words. A turn of 2,048 cycles keeps that cost to at most about 45%
   of the place's time at the reset maximum, and every listed
   channel of 8 is offered within about 8 / 3 turns and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
@@ -591,7 +606,8 @@ the reset values; the rates that the bench measures are given with its runs.
        in flight may start packets. Short packets behind a long one cost
        rate this way, never a packet
    * - 16-byte packets, ``np_ready`` low
-     - The queue fills until the bookings reach 48 entries, then every slot
+     - The queue fills until the bookings reach 47 entries, one being kept
+       back, then every slot
        reads satisfied, with no drop
 
 The rows are worked from the rules as bounds, and the bench gives the
@@ -645,7 +661,8 @@ Register changes
      - [13:8] RW
      - 1
      - ``MAXBURST2``, the credit of a hungry word, which the block sends
-       only as a channel gives its place back. A value of 0 acts as 1
+       only as a channel gives its place back and to ring an inactive
+       channel. A value of 0 acts as 1
    * - 
      - 
      - [27:16] RW
@@ -722,9 +739,10 @@ and on SOPs without a booking, and add the rest.
        counts, and it goes to IDLE when its window has run out
    * - Minimum length, policy or enabling write while the channel has credit
        outstanding
-     - The new ``mw(c)`` takes effect once the channel has no credit
-       outstanding and no packet open. Until then its short packets are
-       judged by the old value
+     - The new ``mw(c)`` takes effect by the rule of Credit bookkeeping, on
+       an edge without a packet open on the channel, and a lowering of
+       ``MW`` only once its entries fit. Until then the channel's packets
+       are judged by the old value
 
 Resets
 ------
@@ -815,18 +833,20 @@ What keeps the change from landing
   1,504 bytes at 0.788), and its rule for a lowered minimum discarded good
   packets. This sixth version carries the fixes of both reviews and of that
   trial, except rows 78 and 90, whose rates the bench is to measure. Its
-  review by hand (rows 93 to 99) found three serious faults, all open: a
-  lowered ``MW`` that can stop every booking, two rules for when a new
-  minimum takes effect, and an inactive channel whose source has no word
-  left to ring with. It has not been built, and the message model has not
-  run on it. The
-  cells that the fifth version added (claims, per-channel minimum words, a
-  second queue write port) have to be won back before it fits.
+  review by hand (rows 93 to 99) found three serious faults: a lowered
+  ``MW`` that can stop every booking, two rules for when a new minimum
+  takes effect, and an inactive channel whose source has no word left to
+  ring with. This seventh version answers them with one rule for a new
+  minimum, a ring every 256 passes and a port window reloaded only by
+  bookings that replace a count. It has not been built or reviewed, and the
+  message model has not run on it. The cells that the fifth version added
+  (claims, per-channel minimum words, a second queue write port) have to be
+  won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue, channels enabled as they are now after reset, and
   partitions at 50% starting utilization. Release 1.1 already has 32 entries
   (design review, row 18). With a 40-cycle loop one streaming channel's
-  credits need 13 entries when packets are at least 64 bytes long and 49
+  credits need 13 entries when packets are at least 64 bytes long and 46
   when they may be 16, and every other channel 2 at most, so the change
   needs 48, or 2 x ``CHANNELS`` + 8 above 20 channels. Its logic raises the
   partition's utilization in the locked outline: the third version's trial

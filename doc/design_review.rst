@@ -918,8 +918,9 @@ row stays open until the model and the bench check it.
 
 The sixth version was reviewed by hand, without a model, after two tries at
 the review had ended without a report; the review was narrowed to the
-sixth version's changes and the commonest cases. Its findings are open: the
-change has no seventh version yet.
+sixth version's changes and the commonest cases. The change's seventh
+version carries a fix for every row, unreviewed, and every row stays open
+until the model and the bench check it.
 
 .. list-table::
    :header-rows: 1
@@ -936,8 +937,9 @@ change has no seventh version yet.
        75 entries at ``MW`` 1, and sources that hold their credit unused
        never bring the count down, so six open packets never get credit
      - Serious
-     - Open. Suggested: book at the old ``MW`` while the lowering waits, and
-       stop offers and end turns until the port bound holds at the new one
+     - Seventh version: the lowering waits until its entries fit; the
+       channel gets no credit meanwhile, the others are booked at the old
+       ``MW``, offers stop and turns end so that the places drain
      - Message model with a lowering of ``MW``
    * - 94
      - The bookkeeping section and the row of Where requests meet give two
@@ -945,8 +947,8 @@ change has no seventh version yet.
        port freezes, another way a lowered minimum never applies (the fifth
        trial's fault), a third way a close finds the queue full
      - Serious
-     - Open. Suggested: one rule, under which judging and counting change on
-       the same edge
+     - Seventh version: one rule, on an edge without a packet open on the
+       channel, judging and counting changing together
      - Bench run short_packets
    * - 95
      - An inactive channel whose source cleared its credit after a wrong
@@ -954,34 +956,35 @@ change has no seventh version yet.
        what a reset or an enabling write does to the active flag is not
        said
      - Serious
-     - Open. Suggested: a hungry word for such channels every N passes, and
-       the flag set by reset and by enabling
+     - Seventh version: an inactive channel is sent a hungry word every
+       256 passes, and reset and enabling make a channel active
      - Bench run credit_edges with that source
    * - 96
      - A claim can stop every other booking for up to 44 cycles while the
        replaced-credit term stays saturated, once for each of up to 24
        last-packet bookings
      - Moderate
-     - Open. Suggested: reload the port window only at a booking that moves
-       a count into ``replaced(c)``
+     - Seventh version: the port window is reloaded only by a booking that
+       adds a count to ``replaced(c)``
      - Bench run workload with three 1,518-byte streams and a taper
    * - 97
      - Quiet channels left at the 1-byte reset minimum force ``MW`` to 1, and
        one channel falls to about 0.19 words per cycle
      - Moderate
-     - Open. The one-channel runs must state every enabled channel's
-       minimum
+     - The one-channel runs state every enabled channel's minimum (the
+       change's Verification table)
      - Bench run one_chan_64 with quiet channels at 1 byte
    * - 98
      - An SOP that interrupts an open packet can raise the entry figure,
        against the text's "never raises"; nothing is lost, but an assertion
        on queued plus booked entries would fire
      - Minor
-     - Open
+     - Seventh version: the pool test keeps one entry back for an
+       interrupting SOP as for a disabling close
      - The probe of queued plus booked entries
    * - 99
      - Wording and figures: three places still say "hungry once"; 41, 46
        and 47 in place of 44, 49 and 48
      - Minor
-     - Open
+     - Corrected
      - None needed
