@@ -7,8 +7,8 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the seventh version, which answers the sixth version's review (design
-review, rows 93 to 99) and has not been reviewed yet. The findings of the reviews are in the
+the eighth version, which answers the reviews of the sixth and seventh
+versions (design review, rows 93 to 106) and has not been reviewed yet. The findings of the reviews are in the
 design review, section "Flow control by credits", and the trials of the
 first five versions, built outside main, in the run record "Credit
 bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -114,19 +114,17 @@ fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
 before, but it frees its one page from the input and takes no queue entry,
 so every descriptor of c stands for at least ``mw(c)`` words. ``MW`` is the
 smallest ``mw(c)`` in effect over the channels that are enabled or not
-clean (see Admission states). A written minimum length or policy changes
-``mw(c)`` by one rule, under which judging and counting change on the same
-edge (design review, rows 87, 88, 93 and 94):
+clean (see Admission states). Each packet is judged by the ``mw(c)`` in
+effect at its SOP, which the channel's context keeps with the packet, so no
+packet is judged by two values. A written minimum length or policy changes
+``mw(c)`` by one rule (design review, rows 87, 88, 93, 94 and 100):
 
-- The new value takes effect on an edge on which c has no packet open, so
-  that each packet is judged by one value. Between two packets of a source
-  that sends them back to back there is such an edge.
-- A value that does not lower ``MW`` takes effect on the first such edge.
-- A value that lowers ``MW`` waits, in addition, for an edge on which the
-  booked entries counted with the lower ``MW`` fit the queue. Until then c
-  gets no offer and no credit, the other channels are still booked at the
-  old ``MW``, no other channel is offered, and every turn ends as if a
-  channel waited, so that the places drain and the entries fall.
+- A value that does not lower ``MW`` takes effect on the next edge.
+- A value that lowers ``MW`` takes effect on the first edge on which the
+  booked entries counted with the lower ``MW`` fit the queue. Until then
+  every channel, c included, is still judged and booked at the old value,
+  no channel is offered, and every turn ends as if a channel waited, so
+  that the places drain and the entries fall.
 
 A channel with a packet open of j words and w words of credit to come can
 then bring at most (j' + w) / ``MW``, rounded down, + 1 descriptors, the open
@@ -192,7 +190,8 @@ Admission states
 
 Each channel has an admission state, which decides which channels may be
 given credit. OFFERED, OPEN and TAPER are the booked states. Each holds one
-place under the port bound below, and only a booked channel is given credit.
+place under the port bound below, and only a booked channel is given credit,
+except for the ring of an inactive channel (section Offers).
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +270,8 @@ Line errors on both passes that carry the hungry words can leave the source
 its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
 are then dropped, and that channel alone loses packets, which are counted
 (section Guarantee, Outside the guarantee). A source that drops a pass with
-a wrong DIP-2 whole may also be left with no credit at all, and its channel,
-inactive, is then not offered again until software disables and enables it.
+a wrong DIP-2 whole may also be left with no credit at all; its channel,
+inactive, then rings again after the next hungry word of Offers.
 
 Bookings. The queue entries above cover every open packet's descriptor,
 parked packets included. In every cycle the
@@ -302,8 +301,9 @@ and nothing is booked.
 Claims. A booking that tops up a credit asks for little, and one for a
 channel whose count is 0 asks for the whole credit, so streaming channels
 could take every freed page before a channel that waits for its first or
-last credit. The first booked channel whose booking fails the pool test
-therefore holds a claim for its rise, recomputed on every edge as the rise
+last credit. The first channel whose booking for its first credit of a turn
+or for its last packet fails the pool test therefore holds a claim for its
+rise (streaming channels that top up their credit do not claim), recomputed on every edge as the rise
 that its booking would make then, and until it is booked the pool test of
 every other channel counts that rise as booked. The test compares signed
 figures, so a booking that asks for nothing still fails while the pool is
@@ -329,7 +329,8 @@ them with every open packet at ``MW`` - 1 words, this needs
   - 1) + ``MAXBURST1``) / ``MW``, rounded down, + k + D, at most the queue's
   depth.
 
-An offer is made only if both hold with the offered channel counted as
+An offer is made only if both hold, the entries against the queue's depth
+less the one entry kept back, with the offered channel counted as
 booked and no longer as dirty. A channel that leaves its place turns a booked
 term into a dirty one, which is not larger, so the bound goes on holding, and
 a dirty channel that is offered again is already inside it. Clean channels
@@ -355,9 +356,12 @@ traffic, so a quiet channel is not offered again and again, and its
 bookings do not keep the windows running (run record "Credit bookkeeping
 trial", section Testbench on the third version). Reset and an enabling
 write make a channel active. A source may have lost those words to a wrong
-DIP-2, so an inactive channel is sent one hungry word every 256 passes,
-booked like any other, which gives it a word to ring with again (design
-review, row 95). The pointer
+DIP-2, so an enabled inactive channel is sent one hungry word in its first
+listed slot after every 256 passes that it has spent inactive, counted for
+each channel. The word is booked like any other and, if the pool test
+fails, is sent in the next pass instead. It is the one credit that a
+channel without a place is given, and it gives the channel a word to ring
+with again (design review, rows 95 and 104). The pointer
 stops on the first eligible channel it reaches and stays there until that
 channel is offered or stops being eligible. While no channel is eligible the
 pointer stays where it is. The channel is offered when the queue holds fewer
@@ -407,7 +411,8 @@ queued packets. It counts up at each grant and down at each free.
    * - Channel
      - Status
    * - At or above ``CHANNELS``, IDLE
-     - Satisfied
+     - Satisfied, except the hungry ring of an enabled inactive channel
+       (section Offers)
    * - Disabled
      - Satisfied
    * - OPEN
@@ -575,9 +580,10 @@ the reset values; the rates that the bench measures are given with its runs.
        every enabled channel's minimum length 64 bytes, ``np_ready`` high
      - One word per cycle. The exposure is at most 45 words (``MAXBURST1``
        + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
-       the open packet's, which leave 35 for stored packets
+       the open packet's, which leave 34 for stored packets beside the one kept
+       back
    * - The same with a minimum length below 64 bytes on an enabled channel
-     - The exposure's 45 entries and the open packet's leave 2 for stored
+     - The exposure's 45 entries and the open packet's leave 1 for stored
        descriptors. Once more are stored the channel's credits fall short
        of the loop, and since each booking moves a stale count into
        ``replaced(c)``, it can settle far below one word per cycle (0.19 in
@@ -838,8 +844,12 @@ What keeps the change from landing
   takes effect, and an inactive channel whose source has no word left to
   ring with. This seventh version answers them with one rule for a new
   minimum, a ring every 256 passes and a port window reloaded only by
-  bookings that replace a count. It has not been built or reviewed, and the
-  message model has not run on it. The cells that the fifth version added
+  bookings that replace a count. Its review (rows 100 to 106) found two
+  more serious faults, a lowered minimum that could stop the port and an
+  offer test that ignored the entry kept back. This eighth version answers
+  them, judging each packet by the minimum in effect at its SOP and testing
+  offers against the depth less that entry, and has not been built or
+  reviewed; the message model has not run on it. The cells that the fifth version added
   (claims, per-channel minimum words, a second queue write port) have to be
   won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry

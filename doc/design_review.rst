@@ -988,3 +988,74 @@ until the model and the bench check it.
      - Minor
      - Corrected
      - None needed
+
+The seventh version was reviewed by hand in the same way. The fixes are in
+the change's eighth version, which has not been reviewed, and every row
+stays open until the model and the bench check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 100
+     - A lowered minimum that waits for an edge without a packet open on
+       its channel, while that channel gets no credit, can never take
+       effect if the channel has a packet open or parked, and with offers
+       stopped and turns ending the whole port stops
+     - Serious
+     - Eighth version: each packet is judged by the minimum in effect at
+       its SOP, and while a lowering waits every channel, its own included,
+       is judged and booked at the old value
+     - Message model with a lowering of ``MW`` and a parked packet
+   * - 101
+     - The offer test counted 48 entries while bookings can use 47, so an
+       offer could leave every later credit short by one entry with stale
+       counts, and nothing would move
+     - Serious
+     - Eighth version: offers are tested against the depth less the entry
+       kept back
+     - Message model at the entry limit
+   * - 102
+     - Quiet enabled channels at the 1-byte reset minimum set ``MW`` to 1 in
+       the one-channel case
+     - Moderate
+     - As row 97: the runs state every enabled channel's minimum
+     - Bench run one_chan_64
+   * - 103
+     - "At most 48" for the booked figure is wrong for the cycle after an
+       interrupting SOP, a disabling close or a raised minimum; no close
+       finds the queue full, since real descriptors stay within what was
+       booked before
+     - Moderate
+     - Open: the probe is to check real descriptors against the depth, and
+       the booked figure against the depth plus one
+     - The probe of queued plus booked entries
+   * - 104
+     - The ring of inactive channels clashed with "only a booked channel is
+       given credit" and the status table, and its pass count, a failed
+       pool test and disabled channels were not settled; one paragraph
+       still said that software must recover such a channel
+     - Moderate
+     - Eighth version: counted per channel, sent in the next pass when its
+       test fails, only to enabled channels, named in the state and status
+       rules
+     - Bench run credit_edges with a source that drops a pass whole
+   * - 105
+     - The claim went to any refused booked channel, so streaming channels
+       could pass it among themselves, and a first credit held back past
+       ``OFFER_CYCLES`` wasted the place
+     - Moderate
+     - Eighth version: only a first credit of a turn or a last packet's
+       credit claims; the offer timeout is left as it is
+     - Bench run workload with three streams and a taper
+   * - 106
+     - Figures not updated for the entry kept back: 34 entries, not 35,
+       beside one stream at ``MW`` 4, 1 at ``MW`` 1, and 47 where credits stop
+     - Minor
+     - Corrected
+     - None needed
