@@ -1059,3 +1059,30 @@ stays open until the model and the bench check it.
      - Minor
      - Corrected
      - None needed
+
+The credit model (Protocol models, section Credit model), written against the
+third version, found one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 107
+     - With settings outside the settings rule (2 channels, 5 pages), a
+       dirty channel's source opens a packet with its last word while the
+       pointer waits on a clean channel that the port bound refuses; the
+       parked packet gets credit only at an offer that never comes, so it
+       never completes
+     - Serious
+     - Open. The settings rule of the fifth version excludes these
+       settings. The model's ``PARKED_FIRST`` switch, which offers a
+       channel with a packet open past a refused one while the bound holds
+       for it, cleared both cases at the model's sizes; parked packets can
+       still block each other, so the rule stays a limit
+     - Credit model, runs pages5 and dip; a bench run outside the settings
+       rule

@@ -6,11 +6,14 @@ models before the input stage, allocator and reader are written in RTL. The
 message model treats every arrival, grant, free, descriptor and status change
 as one atomic message and checks the protocol rules. The pipeline model runs
 the input stage, allocator and reader cycle by cycle with their tables, and
-checks that the planned stages implement those rules without a hazard. Both
-are run by the model checker Rumur and its generated C verifier.
+checks that the planned stages implement those rules without a hazard. A
+third, the credit model, checks the flow control by credits that release 2.0
+is to bring, cycle by cycle, before its RTL lands. All three are run by the
+model checker Rumur and its generated C verifier.
 
-``make model`` builds and runs both into ``$(BUILD)/model`` (``build/model``
-by default) and fails if either reports an error. It is not part of CI.
+``make model`` builds and runs the three into ``$(BUILD)/model``
+(``build/model`` by default) and fails if any reports an error. It is not part
+of CI. The credit model takes about 15 minutes on 4 threads.
 
 Message model
 -------------
@@ -305,3 +308,112 @@ the same cycle at the bitwise OR of the channels' maxpages, and keeps back
 the offer and close that the same cycle may decide, so it drops some packets
 that the model would admit. Decision 10 counts a read as issued in the cycle
 it is on the SRAM inputs, which is the cycle its page is freed.
+
+Credit model
+------------
+
+``model/credit.m`` checks the page protocol under the SPI-4.2 credits of the
+document "Flow control by credits" in its third version, before any RTL of it
+lands. It models the change's rules as they stood then: credits set by each
+booking and counted at the larger MaxBurst, ``replaced(c)`` and the windows,
+the exposure and the pool test, the port bound over booked and dirty
+channels, turns, TAPER with its last packet, parked packets on IDLE channels,
+and words beyond the credit dropped. One rule is one cycle. The source keeps
+the change's source model: each status word sets its channel's credit, a
+satisfied word leaves it, packets start anywhere inside it, and a word is
+applied within ``LOOP`` = L + 2 cycles of its booking (one edge for
+``fs_stat``, one for the word's count), so the block never knows which credit
+a word was sent under. Liveness is checked by a drain: from any state the
+source sends only the words of open packets, and each of them must close.
+
+The base sizes are 2 channels, 6 pages, a queue of 5 with ``QUEUE_HIGH`` at 4,
+a maximum of 2 pages (one word a page), ``MAXBURST1`` and ``MAXBURST2`` at 1,
+``HOLD_CYCLES`` 4 and ``LOOP`` 2 (L = ``HOLD_CYCLES`` - 4), with SOPs inside
+the source's own packet and packets one word over the maximum. There the port
+bound holds one booked and one dirty channel but never two booked, so turns,
+TAPER, dirty channels and parked packets are all reached, and the run fails if
+any of the covers (a parked packet and its offer, a turn ending, TAPER's last
+packet given credit, the bound refusing an offer, the queue at its booked
+limit) is missed. Switches add line errors on the status (a pass with a wrong
+DIP-2 that the source ignores, less the words it sent meanwhile), a rogue
+channel that sends beyond its credit, and disabling and enabling writes.
+
+The checks: every page is in one chain or free, only free pages are granted,
+the page count of each channel follows grants and frees, the admission state
+matches the context, pages and entries stay within their bookings, the queue
+is never full at a close, the source never holds more than is counted, no
+word inside the credit goes uncounted, every delivered packet has its own
+data in order, no good packet is discarded, and the drain above. Each check
+was seen to fail on a broken copy of the model (a page left free, a grant of
+a page not free, the reader not lowering the count, a close that stays OPEN,
+the pool test without the exposure, the queue test without open packets,
+``replaced(c)`` never cleared, an early discard a word early, a lost page
+index, a LIFO queue, leftover credit dropped at a booking, ``LOOP`` 5, no
+queue test, TAPER without credit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 16 10 16
+
+   * - Run
+     - Change from the base
+     - States
+     - Time
+     - Result
+   * - credit (``make model``)
+     - none
+     - 9,188,864
+     - 861 s
+     - No error found
+   * - loop4
+     - ``LOOP`` 4 (L = ``HOLD_CYCLES`` - 2), safety only
+     - 6,649,930
+     - 298 s
+     - No error found
+   * - rogue
+     - a channel beyond its credit, safety only
+     - 8,835,035
+     - 589 s
+     - No error found
+   * - dip
+     - line errors, ``MAXBURST1`` 2, safety only
+     - 805,554
+     - 32 s
+     - Failed: cover "parked packet offered" not reached
+   * - pages5
+     - 5 pages
+     - 1,986,816
+     - 112 s
+     - Failed: an open packet never completes
+   * - config
+     - disabling and enabling writes, safety only
+     - 
+     - over 1,500 s
+     - Undecided: stopped before it ended
+
+All runs used 4 threads. The pages5 counterexample is a finding against the
+change (design review, row 107): a channel's place lapses while its source
+still holds a word, so the channel is dirty; the pointer stops on the other,
+clean, channel, which the port bound refuses because (``M`` + ``B``) + 2B +
+``B`` is 6 pages of 5; the dirty channel's source opens a packet with its
+last word, and that parked packet gets credit only at an offer that never
+comes. It is the case that the settings rule of the change's fifth version
+excludes, and the dip run meets it too. A switch ``PARKED_FIRST``, under
+which a channel with a packet open may be offered past a refused channel
+while the bound holds for it, cleared both (1,995,232 and 1,614,420 states,
+no error), but parked packets can still block each other, so the change
+keeps its settings rule as a limit. The model was wrong once, on loop4: a
+helper invariant counted credit that the source can no longer spend, and
+was narrowed.
+
+The model leaves out core reset and channels at or above ``CHANNELS``;
+calendars other than one slot per channel and register writes other than
+enabling and disabling; the mark policy, abort, DIP-4 and the minimum
+length, so the fourth and later versions' entry count by minimum words is
+not modelled; words inside a page; the reader's rate, the pacing of offers
+and the RTL's bookings in flight. The turn and offer timers may run out at
+any time. It follows the third version, and the fourth to eighth versions'
+changes (each code counted at its own credit, the hungry words, the claims,
+inactive channels) are not in it. Liveness was not checked in the loop4,
+rogue and dip runs, the config run is undecided, and 3 channels were not
+tried.

@@ -1,6 +1,6 @@
 BUILD ?= build
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := message pipeline
+MODEL_NAMES := message pipeline credit
 MODEL_THREADS ?= 4
 RUMUR ?= rumur
 MODEL_CFLAGS := -O2 -mcx16
