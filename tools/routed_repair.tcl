@@ -6,3 +6,8 @@ proc repair_routed_hold {margin drc_report} {
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Parasitics of the routed design for the timer, from the layout's own extraction.
+proc routed_timing_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
