@@ -82,10 +82,15 @@ $(PORT)/s4rx_port.final.def: $(PORT_RESULTS)/6_final.odb
 
 # VIEWS FOR THE TOP
 # Each corner's Liberty is written in a session of its own, from the constraints without their
-# driving cells. PORT_VIEW_STAGE = 3_place or 4_cts gives early views before routing.
+# driving cells. PORT_VIEW_STAGE = 3_place or 4_cts gives early views before routing. The routed
+# views take the sign-off's extraction of each corner, the same that the hand-off models take.
 PORT_VIEW_STAGE ?= 6_final
 PORT_VIEWS = $(PORT)/views
 PORT_VIEW_DB = $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+PORT_VIEW_RUN = $(BUILD)/signoff/s4rx_port_views
+VIEW_RC_slow = slow_1p08V_125C
+VIEW_RC_typ = typ_1p20V_25C
+VIEW_RC_fast = fast_1p32V_m40C
 PORT_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 PORT_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -104,9 +109,21 @@ $(PORT_VIEWS)/s4rx_port.sdc: $(PORT_SDC)
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(PORT_VIEWS)/s4rx_port_%.lib: $(PORT_VIEW_DB) $(PORT_VIEWS)/s4rx_port.sdc flow/s4rx_port/views.tcl
+ifeq ($(PORT_VIEW_STAGE),6_final)
+PORT_VIEW_PARASITICS = $(PORT_VIEW_RUN)/report.json
+view_spef = VIEW_SPEF=$(PORT_VIEW_RUN)/parasitics/$(VIEW_RC_$(1)).spef
+endif
+
+# The sign-off's extraction alone, in a run folder of its own.
+$(PORT_VIEW_RUN)/report.json: $(PORT)/s4rx_port.final.def $(PORT_RESULTS)/6_final.gds $(PORT_NETLIST)
+	mkdir -p $(@D)
+	signoff run signoff/s4rx_port.toml --only parasitics --out $(PORT_VIEW_RUN) > $(@D).log 2>&1 \
+	  || { tail -20 $(@D).log; exit 1; }
+	$(foreach corner,slow typ fast,test -s $(PORT_VIEW_RUN)/parasitics/$(VIEW_RC_$(corner)).spef &&) true
+
+$(PORT_VIEWS)/s4rx_port_%.lib: $(PORT_VIEW_DB) $(PORT_VIEWS)/s4rx_port.sdc flow/s4rx_port/views.tcl $(PORT_VIEW_PARASITICS)
 	VIEW_LEFS="$(PORT_LEFS)" VIEW_LIBS="$(PORT_LIBS_$*)" VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$* \
-	  VIEW_SDC=$(PORT_VIEWS)/s4rx_port.sdc VIEW_DIR=$(PORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SDC=$(PORT_VIEWS)/s4rx_port.sdc VIEW_DIR=$(PORT_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(call view_spef,$*) \
 	  $(PNR) flow/s4rx_port/views.tcl > $(PORT_VIEWS)/views_$*.log 2>&1 \
 	  || { tail -20 $(PORT_VIEWS)/views_$*.log; exit 1; }
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 source [file join [file dirname [info script]] ../s4rx_port/clock_nets.tcl]
 
 # CLOCK LAYERS BY NET
@@ -17,41 +18,7 @@ restrict_net_layers [concat [clock_nets_above_leaves] $partition_clock_nets] $::
 # and its west mouth was short of tracks. A net of the band that passes a RAM from end to end without
 # reaching it runs on Metal4 and Metal5, so that it crosses over the RAM and leaves the strip to the
 # RAM's own nets.
-set block [ord::get_db_block]
-set ram_boxes {}
-set ram_insts {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13* [[$inst getMaster] getName]]} {
-    lappend ram_boxes [$inst getBBox]
-    lappend ram_insts $inst
-  }
-}
-set partition_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "s4rx_port" ? [[$inst getBBox] yMin] : 1e12}
-}]]
-set crossing {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set xs {}
-  set top 0
-  set touches_ram 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[lsearch -exact $ram_insts $inst] >= 0} { set touches_ram 1; break }
-    set box [$iterm getBBox]
-    lappend xs [$box xMin]
-    set top [expr {max($top, [$box yMax])}]
-  }
-  if {$touches_ram || [llength $xs] < 2 || [llength [$net getBTerms]] || $top > $partition_bottom} continue
-  set low [tcl::mathfunc::min {*}$xs]
-  set high [tcl::mathfunc::max {*}$xs]
-  foreach box $ram_boxes {
-    if {$low < [$box xMin] && $high > [$box xMax]} {
-      lappend crossing [$net getName]
-      break
-    }
-  }
-}
+set crossing [band_nets_across_rams]
 restrict_net_layers [get_nets $crossing] Metal4-Metal5
 utl::info FLW 28 "[llength $crossing] nets of the band across a statistics RAM held to Metal4 and Metal5."
 

@@ -114,21 +114,8 @@ foreach inst [$block getInsts] {
   $inst setLocation [strip_end_x $strip [$box xMin] [$box getDX] 2000] [$box yMin]
   incr out
 }
-set ::capture_blockages {}
-set ::capture_held {}
-foreach strip $::ram_strips {
-  lassign $strip x0 y0 x1 y1 capture_top
-  lappend ::capture_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $capture_top]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set box [$inst getBBox]
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $capture_top} {
-      $inst setPlacementStatus FIRM
-      lappend ::capture_held $inst
-    }
-  }
-}
-utl::info FLW 46 "Moved $out clock gates to the ends of the RAM strips; [llength $::capture_held] cells held in the capture rows while the tree is built."
+set ::capture_closed [close_capture_rows $::ram_strips]
+utl::info FLW 46 "Moved $out clock gates to the ends of the RAM strips; [llength [lindex $::capture_closed 1]] cells held in the capture rows while the tree is built."
 
 repair_design
 detailed_placement

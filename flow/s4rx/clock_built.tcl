@@ -9,10 +9,11 @@ estimate_parasitics -placement
 # partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
 # at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
 # window to the middle of the top's, since the skew limit counts both levels.
-# The placement estimate that the tree is judged on here reads the top's trees about 0.19 ns later than
-# the routed layout's extraction does, and the partitions' registers only about 0.07 ns later, so the
-# partitions are aimed TOP_TREE_ALLOWANCE from the middle of the top's window (a negative value aims them
-# earlier); routed, both the layout's and sign-off's extraction then put them about its middle.
+# With the partitions' views from sign-off's extraction, the placement estimate that the tree is judged
+# on here reads the routed means within 0.02 ns, but the top's own registers spread from about 0.24 to
+# 0.37 ns once routed while the partitions' windows keep their width. The partitions are aimed
+# TOP_TREE_ALLOWANCE from the middle of the top's window (a negative value aims them earlier), which
+# leaves the earliest partition register and the latest top register about as far from the limit.
 set top_times [lmap pin [register_clock_pins] { clock_arrival slow $pin }]
 set top_mean [mean $top_times]
 set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2 \
@@ -135,15 +136,88 @@ foreach name [ram_names] {
   }
 }
 
+# NESTED CLOCK GATES
+# The tree builder takes a clock gate below a root gate as one sink and does not count the tree behind
+# it, so the registers behind a nested gate such as the byte RAM's capture gate came out up to 0.5 ns
+# after the other registers of their root gate once routed. A gate whose registers' mean is more than
+# 0.10 ns after the top's register mean takes its clock from up to two levels nearer the root, at the
+# level that brings that mean nearest the top's, as the RAM pins do above.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_inv* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match sg13g2_*gcp* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$inst isBlock]} {
+      continue
+    } else {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+proc sinks_mean {sinks} {
+  set times {}
+  foreach pin $sinks {
+    set time [clock_arrival slow $pin]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  return [mean $times]
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*gcp* [[$inst getMaster] getName]]} continue
+  set root 0
+  foreach pattern $::env(ROOT_GATES) {
+    if {[string match $pattern [$inst getName]]} { set root 1 }
+  }
+  if {$root} continue
+  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  set before [sinks_mean $sinks]
+  if {$before eq "" || $before < $top_mean + 0.10} continue
+
+  set clock_iterm [$inst findITerm CLK]
+  set leaf [$clock_iterm getNet]
+  set candidates {}
+  set net $leaf
+  set inverted 0
+  for {set up 1} {$up <= 2} {incr up} {
+    set driver [[$net getFirstOutput] getInst]
+    set parent [tree_parent $net]
+    if {$parent eq ""} break
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set net $parent
+    if {!$inverted && [llength [$net getITerms]] <= 8} { lappend candidates $net }
+  }
+  set best $leaf
+  set best_gap [expr {abs($before - $top_mean)}]
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set after [sinks_mean $sinks]
+    if {$after ne "" && abs($after - $top_mean) < $best_gap - 0.03} {
+      set best $net
+      set best_gap [expr {abs($after - $top_mean)}]
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  estimate_parasitics -placement
+  utl::info FLW 49 [format "%s: registers' mean %.3f ns, now %.3f ns, against the top's %.3f ns" \
+    [$inst getName] $before [sinks_mean $sinks] $top_mean]
+}
+
 # The RAMs' clock buffers find their sites while the capture rows are still closed. The rows then open
 # again for the repairs, which put the RAM inputs' hold delays beside the pins.
 detailed_placement
-foreach blockage $::capture_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $::capture_held {
-  if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
-}
+open_capture_rows $::capture_closed
 
 # PORT BUDGETS BEHIND THE TREE
 # The constraints are read again with the tree built, so that port delays count from the mean register

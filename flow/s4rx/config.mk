@@ -83,6 +83,8 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
 # Hold is repaired once more on the routed design, to this margin in ns: the scan paths of the band read
 # up to 0.10 ns worse at sign-off's fast corner, with its minimum RC, than on the layout's own extraction.
 export ROUTED_HOLD_MARGIN = 0.14
+# Scan-data pins below this hold slack on the routed extraction get a delay cell (routed.tcl).
+export ROUTED_SCAN_HOLD = 0.10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/s4rx_port/routed.tcl

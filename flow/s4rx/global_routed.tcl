@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 # OVERFLOW CHECK
 # An empty incremental round reroutes only the nets on overfull gcell edges, and it writes a congestion
@@ -15,11 +16,18 @@ if {[file exists $congestion]} {
 
 # SLEW AND LOAD ON THE GLOBAL ROUTES
 # The nets held to Metal4 and Metal5 across the statistics RAMs run longer than the placement estimate,
-# so slew and load are repaired on the global routes, and the routes follow the cells that moved.
+# so slew and load are repaired on the global routes, and the routes follow the cells that moved. The
+# capture rows stay closed to the new buffers, since a band net that reaches into a strip can enter it
+# only at its ends and took the RAM's edge gcells, which have no vertical track.
 estimate_parasitics -global_routing
+set capture_closed [close_capture_rows [ram_strips]]
 global_route -start_incremental
 repair_design
 detailed_placement
+open_capture_rows $capture_closed
+set crossing [band_nets_across_rams]
+restrict_net_layers [get_nets $crossing] Metal4-Metal5
+utl::info FLW 48 "[llength $crossing] nets of the band across a statistics RAM held to Metal4 and Metal5 after the slew repair."
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion]} {
   write_db $::env(RESULTS_DIR)/5_1_grt.failed.odb

@@ -25,6 +25,7 @@ TOP_PLACE_HOOKS = flow/s4rx/padding.tcl flow/s4rx/capture.tcl flow/s4rx/scan_sti
 TOP_CTS_HOOKS = flow/s4rx/clock.tcl flow/s4rx/clock_built.tcl flow/s4rx/buffer_chains.tcl flow/s4rx/report_stage.tcl \
   flow/s4rx/arrivals.tcl flow/s4rx/strips.tcl flow/s4rx_port/clock_nets.tcl
 TOP_ROUTE_HOOKS = tools/routed_repair.tcl flow/s4rx/layers.tcl flow/s4rx/before_global_route.tcl flow/s4rx/global_routed.tcl \
+  flow/s4rx/strips.tcl \
   flow/s4rx/before_route.tcl flow/s4rx/report_stage.tcl flow/s4rx_port/clock_nets.tcl flow/s4rx_port/routed.tcl \
   tools/net_layers.tcl
 TOP_FINAL_HOOKS = flow/s4rx/final.tcl flow/common/grid.tcl

@@ -64,3 +64,75 @@ proc clock_cells_in_strips {strips} {
   }
   dict keys $cells
 }
+
+# The capture rows of both strips closed to new cells by a placement blockage, with the cells already in them
+# held in place. Returns the blockages and the held cells, for open_capture_rows.
+proc close_capture_rows {strips} {
+  set block [ord::get_db_block]
+  set blockages {}
+  set held {}
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1 capture_top
+    lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $capture_top]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $capture_top} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  return [list $blockages $held]
+}
+
+proc open_capture_rows {closed} {
+  lassign $closed blockages held
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  }
+}
+
+# Nets of the band that pass a statistics RAM from end to end without reaching it, below the partitions, as
+# names.
+proc band_nets_across_rams {} {
+  set block [ord::get_db_block]
+  set ram_boxes {}
+  set ram_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13* [[$inst getMaster] getName]]} {
+      lappend ram_boxes [$inst getBBox]
+      lappend ram_insts $inst
+    }
+  }
+  set partition_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "s4rx_port" ? [[$inst getBBox] yMin] : 1e12}
+  }]]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set top 0
+    set touches_ram 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $ram_insts $inst] >= 0} { set touches_ram 1; break }
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      set top [expr {max($top, [$box yMax])}]
+    }
+    if {$touches_ram || [llength $xs] < 2 || [llength [$net getBTerms]] || $top > $partition_bottom} continue
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    foreach box $ram_boxes {
+      if {$low < [$box xMin] && $high > [$box xMax]} {
+        lappend crossing [$net getName]
+        break
+      }
+    }
+  }
+  return $crossing
+}

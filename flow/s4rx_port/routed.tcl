@@ -50,6 +50,59 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
   source $::env(ROUTED_REPAIR_TCL)
   repair_routed_hold $::env(ROUTED_HOLD_MARGIN) $drc_report
 }
+
+# SCAN-DATA HOLD
+# Sign-off's fast corner, at minimum RC, read one scan-data path of the top 0.05 ns worse than the
+# layout's extraction here (+0.032 ns here, -0.017 ns flat), and the repair above undid both its rounds in
+# every top run because the worst hold did not move. Where ROUTED_SCAN_HOLD is set, each scan-data pin
+# whose hold slack is below it on the layout's extraction gets a delay cell in front of it; the rows are
+# legalized and filled again, and the nets of every cell that moved are routed anew.
+if {[info exists ::env(ROUTED_SCAN_HOLD)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+  routed_timing_parasitics
+  set scan_pins {}
+  foreach pin [get_pins -hierarchical *SCD] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::env(ROUTED_SCAN_HOLD)} { lappend scan_pins $pin }
+  }
+  if {[llength $scan_pins]} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+    remove_fillers
+    set index 0
+    foreach pin $scan_pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name scan_hold_$index \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      incr index
+    }
+    source [file join [file dirname [info script]] padding.tcl]
+    detailed_placement
+    filler_placement $::env(FILL_CELLS)
+    set names [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [concat [$inst getLocation] [$inst getOrient]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
+      }
+    }
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    utl::info FLW 50 "[llength $scan_pins] scan-data pins below $::env(ROUTED_SCAN_HOLD) ns of hold got a delay cell,\
+      such as [get_full_name [lindex $scan_pins 0]]; [dict size $names] nets routed again."
+  }
+}
 set margin [expr {round($::env(CLOCK_PIN_ACCESS) * 1000)}]
 set faults [clock_access_faults]
 for {set round 1} {[llength $faults] && $round <= 3} {incr round} {

@@ -9,9 +9,9 @@ read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-set spef [file rootname $::env(VIEW_DB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
+# Routed views read the sign-off's extraction of their corner. Earlier views have only estimates.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
