@@ -5,19 +5,19 @@ s4rx,bench_port_gbps,15.105
 s4rx,bench_port_in_gbps,14.675
 s4rx,bench_window_end_ns,53975.1
 s4rx,bench_window_start_ns,13316.9
-s4rx,cell_area_um2,178196
+s4rx,cell_area_um2,182527
 s4rx,core_area_um2,7.57689e+06
 s4rx,die_area_um2,7.64249e+06
 s4rx,excepted_endpoints,359
 s4rx,exceptions,14
-s4rx,hold_slack_ns,0.027622
+s4rx,hold_slack_ns,0.075621
 s4rx,max_delays_ns,8.474
 s4rx,period_ns,8.474
-s4rx,power_mw,62.8097
-s4rx,setup_slack_ns,1.07561
+s4rx,power_mw,62.8592
+s4rx,setup_slack_ns,0.855943
 s4rx,synth_cells,3919
 s4rx,timed_endpoints,10714
-s4rx,wire_length_um,1.34632e+06
+s4rx,wire_length_um,1.37738e+06
 s4rx_port,bench_idle_end_ns,30764.9
 s4rx_port,bench_idle_start_ns,5336.3
 s4rx_port,bench_port_gbps,15.105
