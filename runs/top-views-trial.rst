@@ -97,7 +97,8 @@ placement differs through the timing-driven global placement, and the clock
 aims of the flow were set on the old views. Not run: sign-off, flat timing
 and the own checks on this layout.
 
-Main keeps the views from the layout's own extraction and the flow as it was.
+Main kept the views from the layout's own extraction and the flow as it was
+after the first try.
 
 Second try: nested clock gates
 ------------------------------
@@ -173,3 +174,78 @@ the layout's worst hold unchanged at +0.031 ns. The fix still to be made is a
 routed ECO stage for the few
 scan-data pins that sign-off's fast corner reads below the layout's
 extraction, or a routed repair whose rounds are kept.
+
+Third try: a routed delay cell on scan-data pins
+------------------------------------------------
+
+The failing pin was also the worst scan-data pin on the layout's own
+extraction (+0.032 ns there, against -0.017 ns at sign-off's fast corner), and
+only 11 scan-data pins of 1,821 were below +0.10 ns there. The routed hook now
+gives every scan-data pin of the top below ``ROUTED_SCAN_HOLD`` (0.10 ns) on
+the layout's extraction a delay cell in front of it, legalizes and fills the
+rows again and routes the nets of every cell that moved anew, as the clock
+pin nudges do. In the run it placed 13 delay cells and routed 26 nets again,
+after which two rounds of the clock pin access check routed one clock net
+again with its neighbours, with no piece left. The layout's own report then
+read setup +0.544 ns, hold +0.080 ns and skew over both levels 0.563 ns.
+
+The whole sign-off of both levels ran twice on this layout: once with
+``SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv``, and once with
+the release bars. Figures from the first (37 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Third try
+   * - s4rx_port
+     - SIGNOFF PASS
+     - SIGNOFF PASS, the same layout
+   * - s4rx: setup / hold (sign-off)
+     - +1.076 / +0.028 ns
+     - +0.856 / +0.076 ns
+   * - s4rx verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks
+   * - Skew over both levels / insertion (own check)
+     - 0.524 / 2.657 ns
+     - 0.644 / 3.379 ns
+   * - Flat timing func slow, setup / hold
+     - +0.955 / +0.187 ns
+     - +0.855 / +0.186 ns
+   * - Flat timing func fast, setup / hold
+     - +3.555 / +0.028 ns
+     - +3.523 / +0.035 ns
+   * - Flat timing shift, slow / fast hold
+     - met
+     - +0.151 / +0.035 ns
+   * - IR sum, worst rail
+     - 0.395%
+     - 0.381% (VSS)
+   * - Idle power
+     - 10.4%, 4.441 against 42.701 mW
+     - 10.4%, 4.466 against 42.768 mW
+   * - Scan, reset, probes, rules
+     - pass
+     - pass (20 chains, 30 outputs, clock layers 0.0 um)
+   * - Top cell area / wire
+     - 178,196 um2 / 1,346,320 um
+     - 182,527 um2 / 1,377,380 um
+
+What moved: the top's clock tree sits about 0.5 ns later than release 1.1's
+(insertion 3.379 ns against 2.657), because the tree builder, given the new
+placement, built two more levels; the skew over both levels rose by 0.12 ns
+but stays under its limit. The clock aims of the tree step were kept
+(partitions 0.10 ns before the top's middle, RAM clocks 0.20 ns ahead). With
+views that agree with sign-off, the placement estimate reads the routed
+means of both levels within 0.02 ns (top registers 3.028 against 3.043 ns,
+the partitions 0.015 ns early), so no allowance for the estimate's error is
+left in them, and the -0.10 ns now only centres the two windows. Setup fell
+by 0.22 ns with the deeper tree. The top's own sign-off now reads the same
+extraction of the partition as its hand-off models, so its figures no longer
+carry the views' error.
+
+This flow is on main from commit 18d7fe0. The release tables of the README
+stay release 1.1's until release 2.0.
