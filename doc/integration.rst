@@ -152,17 +152,18 @@ as its own cells. Exceptions with ``-to`` (the crossings between
 there than the block.
 
 The partition's hand-off models are written from the sign-off extraction of
-each corner. The models that the top's layout and its sign-off read are
-written from the layout flow's own extraction, which is close to the typical
-corner at every corner. A top model written from those differed from flat
-timing by up to 0.16 ns at the slow corner (setup at ``fs2_stat[0]``), and the
-comparison below failed at 2,303 port figures. Against views from the sign-off's
-extraction, those views are optimistic by up to 0.124 ns on the partition's
-outputs and 0.065 ns on its input setup checks at the slow corner, and by up
-to 0.036 ns on its outputs for hold at the fast corner, and within 0.04 ns at
-the typical corner (run record "Top with the partition's views from the
-sign-off extraction"). The top's own sign-off carries that error, and the
-flat timing of both levels, which does not, is the figure for the margins.
+each corner. Since commit 18d7fe0 the views that the top's layout and its
+sign-off read are written from the same extraction, one corner a session. In
+release 1.1 they came from the layout flow's own extraction, which is close to
+the typical corner at every corner: a top model written from those differed
+from flat timing by up to 0.16 ns at the slow corner (setup at
+``fs2_stat[0]``), and those views were optimistic by up to 0.124 ns on the
+partition's outputs and 0.065 ns on its input setup checks at the slow
+corner, by up to 0.036 ns on its outputs for hold at the fast corner, and
+within 0.04 ns at the typical corner (run record "Top with the partition's
+views from the sign-off extraction"). The flat timing of both levels, which
+reads the sign-off extraction of both, is the figure for the margins. The
+comparison below is release 1.1's.
 
 We compared the top's model with flat timing of both routed levels, with the
 hand-off netlists and extraction, under the same constraints and derates and
