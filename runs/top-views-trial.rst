@@ -190,8 +190,11 @@ again with its neighbours, with no piece left. The layout's own report then
 read setup +0.544 ns, hold +0.080 ns and skew over both levels 0.563 ns.
 
 The whole sign-off of both levels ran twice on this layout: once with
-``SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv``, and once with
-the release bars. Figures from the first (37 min):
+``SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv`` (37 min), and
+then with the release bars (``SIGNOFF_ARGS=--release``, 33 min), which gave
+SIGNOFF PASS at both levels (29 and 30 checks, the record included) and the
+same figures, every own check passing and ``make signoff`` exiting 0. The
+figures:
 
 .. list-table::
    :header-rows: 1
