@@ -250,5 +250,9 @@ by 0.22 ns with the deeper tree. The top's own sign-off now reads the same
 extraction of the partition as its hand-off models, so its figures no longer
 carry the views' error.
 
+``make handoff`` on this layout passed: the top's model is within 0.008 ns of
+flat timing at every port and corner (phy inputs -0.008 ns setup at slow),
+and the abstract reads back into the router with every pin routed.
+
 This flow is on main from commit 18d7fe0. The release tables of the README
 stay release 1.1's until release 2.0.
