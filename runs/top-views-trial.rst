@@ -189,6 +189,9 @@ after which two rounds of the clock pin access check routed one clock net
 again with its neighbours, with no piece left. The layout's own report then
 read setup +0.544 ns, hold +0.080 ns and skew over both levels 0.563 ns.
 
+The runs of this section were made in a checkout of commit 4332fb2 with the
+flow changes that commit 18d7fe0 brings to main (the same files, but for the
+wording of one comment in the tree step), into a build folder of its own.
 The whole sign-off of both levels ran twice on this layout: once with
 ``SIGNOFF_ARGS=--record``, which renewed ``runs/signoff.csv`` (37 min), and
 then with the release bars (``SIGNOFF_ARGS=--release``, 33 min), which gave
