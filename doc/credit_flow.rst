@@ -7,8 +7,8 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the eighth version, which answers the reviews of the sixth and seventh
-versions (design review, rows 93 to 106) and has not been reviewed yet. The findings of the reviews are in the
+the ninth version, which answers the reviews of the sixth to eighth
+versions (design review, rows 93 to 115) and has not been reviewed yet. The findings of the reviews are in the
 design review, section "Flow control by credits", and the trials of the
 first five versions, built outside main, in the run record "Credit
 bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -107,24 +107,34 @@ books one page for each.
 
 Queue entries are booked by the shortest packet that can take one. A
 channel's minimum words ``mw(c)`` is the largest of 1, 2 and 4 that is at most
-its minimum length in bytes (``CHAN_LEN[c]``, bits [13:0]) divided by 16, or
-1 when that is below 16 bytes or the channel has the mark policy, which
+its minimum length in bytes (``CHAN_LEN[c]``, bits [13:0]) divided by 16 and
+rounded up, the fewest words that a packet of that length holds, or 1 when
+the channel has the mark policy, which
 delivers short packets. A packet of a discard-policy channel that closes with
 fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
 before, but it frees its one page from the input and takes no queue entry,
 so every descriptor of c stands for at least ``mw(c)`` words. ``MW`` is the
 smallest ``mw(c)`` in effect over the channels that are enabled or not
-clean (see Admission states). Each packet is judged by the ``mw(c)`` in
-effect at its SOP, which the channel's context keeps with the packet, so no
-packet is judged by two values. A written minimum length or policy changes
-``mw(c)`` by one rule (design review, rows 87, 88, 93, 94 and 100):
+clean (see Admission states), and 1 after reset until a channel is
+enabled. Each packet is judged by the ``mw(c)``, the minimum length and the
+policy in effect at its SOP, which the channel's context keeps with the
+packet, so no packet is judged by two values and a policy write cannot turn
+a packet booked as discardable into one delivered. A written minimum length
+or policy changes all three together by one rule (design review, rows 87,
+88, 93, 94, 100 and 108):
 
 - A value that does not lower ``MW`` takes effect on the next edge.
 - A value that lowers ``MW`` takes effect on the first edge on which the
-  booked entries counted with the lower ``MW`` fit the queue. Until then
-  every channel, c included, is still judged and booked at the old value,
-  no channel is offered, and every turn ends as if a channel waited, so
-  that the places drain and the entries fall.
+  booked entries counted with the lower ``MW`` fit the queue less the entry
+  kept back. Until then every channel, c included, is still judged and
+  booked at the old values, no channel is offered, and every turn ends as
+  if a channel waited, so that the places drain and the entries fall. A
+  later write to the channel replaces a value that still waits.
+  ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows
+  110 and 111).
+- A packet's minimum is judged at its EOP against the length kept with it,
+  so a packet that meets the written minimum is discarded only while the
+  old, larger minimum still holds, which the bit above shows.
 
 A channel with a packet open of j words and w words of credit to come can
 then bring at most (j' + w) / ``MW``, rounded down, + 1 descriptors, the open
@@ -281,8 +291,8 @@ descriptors queued and being written and the entries booked are at most 48.
 The pool test, which every booking must pass, covers both resources:
 
 - pages: the free pages, less every booking, hold the pages asked for,
-- queue: the 48 entries, less the descriptors queued and being written and
-  the entries booked, hold the entries asked for.
+- queue: the 48 entries, less the one kept back, the descriptors queued and
+  being written and the entries booked, hold the entries asked for.
 
 The test counts every booking made on an earlier edge and every word taken
 on an earlier edge. The queue terms are taken from the registers of the cycle
@@ -301,11 +311,14 @@ and nothing is booked.
 Claims. A booking that tops up a credit asks for little, and one for a
 channel whose count is 0 asks for the whole credit, so streaming channels
 could take every freed page before a channel that waits for its first or
-last credit. The first channel whose booking for its first credit of a turn
-or for its last packet fails the pool test therefore holds a claim for its
-rise (streaming channels that top up their credit do not claim), recomputed on every edge as the rise
-that its booking would make then, and until it is booked the pool test of
-every other channel counts that rise as booked. The test compares signed
+last credit. The first booked channel whose refused booking asks for a whole
+credit, because ``credit(c)`` and ``replaced(c)`` are both 0, therefore holds
+a claim for its rise: a first credit of a turn, a last packet's credit, or an
+open packet whose credit has run out. Streaming channels that top up their
+credit do not claim. The rise is recomputed on every edge as the one that
+the booking would make then, and until the channel is booked, or leaves its
+place, the pool test of every other channel counts that rise as booked
+(design review, rows 112 and 113). The test compares signed
 figures, so a booking that asks for nothing still fails while the pool is
 short of the claim (design review, row 89).
 
@@ -357,8 +370,9 @@ bookings do not keep the windows running (run record "Credit bookkeeping
 trial", section Testbench on the third version). Reset and an enabling
 write make a channel active. A source may have lost those words to a wrong
 DIP-2, so an enabled inactive channel is sent one hungry word in its first
-listed slot after every 256 passes that it has spent inactive, counted for
-each channel. The word is booked like any other and, if the pool test
+listed slot after every 32 passes that it has spent inactive, counted for
+each channel, so a lost ring word costs it at most about 600 cycles at the
+reset values (design review, row 114). The word is booked like any other and, if the pool test
 fails, is sent in the next pass instead. It is the one credit that a
 channel without a place is given, and it gives the channel a word to ring
 with again (design review, rows 95 and 104). The pointer
@@ -601,7 +615,7 @@ the reset values; the rates that the bench measures are given with its runs.
        per 18-cycle pass, and two, while the third tapers, 16 (0.89 words
        per cycle). With the reset ``CALENDAR``, which lists each of 16
        channels once, three get at most 12 words per pass (0.67) and two 8
-       (0.44). These are bounds: a place tapers for 700 to 1,300 cycles
+       (0.44). These are bounds: a place tapers for 700 to 1,600 cycles
        after each turn of 2,048, and while three channels stream their
        open packets, the exposure and the packet being read can need more
        than the 128 pages, so credits stall (design review, row 90).
@@ -656,6 +670,11 @@ Register changes
      - [21:16] RO
      - 0
      - Queue occupancy, 0 to 48 (was 0 to 32)
+   * - 
+     - 
+     - [23] RO
+     - 0
+     - 1 while a written minimum length or policy waits to take effect
    * - 0x044
      - ``CREDIT``
      - [5:0] RW
@@ -745,10 +764,9 @@ and on SOPs without a booking, and add the rest.
        counts, and it goes to IDLE when its window has run out
    * - Minimum length, policy or enabling write while the channel has credit
        outstanding
-     - The new ``mw(c)`` takes effect by the rule of Credit bookkeeping, on
-       an edge without a packet open on the channel, and a lowering of
-       ``MW`` only once its entries fit. Until then the channel's packets
-       are judged by the old value
+     - The new values take effect by the rule of Credit bookkeeping: at
+       once, or for a lowering of ``MW`` once its entries fit. Packets
+       already open keep the values of their SOP (design review, row 109)
 
 Resets
 ------
@@ -857,8 +875,12 @@ What keeps the change from landing
   partitions at 50% starting utilization. Release 1.1 already has 32 entries
   (design review, row 18). With a 40-cycle loop one streaming channel's
   credits need 13 entries when packets are at least 64 bytes long and 46
-  when they may be 16, and every other channel 2 at most, so the change
-  needs 48, or 2 x ``CHANNELS`` + 8 above 20 channels. Its logic raises the
+  when they may be 16, and the settings rule needs 2 x ``CHANNELS`` + 7
+  with every channel dirty at ``MW`` 1, so the change needs 48 for one
+  channel at full rate, or 2 x ``CHANNELS`` + 8 above 20 channels. With 16
+  channels in use and a minimum below 64 bytes, one streaming channel and
+  15 dirty ones need 76 entries, so such a port does not keep one word per
+  cycle. Its logic raises the
   partition's utilization in the locked outline: the third version's trial
   started at 57.4%, with the 64-entry queue holding 29% of the partition's
   flops. These need the requirements' owner's consent before the change

@@ -1086,3 +1086,75 @@ third version, found one more case.
        still block each other, so the rule stays a limit
      - Credit model, runs pages5 and dip; a bench run outside the settings
        rule
+
+The eighth version was reviewed by hand in the same way. The fixes are in the
+change's ninth version, which has not been reviewed, and every row stays open
+until the model and the bench check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 108
+     - A policy write to mark on a streaming channel at ``MW`` 4 waits as a
+       lowering of ``MW``, but the policy itself applied at EOP, so short
+       packets booked as discardable were delivered marked: 49 descriptors
+       against 48
+     - Serious
+     - Ninth version: the policy and the minimum length are kept with each
+       packet at its SOP and change with ``mw(c)``
+     - Bench run short_packets with a policy write under ``np_ready`` low
+   * - 109
+     - The row of Where requests meet still waited for an edge without a
+       packet open, so a parked packet blocked a lowering, and the lowering
+       blocked every offer
+     - Serious
+     - Ninth version: the clause is gone, since each packet keeps its
+       values
+     - Message model with a parked packet and a lowering
+   * - 110
+     - The lowering's test did not keep back the spare entry
+     - Moderate
+     - Ninth version: it fits the queue less the entry kept back
+     - Probe of queued plus booked entries
+   * - 111
+     - A waiting minimum could not be seen, discarded packets that meet the
+       written minimum, and a later write's effect on it was not said
+     - Moderate
+     - Ninth version: ``PORT_INFO`` bit 23 shows it, and a later write
+       replaces it
+     - Bench run config
+   * - 112
+     - A claim held "until it is booked" stayed for good when its channel
+       tapered without the booking
+     - Moderate
+     - Ninth version: the claim ends when its channel leaves its place
+     - Bench run workload with a refused first credit
+   * - 113
+     - A booked channel whose credit ran out in the middle of a packet got
+       no claim, and nothing bounded its wait
+     - Moderate
+     - Ninth version: any refused booking that asks for a whole credit
+       claims
+     - Message model with three streaming channels
+   * - 114
+     - After a lost ring word an inactive channel waited up to 256 passes,
+       and no bench run covers the ring
+     - Moderate
+     - Ninth version: a ring every 32 passes; the bench run is open
+     - Bench run credit_edges with a source that drops a pass whole
+   * - 115
+     - Minor: minimum words rounded down (2 for a 60-byte minimum); a raise
+       of ``MW`` can raise the entry figure; ``MW`` at reset; 46 + 15 x 2
+       entries against 48; the taper of a once-listed channel 1,200 to 1,560
+       cycles; the pool test's definition without the entry kept back
+     - Minor
+     - Ninth version: rounded up, ``MW`` 1 at reset, the entry count of 16
+       channels stated, the taper range and the pool test corrected; the
+       raise of the entry figure stays open
+     - None needed
