@@ -860,16 +860,18 @@ What keeps the change from landing
   review by hand (rows 93 to 99) found three serious faults: a lowered
   ``MW`` that can stop every booking, two rules for when a new minimum
   takes effect, and an inactive channel whose source has no word left to
-  ring with. This seventh version answers them with one rule for a new
-  minimum, a ring every 256 passes and a port window reloaded only by
+  ring with. The seventh version answered them with one rule for a new
+  minimum, a ring of inactive channels and a port window reloaded only by
   bookings that replace a count. Its review (rows 100 to 106) found two
   more serious faults, a lowered minimum that could stop the port and an
-  offer test that ignored the entry kept back. This eighth version answers
-  them, judging each packet by the minimum in effect at its SOP and testing
-  offers against the depth less that entry, and has not been built or
-  reviewed; the message model has not run on it. The cells that the fifth version added
-  (claims, per-channel minimum words, a second queue write port) have to be
-  won back before it fits.
+  offer test that ignored the entry kept back. The eighth version answered
+  them, and its review (rows 108 to 115) found two more: a policy write that
+  could overfill the queue and a leftover clause that let a parked packet
+  block a lowered minimum. This ninth version answers those by keeping the
+  policy and the minimum with each packet, and has not been built or
+  reviewed; the message model has not run on it. The cells that the fifth
+  version added (claims, per-channel minimum words, a second queue write
+  port) have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue, channels enabled as they are now after reset, and
   partitions at 50% starting utilization. Release 1.1 already has 32 entries
