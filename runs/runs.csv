@@ -84,3 +84,4 @@ credit-bench-v5,2026-12-26,s4rx_port,bench (trial RTL),,,,,,,runs/credit-trial/b
 top-views-trial-2,2026-12-26,s4rx,sign-off (whole),+0.852,0.000,+0.033,0,0,,runs/top-views-trial/flow-nested-gates.diff on 4332fb2,"partition views from the sign-off extraction with nested clock gates hung nearer their root: partition SIGNOFF PASS, top every check but record; skew over both levels 0.640 ns (limit 0.7); flat hold -0.017 ns on one scan-data pin at fast, so not taken; the routed hold repair undoes both rounds here and in release 1.1's flow"
 top-views-3,2026-12-26,s4rx,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,18d7fe0 (flow on main),"partition views from the sign-off extraction, nested clock gates nearer their root, routed delay cells on 13 scan-data pins: both levels SIGNOFF PASS (--record run), skew over both levels 0.644 ns, insertion 3.379 ns, flat func slow +0.855/+0.186 ns, fast +3.523/+0.035 ns, IR 0.381%, idle 10.4%"
 top-views-3-release,2026-12-26,s4rx,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,18d7fe0 (flow on main),"make signoff SIGNOFF_ARGS=--release on the layout of top-views-3: both levels SIGNOFF PASS (29 and 30 checks, record included), every own check passing, exit 0, 33 min"
+main-clean-signoff,2026-12-26,both,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,b558304 (clean clone; empty build folder),"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release from a clean clone: partition and top rebuilt, both levels SIGNOFF PASS (30 and 31 checks, lock included), every own check passing, exit 0 in 41 min 15 s; same figures as top-views-3"

@@ -257,5 +257,12 @@ carry the views' error.
 flat timing at every port and corner (phy inputs -0.008 ns setup at slow),
 and the abstract reads back into the router with every pin routed.
 
+From a clean clone of main at commit b558304 with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` rebuilt
+both levels and signed them off in 41 min 15 s with exit 0: SIGNOFF PASS at
+both levels (30 and 31 checks, the lock included), the same 13 delay cells,
+and the same figures (top setup +0.856 ns, hold +0.076 ns, skew over both
+levels 0.644 ns, flat func fast hold +0.035 ns, idle power 10.4%).
+
 This flow is on main from commit 18d7fe0. The release tables of the README
 stay release 1.1's until release 2.0.
