@@ -7,8 +7,8 @@ credits, so that a standard source can run at one word per cycle and lose
 nothing. This document is the change to the plan and the specification. Its
 first version was reviewed before any RTL of it was written, and every
 version since answers the review and the trial of the one before. This is
-the ninth version, which answers the reviews of the sixth to eighth
-versions (design review, rows 93 to 115) and has not been reviewed yet. The findings of the reviews are in the
+the tenth version, which answers the review of the ninth (design review,
+rows 116 to 124) and has not been reviewed yet. The findings of the reviews are in the
 design review, section "Flow control by credits", and the trials of the
 first five versions, built outside main, in the run record "Credit
 bookkeeping trial". Main's RTL, testbench and sign-off still follow
@@ -110,13 +110,20 @@ channel's minimum words ``mw(c)`` is the largest of 1, 2 and 4 that is at most
 its minimum length in bytes (``CHAN_LEN[c]``, bits [13:0]) divided by 16 and
 rounded up, the fewest words that a packet of that length holds, or 1 when
 the channel has the mark policy, which
-delivers short packets. A packet of a discard-policy channel that closes with
-fewer than ``mw(c)`` words is shorter than its minimum and is discarded as
-before, but it frees its one page from the input and takes no queue entry,
-so every descriptor of c stands for at least ``mw(c)`` words. ``MW`` is the
-smallest ``mw(c)`` in effect over the channels that are enabled or not
-clean (see Admission states), and 1 after reset until a channel is
-enabled. Each packet is judged by the ``mw(c)``, the minimum length and the
+delivers short packets, or a minimum of 0. A packet of a discard-policy
+channel that closes at the input with fewer than ``mw(c)`` words is shorter
+than its minimum and is discarded as before, but it frees its one page from
+the input and takes no queue entry, so every descriptor of c stands for at
+least ``mw(c)`` words. A disabling close is always queued (section
+Admission states).
+
+``MW`` is the smallest ``mw(c)`` in effect over the enabled channels that
+are booked or dirty, and 4 while there is none. A clean channel's source
+holds no credit and a disabled channel's words are dropped, so neither can
+bring a descriptor, and neither holds ``MW`` down (design review, row 117).
+An offer, a ring word or an enabling write that would bring a channel with a
+smaller ``mw(c)`` into ``MW`` lowers it, and waits by the rule below for a
+written value. Each packet is judged by the ``mw(c)``, the minimum length and the
 policy in effect at its SOP, which the channel's context keeps with the
 packet, so no packet is judged by two values and a policy write cannot turn
 a packet booked as discardable into one delivered. A written minimum length
@@ -126,12 +133,18 @@ or policy changes all three together by one rule (design review, rows 87,
 - A value that does not lower ``MW`` takes effect on the next edge.
 - A value that lowers ``MW`` takes effect on the first edge on which the
   booked entries counted with the lower ``MW`` fit the queue less the entry
-  kept back. Until then every channel, c included, is still judged and
+  kept back and the port bound (section Admission states) holds at the
+  lower ``MW`` for the channels booked and dirty on that edge (design
+  review, row 116). Until then every channel, c included, is still judged and
   booked at the old values, no channel is offered, and every turn ends as
   if a channel waited, so that the places drain and the entries fall. A
   later write to the channel replaces a value that still waits.
   ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows
-  110 and 111).
+  110 and 111). A waiting offer or ring word simply waits, and a waiting
+  enable leaves the channel disabled until it takes effect.
+- The entry count and the SOPs take a new value on the same edge, from one
+  register, so an SOP is never counted at one value and kept at another
+  (design review, row 121).
 - A packet's minimum is judged at its EOP against the length kept with it,
   so a packet that meets the written minimum is discarded only while the
   old, larger minimum still holds, which the bit above shows.
@@ -220,7 +233,8 @@ except for the ring of an inactive channel (section Offers).
        the source has opened a packet in this turn, before that only while
        ``window(c)`` is 0
      - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet (the
-       timer is loaded at every entry to OFFERED), at
+       timer is loaded at every entry to OFFERED and runs once the place
+       has booked a credit), at
        the end of its turn, at a disabling write, or when the queue reaches
        ``QUEUE_HIGH``
    * - OPEN
@@ -311,9 +325,11 @@ and nothing is booked.
 Claims. A booking that tops up a credit asks for little, and one for a
 channel whose count is 0 asks for the whole credit, so streaming channels
 could take every freed page before a channel that waits for its first or
-last credit. The first booked channel whose refused booking asks for a whole
-credit, because ``credit(c)`` and ``replaced(c)`` are both 0, therefore holds
-a claim for its rise: a first credit of a turn, a last packet's credit, or an
+last credit. A port holds one claim at a time. A booked channel whose
+refused booking asks for a whole credit, because ``credit(c)`` and
+``replaced(c)`` are both 0, takes the claim when none is held, and of two
+such channels on one edge the one that the pointer reaches first takes it
+(design review, row 118). The claim covers its rise: a first credit of a turn, a last packet's credit, or an
 open packet whose credit has run out. Streaming channels that top up their
 credit do not claim. The rise is recomputed on every edge as the one that
 the booking would make then, and until the channel is booked, or leaves its
@@ -362,8 +378,8 @@ good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled, listed in at least one slot of ``CALENDAR`` and active. A
-channel is active unless it was offered and its source sent no word in that
-place. It is active again once a word of it arrives: its source keeps the
+channel is active unless it was offered, booked a credit in that place,
+and its source sent no word there. It is active again once a word of it arrives: its source keeps the
 ``MAXBURST2`` of TAPER's hungry words, which it can send as soon as it has
 traffic, so a quiet channel is not offered again and again, and its
 bookings do not keep the windows running (run record "Credit bookkeeping
@@ -385,7 +401,9 @@ At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
-An OPEN channel then goes to OFFERED and keeps its turn. An OFFERED channel
+As in release 1.1, an SOP inside an open packet closes that packet as
+failed and opens none: the new packet is dropped to its EOP with one
+discard, and its words are still taken from the counts. An OPEN channel then goes to OFFERED and keeps its turn. An OFFERED channel
 whose source opens a packet goes to OPEN. An SOP in the same cycle as a move
 to TAPER goes first.
 
@@ -395,8 +413,13 @@ channel stays IDLE and dirty, and the packet waits for the channel's next
 offer.
 
 Disabling. A disabling write closes the channel's open packet as discarded
-and moves a booked channel to TAPER with no last packet. The queue takes two
-descriptors a cycle, so that this close and one from the input can meet. A disabled channel gets no offer and no credit
+and moves a booked channel to TAPER with no last packet. Its descriptor is
+queued however short the packet, as in release 1.1, since ``m`` still
+counts its entry, and the reader frees its pages, so the input never frees a
+page for it (design review, row 119). The queue takes two descriptors a
+cycle, so that this close and one from the input can meet, the input's
+descriptor first. A word of the channel sampled in the cycle of the write,
+an SOP included, is handled as a word of a disabled channel. A disabled channel gets no offer and no credit
 and reads satisfied, except for TAPER's hungry words, so that its source holds
 no more than ``MAXBURST2`` if the channel is enabled again. Its later words
 are dropped and still taken from its counts.
@@ -428,7 +451,7 @@ queued packets. It counts up at each grant and down at each free.
      - Satisfied, except the hungry ring of an enabled inactive channel
        (section Offers)
    * - Disabled
-     - Satisfied
+     - Satisfied, except TAPER's hungry words
    * - OPEN
      - Starving
    * - OFFERED
@@ -456,7 +479,10 @@ starving, 2'b01 for hungry and 2'b10 for satisfied. DIP-2 bit 1 is the
 inverted XOR of bit 1 of the pass's ``SLOTS`` status words, and bit 0 the
 inverted XOR of their bit 0. A status word is decided on the edge before it
 leaves ``fs_stat``, from the state of the cycle before that edge. While the partition is in reset ``fs_stat`` holds
-2'b11, and the first word after reset is a framing word.
+2'b11, and the first word after reset is a framing word. The reset ``CALENDAR``
+lists channel s in slot s, so with ``CHANNELS`` = 8 slots 8 to 15 name no
+channel and read satisfied, and each channel has one slot of a pass of 18
+cycles until ``CALENDAR`` is written.
 
 Guarantee
 ~~~~~~~~~
@@ -674,7 +700,8 @@ Register changes
      - 
      - [23] RO
      - 0
-     - 1 while a written minimum length or policy waits to take effect
+     - 1 while a written minimum length, policy or enable waits to take
+       effect
    * - 0x044
      - ``CREDIT``
      - [5:0] RW
@@ -698,12 +725,24 @@ Register changes
 The chip's PHY is to be set to the same ``MAXBURST1`` and ``MAXBURST2`` as
 the port's ``CREDIT``.
 
+Every write takes effect on the edge after ``cfg_ack`` except one that
+lowers ``MW`` (a minimum length, a policy or an enable, section Credit
+bookkeeping). Such a value waits until its entries fit and the port bound
+holds at the new ``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While
+the NP core reads, the wait is at most a turn, a window, a last packet of
+``M`` pages at one credit a loop and a pass, about 3,710 cycles at the reset
+values and a 1,518-byte maximum. While the NP core does not read, the wait
+lasts until it does. Packets are judged at the old values during the wait,
+so software that lowers a minimum should poll the bit before it relies on
+the new value (design review, row 120).
+
 Completion queue
 ----------------
 
 The queue holds 48 descriptors. Every open packet books its entry, the
-exposure books the entries that its words can bring, packets shorter than
-``MW`` words free their page from the input without an entry, and words
+exposure books the entries that its words can bring, packets of a
+discard-policy channel shorter than their ``mw(c)`` words free their page
+from the input without an entry, and words
 beyond the credit are dropped before they take one, so a close always finds
 its entry. The input frees at most one page a cycle this way, beside the
 reader's frees, and the short packet is counted as a discard as before. The pending descriptor of
@@ -867,9 +906,11 @@ What keeps the change from landing
   offer test that ignored the entry kept back. The eighth version answered
   them, and its review (rows 108 to 115) found two more: a policy write that
   could overfill the queue and a leftover clause that let a parked packet
-  block a lowered minimum. This ninth version answers those by keeping the
-  policy and the minimum with each packet, and has not been built or
-  reviewed; the message model has not run on it. The cells that the fifth
+  block a lowered minimum. The ninth version answered those by keeping the
+  policy and the minimum with each packet. Its review (rows 116 to 124)
+  found one serious fault, a lowered minimum that took effect outside the
+  port bound, and six moderate ones. This tenth version answers them, and
+  has not been reviewed. The cells that the fifth
   version added (claims, per-channel minimum words, a second queue write
   port) have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry

@@ -1158,3 +1158,100 @@ until the model and the bench check it.
        channels stated, the taper range and the pool test corrected; the
        raise of the entry figure stays open
      - None needed
+
+The ninth version was reviewed by hand in the same way, at the reset values
+with 16 channels. The fixes are in the change's tenth version, which has not
+been reviewed, and every row stays open until the model and the bench check
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 116
+     - A lowered ``MW`` took effect once the entries booked fitted, without
+       the port bound at the new value. At a 448-byte maximum, 8 booked and
+       8 dirty channels fit at ``MW`` 4 (124 pages, 39 entries). A minimum
+       lowered to 16 bytes took effect with 44 entries booked, where the
+       bound at ``MW`` 1 needs 60, so only five open packets could hold a
+       credit and a source that kept its credit unsent held up the other
+       three
+     - Serious
+     - Tenth version: a lowering also waits until the port bound holds at
+       the new ``MW``
+     - Credit model with three booked channels whose bound holds at ``MW``
+       2 and not at 1
+   * - 117
+     - ``MW`` counted clean and disabled channels, which cannot bring a
+       descriptor. With the reset minimum of 1 byte, 15 quiet unlisted
+       channels held ``MW`` at 1 and one stream booked 46 entries, and a
+       disabled mark-policy channel kept ``MW`` at 1 for good
+     - Moderate
+     - Tenth version: ``MW`` is taken over the enabled channels that are
+       booked or dirty, and an offer, a ring or an enabling write that
+       lowers it is tested like a lowering write
+     - Bench run one_chan_64 with only channel 0's minimum written, and
+       after a mark-policy channel is disabled
+   * - 118
+     - The claim read two ways (the first refused booking, or any), and an
+       offered channel that lost every pool test for ``OFFER_CYCLES`` went
+       inactive without ever being given credit
+     - Moderate
+     - Tenth version: one claim per port, taken in pointer order, and the
+       offer timer starts at the place's first credit
+     - Credit model with calendar slots listed 5, 5, 5 and 1
+   * - 119
+     - A disabling write on a packet shorter than ``mw(c)`` beside an input
+       free of a short packet gave three page frees and three statistics
+       updates in one cycle, and two outcomes were not given (the order of
+       two descriptors in one cycle, a disable beside an interrupting SOP)
+     - Moderate
+     - Tenth version: every disabling close is queued, as in release 1.1,
+       since ``m`` holds its entry, and both outcomes are stated
+     - Bench run credit_edges with both closes in one cycle
+   * - 120
+     - A lowering that waits breaks the rule that a write takes effect
+       after ``cfg_ack``, and neither the exception nor its bound (about
+       3,710 cycles while the NP core reads) was given
+     - Moderate
+     - Tenth version: the register table gives the exception, the bound and
+       the read-back
+     - Bench run short_packets polling ``PORT_INFO`` bit 23
+   * - 121
+     - The switch of ``mw(c)`` in the entry count was not tied to the edge
+       on which an SOP keeps it, so an SOP at the old value could be counted
+       at the new one and use the entry kept back
+     - Moderate
+     - Tenth version: both switch on one edge from one register
+     - Bench run short_packets with the write swept across the SOP cycle
+   * - 122
+     - The status decision depends on the booking of the edge before and a
+       claim recomputed on the same edge, about 26 to 28 logic levels
+       against 25 at 118 MHz
+     - Moderate
+     - Tenth version: the terms that the RTL takes an edge late are stated
+       as upper bounds, and a claim is counted at ``MAXBURST1`` pages
+     - Synthesis and placement of the partition
+   * - 123
+     - The sustained workload at the reset values books at most three
+       channels of 1,518 bytes, and overlapping tapers leave about 0.8 words
+       per cycle (12 Gb/s) against 15.1 Gb/s
+     - Moderate
+     - Open: the traffic table gives the measured figure and its cause
+     - Workload port_gbps
+   * - 124
+     - Minor: ``mw(c)`` undefined for a minimum of 0 and ``MW`` for no
+       channel; "``MW`` words" in the completion queue's section where
+       ``mw(c)`` is meant; the status table showed a disabled channel as
+       satisfied without TAPER's hungry words; with 8 channels, slots 8 to
+       15 of the reset ``CALENDAR`` list no channel
+     - Minor
+     - Tenth version: ``mw(c)`` is 1 for a minimum of 0 and ``MW`` is 4
+       with no channel counted; the wording and the table are corrected;
+       the calendar note is added
+     - None needed
