@@ -3,17 +3,18 @@ Flow control by credits
 
 Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
-credits, so that a standard source can run at one word per cycle and lose
-nothing. This document is the change to the plan and the specification. Its
-first version was reviewed before any RTL of it was written, and every
-version since answers the review and the trial of the one before. This is
-the tenth version, which answers the review of the ninth (design review,
-rows 116 to 124) and has not been reviewed yet. The findings of the reviews are in the
-design review, section "Flow control by credits", and the trials of the
-first five versions, built outside main, in the run record "Credit
-bookkeeping trial". Main's RTL, testbench and sign-off still follow
-release 1.1 until the change lands, and the last section says what keeps it
-from landing.
+credits, so that a standard source loses nothing and, on a channel that
+``CALENDAR`` lists in every slot with every enabled channel's minimum length
+at 64 bytes or more, runs at one word per cycle (design review, row 132). This
+document is the change to the plan and the specification. Its first version
+was reviewed before any RTL of it was written, and every version since answers
+the review and the trial of the one before. This is the eleventh version,
+which answers the review of the tenth (design review, rows 125 to 141) and has
+not been reviewed yet. The findings of the reviews are in the design review,
+section "Flow control by credits", and the trials of the first five versions,
+built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
+testbench and sign-off still follow release 1.1 until the change lands, and
+the last section says what keeps it from landing.
 
 FIFO status with credits
 ------------------------
@@ -83,11 +84,14 @@ which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to the credit of
 the code and
 ``window(c)`` is loaded with ``HOLD_CYCLES``, or keeps what is left of it if
 that is longer. ``window(c)`` then counts down
-to 0, and ``replaced(c)`` is cleared on the edge on which ``window(c)``
-reaches 0. Each word of c takes one from ``replaced(c)`` while that is above
-0, and otherwise one from ``credit(c)``, since the block cannot tell which
-credit it was sent under. Words of c that are dropped count as well, since
-they used the source's credit.
+to 0. Each word of c takes one from ``replaced(c)`` while that is above 0 and
+the port's ``window`` (below) is above 3, and otherwise one from
+``credit(c)``, since the block cannot tell which credit it was sent under.
+Every ``replaced(c)`` is cleared on the edge on which ``window`` reaches 3:
+by then every word of a replaced credit has arrived, and the exposure below
+no longer counts them, so a later word must be taken from the count that
+still books its page (design review, row 131). Words of c that are dropped
+count as well, since they used the source's credit.
 
 The port also keeps ``window``, loaded in the same way at a booking that
 adds a count above 0 to ``replaced(c)``, and counting down to 0. A booking
@@ -132,16 +136,23 @@ or policy changes all three together by one rule (design review, rows 87,
 
 - A value that does not lower ``MW`` takes effect on the next edge.
 - A value that lowers ``MW`` takes effect on the first edge on which the
-  booked entries counted with the lower ``MW`` fit the queue less the entry
-  kept back and the port bound (section Admission states) holds at the
-  lower ``MW`` for the channels booked and dirty on that edge (design
-  review, row 116). Until then every channel, c included, is still judged and
-  booked at the old values, no channel is offered, and every turn ends as
-  if a channel waited, so that the places drain and the entries fall. A
-  later write to the channel replaces a value that still waits.
+  booked entries counted with the lower ``MW`` pass the queue term of the
+  pool test (the 48 entries less the one kept back and the descriptors
+  queued and being written) and the port bound (section Admission states)
+  holds at the lower ``MW`` for the channels booked and dirty on that edge
+  (design review, rows 116 and 127). Until then every channel, c included,
+  is still judged and booked at the old values, no channel is offered, and
+  every turn ends as if a channel waited, so that the places drain and the
+  entries fall. No slot is booked on the edge on which the value takes
+  effect, since its test was made at the old ``MW`` (row 129).
   ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows
   110 and 111). A waiting offer or ring word simply waits, and a waiting
   enable leaves the channel disabled until it takes effect.
+- Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
+  of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
+  later write to the same word replaces a value that still waits, and a
+  read returns the value last written, so bit 23 is the only sign that it
+  is not yet in force (row 128).
 - The entry count and the SOPs take a new value on the same edge, from one
   register, so an SOP is never counted at one value and kept at another
   (design review, row 121).
@@ -164,9 +175,15 @@ mark-policy channel, or one with a minimum below 64 bytes, sets ``MW`` to 1
 for the whole port, and the rate of every channel falls with it. A word taken from the counts never
 raises this figure except as below, and a close at the input moves one
 entry from it into
-the queue. A disabling close or an SOP that interrupts an open packet can
-raise it by one for a cycle, so the pool test keeps one entry back for them
-(design review, rows 91 and 98).
+the queue. An SOP that interrupts an open packet can raise it by one for a
+cycle, and a disabling close by one for as long as the disabled channel
+keeps credit outstanding, so the pool test keeps one entry back for them
+(design review, rows 91 and 98). A raised ``MW`` and a second disabling
+close can lift the figure above the queue's depth in the same way, since
+the figure counts every channel with credit at the port's ``MW`` while the
+words of a disabled channel, or the short words of a raised minimum, can
+bring no descriptor. No close then misses its entry, but every booking waits
+until the counts have cleared or the reader has taken descriptors (row 130).
 
 The counts move on these edges:
 
@@ -201,12 +218,13 @@ that: a trial that tested the rise of both terms of the smaller one, 48 words
 for a credit of 4 on a quiet port, deadlocked (run record "Credit bookkeeping
 trial", section Third version).
 
-Words beyond the credit. A word of a channel that has no credit outstanding
-is outside the source model, and it is dropped. An SOP drops its packet whole
-and counts one discard. Any other such word closes the channel's open packet
-as discarded. A dropped word of this kind takes no page, no entry and no
-credit. Release 1.1's admission of an SOP without a booking, which tested the
-pool for a whole packet, is gone.
+Words beyond the credit. A word of a channel that has no credit outstanding is
+outside the source model, and it is dropped. An SOP drops its packet whole and
+counts one discard, and the later words of that packet, up to its EOP, are
+part of it. Any other such word closes the channel's open packet as discarded
+(design review, row 139). A dropped word of this kind takes no page, no entry
+and no credit. Release 1.1's admission of an SOP without a booking, which
+tested the pool for a whole packet, is gone.
 
 Admission states
 ~~~~~~~~~~~~~~~~
@@ -347,7 +365,10 @@ divided by 64 and rounded up. A disabled channel counts as well: its words
 take no page, but it keeps its counts and its state when it is enabled
 again. A dirty channel is counted at ``Pd`` = ``W`` / 4 rounded up +
 ``MAXBURST2`` pages, and a booked channel at ``Pb``, the larger of ``M`` +
-``MAXBURST1`` and ``Pd``.
+``MAXBURST1`` and ``Pd``. The bound takes ``MAXBURST1`` and ``MAXBURST2`` as
+the largest values written since every channel was last clean, so a lowered
+``CREDIT`` does not shrink what the dirty channels were left with (design
+review, row 125).
 
 A new credit of ``MAXBURST1`` for any booked channel must then fit. With k
 booked and D dirty channels, and the entries counted as the bookings count
@@ -356,10 +377,9 @@ them with every open packet at ``MW`` - 1 words, this needs
 - pages: k x ``Pb`` + D x ``Pd`` + ``MAXBURST1``, at most 128,
 - entries: (k x (``MAXBURST1`` + ``MW`` - 1) + D x (``MAXBURST2`` + ``MW``
   - 1) + ``MAXBURST1``) / ``MW``, rounded down, + k + D, at most the queue's
-  depth.
+  depth less the one entry kept back.
 
-An offer is made only if both hold, the entries against the queue's depth
-less the one entry kept back, with the offered channel counted as
+An offer is made only if both hold, with the offered channel counted as
 booked and no longer as dirty. A channel that leaves its place turns a booked
 term into a dirty one, which is not larger, so the bound goes on holding, and
 a dirty channel that is offered again is already inside it. Clean channels
@@ -368,10 +388,11 @@ more of them at once.
 
 Settings. The pointer waits for good if the port bound cannot hold even one
 booked channel beside every other channel dirty. With C = ``CHANNELS`` the
-settings must therefore meet the bound with k = 1 and D = C - 1. The queue
-holds 48 entries, or 2 x C + 8 when that is more, which meets it at the reset
-values for every ``CHANNELS`` at ``MW`` 1: (4 + (C - 1) x 1 + 4) + C = 2 x C
-+ 7 entries. At the reset values and a maximum of 1,518 bytes ``Pd`` is 4
+settings must therefore meet the bound with k = 1 and D = C - 1, the entries
+against the queue's depth less the one kept back (design review, row 126). The
+queue holds 48 entries, or 2 x C + 8 when that is more, which meets it at the
+reset values for every ``CHANNELS`` at ``MW`` 1: (4 + (C - 1) x 1 + 4) + C = 2
+x C + 7 entries. At the reset values and a maximum of 1,518 bytes ``Pd`` is 4
 pages and ``Pb`` 28, and the pages allow 25 channels (28 + 24 x 4 + 4 = 128).
 Settings outside this range lose no packet, but a channel can then wait for
 good.
@@ -413,7 +434,9 @@ channel stays IDLE and dirty, and the packet waits for the channel's next
 offer.
 
 Disabling. A disabling write closes the channel's open packet as discarded
-and moves a booked channel to TAPER with no last packet. Its descriptor is
+and moves a booked channel to TAPER with no last packet, which it keeps if
+it is enabled again before it leaves TAPER: a packet that its source opens
+then gets no credit and is parked (design review, row 138). Its descriptor is
 queued however short the packet, as in release 1.1, since ``m`` still
 counts its entry, and the reader frees its pages, so the input never frees a
 page for it (design review, row 119). The queue takes two descriptors a
@@ -428,7 +451,8 @@ Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
 has run out. A place is then given back within ``HOLD_CYCLES`` and the time
 that the last packet takes at ``MAXBURST1`` words a loop, at most ``M`` x 4
-/ ``MAXBURST1`` loops, and a pass and a loop for the hungry words. Its claim
+/ ``MAXBURST1`` loops, and two passes and ``HOLD_CYCLES`` for the hungry
+words. Its claim
 keeps streaming channels from taking the pages that its credits need. A
 source that never sends the rest of its last packet keeps the place, as it
 would keep any booked channel's. Within the settings above every enabled
@@ -455,7 +479,8 @@ queued packets. It counts up at each grant and down at each free.
    * - OPEN
      - Starving
    * - OFFERED
-     - Starving below ``HIGH`` pages, else satisfied
+     - Starving below ``HIGH`` pages, else satisfied. Before the source has
+       opened a packet in the turn, starving only while ``window(c)`` is 0
    * - TAPER
      - Starving when the last packet is given credit, hungry in one slot of
        each of two passes at the end (above), else satisfied
@@ -507,13 +532,13 @@ source sends it.
 The loop bound follows from the edges of Credit bookkeeping. A credit booked
 on edge d is applied to every word sampled at the pins from edge d + 1 + L
 on, so a word of a credit that it replaced is sampled by edge d + L and taken
-from the counts by edge d + L + 1. ``replaced(c)`` is cleared on edge d +
-``HOLD_CYCLES`` at the earliest, which comes later when L is at most
-``HOLD_CYCLES - 2``, and every word taken from ``credit(c)`` after that was
-sent under the last credit. The source model's ``HOLD_CYCLES - 4`` keeps 2
-cycles of margin. The same
-margin makes TAPER's first window end after the last credit of the turn has
-reached the source.
+from the counts by edge d + L + 1. The port's ``window`` reaches 3 on edge
+d + ``HOLD_CYCLES`` - 3 at the earliest, which is no earlier than d + L + 1
+when L is at most ``HOLD_CYCLES - 4``, so every replaced word has been taken
+when ``replaced(c)`` is cleared, and every word taken from ``credit(c)``
+after that was sent under the last credit. The source model's ``HOLD_CYCLES
+- 4`` is exactly this bound, and it also makes TAPER's first window end
+after the last credit of the turn has reached the source.
 
 Outside the guarantee:
 
@@ -530,7 +555,9 @@ Outside the guarantee:
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
   the port bound of the channels already booked was checked with the old
-  values. Raise them while the port is idle.
+  values. Raise them while the port is idle. A lowered value stays inside
+  the guarantee, since the bound keeps the larger one until every channel
+  is clean.
 - Packets of a disabled channel. A disabling write closes the channel's open
   packet, and its later words are dropped.
 - A line error that turns a status word into a larger credit than the block
@@ -569,8 +596,8 @@ out. We chose the reset values as follows.
   loop books 45 words of exposure, which costs (45 + 3) / 4 + 1 = 13 entries
   when ``MW`` is 4 (every enabled channel's minimum length at least 64
   bytes) and 46 when it is 1. With a shorter minimum one channel keeps one
-  word per cycle only while at most 2 descriptors are stored, and the bench
-  gives the figure.
+  word per cycle only while at most 1 descriptor is stored (48 less the one
+  kept back and 46), and the bench gives the figure.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
   5 x 4 + 4 = 108 pages, and (3 x 4 + 5 x 1 + 4) + 8 = 29 entries when
@@ -588,18 +615,18 @@ out. We chose the reset values as follows.
   channel read slowly does not take the credit of the others.
 - ``OFFER_CYCLES`` = 256 lets the source serve the other channels before it
   starts the offered packet.
-- ``QUEUE_HIGH`` = 48 sets no limit of its own. The queue entries are
-  booked, so the queue cannot overflow whatever the packet length, and a
-  lower value only stops offers earlier (for example to bound the delay of
-  packets behind a slow NP core).
+- ``QUEUE_HIGH`` at the queue's depth (48) sets no limit of its own. The queue
+  entries are booked, so the queue cannot overflow whatever the packet length,
+  and a lower value only stops offers earlier (for example to bound the delay
+  of packets behind a slow NP core).
 
-The worst case for the queue is the shortest packet. With ``np_ready`` low
-and every channel sending 16-byte packets, each word is a packet with one
-page and one entry. Credits stop when the queued descriptors, the descriptor
-being written and the entries booked would pass 48, and every slot then reads
-satisfied. The source sends the credit it holds, every word of it finds its
-booked entry, and nothing is dropped. When ``np_ready`` rises the reader
-empties the queue and credits resume.
+The worst case for the queue is the shortest packet. With ``np_ready`` low and
+every channel sending 16-byte packets, each word is a packet with one page and
+one entry. Credits stop when the queued descriptors, the descriptor being
+written and the entries booked would pass 47, one being kept back, and every
+slot then reads satisfied. The source sends the credit it holds, every word of
+it finds its booked entry, and nothing is dropped. When ``np_ready`` rises the
+reader empties the queue and credits resume.
 
 Traffic the store sustains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,8 +658,11 @@ the reset values; the rates that the bench measures are given with its runs.
        design review, row 86)
    * - The same after traffic on 8 channels whose sources keep their last
        credits
-     - The seven dirty channels count at most 7 words, which costs 14
-       entries at most with their parked packets at ``MW`` 1
+     - At ``MW`` 4 the seven dirty channels count at most 7 words and 7
+       parked packets, which cost (45 + 7 + 3 + 7 x 3) / 4 + 8 = 27 entries
+       against 13, and leave 20 for stored descriptors. The channel keeps one
+       word per cycle while the reader keeps up. Their sources must keep
+       sending on their ``CALENDAR`` slots, or stay disabled
    * - Several channels, maximum 1,518 bytes
      - At most three booked channels, and only two with 16 channels used
        once, since each is then dirty. A channel listed n times in a pass
@@ -641,7 +671,7 @@ the reset values; the rates that the bench measures are given with its runs.
        per 18-cycle pass, and two, while the third tapers, 16 (0.89 words
        per cycle). With the reset ``CALENDAR``, which lists each of 16
        channels once, three get at most 12 words per pass (0.67) and two 8
-       (0.44). These are bounds: a place tapers for 700 to 1,600 cycles
+       (0.44). These are bounds: a place tapers for about 120 to 1,660 cycles
        after each turn of 2,048, and while three channels stream their
        open packets, the exposure and the packet being read can need more
        than the 128 pages, so credits stall (design review, row 90).
@@ -688,14 +718,15 @@ Register changes
    * - 0x042
      - ``QUEUE_HIGH``
      - [5:0] RW
-     - 48
-     - Queue occupancy at which offers stop. A value above 48 never stops
-       them (reset was 32)
+     - depth
+     - Queue occupancy at which offers stop. A value at or above the
+       queue's depth never stops them. Resets to the queue's depth, 48 or
+       2 x ``CHANNELS`` + 8 above 20 channels (reset was 32)
    * - 0x043
      - ``PORT_INFO``
      - [21:16] RO
      - 0
-     - Queue occupancy, 0 to 48 (was 0 to 32)
+     - Queue occupancy, 0 to the queue's depth (was 0 to 32)
    * - 
      - 
      - [23] RO
@@ -725,21 +756,23 @@ Register changes
 The chip's PHY is to be set to the same ``MAXBURST1`` and ``MAXBURST2`` as
 the port's ``CREDIT``.
 
-Every write takes effect on the edge after ``cfg_ack`` except one that
-lowers ``MW`` (a minimum length, a policy or an enable, section Credit
-bookkeeping). Such a value waits until its entries fit and the port bound
-holds at the new ``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While
-the NP core reads, the wait is at most a turn, a window, a last packet of
-``M`` pages at one credit a loop and a pass, about 3,710 cycles at the reset
-values and a 1,518-byte maximum. While the NP core does not read, the wait
-lasts until it does. Packets are judged at the old values during the wait,
-so software that lowers a minimum should poll the bit before it relies on
-the new value (design review, row 120).
+Every write takes effect on the edge after ``cfg_ack`` except one that lowers
+``MW`` (a minimum length, a policy or an enable, section Credit bookkeeping).
+Such a value waits until its entries fit and the port bound holds at the new
+``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While the NP core reads,
+the wait is at most a turn, a window, a last packet of ``M`` pages at one
+credit a loop, and two passes and a window for the hungry words: 2,048 + 44 +
+24 x 65 + 18 + 18 + 44, about 3,730 cycles at the reset values and a
+1,518-byte maximum (design review, row 134). While the NP core does not read,
+the wait lasts until it does. Packets are judged at the old values during the
+wait, so software that lowers a minimum should poll the bit before it relies
+on the new value (design review, row 120).
 
 Completion queue
 ----------------
 
-The queue holds 48 descriptors. Every open packet books its entry, the
+The queue holds 48 descriptors, or 2 x ``CHANNELS`` + 8 above 20 channels.
+Every open packet books its entry, the
 exposure books the entries that its words can bring, packets of a
 discard-policy channel shorter than their ``mw(c)`` words free their page
 from the input without an entry, and words
@@ -754,8 +787,15 @@ and count a discard, and the bench fails any run in which that happens.
 Where requests meet
 -------------------
 
-These rows replace those of the Interface specification on SOPs after an EOP
-and on SOPs without a booking, and add the rest.
+This document replaces the Interface specification's sections Admission
+states, Reported status, Source requirements, Reset values of the thresholds
+and Traffic the store sustains, its Drops rows and Where requests meet rows
+on pending descriptors and on SOPs without a reservation, and the rule of
+its section Policer that the policy is read at EOP: a packet is judged by
+the policy and minimum length in force at its SOP, which are kept with it
+(design review, row 133). The rows below replace that section's rows on
+SOPs after an EOP and on a configuration write with an open packet, and add
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -880,39 +920,43 @@ What keeps the change from landing
 ----------------------------------
 
 - The fourth version answered the trial of the third (run record "Credit
-  bookkeeping trial", section Third version), in which eight channels
-  reached 0.756 words per cycle at 1,504 bytes, one channel after traffic on
-  eight fell to 0.17 to 0.56, and the partition started at 57.4% in the
-  locked outline. It books queue entries by the shortest packet that can
-  take one, so the queue holds 48 entries in place of 64, lets a channel
-  keep only ``MAXBURST2`` (1 at reset) after it gives its place back, and
-  counts each code's own credit. Its trial (section Fourth version of that
-  record) fits the floorplan regions at 54.1% starting utilization and,
-  with a 64-byte minimum, keeps one channel at one word per cycle and eight
-  at 0.848 to 0.960. The reviews of the fourth and fifth versions (design
-  review, rows 70 to 92) found seven and then two serious faults. The fifth
-  version's trial cost 1,049 cells more than the fourth, started at 56.3%
-  with two regions over their limit, and ran slower (eight channels of
-  1,504 bytes at 0.788), and its rule for a lowered minimum discarded good
-  packets. This sixth version carries the fixes of both reviews and of that
-  trial, except rows 78 and 90, whose rates the bench is to measure. Its
-  review by hand (rows 93 to 99) found three serious faults: a lowered
-  ``MW`` that can stop every booking, two rules for when a new minimum
-  takes effect, and an inactive channel whose source has no word left to
-  ring with. The seventh version answered them with one rule for a new
-  minimum, a ring of inactive channels and a port window reloaded only by
-  bookings that replace a count. Its review (rows 100 to 106) found two
-  more serious faults, a lowered minimum that could stop the port and an
-  offer test that ignored the entry kept back. The eighth version answered
-  them, and its review (rows 108 to 115) found two more: a policy write that
-  could overfill the queue and a leftover clause that let a parked packet
-  block a lowered minimum. The ninth version answered those by keeping the
-  policy and the minimum with each packet. Its review (rows 116 to 124)
-  found one serious fault, a lowered minimum that took effect outside the
-  port bound, and six moderate ones. This tenth version answers them, and
-  has not been reviewed. The cells that the fifth
-  version added (claims, per-channel minimum words, a second queue write
-  port) have to be won back before it fits.
+  bookkeeping trial", section Third version), in which eight channels reached
+  0.756 words per cycle at 1,504 bytes, one channel after traffic on eight
+  fell to 0.17 to 0.56, and the partition started at 57.4% in the locked
+  outline. It books queue entries by the shortest packet that can take one, so
+  the queue holds 48 entries in place of 64, lets a channel keep only
+  ``MAXBURST2`` (1 at reset) after it gives its place back, and counts each
+  code's own credit. Its trial (section Fourth version of that record) fits
+  the floorplan regions at 54.1% starting utilization and, with a 64-byte
+  minimum, keeps one channel at one word per cycle and eight at 0.848 to
+  0.960. The reviews of the fourth and fifth versions (design review, rows 70
+  to 92) found seven and then two serious faults. The fifth version's trial
+  cost 1,049 cells more than the fourth, started at 56.3% with two regions
+  over their limit, and ran slower (eight channels of 1,504 bytes at 0.788),
+  and its rule for a lowered minimum discarded good packets. This sixth
+  version carries the fixes of both reviews and of that trial, except rows 78
+  and 90, whose rates the bench is to measure. Its review by hand (rows 93 to
+  99) found three serious faults: a lowered ``MW`` that can stop every
+  booking, two rules for when a new minimum takes effect, and an inactive
+  channel whose source has no word left to ring with. The seventh version
+  answered them with one rule for a new minimum, a ring of inactive channels
+  and a port window reloaded only by bookings that replace a count. Its review
+  (rows 100 to 106) found two more serious faults, a lowered minimum that
+  could stop the port and an offer test that ignored the entry kept back. The
+  eighth version answered them, and its review (rows 108 to 115) found two
+  more: a policy write that could overfill the queue and a leftover clause
+  that let a parked packet block a lowered minimum. The ninth version answered
+  those by keeping the policy and the minimum with each packet. Its review
+  (rows 116 to 124) found one serious fault, a lowered minimum that took
+  effect outside the port bound, and six moderate ones. The tenth version
+  answered them. Its review (rows 125 to 141) found four serious faults, a
+  lowered ``CREDIT`` that shrank the dirty channels' share of the bound, a
+  settings rule tested against the whole queue, a booking on the edge of a
+  lowered ``MW`` and replaced words that took unbooked pages, and five
+  moderate ones. This eleventh version answers them, and has not been
+  reviewed. The cells that the fifth version added (claims, per-channel
+  minimum words, a second queue write port) have to be won back before it
+  fits.
 - Departures from the requirements. The requirements set a 16-entry
   completion queue, channels enabled as they are now after reset, and
   partitions at 50% starting utilization. Release 1.1 already has 32 entries

@@ -1255,3 +1255,158 @@ it.
        with no channel counted; the wording and the table are corrected;
        the calendar note is added
      - None needed
+
+The tenth version was reviewed by hand in the same way, by a reviewer given
+only the requirements, the plan, the Interface specification and the change,
+at the reset values with 16 channels. One channel of 64-byte packets, eight
+channels of 1,518 bytes, 16-byte packets with ``np_ready`` low, a credit
+across an EOP and the next SOP, a satisfied word in mid-credit, and a
+disabling write and each reset in mid-credit held except as the rows say,
+and so did the claims, the ring, the DIP-2 rules, the loop bound and the
+core reset's minimum length. The fixes
+are in the change's eleventh version, which has not been reviewed, and every
+row stays open until the model and the bench check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 125
+     - A ``CREDIT`` lowered in the allowed order (source first) shrank
+       ``Pd`` and ``Pb`` while twelve dirty channels still held 10-word
+       parked packets: the bound then booked four channels of 1,518 bytes
+       where two fit, the pool ran out with every packet open, and the port
+       stopped
+     - Serious
+     - Eleventh version: the bound takes the largest ``MAXBURST1`` and
+       ``MAXBURST2`` written since every channel was last clean
+     - Bench run credit_edges with ``CREDIT`` lowered from 4/1 to 1/1
+       while twelve channels hold parked packets
+   * - 126
+     - The settings rule tested the entries against the whole queue and the
+       offer against the queue less the entry kept back: at 8 channels and
+       ``CREDIT`` 6/4 the rule is met (48 of 48) while the last clean
+       channel is never offered and the port stops
+     - Serious
+     - Eleventh version: the settings rule and the bound test against the
+       queue less the entry kept back
+     - Bench run credit_edges at ``CHANNELS`` 8 and ``CREDIT`` 6/4 with
+       seven parked packets
+   * - 127
+     - "Fit the queue less the entry kept back" in the wait of a lowered
+       ``MW`` could be read without the stored descriptors, and that reading
+       lets 75 descriptors meet a 48-entry queue
+     - Moderate
+     - Eleventh version: the wait uses the queue term of the pool test
+     - Bench run short_packets lowering a minimum with 30 descriptors
+       stored
+   * - 128
+     - Which later write replaces a waiting value, whether the maximum
+       waits with the minimum, and what a read returns during the wait were
+       not given; the readings discard different packets
+     - Moderate
+     - Eleventh version: only the minimum and the policy and enable bits
+       wait, a write to the same word replaces them, a read returns the
+       value written
+     - Bench run short_packets with a ``CHAN_CTRL`` write during a waiting
+       minimum
+   * - 129
+     - A booking decided on the edge on which a lowered ``MW`` takes effect
+       was tested at the old ``MW``: with 42 descriptors stored the figure
+       reached 51 and two good 16-byte packets found the queue full
+     - Serious
+     - Eleventh version: no slot is booked on that edge
+     - Bench run short_packets with the lowering timed against a starving
+       slot, and the probe of booked and stored entries
+   * - 130
+     - A disabling close raises the entry figure for as long as the
+       disabled channel keeps credit, not for a cycle, and a second one or
+       a raised ``MW`` lifts it to 49: the stated bound of 48 fails, with no
+       descriptor lost
+     - Moderate
+     - Eleventh version: the text says so, and that bookings wait until the
+       counts clear or the reader takes descriptors
+     - Bench run credit_edges with two disabling writes near a full queue
+   * - 131
+     - Words taken from ``replaced(c)`` in the last 3 cycles of its window,
+       after the exposure had stopped counting them, took pages and entries
+       that no booking held: a source beyond its credit took three pages
+       booked for a compliant channel, which lost three packets
+     - Serious
+     - Eleventh version: words are taken from ``replaced(c)`` only while
+       the port window is above 3, and every ``replaced(c)`` is cleared when
+       it reaches 3
+     - Bench run beyond_credit timed at the end of a window, and the probe
+       of held and booked pages
+   * - 132
+     - One word per cycle does not hold at the reset values: the reset
+       ``CALENDAR`` gives a channel 4 words in 18 cycles, and the reset
+       1-byte minimum leaves one stored descriptor
+     - Moderate
+     - Eleventh version: the opening states the conditions, and the reset
+       values give one figure for the 1-byte minimum
+     - Bench run one_chan_64 at the reset registers beside the run with
+       ``CALENDAR`` and minimum set
+   * - 133
+     - The change judged a packet by the policy of its SOP while the
+       Interface specification's Policer, its configuration-write row and
+       its pending-descriptor rows still judged at EOP
+     - Moderate
+     - Eleventh version: the sections and rows replaced are listed
+     - Bench run short_packets with a policy write in mid-packet both ways
+   * - 134
+     - The terms of the 3,710-cycle wait added to 3,670, and the end of
+       TAPER was budgeted as a pass and a loop where it takes two passes and
+       a window
+     - Minor
+     - Eleventh version: about 3,730 cycles, with its terms
+     - None needed
+   * - 135
+     - Figures tied to a 48-entry queue were wrong above 20 channels
+       (``QUEUE_HIGH``, ``PORT_INFO``, the completion queue)
+     - Minor
+     - Eleventh version: the queue's depth, and ``QUEUE_HIGH`` resets to it
+     - None needed
+   * - 136
+     - The status table left out that an OFFERED channel without a packet
+       reads starving only while its window is 0
+     - Minor
+     - Eleventh version: the row gives the condition
+     - None needed
+   * - 137
+     - The short-packet paragraph stopped credits at 48 where the pool test
+       stops them at 47
+     - Minor
+     - Eleventh version: 47, one kept back
+     - None needed
+   * - 138
+     - A channel disabled in TAPER and enabled again before its window ended
+       could read as having a last packet by one rule and none by another
+     - Minor
+     - Eleventh version: it keeps no last packet, and a packet opened then
+       is parked
+     - Bench run credit_edges with a disable and enable in TAPER
+   * - 139
+     - The later words of a packet whose SOP was dropped beyond the credit
+       could be read as closing another open packet
+     - Minor
+     - Eleventh version: they belong to the dropped packet
+     - Bench run beyond_credit
+   * - 140
+     - The traffic row after traffic on 8 channels priced the dirty
+       channels at ``MW`` 1 under a 64-byte minimum and gave no rate
+     - Minor
+     - Eleventh version: 27 entries at ``MW`` 4, 20 left for stored
+       descriptors
+     - None needed
+   * - 141
+     - The taper range of 700 to 1,600 cycles was not a bound by the
+       text's own figures (about 120 to 1,660)
+     - Minor
+     - Eleventh version: about 120 to 1,660 cycles
+     - None needed
