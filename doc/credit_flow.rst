@@ -8,9 +8,9 @@ credits, so that a standard source loses nothing and, on a channel that
 at 64 bytes or more, runs at one word per cycle (design review, row 132). This
 document is the change to the plan and the specification. Its first version
 was reviewed before any RTL of it was written, and every version since answers
-the review and the trial of the one before. This is the eleventh version,
-which answers the review of the tenth (design review, rows 125 to 141) and has
-not been reviewed yet. The findings of the reviews are in the design review,
+the review and the trial of the one before. This is the twelfth version,
+which answers the review of the eleventh (design review, rows 142 to 147) and
+has not been reviewed yet. The findings of the reviews are in the design review,
 section "Flow control by credits", and the trials of the first five versions,
 built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
 testbench and sign-off still follow release 1.1 until the change lands, and
@@ -136,15 +136,17 @@ or policy changes all three together by one rule (design review, rows 87,
 
 - A value that does not lower ``MW`` takes effect on the next edge.
 - A value that lowers ``MW`` takes effect on the first edge on which the
-  booked entries counted with the lower ``MW`` pass the queue term of the
-  pool test (the 48 entries less the one kept back and the descriptors
+  booked entries counted with the lower ``MW`` are at most the queue term of
+  the pool test (the 48 entries less the one kept back and the descriptors
   queued and being written) and the port bound (section Admission states)
   holds at the lower ``MW`` for the channels booked and dirty on that edge
   (design review, rows 116 and 127). Until then every channel, c included,
   is still judged and booked at the old values, no channel is offered, and
   every turn ends as if a channel waited, so that the places drain and the
-  entries fall. No slot is booked on the edge on which the value takes
-  effect, since its test was made at the old ``MW`` (row 129).
+  entries fall. Every slot decided on the edge on which the value takes
+  effect reads satisfied and books nothing, since its test was made at the
+  old ``MW``, and a hungry word of TAPER that falls on it is sent in a later
+  slot (rows 129 and 143).
   ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows
   110 and 111). A waiting offer or ring word simply waits, and a waiting
   enable leaves the channel disabled until it takes effect.
@@ -285,7 +287,11 @@ at a time: the slot reads starving when the pool test passes and either
 ``credit(c)`` and ``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the
 last packet has closed, or at once if none was open, the channel reads hungry
 in its first slot whose pool test passes in each of two passes, and
-satisfied in every other slot. The channel goes to IDLE on the first edge
+satisfied in every other slot. The first hungry word replaces nothing: it
+leaves ``credit(c)`` at the larger of what is left and ``MAXBURST2``, so a
+source that missed it on a wrong DIP-2 still has its words counted however
+late the second comes. The second is booked as any code is (design review,
+row 142). The channel goes to IDLE on the first edge
 after the second hungry booking on which ``window(c)`` is 0, when both hungry
 words have reached the source. Two passes keep a wrong DIP-2 on one of them
 from leaving the source more than ``MAXBURST2`` (design review, row 85). A
@@ -434,9 +440,11 @@ channel stays IDLE and dirty, and the packet waits for the channel's next
 offer.
 
 Disabling. A disabling write closes the channel's open packet as discarded
-and moves a booked channel to TAPER with no last packet, which it keeps if
-it is enabled again before it leaves TAPER: a packet that its source opens
-then gets no credit and is parked (design review, row 138). Its descriptor is
+and moves a booked channel to TAPER with no last packet. An enabling write
+to a channel in TAPER waits until the channel is IDLE, with ``PORT_INFO`` bit
+23 at 1, so its source cannot open a packet with the credits still in
+flight, and a parked packet is opened only with the ``MAXBURST2`` that the
+channel keeps (design review, rows 138 and 144). Its descriptor is
 queued however short the packet, as in release 1.1, since ``m`` still
 counts its entry, and the reader frees its pages, so the input never frees a
 page for it (design review, row 119). The queue takes two descriptors a
@@ -606,10 +614,11 @@ out. We chose the reset values as follows.
   Admission states holds for up to 25 channels at the reset values.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
   ``HOLD_CYCLES``, the last packet, which at 1,518 bytes and ``MAXBURST1``
-  words a loop takes up to 24 loops of 50 to 65 cycles, and a loop for the
-  hungry words. A turn of 2,048 cycles keeps that cost to at most about 45%
-  of the place's time at the reset maximum, and every listed
-  channel of 8 is offered within about 8 / 3 turns and tapers.
+  words a loop takes up to 24 loops of 45 to 62 cycles, and two passes and a
+  window for the hungry words (design review, row 145). A turn of 2,048 cycles
+  keeps that cost to at most about 45% of the place's time at the reset
+  maximum, and every listed channel of 8 is offered within about 8 / 3 turns
+  and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
   channel whose earlier packets still hold that much is satisfied, so a
   channel read slowly does not take the credit of the others.
@@ -664,19 +673,19 @@ the reset values; the rates that the bench measures are given with its runs.
        word per cycle while the reader keeps up. Their sources must keep
        sending on their ``CALENDAR`` slots, or stay disabled
    * - Several channels, maximum 1,518 bytes
-     - At most three booked channels, and only two with 16 channels used
-       once, since each is then dirty. A channel listed n times in a pass
-       of ``SLOTS + 2`` cycles is given at most n credits in it, so three
-       booked channels listed twice each get at most 3 x 2 x 4 = 24 words
-       per 18-cycle pass, and two, while the third tapers, 16 (0.89 words
-       per cycle). With the reset ``CALENDAR``, which lists each of 16
-       channels once, three get at most 12 words per pass (0.67) and two 8
-       (0.44). These are bounds: a place tapers for about 120 to 1,660 cycles
-       after each turn of 2,048, and while three channels stream their
-       open packets, the exposure and the packet being read can need more
-       than the 128 pages, so credits stall (design review, row 90).
-       Channels that carry no traffic should stay disabled, so that they
-       are never offered and stay clean
+     - At most three booked channels, and with ``CHANNELS`` = 16 only two once
+       all 16 have been used, since each is then dirty. A channel listed n
+       times in a pass of ``SLOTS + 2`` cycles is given at most n credits in
+       it, so three booked channels listed twice each get at most 3 x 2 x 4 =
+       24 words per 18-cycle pass, and two, while the third tapers, 16 (0.89
+       words per cycle). With the reset ``CALENDAR``, which lists each of the
+       8 channels once, three get at most 12 words per pass (0.67) and two 8
+       (0.44). These are bounds: a place tapers for about 50 to 1,690 cycles
+       after each turn of 2,048, and while three channels stream their open
+       packets, the exposure and the packet being read can need more than the
+       128 pages, so credits stall (design review, row 90). Channels that
+       carry no traffic should stay disabled, so that they are never offered
+       and stay clean
    * - Stored descriptors while channels stream
      - Credits stop until the reader has taken descriptors, because words
        in flight may start packets. Short packets behind a long one cost
@@ -844,8 +853,10 @@ the rest.
    * - Minimum length, policy or enabling write while the channel has credit
        outstanding
      - The new values take effect by the rule of Credit bookkeeping: at
-       once, or for a lowering of ``MW`` once its entries fit. Packets
-       already open keep the values of their SOP (design review, row 109)
+       once, or for a lowering of ``MW`` once its entries fit. An enabling
+       write to a channel in TAPER waits until the channel is IDLE. Packets
+       already open keep the values of their SOP (design review, rows 109
+       and 144)
 
 Resets
 ------
@@ -953,25 +964,25 @@ What keeps the change from landing
   lowered ``CREDIT`` that shrank the dirty channels' share of the bound, a
   settings rule tested against the whole queue, a booking on the edge of a
   lowered ``MW`` and replaced words that took unbooked pages, and five
-  moderate ones. This eleventh version answers them, and has not been
-  reviewed. The cells that the fifth version added (claims, per-channel
-  minimum words, a second queue write port) have to be won back before it
-  fits.
-- Departures from the requirements. The requirements set a 16-entry
-  completion queue, channels enabled as they are now after reset, and
-  partitions at 50% starting utilization. Release 1.1 already has 32 entries
-  (design review, row 18). With a 40-cycle loop one streaming channel's
-  credits need 13 entries when packets are at least 64 bytes long and 46
-  when they may be 16, and the settings rule needs 2 x ``CHANNELS`` + 7
-  with every channel dirty at ``MW`` 1, so the change needs 48 for one
-  channel at full rate, or 2 x ``CHANNELS`` + 8 above 20 channels. With 16
-  channels in use and a minimum below 64 bytes, one streaming channel and
-  15 dirty ones need 76 entries, so such a port does not keep one word per
-  cycle. Its logic raises the
+  moderate ones. The eleventh version answered them, and its review (rows 142
+  to 147) found one more serious fault, a first hungry word whose wrong DIP-2
+  lost a packet when the second came late, and two moderate ones. This twelfth
+  version answers them, and has not been reviewed. The cells that the fifth
+  version added (claims, per-channel minimum words, a second queue write port)
+  have to be won back before it fits.
+- Departures from the requirements. The requirements set a 16-entry completion
+  queue, channels enabled as they are now after reset, and partitions at 50%
+  starting utilization. Release 1.1 already has 32 entries (design review, row
+  18). With a 40-cycle loop one streaming channel's credits need 13 entries
+  when packets are at least 64 bytes long and 46 when they may be 16, and the
+  settings rule needs 2 x ``CHANNELS`` + 7 with every channel dirty at ``MW``
+  1, so the change needs 48 for one channel at full rate, or 2 x ``CHANNELS``
+  + 8 above 20 channels. With ``CHANNELS`` = 16, all in use, and a minimum
+  below 64 bytes, one streaming channel and 15 dirty ones need 76 entries, so
+  such a port does not keep one word per cycle. Its logic raises the
   partition's utilization in the locked outline: the third version's trial
   started at 57.4%, with the 64-entry queue holding 29% of the partition's
-  flops. These need the requirements' owner's consent before the change
-  lands.
+  flops. These need the requirements' owner's consent before the change lands.
 - Rate. One channel alone keeps one word per cycle when every enabled
   channel's minimum length is at least 64 bytes. With several channels at
   the reset maximum of 1,518 bytes the port bound books three at once and a

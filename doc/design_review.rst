@@ -1410,3 +1410,65 @@ row stays open until the model and the bench check it.
      - Minor
      - Eleventh version: about 120 to 1,660 cycles
      - None needed
+
+The eleventh version was reviewed by hand in the same way, with most weight
+on the rules that it changed. The port window and the clearing of
+``replaced(c)``, the largest ``CREDIT`` in the bound, the settings rule and
+the six common cases held except as the rows say. The fixes are in the
+change's twelfth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 142
+     - A wrong DIP-2 on TAPER's first hungry pass lets the source keep 3
+       words while the block moved them to ``replaced(c)``; with the queue
+       full the second hungry word is refused for over 41 cycles, the port
+       window clears the count, and the source's next 48-byte packet loses
+       its second word
+     - Serious
+     - Twelfth version: the first hungry word replaces nothing and leaves
+       ``credit(c)`` at the larger of what is left and ``MAXBURST2``
+     - Bench run credit_edges with a wrong DIP-2 on the first hungry pass
+       while ``np_ready`` is low
+   * - 143
+     - The code sent in a slot decided on the edge on which a lowered
+       ``MW`` takes effect was not stated; sent unbooked, a hungry or
+       starving word lets a 16-byte packet be dropped
+     - Moderate
+     - Twelfth version: every such slot reads satisfied, and a hungry word
+       of TAPER goes in a later slot
+     - Bench run short_packets checking ``fs_stat`` on the effect edge
+   * - 144
+     - A channel disabled and enabled again in TAPER lets its source open a
+       packet with every credit in flight, about 11 pages where the bound
+       counts a dirty channel at 4
+     - Moderate
+     - Twelfth version: an enabling write in TAPER waits until the channel
+       is IDLE
+     - Bench run credit_edges with a disable and enable two cycles apart,
+       and a probe of each dirty channel's parked pages against ``Pd``
+   * - 145
+     - The taper time (about 50 to 1,690 cycles, not 120 to 1,660) and the
+       last packet's loop (45 to 62 cycles, not 50 to 65) were misstated
+     - Minor
+     - Twelfth version: corrected
+     - Workload run printing the measured taper times
+   * - 146
+     - Two figures were written for 16 channels in a design of 8
+     - Minor
+     - Twelfth version: stated for ``CHANNELS`` = 16, and the reset
+       ``CALENDAR`` row for 8
+     - None needed
+   * - 147
+     - "Pass the queue term" in the wait of a lowered ``MW`` read as the
+       opposite of "pass 47" elsewhere
+     - Minor
+     - Twelfth version: "at most"
+     - None needed
