@@ -8,8 +8,8 @@ credits, so that a standard source loses nothing and, on a channel that
 at 64 bytes or more, runs at one word per cycle (design review, row 132). This
 document is the change to the plan and the specification. Its first version
 was reviewed before any RTL of it was written, and every version since answers
-the review and the trial of the one before. This is the twelfth version,
-which answers the review of the eleventh (design review, rows 142 to 147) and
+the review and the trial of the one before. This is the thirteenth version,
+which answers the review of the twelfth (design review, rows 148 to 155) and
 has not been reviewed yet. The findings of the reviews are in the design review,
 section "Flow control by credits", and the trials of the first five versions,
 built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
@@ -74,7 +74,8 @@ hungry only once, as it gives its place back (section Admission states), so
 that its source keeps no more than ``MAXBURST2`` words. For channel c the
 block keeps:
 
-- ``credit(c)``, the words left of the last credit, at most ``MAXBURST1``,
+- ``credit(c)``, the words left of the last credit, at most ``MAXBURST1``
+  (``MAXBURST1`` + ``MAXBURST2`` after TAPER's first hungry word),
 - ``replaced(c)``, the words that credits replaced by the last one may still
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
@@ -134,22 +135,25 @@ a packet booked as discardable into one delivered. A written minimum length
 or policy changes all three together by one rule (design review, rows 87,
 88, 93, 94, 100 and 108):
 
-- A value that does not lower ``MW`` takes effect on the next edge.
+- A value that does not lower ``MW`` takes effect on the next edge, except
+  an enabling write to a channel in TAPER, which waits until the channel is
+  IDLE (section Disabling). That wait stops no offer and ends no turn
+  (design review, row 152).
 - A value that lowers ``MW`` takes effect on the first edge on which the
   booked entries counted with the lower ``MW`` are at most the queue term of
   the pool test (the 48 entries less the one kept back and the descriptors
   queued and being written) and the port bound (section Admission states)
   holds at the lower ``MW`` for the channels booked and dirty on that edge
-  (design review, rows 116 and 127). Until then every channel, c included,
-  is still judged and booked at the old values, no channel is offered, and
-  every turn ends as if a channel waited, so that the places drain and the
-  entries fall. Every slot decided on the edge on which the value takes
-  effect reads satisfied and books nothing, since its test was made at the
-  old ``MW``, and a hungry word of TAPER that falls on it is sent in a later
-  slot (rows 129 and 143).
-  ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows
-  110 and 111). A waiting offer or ring word simply waits, and a waiting
-  enable leaves the channel disabled until it takes effect.
+  (design review, rows 116 and 127). Until then every channel, c included, is
+  still judged and booked at the old values, no channel is offered, and every
+  turn ends as if a channel waited, so that the places drain and the entries
+  fall. Every slot decided on the edge on which the value takes effect reads
+  satisfied and books nothing, and no channel is offered on that edge, since
+  their tests were made at the old ``MW`` (row 153), and a hungry word of
+  TAPER that falls on it is sent in a later slot (rows 129 and 143).
+  ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows 110
+  and 111). A waiting offer or ring word simply waits, and a waiting enable
+  leaves the channel disabled until it takes effect.
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -173,19 +177,19 @@ where J is the sum of j' over the open packets and m the number of channels
 with credit outstanding or a packet open. At ``MW`` 1 every word of credit
 already counts as a descriptor, so m counts only the channels with a packet
 open (run record "Credit bookkeeping trial", section Fifth version). One
-mark-policy channel, or one with a minimum below 64 bytes, sets ``MW`` to 1
-for the whole port, and the rate of every channel falls with it. A word taken from the counts never
-raises this figure except as below, and a close at the input moves one
-entry from it into
+mark-policy channel, or one with a minimum of 16 bytes or less, sets ``MW`` to
+1 for the whole port (a minimum of 17 to 48 bytes sets it to 2), and the rate
+of every channel falls with it. A word taken from the counts never raises this
+figure except as below, and a close at the input moves one entry from it into
 the queue. An SOP that interrupts an open packet can raise it by one for a
-cycle, and a disabling close by one for as long as the disabled channel
-keeps credit outstanding, so the pool test keeps one entry back for them
-(design review, rows 91 and 98). A raised ``MW`` and a second disabling
-close can lift the figure above the queue's depth in the same way, since
-the figure counts every channel with credit at the port's ``MW`` while the
-words of a disabled channel, or the short words of a raised minimum, can
-bring no descriptor. No close then misses its entry, but every booking waits
-until the counts have cleared or the reader has taken descriptors (row 130).
+cycle, and a disabling close by one for as long as the disabled channel keeps
+credit outstanding, so the pool test keeps one entry back for them (design
+review, rows 91 and 98). A raised ``MW`` and a second disabling close can lift
+the figure above the queue's depth in the same way, since the figure counts
+every channel with credit at the port's ``MW`` while the words of a disabled
+channel, or the short words of a raised minimum, can bring no descriptor. No
+close then misses its entry, but every booking waits until the counts have
+cleared or the reader has taken descriptors (row 130).
 
 The counts move on these edges:
 
@@ -279,27 +283,28 @@ the leftover of its last credit cannot keep a place past its turn either
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
 the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
 TAPER, or at once if it is 0 when the channel enters TAPER, every credit of
-the turn has reached the source, which then holds at most ``MAXBURST1``
-words, and the packet open on the channel at that edge, if any, is its last
-packet. A channel has at most one packet open, since an SOP
-inside an open packet closes it. The last packet is given credit one booking
-at a time: the slot reads starving when the pool test passes and either
-``credit(c)`` and ``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the
-last packet has closed, or at once if none was open, the channel reads hungry
-in its first slot whose pool test passes in each of two passes, and
-satisfied in every other slot. The first hungry word replaces nothing: it
-leaves ``credit(c)`` at the larger of what is left and ``MAXBURST2``, so a
-source that missed it on a wrong DIP-2 still has its words counted however
-late the second comes. The second is booked as any code is (design review,
-row 142). The channel goes to IDLE on the first edge
-after the second hungry booking on which ``window(c)`` is 0, when both hungry
-words have reached the source. Two passes keep a wrong DIP-2 on one of them
-from leaving the source more than ``MAXBURST2`` (design review, row 85). A
-channel that no slot of ``CALENDAR`` lists cannot be sent the words, and goes
-to IDLE once its window is 0; ``CALENDAR`` writes are outside the guarantee,
-and its source may keep up to ``MAXBURST1``. A packet that
-the source opens in TAPER after the last packet gets no credit of its own. If
-it is still open when the channel goes to IDLE, it is parked.
+the turn has reached the source, which then holds at most ``MAXBURST1`` words,
+and the packet open on the channel at that edge, if any, is its last packet. A
+channel has at most one packet open, since an SOP inside an open packet closes
+it. The last packet is given credit one booking at a time: the slot reads
+starving when the pool test passes and either ``credit(c)`` and
+``replaced(c)`` are both 0 or ``window(c)`` is 0. Once the last packet has
+closed, or at once if none was open, the channel reads hungry in its first
+slot whose pool test passes in each of two passes, and satisfied in every
+other slot. The first hungry word replaces nothing: it adds ``MAXBURST2`` to
+what is left of ``credit(c)``, so a source that spends what it holds and then
+the new credit is counted, and so is one that missed the word on a wrong
+DIP-2, however late the second comes. ``credit(c)`` can therefore reach
+``MAXBURST1`` + ``MAXBURST2`` in TAPER. The second hungry word is booked as
+any code is (design review, rows 142 and 148). The channel goes to IDLE on the
+first edge after the second hungry booking on which ``window(c)`` is 0, when
+both hungry words have reached the source. Two passes keep a wrong DIP-2 on
+one of them from leaving the source more than ``MAXBURST2`` (design review,
+row 85). A channel that no slot of ``CALENDAR`` lists cannot be sent the
+words, and goes to IDLE once its window is 0; ``CALENDAR`` writes are outside
+the guarantee, and its source may keep up to ``MAXBURST1``. A packet that the
+source opens in TAPER after the last packet gets no credit of its own. If it
+is still open when the channel goes to IDLE, it is parked.
 
 What a channel leaves behind. When the last packet closes, the source holds
 at most ``2 x MAXBURST1`` words of credit: one credit of the last booking and
@@ -346,21 +351,21 @@ and the rise is the code's credit. Entries are tested for the rise of the
 booked entries in the same way. If the test fails the slot reads satisfied
 and nothing is booked.
 
-Claims. A booking that tops up a credit asks for little, and one for a
-channel whose count is 0 asks for the whole credit, so streaming channels
-could take every freed page before a channel that waits for its first or
-last credit. A port holds one claim at a time. A booked channel whose
-refused booking asks for a whole credit, because ``credit(c)`` and
-``replaced(c)`` are both 0, takes the claim when none is held, and of two
-such channels on one edge the one that the pointer reaches first takes it
-(design review, row 118). The claim covers its rise: a first credit of a turn, a last packet's credit, or an
-open packet whose credit has run out. Streaming channels that top up their
-credit do not claim. The rise is recomputed on every edge as the one that
-the booking would make then, and until the channel is booked, or leaves its
-place, the pool test of every other channel counts that rise as booked
-(design review, rows 112 and 113). The test compares signed
-figures, so a booking that asks for nothing still fails while the pool is
-short of the claim (design review, row 89).
+Claims. A booking that tops up a credit asks for little, and one for a channel
+whose count is 0 asks for the whole credit, so streaming channels could take
+every freed page before a channel that waits for its first or last credit. A
+port holds one claim at a time. A booked channel whose refused booking asks
+for a whole credit, because ``credit(c)`` and ``replaced(c)`` are both 0,
+takes the claim when none is held. Only one slot is decided on an edge, so the
+claim goes to the first such channel in slot order (design review, rows 118
+and 155). The claim covers its rise: a first credit of a turn, a last packet's
+credit, or an open packet whose credit has run out. Streaming channels that
+top up their credit do not claim. The rise is recomputed on every edge as the
+one that the booking would make then, and until the channel is booked, or
+leaves its place, the pool test of every other channel counts that rise as
+booked (design review, rows 112 and 113). The test compares signed figures, so
+a booking that asks for nothing still fails while the pool is short of the
+claim (design review, row 89).
 
 Port bound. Once the NP core has read every stored packet and the windows
 have run out, a booked channel holds at most an open packet of ``M`` pages
@@ -370,8 +375,9 @@ over the port's channels, ``maxpages(c)`` being the channel's maximum length
 divided by 64 and rounded up. A disabled channel counts as well: its words
 take no page, but it keeps its counts and its state when it is enabled
 again. A dirty channel is counted at ``Pd`` = ``W`` / 4 rounded up +
-``MAXBURST2`` pages, and a booked channel at ``Pb``, the larger of ``M`` +
-``MAXBURST1`` and ``Pd``. The bound takes ``MAXBURST1`` and ``MAXBURST2`` as
+``MAXBURST2`` pages, and a booked channel at ``Pb``, the largest of ``M`` +
+``MAXBURST1``, ``MAXBURST1`` + ``MAXBURST2`` (TAPER's first hungry word) and
+``Pd``. The bound takes ``MAXBURST1`` and ``MAXBURST2`` as
 the largest values written since every channel was last clean, so a lowered
 ``CREDIT`` does not shrink what the dirty channels were left with (design
 review, row 125).
@@ -381,9 +387,9 @@ booked and D dirty channels, and the entries counted as the bookings count
 them with every open packet at ``MW`` - 1 words, this needs
 
 - pages: k x ``Pb`` + D x ``Pd`` + ``MAXBURST1``, at most 128,
-- entries: (k x (``MAXBURST1`` + ``MW`` - 1) + D x (``MAXBURST2`` + ``MW``
-  - 1) + ``MAXBURST1``) / ``MW``, rounded down, + k + D, at most the queue's
-  depth less the one entry kept back.
+- entries: (k x (``MAXBURST1`` + ``MAXBURST2`` + ``MW`` - 1) + D x
+  (``MAXBURST2`` + ``MW`` - 1) + ``MAXBURST1``) / ``MW``, rounded down, + k +
+  D, at most the queue's depth less the one entry kept back.
 
 An offer is made only if both hold, with the offered channel counted as
 booked and no longer as dirty. A channel that leaves its place turns a booked
@@ -396,9 +402,9 @@ Settings. The pointer waits for good if the port bound cannot hold even one
 booked channel beside every other channel dirty. With C = ``CHANNELS`` the
 settings must therefore meet the bound with k = 1 and D = C - 1, the entries
 against the queue's depth less the one kept back (design review, row 126). The
-queue holds 48 entries, or 2 x C + 8 when that is more, which meets it at the
-reset values for every ``CHANNELS`` at ``MW`` 1: (4 + (C - 1) x 1 + 4) + C = 2
-x C + 7 entries. At the reset values and a maximum of 1,518 bytes ``Pd`` is 4
+queue holds 48 entries, or 2 x C + 9 when that is more, which meets it at the
+reset values for every ``CHANNELS`` at ``MW`` 1: (5 + (C - 1) x 1 + 4) + C = 2
+x C + 8 entries. At the reset values and a maximum of 1,518 bytes ``Pd`` is 4
 pages and ``Pb`` 28, and the pages allow 25 channels (28 + 24 x 4 + 4 = 128).
 Settings outside this range lose no packet, but a channel can then wait for
 good.
@@ -568,6 +574,10 @@ Outside the guarantee:
   is clean.
 - Packets of a disabled channel. A disabling write closes the channel's open
   packet, and its later words are dropped.
+- A wrong DIP-2 on a pass that books a lowered ``MAXBURST1`` or
+  ``MAXBURST2`` for a channel whose source still holds more: the source may
+  keep the old credit, which the counts drop once the window has run out,
+  and that channel alone may lose packets (design review, row 149).
 - A line error that turns a status word into a larger credit than the block
   sent, for example a satisfied word read as starving. The pass's DIP-2 is
   then wrong, but a source that applies each word as it arrives has already
@@ -599,24 +609,28 @@ out. We chose the reset values as follows.
 - ``MAXBURST2`` = 1 block, what a channel's source keeps after it has given
   its place back. It sets the dirty channels' counts, which the streaming
   channels' credits share the queue with (design review, row 55).
-- The queue holds 48 entries, and 2 x ``CHANNELS`` + 8 above 20 channels
+- The queue holds 48 entries, and 2 x ``CHANNELS`` + 9 above 19 channels
   (section Admission states, Settings). One channel streaming at a 40-cycle
   loop books 45 words of exposure, which costs (45 + 3) / 4 + 1 = 13 entries
   when ``MW`` is 4 (every enabled channel's minimum length at least 64
-  bytes) and 46 when it is 1. With a shorter minimum one channel keeps one
-  word per cycle only while at most 1 descriptor is stored (48 less the one
+  bytes), 24 when it is 2 and 46 when it is 1. With a minimum of 16 bytes or
+  less one channel keeps one word per cycle only while at most 1 descriptor
+  is stored (48 less the one
   kept back and 46), and the bench gives the figure.
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
-  5 x 4 + 4 = 108 pages, and (3 x 4 + 5 x 1 + 4) + 8 = 29 entries when
-  ``MW`` is 1. With a maximum of 448 bytes (``M`` = 7) it admits all 8 (8 x
-  11 + 4 = 92 pages, (8 x 4 + 4) + 8 = 44 entries). The settings rule of
-  Admission states holds for up to 25 channels at the reset values.
+  5 x 4 + 4 = 108 pages, and (3 x 5 + 5 x 1 + 4) + 8 = 32 entries when
+  ``MW`` is 1. With a maximum of 448 bytes (``M`` = 7) it admits all 8 at
+  ``MW`` 4 (8 x 11 + 4 = 92 pages, (8 x 8 + 4) / 4 + 8 = 25 entries) and six
+  at ``MW`` 1 ((6 x 5 + 2 x 1 + 4) + 8 = 44 entries). The settings rule of
+  Admission states holds for up to 25 channels at the reset values by the
+  pages, and for up to 19 by the 48 entries at ``MW`` 1.
 - ``TURN_CYCLES`` = 2,048. The end of a turn costs the place up to
   ``HOLD_CYCLES``, the last packet, which at 1,518 bytes and ``MAXBURST1``
   words a loop takes up to 24 loops of 45 to 62 cycles, and two passes and a
-  window for the hungry words (design review, row 145). A turn of 2,048 cycles
-  keeps that cost to at most about 45% of the place's time at the reset
+  window for the hungry words, at most 44 + 24 x 62 + 18 + 18 + 44 = 1,612
+  cycles (design review, rows 145 and 151). A turn of 2,048 cycles
+  keeps that cost to at most about 44% of the place's time at the reset
   maximum, and every listed channel of 8 is offered within about 8 / 3 turns
   and tapers.
 - ``HIGH`` = 8 pages is the pool's share per channel (128 / 16). An offered
@@ -624,7 +638,9 @@ out. We chose the reset values as follows.
   channel read slowly does not take the credit of the others.
 - ``OFFER_CYCLES`` = 256 lets the source serve the other channels before it
   starts the offered packet.
-- ``QUEUE_HIGH`` at the queue's depth (48) sets no limit of its own. The queue
+- ``QUEUE_HIGH`` at the queue's depth (48) sets no limit of its own, and a
+  value of 0 acts as 1, so that a parked packet is always offered once the
+  reader has emptied the queue (design review, row 154). The queue
   entries are booked, so the queue cannot overflow whatever the packet length,
   and a lower value only stops offers earlier (for example to bound the delay
   of packets behind a slow NP core).
@@ -658,7 +674,11 @@ the reset values; the rates that the bench measures are given with its runs.
        + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
        the open packet's, which leave 34 for stored packets beside the one kept
        back
-   * - The same with a minimum length below 64 bytes on an enabled channel
+   * - The same with a minimum length of 17 to 48 bytes (``MW`` 2)
+     - (45 + 1) / 2 + 1 = 24 entries, which leave 23 for stored descriptors
+       (design review, row 150)
+   * - The same with a minimum length of 16 bytes or less, or the mark
+       policy, on an enabled channel (``MW`` 1)
      - The exposure's 45 entries and the open packet's leave 1 for stored
        descriptors. Once more are stored the channel's credits fall short
        of the loop, and since each booking moves a stale count into
@@ -680,7 +700,7 @@ the reset values; the rates that the bench measures are given with its runs.
        24 words per 18-cycle pass, and two, while the third tapers, 16 (0.89
        words per cycle). With the reset ``CALENDAR``, which lists each of the
        8 channels once, three get at most 12 words per pass (0.67) and two 8
-       (0.44). These are bounds: a place tapers for about 50 to 1,690 cycles
+       (0.44). These are bounds: a place tapers for about 50 to 1,612 cycles
        after each turn of 2,048, and while three channels stream their open
        packets, the exposure and the packet being read can need more than the
        128 pages, so credits stall (design review, row 90). Channels that
@@ -730,7 +750,7 @@ Register changes
      - depth
      - Queue occupancy at which offers stop. A value at or above the
        queue's depth never stops them. Resets to the queue's depth, 48 or
-       2 x ``CHANNELS`` + 8 above 20 channels (reset was 32)
+       2 x ``CHANNELS`` + 9 above 19 channels (reset was 32)
    * - 0x043
      - ``PORT_INFO``
      - [21:16] RO
@@ -771,7 +791,7 @@ Such a value waits until its entries fit and the port bound holds at the new
 ``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While the NP core reads,
 the wait is at most a turn, a window, a last packet of ``M`` pages at one
 credit a loop, and two passes and a window for the hungry words: 2,048 + 44 +
-24 x 65 + 18 + 18 + 44, about 3,730 cycles at the reset values and a
+24 x 62 + 18 + 18 + 44 = 3,660 cycles at the reset values and a
 1,518-byte maximum (design review, row 134). While the NP core does not read,
 the wait lasts until it does. Packets are judged at the old values during the
 wait, so software that lowers a minimum should poll the bit before it relies
@@ -780,7 +800,7 @@ on the new value (design review, row 120).
 Completion queue
 ----------------
 
-The queue holds 48 descriptors, or 2 x ``CHANNELS`` + 8 above 20 channels.
+The queue holds 48 descriptors, or 2 x ``CHANNELS`` + 9 above 19 channels.
 Every open packet books its entry, the
 exposure books the entries that its words can bring, packets of a
 discard-policy channel shorter than their ``mw(c)`` words free their page
@@ -966,8 +986,11 @@ What keeps the change from landing
   lowered ``MW`` and replaced words that took unbooked pages, and five
   moderate ones. The eleventh version answered them, and its review (rows 142
   to 147) found one more serious fault, a first hungry word whose wrong DIP-2
-  lost a packet when the second came late, and two moderate ones. This twelfth
-  version answers them, and has not been reviewed. The cells that the fifth
+  lost a packet when the second came late, and two moderate ones. The twelfth
+  version's fix of it undercounted a source without any line error, and its
+  review (rows 148 to 155) found that and a lowered ``CREDIT`` that a wrong
+  DIP-2 turns into a loss. This thirteenth version answers them, and has not
+  been reviewed. The cells that the fifth
   version added (claims, per-channel minimum words, a second queue write port)
   have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry completion
@@ -975,11 +998,11 @@ What keeps the change from landing
   starting utilization. Release 1.1 already has 32 entries (design review, row
   18). With a 40-cycle loop one streaming channel's credits need 13 entries
   when packets are at least 64 bytes long and 46 when they may be 16, and the
-  settings rule needs 2 x ``CHANNELS`` + 7 with every channel dirty at ``MW``
+  settings rule needs 2 x ``CHANNELS`` + 8 with every channel dirty at ``MW``
   1, so the change needs 48 for one channel at full rate, or 2 x ``CHANNELS``
-  + 8 above 20 channels. With ``CHANNELS`` = 16, all in use, and a minimum
-  below 64 bytes, one streaming channel and 15 dirty ones need 76 entries, so
-  such a port does not keep one word per cycle. Its logic raises the
+  + 9 above 19 channels. With ``CHANNELS`` = 16, all in use, and a minimum of
+  16 bytes or less, one streaming channel and 15 dirty ones need 76 entries,
+  so such a port does not keep one word per cycle. Its logic raises the
   partition's utilization in the locked outline: the third version's trial
   started at 57.4%, with the 64-entry queue holding 29% of the partition's
   flops. These need the requirements' owner's consent before the change lands.
@@ -988,7 +1011,7 @@ What keeps the change from landing
   the reset maximum of 1,518 bytes the port bound books three at once and a
   place that tapers carries little, so the sustained workload is expected
   below one word per cycle. The bench has not measured this version.
-- Packets shorter than 64 bytes. With a shorter minimum length every word of
+- Packets of 16 bytes. With a minimum of 16 bytes or less every word of
   credit books a queue entry, and one channel alone falls below one word
   per cycle in the 48-entry queue.
 - The input's frees of short packets make two frees a cycle into the

@@ -1472,3 +1472,80 @@ change's twelfth version, which has not been reviewed.
      - Minor
      - Twelfth version: "at most"
      - None needed
+
+The twelfth version was reviewed by hand in the same way, with most weight
+on DIP-2 errors against every booking that sets a smaller credit than what
+is left. The six common cases and DIP-2 errors on every booking at the reset
+values held except as the rows say. The fixes are in the change's
+thirteenth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 148
+     - The twelfth version's first hungry word, counted as the larger of
+       what is left and ``MAXBURST2``, undercounts a source that spends the
+       3 words it holds and then the new credit: the EOP of a good 32-byte
+       packet found no credit, with no line error
+     - Serious
+     - Thirteenth version: the first hungry word adds ``MAXBURST2`` to what
+       is left, and the bound counts a booked channel at up to
+       ``MAXBURST1`` + ``MAXBURST2``
+     - Bench run credit_edges: a last packet closed with 3 words left, a
+       new packet across both hungry words
+   * - 149
+     - A ``CREDIT`` lowered from 4 to 2 and booked on a pass with a wrong
+       DIP-2 lets the source keep 4 words, which the counts drop when the
+       window runs out: a 64-byte packet is lost
+     - Serious
+     - Thirteenth version: listed under Outside the guarantee with the other
+       line errors; only the channel hit loses packets
+     - Bench run credit_edges with the lowered ``CREDIT`` and a wrong DIP-2
+   * - 150
+     - A minimum below 64 bytes was said to set ``MW`` to 1, where 17 to 48
+       bytes give 2 and 49 to 63 give 4: at 48 bytes one channel books 24
+       entries and leaves 23, not 1
+     - Moderate
+     - Thirteenth version: ``MW`` 1 for 16 bytes or less, a row for ``MW`` 2
+     - Bench run one_chan_64 at a 48-byte minimum
+   * - 151
+     - The last packet's loop was 45 to 62 cycles in one place and 65 in
+       two others, so the taper maximum (1,612) and the wait (3,660) were
+       misstated
+     - Moderate
+     - Thirteenth version: 62 throughout, 1,612 and 3,660 cycles, 44%
+     - Bench run credit_edges printing the taper time and the wait
+   * - 152
+     - Two rules for an enabling write to a channel in TAPER, the next edge
+       and IDLE, and bit 23 could be read as stopping every offer
+     - Moderate
+     - Thirteenth version: the exception is in the first rule, and the
+       wait stops no offer and ends no turn
+     - Bench run credit_edges with an enable in TAPER and offers of other
+       channels going on
+   * - 153
+     - An offer decided on the edge on which a lowered ``MW`` takes effect
+       was tested at the old ``MW``; at 16 channels of 448 bytes it lifts
+       the bound to 48 entries against 47
+     - Moderate
+     - Thirteenth version: no channel is offered on that edge
+     - Bench run short_packets with a policy write timed against an offer
+   * - 154
+     - ``QUEUE_HIGH`` written 0 stops every offer, and a parked packet never
+       completes
+     - Moderate
+     - Thirteenth version: 0 acts as 1
+     - Bench run credit_edges with ``QUEUE_HIGH`` 0 and a parked packet
+   * - 155
+     - The claim's tie rule for two channels on one edge can never apply,
+       since one slot is decided on an edge
+     - Minor
+     - Thirteenth version: the claim goes to the first such channel in slot
+       order
+     - None needed
