@@ -5,16 +5,17 @@ Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source loses nothing and, on a channel that
 ``CALENDAR`` lists in every slot with every enabled channel's minimum length
-at 64 bytes or more, runs at one word per cycle (design review, row 132). This
-document is the change to the plan and the specification. Its first version
-was reviewed before any RTL of it was written, and every version since answers
-the review and the trial of the one before. This is the thirteenth version,
-which answers the review of the twelfth (design review, rows 148 to 155) and
-has not been reviewed yet. The findings of the reviews are in the design review,
-section "Flow control by credits", and the trials of the first five versions,
-built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
-testbench and sign-off still follow release 1.1 until the change lands, and
-the last section says what keeps it from landing.
+at 49 bytes or more (``MW`` 4), runs at one word per cycle (design review, row
+132). This document is the change to the plan and the specification. Its first
+version was reviewed before any RTL of it was written, and every version since
+answers the review and the trial of the one before. This is the fourteenth
+version, which answers the review of the thirteenth and the trial of the tenth
+(design review, rows 156 to 164) and has not been reviewed yet. The findings
+of the reviews are in the design review, section "Flow control by credits",
+and the trials of the first five versions and the tenth, built outside main,
+in the run record "Credit bookkeeping trial". Main's RTL, testbench and
+sign-off still follow release 1.1 until the change lands, and the last section
+says what keeps it from landing.
 
 FIFO status with credits
 ------------------------
@@ -49,6 +50,10 @@ guarantee assumes a source that keeps them on every channel c:
 - After a core reset the source has no credit. ``fs_stat`` holds 2'b11 during
   the reset, which the standard treats as lost status, and a source drops its
   credit once it has seen 2'b11 for a whole pass (``SLOTS + 2`` cycles).
+- A source that holds credit for a channel with a packet open sends that
+  packet's next word within a bounded time. The guarantee against loss does
+  not need this, but the fairness and the waits below do (design review,
+  row 162).
 - The source applies each status word as it arrives. After a pass whose
   DIP-2 is wrong it holds no more than the larger of what the pass left it
   and what it held before the pass less the words that it has sent since.
@@ -80,19 +85,20 @@ block keeps:
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
 
-At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``,
-which is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to the credit of
-the code and
-``window(c)`` is loaded with ``HOLD_CYCLES``, or keeps what is left of it if
-that is longer. ``window(c)`` then counts down
-to 0. Each word of c takes one from ``replaced(c)`` while that is above 0 and
-the port's ``window`` (below) is above 3, and otherwise one from
-``credit(c)``, since the block cannot tell which credit it was sent under.
-Every ``replaced(c)`` is cleared on the edge on which ``window`` reaches 3:
-by then every word of a replaced credit has arrived, and the exposure below
-no longer counts them, so a later word must be taken from the count that
-still books its page (design review, row 131). Words of c that are dropped
-count as well, since they used the source's credit.
+At a booking, what is left of ``credit(c)`` is added to ``replaced(c)``, which
+is held at most ``HOLD_CYCLES``, ``credit(c)`` is set to the credit of the
+code and ``window(c)`` is loaded with ``HOLD_CYCLES``, or keeps what is left
+of it if that is longer. ``window(c)`` then counts down to 0. Each word of c
+takes one from ``replaced(c)`` while that is above 0 and the port's ``window``
+(below) in the cycle before the edge on which the word is taken is above 3,
+and otherwise one from ``credit(c)``, since the block cannot tell which credit
+it was sent under. Every ``replaced(c)`` is cleared on the edge on which
+``window`` reaches 3: by then every word of a replaced credit has arrived, and
+the exposure below no longer counts them, so a later word must be taken from
+the count that still books its page (design review, rows 131 and 161). The
+last word of a replaced credit is taken on the very edge of the clear at the
+longest loop, so the rule has no margin at L = ``HOLD_CYCLES`` - 4. Words of c
+that are dropped count as well, since they used the source's credit.
 
 The port also keeps ``window``, loaded in the same way at a booking that
 adds a count above 0 to ``replaced(c)``, and counting down to 0. A booking
@@ -126,6 +132,11 @@ Admission states).
 are booked or dirty, and 4 while there is none. A clean channel's source
 holds no credit and a disabled channel's words are dropped, so neither can
 bring a descriptor, and neither holds ``MW`` down (design review, row 117).
+Nor does a dirty channel with no packet open whose ``credit(c)`` and
+``replaced(c)`` add to at most 1: it can bring one descriptor at most, which
+``m`` counts at any ``MW``. A quiet channel that has given its place back
+therefore no longer holds ``MW`` at 1 for the whole port (design review,
+row 156).
 An offer, a ring word or an enabling write that would bring a channel with a
 smaller ``mw(c)`` into ``MW`` lowers it, and waits by the rule below for a
 written value. Each packet is judged by the ``mw(c)``, the minimum length and the
@@ -135,10 +146,11 @@ a packet booked as discardable into one delivered. A written minimum length
 or policy changes all three together by one rule (design review, rows 87,
 88, 93, 94, 100 and 108):
 
-- A value that does not lower ``MW`` takes effect on the next edge, except
-  an enabling write to a channel in TAPER, which waits until the channel is
-  IDLE (section Disabling). That wait stops no offer and ends no turn
-  (design review, row 152).
+- An enabling write to a channel in TAPER first waits until the channel is
+  IDLE (section Disabling), and then takes effect by one of the rules below.
+  The wait for IDLE stops no offer and ends no turn (design review, rows 152
+  and 158).
+- A value that does not lower ``MW`` takes effect on the next edge.
 - A value that lowers ``MW`` takes effect on the first edge on which the
   booked entries counted with the lower ``MW`` are at most the queue term of
   the pool test (the 48 entries less the one kept back and the descriptors
@@ -338,7 +350,9 @@ The pool test, which every booking must pass, covers both resources:
   being written and the entries booked, hold the entries asked for.
 
 The test counts every booking made on an earlier edge and every word taken
-on an earlier edge. The queue terms are taken from the registers of the cycle
+on an earlier edge. A word taken on an edge still holds its page, and an SOP
+its entry, in the test of the next cycle, until it takes them (design review,
+row 160). The queue terms are taken from the registers of the cycle
 in which the test is made. A close writes its descriptor in the cycle in
 which its packet stops being open, so the entry is counted once.
 
@@ -367,20 +381,21 @@ booked (design review, rows 112 and 113). The test compares signed figures, so
 a booking that asks for nothing still fails while the pool is short of the
 claim (design review, row 89).
 
-Port bound. Once the NP core has read every stored packet and the windows
-have run out, a booked channel holds at most an open packet of ``M`` pages
-and ``MAXBURST1`` words of credit, and a dirty channel at most a parked
-packet and ``MAXBURST2`` words of credit. ``M`` is the largest ``maxpages``
-over the port's channels, ``maxpages(c)`` being the channel's maximum length
-divided by 64 and rounded up. A disabled channel counts as well: its words
-take no page, but it keeps its counts and its state when it is enabled
-again. A dirty channel is counted at ``Pd`` = ``W`` / 4 rounded up +
-``MAXBURST2`` pages, and a booked channel at ``Pb``, the largest of ``M`` +
-``MAXBURST1``, ``MAXBURST1`` + ``MAXBURST2`` (TAPER's first hungry word) and
-``Pd``. The bound takes ``MAXBURST1`` and ``MAXBURST2`` as
-the largest values written since every channel was last clean, so a lowered
-``CREDIT`` does not shrink what the dirty channels were left with (design
-review, row 125).
+Port bound. Once the NP core has read every stored packet and the windows have
+run out, a booked channel holds at most an open packet of ``M`` pages and
+``MAXBURST1`` words of credit, and a dirty channel at most a parked packet and
+``MAXBURST2`` words of credit. ``M`` is the largest ``maxpages`` over the
+port's channels, ``maxpages(c)`` being the channel's maximum length divided by
+64 and rounded up. A disabled channel counts as well: its words take no page,
+but it keeps its counts and its state when it is enabled again. A dirty
+channel is counted at ``Pd`` = ``W`` / 4 rounded up + ``MAXBURST2`` pages, and
+a booked channel at ``Pb``, the largest of ``M`` + ``MAXBURST1``, the smaller
+of ``M`` and ``MAXBURST1`` / 2 rounded up, plus ``MAXBURST1`` + ``MAXBURST2``
+(TAPER's first hungry word beside a packet opened after the last one), and
+``Pd`` (design review, row 157). The bound takes ``MAXBURST1`` and
+``MAXBURST2`` as the largest values written since every channel was last
+clean, so a lowered ``CREDIT`` does not shrink what the dirty channels were
+left with (design review, row 125).
 
 A new credit of ``MAXBURST1`` for any booked channel must then fit. With k
 booked and D dirty channels, and the entries counted as the bookings count
@@ -469,8 +484,9 @@ that the last packet takes at ``MAXBURST1`` words a loop, at most ``M`` x 4
 words. Its claim
 keeps streaming channels from taking the pages that its credits need. A
 source that never sends the rest of its last packet keeps the place, as it
-would keep any booked channel's. Within the settings above every enabled
-channel that ``CALENDAR`` lists is therefore offered in turn, and a parked
+would keep any booked channel's, and is outside the source model. Within the
+settings above every enabled channel that ``CALENDAR`` lists is therefore
+offered in turn, and a parked
 packet gets its credit at its channel's next offer.
 
 Reported status
@@ -669,7 +685,8 @@ the reset values; the rates that the bench measures are given with its runs.
    * - Traffic
      - Result
    * - One channel listed in every slot, packets of at least 64 bytes and
-       every enabled channel's minimum length 64 bytes, ``np_ready`` high
+       every enabled channel's minimum length 49 bytes or more (``MW`` 4),
+       ``np_ready`` high
      - One word per cycle. The exposure is at most 45 words (``MAXBURST1``
        + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
        the open packet's, which leave 34 for stored packets beside the one kept
@@ -690,8 +707,9 @@ the reset values; the rates that the bench measures are given with its runs.
      - At ``MW`` 4 the seven dirty channels count at most 7 words and 7
        parked packets, which cost (45 + 7 + 3 + 7 x 3) / 4 + 8 = 27 entries
        against 13, and leave 20 for stored descriptors. The channel keeps one
-       word per cycle while the reader keeps up. Their sources must keep
-       sending on their ``CALENDAR`` slots, or stay disabled
+       word per cycle while the reader keeps up. The seven parked packets
+       stay stored until ``CALENDAR`` lists their channels again (design
+       review, row 163)
    * - Several channels, maximum 1,518 bytes
      - At most three booked channels, and with ``CHANNELS`` = 16 only two once
        all 16 have been used, since each is then dirty. A channel listed n
@@ -868,8 +886,9 @@ the rest.
      - The open packet closes as discarded, beside any close at the input
        in the same cycle, and ``cfg_ack`` follows as for any write. The
        channel goes to TAPER with no last packet. It gets no credit but
-       TAPER's hungry word, its words are dropped and still taken from its
-       counts, and it goes to IDLE when its window has run out
+       TAPER's two hungry words, its words are dropped and still taken from
+       its counts, and it goes to IDLE as TAPER says, once ``window(c)`` is 0
+       after the second hungry word (design review, row 159)
    * - Minimum length, policy or enabling write while the channel has credit
        outstanding
      - The new values take effect by the rule of Credit bookkeeping: at
@@ -915,8 +934,8 @@ counter checked, besides the runs of the plan rewritten for credits:
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
        back to back with a minimum length of 64 bytes, the source offering one word per
        cycle, every channel enabled. Prints the accepted rate. Repeated with
-       a minimum length of 1 byte, at 16 and 48 bytes, and after the workload's traffic
-       (design review, rows 50 and 55)
+       a minimum length of 1 byte, at 16, 48 and 49 bytes, and after the
+       workload's traffic (design review, rows 50, 55 and 164)
    * - reader_busy
      - One channel sending 64-byte packets back to back while the reader is
        busy with another channel's 1,518-byte packet
@@ -989,15 +1008,18 @@ What keeps the change from landing
   lost a packet when the second came late, and two moderate ones. The twelfth
   version's fix of it undercounted a source without any line error, and its
   review (rows 148 to 155) found that and a lowered ``CREDIT`` that a wrong
-  DIP-2 turns into a loss. This thirteenth version answers them, and has not
-  been reviewed. The cells that the fifth
+  DIP-2 turns into a loss. The thirteenth version answered them, and its
+  review (rows 157 to 164) found no serious fault at the reset values and six
+  moderate ones, three of them rules with a reading that loses a packet. This
+  fourteenth version answers them and the tenth trial's quiet channel that
+  held ``MW`` at 1 (row 156), and has not been reviewed. The cells that the fifth
   version added (claims, per-channel minimum words, a second queue write port)
   have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
   18). With a 40-cycle loop one streaming channel's credits need 13 entries
-  when packets are at least 64 bytes long and 46 when they may be 16, and the
+  when every minimum is at least 49 bytes and 46 when it may be 16, and the
   settings rule needs 2 x ``CHANNELS`` + 8 with every channel dirty at ``MW``
   1, so the change needs 48 for one channel at full rate, or 2 x ``CHANNELS``
   + 9 above 19 channels. With ``CHANNELS`` = 16, all in use, and a minimum of
@@ -1007,10 +1029,10 @@ What keeps the change from landing
   started at 57.4%, with the 64-entry queue holding 29% of the partition's
   flops. These need the requirements' owner's consent before the change lands.
 - Rate. One channel alone keeps one word per cycle when every enabled
-  channel's minimum length is at least 64 bytes. With several channels at
-  the reset maximum of 1,518 bytes the port bound books three at once and a
-  place that tapers carries little, so the sustained workload is expected
-  below one word per cycle. The bench has not measured this version.
+  channel's minimum length is at least 49 bytes (``MW`` 4). With several
+  channels at the reset maximum of 1,518 bytes the port bound books three at
+  once and a place that tapers carries little, so the sustained workload is
+  expected below one word per cycle. The bench has not measured this version.
 - Packets of 16 bytes. With a minimum of 16 bytes or less every word of
   credit books a queue entry, and one channel alone falls below one word
   per cycle in the 48-entry queue.

@@ -1549,3 +1549,105 @@ thirteenth version, which has not been reviewed.
      - Thirteenth version: the claim goes to the first such channel in slot
        order
      - None needed
+
+The thirteenth version was reviewed by hand in the same way, with most weight
+on the count of every kind of booking against what a source may send after
+it, received or lost on one pass. Every kind of booking, the settings rule,
+the six common cases and the stated figures held, and no fault lost a packet
+at the reset values under the reading that the text intends; three rules had
+a second reading that does. Row 156 comes from the tenth version's trial (run
+record "Credit bookkeeping trial", section Tenth version). The fixes are in
+the change's fourteenth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 156
+     - A quiet listed channel at a minimum of 16 bytes or less, offered once,
+       stays dirty with its hungry word's credit and holds ``MW`` at 1 for
+       good: one active channel fell from 1.000 to 0.346 words per cycle in
+       the trial
+     - Moderate
+     - Fourteenth version: a dirty channel with no packet open and at most
+       one word counted does not hold ``MW`` down, since ``m`` counts its
+       one descriptor
+     - Scratch bench run "1 active channel in 15 slots, 1 quiet channel";
+       bench run one_chan_64 with a quiet channel at a 1-byte minimum
+   * - 157
+     - A packet opened after the last packet with words taken from
+       ``replaced(c)`` leaves the channel holding its page beside
+       ``MAXBURST1`` + ``MAXBURST2`` counted: with a 64-byte maximum 6 pages
+       against a ``Pb`` of 5
+     - Moderate
+     - Fourteenth version: ``Pb`` includes the smaller of ``M`` and
+       ``MAXBURST1`` / 2 beside ``MAXBURST1`` + ``MAXBURST2``
+     - Bench run credit_edges at a 64-byte maximum with the second hungry
+       word held back
+   * - 158
+     - An enabling write to a channel in TAPER that also lowers ``MW`` fell
+       under the lowering rule alone, so the channel could be enabled in
+       TAPER and park about 10 pages against the 4 of ``Pd``
+     - Moderate
+     - Fourteenth version: the wait for IDLE comes first for every enabling
+       write, then the rule for its ``MW``
+     - Bench run credit_edges: a mark-policy channel disabled and enabled 5
+       cycles later
+   * - 159
+     - The disabling row of Where requests meet let the channel go IDLE when
+       its window ran out, without the two hungry words, holding 4 words
+       where 1 is counted
+     - Moderate
+     - Fourteenth version: the row follows TAPER, two hungry words and then
+       IDLE
+     - Bench run credit_edges checking two hungry words before IDLE
+   * - 160
+     - Between the edge that takes a word from the counts and the edge on
+       which it takes its page, the pool test could read the page as free
+       and book it twice
+     - Moderate
+     - Fourteenth version: a word taken still holds its page, and an SOP
+       its entry, in the next cycle's test
+     - Bench run with ``np_ready`` low, the pool exactly full and a word
+       starting a page every cycle
+   * - 161
+     - The word rule did not say which cycle's port window decides whether
+       a word is taken from ``replaced(c)``; read after the edge, the last
+       replaced word is taken from the new credit and a later word is
+       dropped
+     - Moderate
+     - Fourteenth version: the window of the cycle before the edge, and the
+       margin of 0 cycles at the longest loop stated
+     - Bench run credit_edges with a source whose loop is exactly
+       ``HOLD_CYCLES`` - 4
+   * - 162
+     - Sources that stop inside their last packets keep their places for
+       good, so a parked packet elsewhere is never offered and the fairness
+       and wait bounds fail
+     - Moderate
+     - Fourteenth version: the source model asks a source with credit and a
+       packet open to send its next word in bounded time; a source that
+       does not is outside it (no loss, but no fairness)
+     - Bench run credit_edges with three stalled sources, checking the
+       stated exclusion
+   * - 163
+     - The row on one channel after traffic on 8 told the seven other
+       sources to send on their slots, which that calendar does not give
+       them
+     - Minor
+     - Fourteenth version: their parked packets stay stored until
+       ``CALENDAR`` lists them again
+     - Bench run one_chan_64 after the workload, checking the queue at the
+       end
+   * - 164
+     - ``MW`` is 4 from a minimum of 49 bytes, not 64, and no run crossed the
+       48/49 boundary
+     - Minor
+     - Fourteenth version: 49 bytes stated, and one_chan runs at 48 and 49
+       bytes
+     - Bench runs one_chan_64 at 48 and 49-byte minimums

@@ -742,3 +742,165 @@ machine (about 37 s if credit_edges ran to its end) and 49 s with other
 simulations sharing it. Not run: design review rows 71, 73, 76 and 78, a
 direct check of the claim, coverage, mutants, gate-level runs and ``make
 check-probes``.
+
+Tenth version
+-------------
+
+``runs/credit-trial/rtl-v10.diff`` (against commit 1ad99de, ``rtl/`` only)
+brings the fifth version's trial RTL to the change's tenth version: mw(c)
+and the policy kept with each packet from its SOP, ``MW`` over the enabled
+channels that are booked or dirty in one register that the entry count and
+the SOP latch share, a lowered ``MW`` that waits for its entries and the port
+bound with ``PORT_INFO`` bit 23, every disabling close queued through the
+queue's second write port, TAPER's hungry words in two passes, the offer
+timer started by the first booking, inactive channels with a ring after 32
+passes, one claim per port and one entry kept back. The allocator's pick now
+builds the claimed page's bit from its one-hot group and member picks, which
+saved 310 cells with the two frees a cycle kept.
+
+Synthesis is the project's script at ``CHANNELS`` 8, and the units were also
+synthesized alone, so their figures do not add up to the partition's. Area
+is cell area without the SRAMs.
+
+==================  ======================  ======================
+cells (flops), um2  fifth version           tenth version
+==================  ======================  ======================
+partition           19,159 (5,409), 402.8k  18,667 (5,441), 398.9k
+FIFO status         5,950 (727), 85.0k      5,790 (735), 83.7k
+completion queue    2,728 (1,218), 75.5k    2,728 (1,218), 75.5k
+allocator           1,220 (158), 17.9k      910 (158), 15.1k
+input               1,585 (445), 32.8k      1,520 (469), 33.2k
+==================  ======================  ======================
+
+``make place check-floorplan`` on the locked outline:
+
+::
+
+  utilization          pass  60.0% of the core less macros, 62.7% of the rows
+  region south_band    FAIL  66.8% of 179776 um2 of rows
+  region east_column   pass  64.9% of 329078 um2 of rows
+  region north_band    pass  64.5% of 236810 um2 of rows
+
+Setup slack after placement is +0.635 ns (fifth version +0.048 ns). The
+status decision is 23 logic cells deep. The per-channel state and admission
+updates after a grant are 30 to 31 deep and start at -0.9 ns before repair.
+
+The south band takes its height from the flops of the input, the allocator
+and the link, against those of the queue and the reader in the north band.
+Placed, the bands hold other units: of the cells whose names carry their
+unit, the south band holds the port registers (30.4k um2), 31.1k of the FIFO
+status's 47.8k and 9.7k of the input's 30.3k, the north band the whole link
+(61.7k), 48.6k of the reader and 18.4k of the queue, whose other 61.5k sit in
+the east column, and 49k and 25k um2 of flattened logic that no unit names.
+A trial global placement inside the macro placement, tried to size the bands
+by the area each draws, gave the same 43% as the flops: the imbalance (south
+66.8%, north 64.5%) appears only with timing-driven placement and repair. At
+equal density both bands would be at about 65.5%, so the band height alone
+does not close the region at this size; the RTL has to shrink as well.
+
+``runs/credit-trial/tb_credit_v10.sv``, L = 40, ``CREDIT`` 4 and 1, the
+source starting its next packet on its leftover credit unless stated, 20,000
+cycles a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 16 12
+
+   * - Traffic
+     - Words per cycle
+     - Packets per channel
+     - Queue peak
+   * - 1 channel in every slot, 64 or 1,518 bytes, 64-byte minimum
+     - 1.000
+     - 4,424 / 186
+     - 1
+   * - 1 channel, 16 bytes, 16-byte minimum (``MW`` 1)
+     - 0.523
+     - 9,256
+     - 1
+   * - 8 channels, 64 to 1,518 bytes, reset ``CALENDAR`` and 1-byte minimum
+     - 0.582
+     - 17-32
+     - 3
+   * - 8 channels, 64 to 1,518 bytes, 64-byte minimum, 2 slots each
+     - 0.906
+     - 22-50
+     - 6
+   * - 8 channels, 1,504 bytes, 64-byte minimum
+     - 0.829
+     - 15-26
+     - 2
+   * - 16 bytes, ``np_ready`` low for the first half, 1 / 8 channels
+     - 0.236 / 0.347
+     - 4,171 / 152-1,480
+     - 46 / 46
+   * - 8 channels of 64 bytes with short packets, a mark-policy channel and
+       a minimum lowered to 16 bytes during traffic
+     - 0.717
+     - 290-558
+     - 2
+   * - 8 channels of 64 bytes, one disabled with a packet open and enabled
+       again 500 cycles later, 4 times
+     - 0.966
+     - 12-829
+     - 6
+   * - 16 channels of 64 bytes, a minimum lowered during traffic (applied
+       after 1,226 cycles)
+     - 0.583
+     - 115-233
+     - 1
+   * - 1 active channel, 15 quiet ones listed once each
+     - 0.214 (cap 0.222)
+     - 944
+     - 1
+   * - 1 active channel in 15 slots, 1 quiet channel in the 16th, 64-byte /
+       1-byte minimum on the quiet one
+     - 1.000 / 0.346
+     - 4,410 / 1,531
+     - 1
+   * - 8 channels of 64 bytes, one source sending without credit
+     - 1.000 sent
+     - 199-548
+     - 3
+
+No run lost a packet or deadlocked, no close found the queue full and the
+queue held at most 48. The rogue source's 4,042 words beyond its credit were
+dropped and no other channel lost anything. Found:
+
+- With the exposure's window term at the window less 3, the run of 16-byte
+  packets with ``np_ready`` low lost one packet: a close found 47 queued and
+  one being written. The trial takes a word from the counts two edges after
+  the pins, one edge later than the change's table of edges, so its term is
+  the window less 2. The text's term holds only for a word taken on the edge
+  after the pins.
+- A booking on the edge on which a lowered ``MW`` takes effect was tested at
+  the old ``MW`` (design review, row 129, found by the review as well). The
+  trial refuses bookings on that edge.
+- A quiet listed channel at a minimum of 16 bytes or less holds ``MW`` at 1
+  for good once it has been offered, because it stays dirty with its hungry
+  word's credit. One active channel then falls from 1.000 to 0.346 words per
+  cycle (design review, row 156).
+- The rogue source drives its channel's ``replaced(c)`` to the saturated
+  value of 31, so after the window the trial's ``credit(c)`` stands up to 4
+  above the exact count until the next words. No compliant source reached
+  it.
+
+The trial departs from the text in 21 points, each losing rate, never a good
+packet: the minimum judged at the close as written, with mw(c) and the policy
+kept per packet; ``PORT_INFO`` bit 23 at 1 while any lowering waits, an
+offer or a ring included; bookings tested at the lower ``MW`` while a
+lowering waits, and the lowering applied three edges after its test; the
+enable taking effect an edge late; claims counted at ``MAXBURST1`` pages and
+taken an edge after the refusal; timers in ticks of 128 cycles; one shared
+32-pass ring count; the window term above; sums taken an edge late with the
+last booking added; every code tested for the larger ``MAXBURST``; ``J`` at
+``MW`` - 1 for every open packet; a registered port bound summed one channel
+a cycle; unlisted channels leaving TAPER without hungry words; ``CHANNELS``
+at most 27; the ``CREDIT`` terms one edge late. Verilator's lint is clean on
+the changes, and ``signoff run signoff/s4rx_port.toml --only design`` passed
+its 14 checks.
+
+Not run on the tenth version: the project's testbench, coverage, mutants,
+gate-level runs, equivalence, DIP-2 errors, resets and ``CREDIT`` writes
+during traffic, an SOP inside an open packet, ``CHANNELS`` 24 and the message
+model.
