@@ -8,14 +8,14 @@ credits, so that a standard source loses nothing and, on a channel that
 at 49 bytes or more (``MW`` 4), runs at one word per cycle (design review, row
 132). This document is the change to the plan and the specification. Its first
 version was reviewed before any RTL of it was written, and every version since
-answers the review and the trial of the one before. This is the fourteenth
-version, which answers the review of the thirteenth and the trial of the tenth
-(design review, rows 156 to 164) and has not been reviewed yet. The findings
-of the reviews are in the design review, section "Flow control by credits",
-and the trials of the first five versions and the tenth, built outside main,
-in the run record "Credit bookkeeping trial". Main's RTL, testbench and
-sign-off still follow release 1.1 until the change lands, and the last section
-says what keeps it from landing.
+answers the review and the trial of the one before. This is the fifteenth
+version, which answers the review of the fourteenth (design review, rows 165
+to 169) and has not been reviewed yet. The findings of the reviews are in the
+design review, section "Flow control by credits", and the trials of the first
+five versions and the tenth, built outside main, in the run record "Credit
+bookkeeping trial". Main's RTL, testbench and sign-off still follow release
+1.1 until the change lands, and the last section says what keeps it from
+landing.
 
 FIFO status with credits
 ------------------------
@@ -93,12 +93,15 @@ takes one from ``replaced(c)`` while that is above 0 and the port's ``window``
 (below) in the cycle before the edge on which the word is taken is above 3,
 and otherwise one from ``credit(c)``, since the block cannot tell which credit
 it was sent under. Every ``replaced(c)`` is cleared on the edge on which
-``window`` reaches 3: by then every word of a replaced credit has arrived, and
-the exposure below no longer counts them, so a later word must be taken from
-the count that still books its page (design review, rows 131 and 161). The
-last word of a replaced credit is taken on the very edge of the clear at the
-longest loop, so the rule has no margin at L = ``HOLD_CYCLES`` - 4. Words of c
-that are dropped count as well, since they used the source's credit.
+``window`` reaches 3, and each ``replaced(c)`` also on the edge on which its
+own ``window(c)`` reaches 3, which a streaming channel's bookings do not put
+off (design review, row 165). By then every word of a replaced credit has
+arrived, and the exposure below no longer counts them, so a later word must be
+taken from the count that still books its page (design review, rows 131 and
+161). The last word of a replaced credit is taken on the very edge of the
+clear at the longest loop, so the rule has no margin at L = ``HOLD_CYCLES`` -
+4. Words of c that are dropped count as well, since they used the source's
+credit.
 
 The port also keeps ``window``, loaded in the same way at a booking that
 adds a count above 0 to ``replaced(c)``, and counting down to 0. A booking
@@ -128,23 +131,23 @@ the input and takes no queue entry, so every descriptor of c stands for at
 least ``mw(c)`` words. A disabling close is always queued (section
 Admission states).
 
-``MW`` is the smallest ``mw(c)`` in effect over the enabled channels that
-are booked or dirty, and 4 while there is none. A clean channel's source
-holds no credit and a disabled channel's words are dropped, so neither can
-bring a descriptor, and neither holds ``MW`` down (design review, row 117).
-Nor does a dirty channel with no packet open whose ``credit(c)`` and
-``replaced(c)`` add to at most 1: it can bring one descriptor at most, which
-``m`` counts at any ``MW``. A quiet channel that has given its place back
-therefore no longer holds ``MW`` at 1 for the whole port (design review,
-row 156).
-An offer, a ring word or an enabling write that would bring a channel with a
-smaller ``mw(c)`` into ``MW`` lowers it, and waits by the rule below for a
-written value. Each packet is judged by the ``mw(c)``, the minimum length and the
-policy in effect at its SOP, which the channel's context keeps with the
-packet, so no packet is judged by two values and a policy write cannot turn
-a packet booked as discardable into one delivered. A written minimum length
-or policy changes all three together by one rule (design review, rows 87,
-88, 93, 94, 100 and 108):
+``MW`` is the smallest ``mw(c)`` in effect over the enabled channels that are
+booked or dirty, and 4 while there is none. A clean channel's source holds no
+credit and a disabled channel's words are dropped, so neither can bring a
+descriptor, and neither holds ``MW`` down (design review, row 117). Nor does a
+dirty channel whose ``credit(c)`` and ``replaced(c)`` add to at most 1, with a
+packet open or not: it can bring one descriptor at most (the open packet's, or
+one word's), which ``m`` counts at any ``MW``, so an SOP on it lowers nothing
+(design review, row 166). A quiet channel that has given its place back
+therefore no longer holds ``MW`` at 1 for the whole port (design review, row
+156). An offer, a ring word or an enabling write that would bring a channel
+with a smaller ``mw(c)`` into ``MW`` lowers it, and waits by the rule below
+for a written value. Each packet is judged by the ``mw(c)``, the minimum
+length and the policy in effect at its SOP, which the channel's context keeps
+with the packet, so no packet is judged by two values and a policy write
+cannot turn a packet booked as discardable into one delivered. A written
+minimum length or policy changes all three together by one rule (design
+review, rows 87, 88, 93, 94, 100 and 108):
 
 - An enabling write to a channel in TAPER first waits until the channel is
   IDLE (section Disabling), and then takes effect by one of the rules below.
@@ -711,7 +714,9 @@ the reset values; the rates that the bench measures are given with its runs.
        stay stored until ``CALENDAR`` lists their channels again (design
        review, row 163)
    * - Several channels, maximum 1,518 bytes
-     - At most three booked channels, and with ``CHANNELS`` = 16 only two once
+     - At most three booked channels once every channel has been used (four
+       while four are still clean, 4 x 28 + 4 = 116 pages; design review,
+       row 168), and with ``CHANNELS`` = 16 only two once
        all 16 have been used, since each is then dirty. A channel listed n
        times in a pass of ``SLOTS + 2`` cycles is given at most n credits in
        it, so three booked channels listed twice each get at most 3 x 2 x 4 =
@@ -804,7 +809,11 @@ The chip's PHY is to be set to the same ``MAXBURST1`` and ``MAXBURST2`` as
 the port's ``CREDIT``.
 
 Every write takes effect on the edge after ``cfg_ack`` except one that lowers
-``MW`` (a minimum length, a policy or an enable, section Credit bookkeeping).
+``MW`` (a minimum length, a policy or an enable, section Credit bookkeeping)
+and an enabling write to a channel in TAPER, which first waits until the
+channel is IDLE, at most a window, two passes and a window (124 cycles at the
+reset values) after a disabling write, so up to 3,784 cycles in all
+(design review, row 169).
 Such a value waits until its entries fit and the port bound holds at the new
 ``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While the NP core reads,
 the wait is at most a turn, a window, a last packet of ``M`` pages at one
@@ -856,6 +865,11 @@ the rest.
    * - A word of a channel in the cycle its credit is booked
      - The word is taken from the counts before the booking, and what is
        left of them becomes ``replaced(c)``
+   * - A booking on the edge on which the port window, or the channel's
+       ``window(c)``, reaches 3
+     - The clear removes the replaced counts from before that edge only. The
+       booking's own moved credit stays in ``replaced(c)`` and reloads the
+       windows (design review, row 167)
    * - An SOP in the cycle in which its channel moves to TAPER
      - The SOP goes first: the channel moves to TAPER with the packet open
    * - The turn timer reaching 0 while no channel waits
@@ -1011,8 +1025,11 @@ What keeps the change from landing
   DIP-2 turns into a loss. The thirteenth version answered them, and its
   review (rows 157 to 164) found no serious fault at the reset values and six
   moderate ones, three of them rules with a reading that loses a packet. This
-  fourteenth version answers them and the tenth trial's quiet channel that
-  held ``MW`` at 1 (row 156), and has not been reviewed. The cells that the fifth
+  fourteenth version answered them and the tenth trial's quiet channel that
+  held ``MW`` at 1 (row 156). Its review (rows 165 to 169) found no serious
+  fault and three moderate ones, one of which loses a packet under the
+  reading that hardware would most likely take. This fifteenth version
+  answers them, and has not been reviewed. The cells that the fifth
   version added (claims, per-channel minimum words, a second queue write port)
   have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry completion

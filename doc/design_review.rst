@@ -1651,3 +1651,59 @@ the change's fourteenth version, which has not been reviewed.
      - Fourteenth version: 49 bytes stated, and one_chan runs at 48 and 49
        bytes
      - Bench runs one_chan_64 at 48 and 49-byte minimums
+
+The fourteenth version was reviewed by hand in the same way, with most weight
+on its own changes. The six common cases, the new ``Pb`` term at
+``MAXBURST1`` of 1 and 3 to 6, the one descriptor of a channel left out of
+``MW``, the page held by a word in flight, the settings rule, the claims and
+the register writes under traffic held, and no case lost a packet under
+every reading. The fixes are in the change's fifteenth version, which has not
+been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 165
+     - A tapered channel's ``replaced(c)`` was cleared only when the port
+       window reached 3, which a streaming channel's bookings never let
+       happen: the quiet channel kept 6 words counted against 1 held and
+       held ``MW`` at 1, and the streaming channel needed 47 entries where 14
+       would do
+     - Moderate
+     - Fifteenth version: each ``replaced(c)`` is also cleared when its own
+       ``window(c)`` reaches 3
+     - Bench run one_chan_64 beside a quiet channel at a 1-byte minimum
+   * - 166
+     - An SOP on a channel left out of ``MW`` lowered ``MW`` with no wait;
+       the booked figure jumped from 14 to 47 entries, 67 with the stored
+       descriptors, and every booking stalled, with no descriptor lost
+     - Moderate
+     - Fifteenth version: a dirty channel with at most one word counted is
+       left out of ``MW`` whether a packet is open or not
+     - Bench run short_packets with a quiet channel that opens a packet
+   * - 167
+     - The order of the clear of ``replaced(c)`` and a booking on the same
+       edge was not stated; with the clear last, a channel's 2 kept words go
+       uncounted and its good last packet is discarded
+     - Moderate
+     - Fifteenth version: the clear removes only the counts from before the
+       edge, and the case is a row of Where requests meet
+     - Bench run credit_edges with a booking on the edge of the clear
+   * - 168
+     - "At most three booked channels" at 1,518 bytes holds only once every
+       channel has been used; four fit while four are clean
+     - Minor
+     - Fifteenth version: stated
+     - None needed
+   * - 169
+     - The register section left out the enabling write in TAPER, which
+       waits for IDLE, so the wait is up to 3,784 cycles, not 3,660
+     - Minor
+     - Fifteenth version: stated with its bound
+     - Bench run credit_edges printing the wait
