@@ -8,14 +8,14 @@ credits, so that a standard source loses nothing and, on a channel that
 at 49 bytes or more (``MW`` 4), runs at one word per cycle (design review, row
 132). This document is the change to the plan and the specification. Its first
 version was reviewed before any RTL of it was written, and every version since
-answers the review and the trial of the one before. This is the fifteenth
-version, which answers the review of the fourteenth (design review, rows 165
-to 169) and has not been reviewed yet. The findings of the reviews are in the
-design review, section "Flow control by credits", and the trials of the first
-five versions and the tenth, built outside main, in the run record "Credit
-bookkeeping trial". Main's RTL, testbench and sign-off still follow release
-1.1 until the change lands, and the last section says what keeps it from
-landing.
+answers the review and the trial of the one before. This is the sixteenth
+version, which answers the review of the fifteenth (design review, rows 170 to
+173) except its DIP-2 finding, which stays open, and has not been reviewed
+yet. The findings of the reviews are in the design review, section "Flow
+control by credits", and the trials of the first five versions and the tenth,
+built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
+testbench and sign-off still follow release 1.1 until the change lands, and
+the last section says what keeps it from landing.
 
 FIFO status with credits
 ------------------------
@@ -149,8 +149,12 @@ cannot turn a packet booked as discardable into one delivered. A written
 minimum length or policy changes all three together by one rule (design
 review, rows 87, 88, 93, 94, 100 and 108):
 
-- An enabling write to a channel in TAPER first waits until the channel is
-  IDLE (section Disabling), and then takes effect by one of the rules below.
+- An enabling write, one that sets the enable bit of a disabled channel,
+  to a channel in TAPER first waits until the channel is IDLE (section
+  Disabling), and then takes effect by one of the rules below. A
+  ``CHAN_CTRL`` write that leaves the enable bit at 1 is not an enabling
+  write, and its policy follows the rules below at once (design review,
+  row 173).
   The wait for IDLE stops no offer and ends no turn (design review, rows 152
   and 158).
 - A value that does not lower ``MW`` takes effect on the next edge.
@@ -429,26 +433,30 @@ good.
 
 Offers. A pointer visits the channels in turn. A channel is eligible when it
 is IDLE, enabled, listed in at least one slot of ``CALENDAR`` and active. A
-channel is active unless it was offered, booked a credit in that place,
-and its source sent no word there. It is active again once a word of it arrives: its source keeps the
-``MAXBURST2`` of TAPER's hungry words, which it can send as soon as it has
-traffic, so a quiet channel is not offered again and again, and its
-bookings do not keep the windows running (run record "Credit bookkeeping
-trial", section Testbench on the third version). Reset and an enabling
-write make a channel active. A source may have lost those words to a wrong
-DIP-2, so an enabled inactive channel is sent one hungry word in its first
-listed slot after every 32 passes that it has spent inactive, counted for
-each channel, so a lost ring word costs it at most about 600 cycles at the
-reset values (design review, row 114). The word is booked like any other and, if the pool test
-fails, is sent in the next pass instead. It is the one credit that a
-channel without a place is given, and it gives the channel a word to ring
-with again (design review, rows 95 and 104). The pointer
+channel is active unless it was offered, booked a credit in that place, and
+its source sent no word there. It is active again once a word of it arrives:
+its source keeps the ``MAXBURST2`` of TAPER's hungry words, which it can send
+as soon as it has traffic, so a quiet channel is not offered again and again,
+and its bookings do not keep the windows running (run record "Credit
+bookkeeping trial", section Testbench on the third version). Reset and an
+enabling write make a channel active. A source may have lost those words to a
+wrong DIP-2, so an enabled inactive channel is sent one hungry word in its
+first listed slot after every 32 passes that it has spent inactive, counted
+for each channel, so a lost ring word costs it at most about 600 cycles at the
+reset values (design review, row 114). The word is booked like any other and,
+if the pool test fails, is sent in the next pass instead. It is the one credit
+that a channel without a place is given, and it gives the channel a word to
+ring with again (design review, rows 95 and 104). A ring word to a quiet
+channel whose minimum is 16 bytes or less brings it back into ``MW`` for the
+window, so it lowers ``MW`` by the rule of Credit bookkeeping about every 600
+cycles, and the streaming channels lose rate while it waits: channels that
+carry no traffic should stay disabled (design review, row 172). The pointer
 stops on the first eligible channel it reaches and stays there until that
 channel is offered or stops being eligible. While no channel is eligible the
 pointer stays where it is. The channel is offered when the queue holds fewer
 than ``QUEUE_HIGH`` descriptors and the port bound holds with it counted. It
-goes to OPEN if it has a packet open, else to OFFERED, and its turn starts.
-At most one new offer is made in any 4 cycles.
+goes to OPEN if it has a packet open, else to OFFERED, and its turn starts. At
+most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
@@ -812,13 +820,14 @@ Every write takes effect on the edge after ``cfg_ack`` except one that lowers
 ``MW`` (a minimum length, a policy or an enable, section Credit bookkeeping)
 and an enabling write to a channel in TAPER, which first waits until the
 channel is IDLE, at most a window, two passes and a window (124 cycles at the
-reset values) after a disabling write, so up to 3,784 cycles in all
-(design review, row 169).
-Such a value waits until its entries fit and the port bound holds at the new
-``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While the NP core reads,
-the wait is at most a turn, a window, a last packet of ``M`` pages at one
-credit a loop, and two passes and a window for the hungry words: 2,048 + 44 +
-24 x 62 + 18 + 18 + 44 = 3,660 cycles at the reset values and a
+reset values) after a disabling write while the pool test passes, so up to
+3,784 cycles in all while the NP core reads and no claim is held; while the
+pool test fails the hungry words wait with it (design review, rows 169 and
+171). Such a value waits until its entries fit and the port bound holds at the
+new ``MW``, and ``PORT_INFO`` bit 23 reads 1 until then. While the NP core
+reads, the wait is at most a turn, a window, a last packet of ``M`` pages at
+one credit a loop, and two passes and a window for the hungry words: 2,048 +
+44 + 24 x 62 + 18 + 18 + 44 = 3,660 cycles at the reset values and a
 1,518-byte maximum (design review, row 134). While the NP core does not read,
 the wait lasts until it does. Packets are judged at the old values during the
 wait, so software that lowers a minimum should poll the bit before it relies
@@ -1027,11 +1036,14 @@ What keeps the change from landing
   moderate ones, three of them rules with a reading that loses a packet. This
   fourteenth version answered them and the tenth trial's quiet channel that
   held ``MW`` at 1 (row 156). Its review (rows 165 to 169) found no serious
-  fault and three moderate ones, one of which loses a packet under the
-  reading that hardware would most likely take. This fifteenth version
-  answers them, and has not been reviewed. The cells that the fifth
-  version added (claims, per-channel minimum words, a second queue write port)
-  have to be won back before it fits.
+  fault and three moderate ones, one of which loses a packet under the reading
+  that hardware would most likely take. The fifteenth version answered them.
+  Its review (rows 170 to 173) found that release 1.1's DIP-2 may not be the
+  standard's diagonal parity (row 170, open until it is checked against the
+  standard) and three moderate or minor faults, which this sixteenth version
+  answers. It has not been reviewed. The cells that the fifth version added
+  (claims, per-channel minimum words, a second queue write port) have to be
+  won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row

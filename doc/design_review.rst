@@ -1707,3 +1707,62 @@ been reviewed.
      - Minor
      - Fifteenth version: stated with its bound
      - Bench run credit_edges printing the wait
+
+The fifteenth version was reviewed by hand in the same way. The clear of
+``replaced(c)`` by its own window, the channels left out of ``MW``, the six
+common cases and 16 cases in all held, and the stated figures matched except
+the two waits of row 171. The fixes are in the change's sixteenth version,
+which has not been reviewed. Row 170 is a finding on release 1.1's framing,
+which rests on the reviewer's knowledge of the standard and has not been
+checked against the standard's text, which the project does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 170
+     - DIP-2 is specified (release 1.1, Framing and encoding) as the
+       inverted XOR of each bit position down the status words, where the
+       standard's DIP-2 may be a diagonal interleaved parity: with the reset
+       ``CALENDAR`` and one channel alone starving, the two give 2'b01 and
+       2'b10, so a standard PHY would reject every such pass and lose status
+       synchronisation. Streaming, with every slot starving, gives the same
+       code under both
+     - Serious if confirmed
+     - Open: to be checked against the standard's figure before any change;
+       if it is diagonal, Framing and encoding, the status generator and the
+       bench's source change together
+     - Bench run credit_edges with a source that checks DIP-2 against an
+       independent diagonal reference, one starving or hungry slot at each
+       position
+   * - 171
+     - The 124 and 3,784-cycle waits of an enabling write in TAPER are not
+       bounds while the pool test fails (``np_ready`` low, or another
+       channel's claim), since TAPER's hungry words wait with it
+     - Moderate
+     - Sixteenth version: the bound is stated for the NP core reading and no
+       claim held
+     - Bench run short_stall with an enabling write in TAPER
+   * - 172
+     - The ring word of a quiet listed channel at a minimum of 16 bytes or
+       less brings it back into ``MW`` about every 600 cycles, so the
+       lowering's wait ends the streaming channel's turn or cuts its top-ups
+     - Moderate
+     - Sixteenth version: the cost is stated, and channels without traffic
+       should stay disabled
+     - Bench run one_chan_64 beside a quiet mark-policy channel, printing
+       the rate
+   * - 173
+     - "Enabling write" was not defined for a ``CHAN_CTRL`` write that leaves
+       the enable at 1, such as a policy change in TAPER, and the two
+       readings judge a short packet differently
+     - Minor
+     - Sixteenth version: an enabling write sets the enable of a disabled
+       channel; other writes follow the ``MW`` rules at once
+     - Bench run short_packets with a policy write to an enabled channel in
+       TAPER
