@@ -798,6 +798,38 @@ by the area each draws, gave the same 43% as the flops: the imbalance (south
 equal density both bands would be at about 65.5%, so the band height alone
 does not close the region at this size; the RTL has to shrink as well.
 
+The layout went on to the clock tree and global routing, in the same
+outline and flow as release 1.1, once at the rule's 43% and once with the
+south band forced to 47% of the band height (release 1.1 takes 48%):
+
+==============================  ================  ================
+tenth version                   south band 43%    south band 47%
+==============================  ================  ================
+south / east / north region     66.8 / 64.9 /     67.3 / 64.6 /
+                                64.5%             64.2%
+setup / hold after the tree     +0.958 / +0.100   +0.893 / +0.102
+first routes' overflow          4,580 tracks      3,488 tracks
+overflow left                   1 track           0
+==============================  ================  ================
+
+::
+
+  violation type: Horizontal congestion
+    srcs: ... net:u_status.quiet_q\[0\] net:u_status.ring_q\[3\]
+    comment: capacity:20 usage:20 congestion:1
+    bbox = (684.0000, 180.0000) - (691.2000, 187.2000) on Layer -
+
+At 43% the one track left is at the south-east corner of bank 0, the same
+gcell edge as the ninth version's trial, where the FIFO status's nets turn
+from the south band into the east column; the flow stops there. At 47% the
+route ends clean (release 1.1's first routes: 2,237 tracks), but the placer
+fills the taller band to 67.3%: the FIFO status moves into it whole (45.5k
+of 46.7k um2 against 31.1k at 43%). The band's density follows the logic
+that the pins draw, not its height, so the region limit needs a smaller
+partition, and the band rule, which counts the queue's flops as north
+although they sit in the east column, gives the south band too little
+height for routing once the queue grows. Neither change is in main's flow.
+
 ``runs/credit-trial/tb_credit_v10.sv``, L = 40, ``CREDIT`` 4 and 1, the
 source starting its next packet on its leftover credit unless stated, 20,000
 cycles a run:

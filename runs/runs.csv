@@ -85,3 +85,5 @@ top-views-trial-2,2026-12-26,s4rx,sign-off (whole),+0.852,0.000,+0.033,0,0,,runs
 top-views-3,2026-12-26,s4rx,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,18d7fe0 (flow on main),"partition views from the sign-off extraction, nested clock gates nearer their root, routed delay cells on 13 scan-data pins: both levels SIGNOFF PASS (--record run), skew over both levels 0.644 ns, insertion 3.379 ns, flat func slow +0.855/+0.186 ns, fast +3.523/+0.035 ns, IR 0.381%, idle 10.4%"
 top-views-3-release,2026-12-26,s4rx,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,18d7fe0 (flow on main),"make signoff SIGNOFF_ARGS=--release on the layout of top-views-3: both levels SIGNOFF PASS (29 and 30 checks, record included), every own check passing, exit 0, 33 min"
 main-clean-signoff,2026-12-26,both,sign-off (whole),+0.856,0.000,+0.076,0,0,182527,b558304 (clean clone; empty build folder),"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release from a clean clone: partition and top rebuilt, both levels SIGNOFF PASS (30 and 31 checks, lock included), every own check passing, exit 0 in 41 min 15 s; same figures as top-views-3"
+credit-trial-v10,2026-12-27,s4rx_port,global route,+0.958,0.000,+0.100,1,,398900,runs/credit-trial/rtl-v10.diff on 1ad99de,"tenth version of flow control by credits, outside main: 18,667 cells, south band 66.8% over the 65% limit; after the tree setup +0.958 / hold +0.100 ns; first routes 4,580 tracks over, 1 track left at bank 0's south-east corner (flow stops); scratch bench: no loss in 20 runs, one channel 1.000 words/cycle at a 64-byte minimum"
+credit-trial-v10-band47,2026-12-27,s4rx_port,global route,+0.893,0.000,+0.102,0,,398900,runs/credit-trial/rtl-v10.diff on 1ad99de with the south band at 47%,"the same with the south band forced to 47% of the band height (rule gives 43%, release 1.1 48%): global route clean (first routes 3,488 over), but the south band region fills to 67.3%"
