@@ -5,13 +5,14 @@ Release 2.0 is to replace the one-start rule of release 1.1 (Interface
 specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source loses nothing and, on a channel that
 ``CALENDAR`` lists in every slot with every enabled channel's minimum length
-at 49 bytes or more (``MW`` 4), runs at one word per cycle (design review, row
+at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
+cycle (design review, row
 132). This document is the change to the plan and the specification. Its first
 version was reviewed before any RTL of it was written, and every version since
-answers the review and the trial of the one before. This is the sixteenth
-version, which answers the review of the fifteenth (design review, rows 170 to
-173) except its DIP-2 finding, which stays open, and has not been reviewed
-yet. The findings of the reviews are in the design review, section "Flow
+answers the review and the trial of the one before. This is the seventeenth
+version, which answers the review of the sixteenth (design review, rows 174 to
+194) and has not been reviewed yet. Row 170, on release 1.1's DIP-2, stays
+open. The findings of the reviews are in the design review, section "Flow
 control by credits", and the trials of the first five versions and the tenth,
 built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
 testbench and sign-off still follow release 1.1 until the change lands, and
@@ -27,7 +28,7 @@ channel, and the source may send that many words on it. The block books every
 credit it gives against the page pool and the completion queue before the
 word leaves ``fs_stat``, so every word that a source sends inside its credit
 finds a page and, if it starts a packet, a queue entry. The channel's own page
-count only chooses between starving and hungry.
+count only makes an OFFERED channel satisfied at ``HIGH`` pages.
 
 Source model
 ~~~~~~~~~~~~
@@ -57,8 +58,10 @@ guarantee assumes a source that keeps them on every channel c:
 - The source applies each status word as it arrives. After a pass whose
   DIP-2 is wrong it holds no more than the larger of what the pass left it
   and what it held before the pass less the words that it has sent since.
-- ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it. The
-  port's ``CREDIT`` must hold the same values as the source.
+- ``MAXBURST2`` is at most ``MAXBURST1``, as the standard has it, and a
+  ``MAXBURST2`` written above ``MAXBURST1`` acts as ``MAXBURST1`` (design
+  review, row 185). The port's ``CREDIT`` must hold the same values as the
+  source.
 
 The standard leaves two choices open, and we take the worst case of each. It
 lets a source end a burst early and keep the credit it holds across a
@@ -75,12 +78,14 @@ The code of a slot is decided on the edge before it leaves ``fs_stat``, and a
 starving or hungry code is booked on that edge (table below). A starving
 code books ``MAXBURST1`` words and a hungry code ``MAXBURST2`` words, the
 credit that it gives. Booked channels read starving, and a channel reads
-hungry only once, as it gives its place back (section Admission states), so
+hungry only in the two words with which it gives its place back (section
+Admission states) and in a ring word, so
 that its source keeps no more than ``MAXBURST2`` words. For channel c the
 block keeps:
 
-- ``credit(c)``, the words left of the last credit, at most ``MAXBURST1``
-  (``MAXBURST1`` + ``MAXBURST2`` after TAPER's first hungry word),
+- ``credit(c)``, the words left of the last credit, at most the largest
+  ``MAXBURST1`` written since every channel was last clean, plus
+  ``MAXBURST2`` after TAPER's first hungry word,
 - ``replaced(c)``, the words that credits replaced by the last one may still
   bring,
 - ``window(c)``, the cycles for which such words may still arrive.
@@ -149,7 +154,8 @@ cannot turn a packet booked as discardable into one delivered. A written
 minimum length or policy changes all three together by one rule (design
 review, rows 87, 88, 93, 94, 100 and 108):
 
-- An enabling write, one that sets the enable bit of a disabled channel,
+- An enabling write, one that sets the enable bit while the enable in force
+  is 0,
   to a channel in TAPER first waits until the channel is IDLE (section
   Disabling), and then takes effect by one of the rules below. A
   ``CHAN_CTRL`` write that leaves the enable bit at 1 is not an enabling
@@ -170,9 +176,16 @@ review, rows 87, 88, 93, 94, 100 and 108):
   satisfied and books nothing, and no channel is offered on that edge, since
   their tests were made at the old ``MW`` (row 153), and a hungry word of
   TAPER that falls on it is sent in a later slot (rows 129 and 143).
-  ``PORT_INFO`` bit 23 reads 1 while a value waits (design review, rows 110
-  and 111). A waiting offer or ring word simply waits, and a waiting enable
-  leaves the channel disabled until it takes effect.
+  ``PORT_INFO`` bit 23 reads 1 while any lowering waits, an offer's or a
+  ring word's included (design review, rows 110, 111 and 187). A waiting
+  offer or ring word simply waits, and a waiting enable leaves the channel
+  disabled until it takes effect. From the edge on which a lowering made by
+  an offer or a ring word takes effect, the waiting channel counts in ``MW``
+  as if it were booked. The offer is made on the next edge on which an offer
+  may be made, and the ring word goes out in the channel's next listed slot,
+  also when the slot of the effect edge was the channel's own. If the
+  channel stops being eligible, or is disabled, first, it leaves ``MW`` on
+  the next edge (design review, rows 174 and 182).
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -200,15 +213,15 @@ mark-policy channel, or one with a minimum of 16 bytes or less, sets ``MW`` to
 1 for the whole port (a minimum of 17 to 48 bytes sets it to 2), and the rate
 of every channel falls with it. A word taken from the counts never raises this
 figure except as below, and a close at the input moves one entry from it into
-the queue. An SOP that interrupts an open packet can raise it by one for a
-cycle, and a disabling close by one for as long as the disabled channel keeps
-credit outstanding, so the pool test keeps one entry back for them (design
-review, rows 91 and 98). A raised ``MW`` and a second disabling close can lift
-the figure above the queue's depth in the same way, since the figure counts
-every channel with credit at the port's ``MW`` while the words of a disabled
-channel, or the short words of a raised minimum, can bring no descriptor. No
-close then misses its entry, but every booking waits until the counts have
-cleared or the reader has taken descriptors (row 130).
+the queue. An SOP that interrupts an open packet, and a disabling close, can
+raise it by one for as long as the channel keeps credit outstanding, so the
+pool test keeps one entry back for them (design review, rows 91 and 98). A
+raised ``MW`` and a second disabling close can lift the figure above the
+queue's depth in the same way, since the figure counts every channel with
+credit at the port's ``MW`` while the words of a disabled channel, or the
+short words of a raised minimum, can bring no descriptor. No close then misses
+its entry, but every booking waits until the counts have cleared or the reader
+has taken descriptors (row 130).
 
 The counts move on these edges:
 
@@ -278,8 +291,8 @@ except for the ring of an inactive channel (section Offers).
      - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet (the
        timer is loaded at every entry to OFFERED and runs once the place
        has booked a credit), at
-       the end of its turn, at a disabling write, or when the queue reaches
-       ``QUEUE_HIGH``
+       the end of its turn, at a disabling write, or on any edge on which
+       the queue holds ``QUEUE_HIGH`` descriptors or more
    * - OPEN
      - Place held, turn running, packet open. Credit in every slot
      - OFFERED when the packet closes. TAPER at the end of its turn or at a
@@ -291,8 +304,8 @@ except for the ring of an inactive channel (section Offers).
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and a channel waits
-at the pointer, eligible but not offered because the port bound cannot hold
-it. While no channel waits the turn goes on, so a channel that is alone on
+at the pointer, eligible and not offered for any reason (design review, row
+186). While no channel waits the turn goes on, so a channel that is alone on
 its port, the only one listed in ``CALENDAR`` or the only one whose source
 sends keeps its place and its rate for good (design review, rows 50, 77 and
 84). A source that starts each packet on
@@ -346,9 +359,13 @@ a wrong DIP-2 whole may also be left with no credit at all; its channel,
 inactive, then rings again after the next hungry word of Offers.
 
 Bookings. The queue entries above cover every open packet's descriptor,
-parked packets included. In every cycle the
-pages held by stored packets and the pages booked are at most 128, and the
-descriptors queued and being written and the entries booked are at most 48.
+parked packets included. In every cycle the pages held by stored packets and
+the pages booked are at most 128, and the descriptors queued and being written
+and those that open packets and outstanding credit can still bring, each
+channel at its own ``mw(c)``, are at most 48. The booked figure itself can
+pass 47 by one for each interrupting SOP or disabling close whose channel
+keeps credit, until that channel's counts fall, and after a raised ``MW``
+(design review, row 178).
 
 The pool test, which every booking must pass, covers both resources:
 
@@ -365,8 +382,10 @@ which its packet stops being open, so the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
-that its booking makes: the rise of ``credit(c)`` to the code's credit, plus
-the smaller term after the booking less the smaller term before it. On a
+that its booking makes: the rise of ``credit(c)`` that the booking makes (to
+the code's credit, or by ``MAXBURST2`` for TAPER's first hungry word), plus the
+smaller term after the booking less the smaller term before it (design
+review, row 175). On a
 quiet port, with no credit left anywhere, both terms are 0 before and after,
 and the rise is the code's credit. Entries are tested for the rise of the
 booked entries in the same way. If the test fails the slot reads satisfied
@@ -375,9 +394,11 @@ and nothing is booked.
 Claims. A booking that tops up a credit asks for little, and one for a channel
 whose count is 0 asks for the whole credit, so streaming channels could take
 every freed page before a channel that waits for its first or last credit. A
-port holds one claim at a time. A booked channel whose refused booking asks
-for a whole credit, because ``credit(c)`` and ``replaced(c)`` are both 0,
-takes the claim when none is held. Only one slot is decided on an edge, so the
+port holds one claim at a time. A booked channel whose refused booking is the
+first credit of its turn, a last packet's credit, or asks for a whole credit
+because ``credit(c)`` and ``replaced(c)`` are both 0, takes the claim when
+none is held, whatever is left of a kept ``MAXBURST2`` (design review, row
+176). Only one slot is decided on an edge, so the
 claim goes to the first such channel in slot order (design review, rows 118
 and 155). The claim covers its rise: a first credit of a turn, a last packet's
 credit, or an open packet whose credit has run out. Streaming channels that
@@ -431,32 +452,33 @@ pages and ``Pb`` 28, and the pages allow 25 channels (28 + 24 x 4 + 4 = 128).
 Settings outside this range lose no packet, but a channel can then wait for
 good.
 
-Offers. A pointer visits the channels in turn. A channel is eligible when it
-is IDLE, enabled, listed in at least one slot of ``CALENDAR`` and active. A
-channel is active unless it was offered, booked a credit in that place, and
-its source sent no word there. It is active again once a word of it arrives:
-its source keeps the ``MAXBURST2`` of TAPER's hungry words, which it can send
-as soon as it has traffic, so a quiet channel is not offered again and again,
-and its bookings do not keep the windows running (run record "Credit
-bookkeeping trial", section Testbench on the third version). Reset and an
-enabling write make a channel active. A source may have lost those words to a
-wrong DIP-2, so an enabled inactive channel is sent one hungry word in its
-first listed slot after every 32 passes that it has spent inactive, counted
-for each channel, so a lost ring word costs it at most about 600 cycles at the
-reset values (design review, row 114). The word is booked like any other and,
-if the pool test fails, is sent in the next pass instead. It is the one credit
-that a channel without a place is given, and it gives the channel a word to
-ring with again (design review, rows 95 and 104). A ring word to a quiet
-channel whose minimum is 16 bytes or less brings it back into ``MW`` for the
-window, so it lowers ``MW`` by the rule of Credit bookkeeping about every 600
-cycles, and the streaming channels lose rate while it waits: channels that
-carry no traffic should stay disabled (design review, row 172). The pointer
-stops on the first eligible channel it reaches and stays there until that
-channel is offered or stops being eligible. While no channel is eligible the
-pointer stays where it is. The channel is offered when the queue holds fewer
-than ``QUEUE_HIGH`` descriptors and the port bound holds with it counted. It
-goes to OPEN if it has a packet open, else to OFFERED, and its turn starts. At
-most one new offer is made in any 4 cycles.
+Offers. A pointer visits the channels in turn, in increasing channel number,
+wrapping at ``CHANNELS``, and resets to channel 0 (design review, row 194). A
+channel is eligible when it is IDLE, enabled, listed in at least one slot of
+``CALENDAR`` and active. A channel is active unless it was offered, booked a
+credit in that place, and its source sent no word there. It is active again
+once a word of it arrives: its source keeps the ``MAXBURST2`` of TAPER's
+hungry words, which it can send as soon as it has traffic, so a quiet channel
+is not offered again and again, and its bookings do not keep the windows
+running (run record "Credit bookkeeping trial", section Testbench on the third
+version). Reset and an enabling write make a channel active. A source may have
+lost those words to a wrong DIP-2, so an enabled inactive channel is sent one
+hungry word in its first listed slot after every 32 passes that it has spent
+inactive, counted for each channel, so a lost ring word costs it at most about
+600 cycles at the reset values (design review, row 114). The word is booked
+like any other and, if the pool test fails, is sent in the next pass instead.
+It is the one credit that a channel without a place is given, and it gives the
+channel a word to ring with again (design review, rows 95 and 104). A ring
+word to a quiet channel whose minimum is 16 bytes or less brings it back into
+``MW`` for the window, so it lowers ``MW`` by the rule of Credit bookkeeping
+about every 600 cycles, and the streaming channels lose rate while it waits:
+channels that carry no traffic should stay disabled (design review, row 172).
+The pointer stops on the first eligible channel it reaches and stays there
+until that channel is offered or stops being eligible. While no channel is
+eligible the pointer stays where it is. The channel is offered when the queue
+holds fewer than ``QUEUE_HIGH`` descriptors and the port bound holds with it
+counted. It goes to OPEN if it has a packet open, else to OFFERED, and its
+turn starts. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
@@ -481,8 +503,10 @@ queued however short the packet, as in release 1.1, since ``m`` still
 counts its entry, and the reader frees its pages, so the input never frees a
 page for it (design review, row 119). The queue takes two descriptors a
 cycle, so that this close and one from the input can meet, the input's
-descriptor first. A word of the channel sampled in the cycle of the write,
-an SOP included, is handled as a word of a disabled channel. A disabled channel gets no offer and no credit
+descriptor first. A word of the channel sampled on the edge on which the
+write takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
+included, is handled as a word of a disabled channel (design review, row
+184). A disabled channel gets no offer and no credit
 and reads satisfied, except for TAPER's hungry words, so that its source holds
 no more than ``MAXBURST2`` if the channel is enabled again. Its later words
 are dropped and still taken from its counts.
@@ -512,7 +536,9 @@ queued packets. It counts up at each grant and down at each free.
 
    * - Channel
      - Status
-   * - At or above ``CHANNELS``, IDLE
+   * - At or above ``CHANNELS``
+     - Satisfied
+   * - IDLE
      - Satisfied, except the hungry ring of an enabled inactive channel
        (section Offers)
    * - Disabled
@@ -596,9 +622,11 @@ Outside the guarantee:
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
   the port bound of the channels already booked was checked with the old
-  values. Raise them while the port is idle. A lowered value stays inside
-  the guarantee, since the bound keeps the larger one until every channel
-  is clean.
+  values. Raise them while every channel is clean (``PORT_INFO`` bit 25
+  at 0). A source that keeps its last ``MAXBURST2`` keeps its channel dirty
+  for good, so in practice a raise needs a core reset with the PHY's own
+  (design review, row 179). A lowered value stays inside the guarantee,
+  since the bound keeps the larger one until every channel is clean.
 - Packets of a disabled channel. A disabling write closes the channel's open
   packet, and its later words are dropped.
 - A wrong DIP-2 on a pass that books a lowered ``MAXBURST1`` or
@@ -696,7 +724,8 @@ the reset values; the rates that the bench measures are given with its runs.
    * - Traffic
      - Result
    * - One channel listed in every slot, packets of at least 64 bytes and
-       every enabled channel's minimum length 49 bytes or more (``MW`` 4),
+       every enabled channel's minimum length 49 bytes or more under the
+       discard policy (``MW`` 4),
        ``np_ready`` high
      - One word per cycle. The exposure is at most 45 words (``MAXBURST1``
        + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
@@ -713,18 +742,18 @@ the reset values; the rates that the bench measures are given with its runs.
        ``replaced(c)``, it can settle far below one word per cycle (0.19 in
        the fifth version's review model, without the window's 3 cycles;
        design review, row 86)
-   * - The same after traffic on 8 channels whose sources keep their last
-       credits
-     - At ``MW`` 4 the seven dirty channels count at most 7 words and 7
-       parked packets, which cost (45 + 7 + 3 + 7 x 3) / 4 + 8 = 27 entries
-       against 13, and leave 20 for stored descriptors. The channel keeps one
-       word per cycle while the reader keeps up. The seven parked packets
-       stay stored until ``CALENDAR`` lists their channels again (design
-       review, row 163)
+   * - The same after traffic on 8 channels whose sources closed every
+       packet and kept their last credits, with the seven other channels
+       then disabled and ``CALENDAR`` rewritten once every channel read
+       IDLE
+     - At ``MW`` 4 the seven dirty channels count at most 7 words, which
+       cost (45 + 7 + 3) / 4 + 8 = 21 entries against 13, and leave 26 for
+       stored descriptors. The channel keeps one word per cycle while the
+       reader keeps up (design review, rows 163 and 180)
    * - Several channels, maximum 1,518 bytes
      - At most three booked channels once every channel has been used (four
-       while four are still clean, 4 x 28 + 4 = 116 pages; design review,
-       row 168), and with ``CHANNELS`` = 16 only two once
+       while at least one is still clean, 4 x 28 + 3 x 4 + 4 = 128 pages;
+       design review, rows 168 and 177), and with ``CHANNELS`` = 16 only two once
        all 16 have been used, since each is then dirty. A channel listed n
        times in a pass of ``SLOTS + 2`` cycles is given at most n credits in
        it, so three booked channels listed twice each get at most 3 x 2 x 4 =
@@ -769,6 +798,16 @@ Register changes
      - 0
      - Enable, now 0 after reset so that no credit is given before
        ``CREDIT`` is set (was 1)
+   * - 
+     - 
+     - [9:8] RO
+     - 0
+     - Admission state: 0 IDLE, 1 OFFERED, 2 OPEN, 3 TAPER
+   * - 
+     - 
+     - [10] RO
+     - 0
+     - 1 while the channel is dirty (design review, row 179)
    * - 0x041
      - ``STATUS_TIMING``
      - [9:0] RW
@@ -791,8 +830,18 @@ Register changes
      - 
      - [23] RO
      - 0
-     - 1 while a written minimum length, policy or enable waits to take
-       effect
+     - 1 while a lowering of ``MW`` waits, whether a written minimum
+       length, policy or enable or an offer or ring word made it
+   * - 
+     - 
+     - [24] RO
+     - 0
+     - 1 while an enabling write waits for its channel to reach IDLE
+   * - 
+     - 
+     - [25] RO
+     - 0
+     - 1 while any channel is booked or dirty
    * - 0x044
      - ``CREDIT``
      - [5:0] RW
@@ -853,14 +902,19 @@ Where requests meet
 -------------------
 
 This document replaces the Interface specification's sections Admission
-states, Reported status, Source requirements, Reset values of the thresholds
-and Traffic the store sustains, its Drops rows and Where requests meet rows
-on pending descriptors and on SOPs without a reservation, and the rule of
-its section Policer that the policy is read at EOP: a packet is judged by
+states, Reported status, Source requirements, Reset values of the thresholds,
+Traffic the store sustains and Completion queue and reader, every Drops row
+but those of a channel at or above ``CHANNELS`` and of a word with no open or
+dropped packet and no SOP, which stay (dropped, not counted), its Where
+requests meet rows on pending descriptors and on SOPs without a reservation,
+the clause of Words and packets on descriptors that wait as pending, the
+timing of Framing and encoding (a word is decided on the edge before it leaves
+``fs_stat``), and the rules of its section Policer that the policy and the
+minimum length are read at EOP (design review, row 181): a packet is judged by
 the policy and minimum length in force at its SOP, which are kept with it
-(design review, row 133). The rows below replace that section's rows on
-SOPs after an EOP and on a configuration write with an open packet, and add
-the rest.
+(design review, row 133). The rows below replace that section's rows on SOPs
+after an EOP and on a configuration write with an open packet, and add the
+rest.
 
 .. list-table::
    :header-rows: 1
@@ -881,6 +935,12 @@ the rest.
        windows (design review, row 167)
    * - An SOP in the cycle in which its channel moves to TAPER
      - The SOP goes first: the channel moves to TAPER with the packet open
+   * - An SOP on the edge on which ``window(c)`` first reaches 0 in TAPER
+     - The SOP goes first, and its packet is the last packet (design
+       review, row 189)
+   * - An offer and a disabling write of the same channel on one edge
+     - The write goes first, and the channel is not offered (design review,
+       row 192)
    * - The turn timer reaching 0 while no channel waits
      - The turn goes on. It ends on the first edge on which a channel waits
    * - ``CREDIT`` write while channels are booked
@@ -926,13 +986,15 @@ Resets
 After a core reset every channel is IDLE, clean and disabled, and the source
 has dropped its credit while ``fs_stat`` held 2'b11 for a pass. The enable
 bits of ``CHAN_CTRL`` reset to 0 (release 1.1: 1), so that no credit is given
-before software has set ``CREDIT`` to the PHY's values (design review, row
-75). Words sent under a credit from before the reset could still arrive for
-up to the loop after it, so the specification's minimum core reset becomes
-``HOLD_CYCLES`` + ``SLOTS`` + 2 cycles of the values in force before it, 62
-at the reset values (design review, rows 57 and 92). Such a word that
-arrives anyway, after a shorter reset, finds its channel without credit and
-is dropped.
+before software has set ``CREDIT`` and ``STATUS_TIMING`` to the values of the
+PHY and its loop (design review, rows 75 and 188). Words sent under a credit
+from before the reset could still arrive for up to the loop after it, so the
+specification's minimum core reset becomes ``HOLD_CYCLES`` + ``SLOTS`` + 2
+cycles of the values in force before it, 62 at the reset values (design
+review, rows 57 and 92), and 1,041 cycles at power-on, where those values are
+not known, unless the source is held in reset as well. Such a word that
+arrives anyway, after a shorter reset, finds its channel without credit and is
+dropped.
 
 Verification
 ------------
@@ -976,7 +1038,16 @@ counter checked, besides the runs of the plan rewritten for credits:
        (row 57)
    * - beyond_credit
      - A source that sends words beyond its credit on one channel: its
-       words are dropped and counted, and the other channels lose nothing
+       words are dropped and counted, and the other channels lose nothing.
+       Words on a channel at or above ``CHANNELS`` are dropped and not
+       counted
+   * - admission
+     - Ring words and their period, a claim against streaming channels, an
+       enabling write that waits for IDLE, an offer and a ring word that
+       lower ``MW``, TAPER's two hungry words with a wrong DIP-2 on one, a
+       ``QUEUE_HIGH`` write with channels OFFERED, and the booked-channel
+       counts of the port bound, each against its stated bound (design
+       review, row 191)
    * - short_packets
      - Packets shorter than the minimum length of 64 bytes on every channel
        between good ones, one channel under the mark policy, and a minimum
@@ -1058,7 +1129,8 @@ What keeps the change from landing
   started at 57.4%, with the 64-entry queue holding 29% of the partition's
   flops. These need the requirements' owner's consent before the change lands.
 - Rate. One channel alone keeps one word per cycle when every enabled
-  channel's minimum length is at least 49 bytes (``MW`` 4). With several
+  channel's minimum length is at least 49 bytes under the discard policy
+  (``MW`` 4). With several
   channels at the reset maximum of 1,518 bytes the port bound books three at
   once and a place that tapers carries little, so the sustained workload is
   expected below one word per cycle. The bench has not measured this version.

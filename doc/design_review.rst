@@ -1766,3 +1766,174 @@ checked against the standard's text, which the project does not hold.
        channel; other writes follow the ``MW`` rules at once
      - Bench run short_packets with a policy write to an enabled channel in
        TAPER
+
+The sixteenth version was reviewed by hand from the viewpoint of whoever
+builds and tests it: the whole change read as a specification, then the six
+common cases and the interactions of its rules. The common cases, a lowering
+beside an enable that waits, a claim during a lowering and a lowered
+``CREDIT`` while TAPER channels hold ``MAXBURST1`` + ``MAXBURST2`` held, and
+so did most stated figures. The fixes are in the change's seventeenth
+version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 174
+     - A lowering made by an offer or a ring word left ``MW`` undefined
+       until the offer or word: with ``MW`` taken from its definition the
+       lowering took effect, no offer was made on that edge, ``MW`` went back
+       up and the lowering began again on every edge, so every slot read
+       satisfied and the port stopped
+     - Serious
+     - Seventeenth version: from the effect edge the waiting channel counts
+       in ``MW`` as if booked until it is offered or rung, or leaves
+       eligibility
+     - Bench run admission: a clean 16-byte-minimum channel at the pointer
+       beside a streaming channel at ``MW`` 4, and the same for a ring
+   * - 175
+     - The rise tested for TAPER's first hungry word read as the rise of
+       ``credit(c)`` "to the code's credit", negative when 3 words are left,
+       so an exactly booked pool passed it and a word found no page
+     - Moderate
+     - Seventeenth version: the rise that the booking makes, by
+       ``MAXBURST2`` for the first hungry word
+     - Bench run credit_edges with the first hungry word on an exactly
+       booked pool
+   * - 176
+     - A channel offered while it still counts its kept ``MAXBURST2`` word
+       could never take the claim, and two streaming channels starved it
+       for as long as they had traffic
+     - Moderate
+     - Seventeenth version: the first credit of a turn and a last packet's
+       credit claim whatever is left
+     - Bench run admission with two streaming channels and a slow NP core
+   * - 177
+     - Four booked channels fit while at least one channel is clean
+       (4 x 28 + 3 x 4 + 4 = 128 pages), not only while four are
+     - Moderate
+     - Seventeenth version: corrected
+     - Workload run logging booked and clean channels
+   * - 178
+     - The stated bound of 48 on queued and booked entries contradicted the
+       events that the text lets exceed it, and the rise of an interrupting
+       SOP lasts until the channel's counts fall, not a cycle
+     - Moderate
+     - Seventeenth version: the bound is on what can arrive, and the
+       figure's excess is stated
+     - Bench runs short_packets and short_stall checking queue occupancy
+       every cycle
+   * - 179
+     - No register showed a channel's admission state or dirt, though the
+       rules for ``CALENDAR``, maximum-length and ``CREDIT`` writes depend on
+       them, and a source that keeps its word leaves its channel dirty for
+       good
+     - Moderate
+     - Seventeenth version: ``CHAN_CTRL`` bits [10:8] and ``PORT_INFO`` bit
+       25; a raise of ``CREDIT`` needs a core reset in practice
+     - Bench run admission polling the new fields
+   * - 180
+     - The one-channel runs after the workload need a ``CALENDAR`` write
+       that the text puts outside the guarantee, or disabling writes that
+       discard parked packets
+     - Moderate
+     - Seventeenth version: sources close every packet, channels read IDLE
+       and are disabled, then ``CALENDAR`` is written; the row's figures
+       reworked (21 entries)
+     - Bench runs one_chan_64 and one_chan_1518 after the workload
+   * - 181
+     - Interface sections that the change contradicts were not listed as
+       replaced (Drops, the Policer's minimum, Completion queue and reader,
+       the pending clause, the framing's timing), and a word of a channel
+       at or above ``CHANNELS`` was counted by one reading and not the other
+     - Moderate
+     - Seventeenth version: every replaced section and row named; such
+       words are dropped and not counted
+     - Bench run beyond_credit with words on a channel above ``CHANNELS``
+   * - 182
+     - A ring word whose slot falls on a lowering's effect edge could go out
+       in the next pass or 576 cycles later
+     - Minor
+     - Seventeenth version: in the next listed slot
+     - Bench run admission
+   * - 183
+     - "Leaves the enable bit at 1" was ambiguous while an enabling write
+       waits
+     - Minor
+     - Seventeenth version: an enabling write sets the enable while the
+       enable in force is 0
+     - Bench run credit_edges with three writes to a channel in TAPER
+   * - 184
+     - "The cycle of the write" could be the ``cfg_ack`` cycle or the
+       first cycle with the new value
+     - Minor
+     - Seventeenth version: the edge that ends the ``cfg_ack`` cycle
+     - Bench run credit_edges sweeping an EOP across ``cfg_ack``
+   * - 185
+     - The outcome of a ``MAXBURST2`` written above ``MAXBURST1`` was not
+       given
+     - Minor
+     - Seventeenth version: it acts as ``MAXBURST1``
+     - Bench register check
+   * - 186
+     - "A channel waits" for the end of a turn was only a channel held by
+       the port bound, and ``QUEUE_HIGH`` could be read as an edge
+     - Minor
+     - Seventeenth version: eligible and not offered for any reason; the
+       queue level is tested on every edge
+     - Bench run admission with ``QUEUE_HIGH`` 8 and a slow NP core
+   * - 187
+     - Whether bit 23 shows a lowering made by an offer or a ring word, and
+       how to tell it from an enable waiting for IDLE, were not given
+     - Minor
+     - Seventeenth version: bit 23 for every lowering, bit 24 for the
+       enable
+     - Bench run admission
+   * - 188
+     - A core reset also returns ``HOLD_CYCLES`` to 44, and the minimum
+       reset at power-on was undefined
+     - Minor
+     - Seventeenth version: software restores ``STATUS_TIMING`` too; 1,041
+       cycles at power-on unless the source is held in reset
+     - Bench run credit_edges resetting with ``HOLD_CYCLES`` 100
+   * - 189
+     - An SOP on the edge on which TAPER's first window ends could open the
+       last packet or a parked one
+     - Minor
+     - Seventeenth version: it opens the last packet
+     - Bench run credit_edges
+   * - 190
+     - The one-word-per-cycle condition left out the policy, and a
+       mark-policy channel sets ``MW`` to 1 whatever its minimum
+     - Moderate
+     - Seventeenth version: under the discard policy
+     - Bench run one_chan_64 under the mark policy
+   * - 191
+     - No verification run covered ring words, claims, the enable's wait,
+       lowerings by offers and rings, or the bound's booked-channel counts
+     - Minor
+     - Seventeenth version: a run "admission"
+     - Bench run admission
+   * - 192
+     - The order of an offer and a disabling write of one channel on one
+       edge was not given
+     - Minor
+     - Seventeenth version: the write goes first
+     - Bench run credit_edges
+   * - 193
+     - Sentences contradicted the rules: hungry "only once", the maximum of
+       ``credit(c)``, the page count choosing hungry, and a status row
+       joining channels above ``CHANNELS`` with IDLE ones
+     - Minor
+     - Seventeenth version: corrected
+     - None needed
+   * - 194
+     - The pointer's direction and its position after reset were not given
+     - Minor
+     - Seventeenth version: increasing, from channel 0
+     - Workload run checking the first offers after reset
