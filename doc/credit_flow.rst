@@ -1112,12 +1112,12 @@ What keeps the change from landing
   Its review (rows 170 to 173) found that release 1.1's DIP-2 may not be the
   standard's diagonal parity (row 170, open until it is checked against the
   standard) and three moderate or minor faults, which the sixteenth version
-  answered. Its review, made from the viewpoint of whoever builds and tests
-  it (rows 174 to 194), found one serious fault, a lowering made by an offer
-  or a ring word that could stop the port, eight moderate and twelve minor
-  ones, which this seventeenth version answers. It has not been reviewed. The cells that the fifth version added
-  (claims, per-channel minimum words, a second queue write port) have to be
-  won back before it fits.
+  answered. Its review, made from the viewpoint of whoever builds and tests it
+  (rows 174 to 194), found one serious fault, a lowering made by an offer or a
+  ring word that could stop the port, eight moderate and twelve minor ones,
+  which this seventeenth version answers. It has not been reviewed. The cells
+  that the fifth version added (claims, per-channel minimum words, a second
+  queue write port) have to be won back before it fits.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
