@@ -936,3 +936,122 @@ Not run on the tenth version: the project's testbench, coverage, mutants,
 gate-level runs, equivalence, DIP-2 errors, resets and ``CREDIT`` writes
 during traffic, an SOP inside an open packet, ``CHANNELS`` 24 and the message
 model.
+
+Thirteenth version
+------------------
+
+``runs/credit-trial/rtl-v13.diff`` (against commit 1ad99de, ``rtl/`` only)
+brings the tenth version's trial to the change's thirteenth version: words
+taken from ``replaced(c)`` only while the port window covers them, and every
+replaced count cleared as it runs out; the bound's ``MAXBURST1`` and
+``MAXBURST2`` the largest written since every channel was clean; TAPER's
+first hungry word adding ``MAXBURST2`` to what is left; the bound's booked
+channel at ``MAXBURST1`` + ``MAXBURST2``; an enabling write that waits for
+IDLE; a queue of 2 x ``CHANNELS`` + 9 above 19 channels; ``QUEUE_HIGH`` 0
+acting as 1. The trial takes a word from the counts two edges after the
+pins, so its window term and its clearing threshold are the window less 2
+where the text has 3 (section Tenth version). The other rules of the
+eleventh to thirteenth versions were already true of the tenth trial.
+
+The area came back from the FIFO status, counted on the unit alone: the
+pointer's channel summed as booked so that the offer compares two sums
+(-206 cells), each booked channel's ``Pb`` from its own maximum length
+(-119), the per-channel window in 32-cycle ticks and the turn and offer
+timers in 512 and 256-cycle ticks (-167, -79 and part of -177), the first
+hungry word's credit formed once for the slot channel (-122), ``MW`` from two
+flags (-82), and duplicate registers of the word's channel (-14 and 5 flops).
+
+==================  ======================  ======================
+cells (flops), um2  tenth version           thirteenth version
+==================  ======================  ======================
+partition           18,667 (5,441), 398.9k  18,106 (5,309), 388.1k
+FIFO status         5,790 (735), 83.7k      5,119 (610), 73.7k
+input               1,520 (469), 33.2k      1,506 (464), 33.2k
+==================  ======================  ======================
+
+::
+
+  utilization          pass  58.5% of the core less macros, 61.1% of the rows
+  region south_band    pass  64.6% of 179776 um2 of rows
+  region east_column   pass  63.6% of 329078 um2 of rows
+  region north_band    pass  62.8% of 236810 um2 of rows
+  all checks passed
+
+Every floorplan check passes, the south band with 0.4 points to spare. Two
+builds of 18,290 and 18,106 cells (5,342 flops) still placed the band at
+66.6% and 65.7%, so the margin moves with the placement. Setup slack after
+placement is +0.834 ns. The status decision is 26 logic levels at +1.25 ns
+before repair; the per-channel updates after a grant are 32 levels at -0.56
+and -0.69 ns and the credit sum 37 at -0.88 ns before repair, which the
+placement's repair closes.
+
+``runs/credit-trial/tb_credit_v13.sv`` adds to the tenth trial's checks a
+count model with the new first hungry word and clears, a check that no word
+is taken from a replaced count after its clear (176 to 17,703 such words a
+run, none late), bookings in step with ``fs_stat``, and a satisfied slot with
+no booking or offer on the edge on which a lowered ``MW`` takes effect.
+Selected rows of its 27 runs (all with zero loss):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14 16
+
+   * - Traffic
+     - Words per cycle
+     - Tenth
+     - Queue peak
+   * - 1 channel in every slot, 64, 1,518 or 48 bytes at a 64 or 48-byte
+       minimum
+     - 1.000
+     - 1.000
+     - 1
+   * - 1 channel, 16 bytes (``MW`` 1)
+     - 0.539
+     - 0.523
+     - 1
+   * - 8 channels, 64 to 1,518 bytes, 64-byte minimum, 2 slots each
+     - 0.834
+     - 0.906
+     - 6
+   * - 8 channels, 1,504 bytes
+     - 0.739
+     - 0.829
+     - 3
+   * - 16 bytes, ``np_ready`` low for the first half, 8 channels
+     - 0.323
+     - 0.347
+     - 46
+   * - 1 active channel in 15 slots, a quiet one at a 1-byte minimum
+     - 0.473
+     - 0.346
+     - 1
+   * - First hungry words missed as on a wrong DIP-2, queue full, second
+       word held back up to 9,494 cycles (row 142)
+     - 0.057 to 0.806
+     - 
+     - 44
+   * - Channel disabled and enabled in TAPER (enable in force 159 cycles
+       later, from IDLE)
+     - 0.802
+     - 
+     - 3
+   * - ``QUEUE_HIGH`` written 0, a parked packet
+     - 0.496
+     - 
+     - 3
+
+The coarser timers cost rate on several channels (0.906 to 0.834 and 0.829 to
+0.739): a window ends up to 63 cycles late and a turn up to 511. With 16-cycle
+window ticks and 128-cycle turn ticks the same two runs gave 0.909 and 0.830,
+for about 120 cells more. A quiet channel at a 1-byte minimum still holds
+``MW`` at 1 for the whole run (0.473), which the fourteenth version's rule
+(row 156) is to remove. The trial found the rise tested for TAPER's first
+hungry word misworded in the text (row 175, found by the review as well) and
+the text's threshold of 3 tied to a one-edge take. The design check of the
+sign-off passed its 14 items and Verilator's lint is clean at 8, 16, 20 and
+27 channels.
+
+Not run on the thirteenth version: the project testbench, coverage, mutants,
+gate-level runs, equivalence, ``CREDIT`` written in traffic (rows 125, 126
+and 149), rows 127, 128 and 153, resets in traffic, an SOP inside an open
+packet, and ``CHANNELS`` 24 or 27 in simulation.
