@@ -6,17 +6,17 @@ specification, section "Source requirements") with the SPI-4.2 standard's
 credits, so that a standard source loses nothing and, on a channel that
 ``CALENDAR`` lists in every slot with every enabled channel's minimum length
 at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
-cycle (design review, row
-132). This document is the change to the plan and the specification. Its first
-version was reviewed before any RTL of it was written, and every version since
-answers the review and the trial of the one before. This is the seventeenth
-version, which answers the review of the sixteenth (design review, rows 174 to
-194) and has not been reviewed yet. Row 170, on release 1.1's DIP-2, stays
-open. The findings of the reviews are in the design review, section "Flow
-control by credits", and the trials of the first five versions and the tenth,
-built outside main, in the run record "Credit bookkeeping trial". Main's RTL,
-testbench and sign-off still follow release 1.1 until the change lands, and
-the last section says what keeps it from landing.
+cycle (design review, row 132). This document is the change to the plan and
+the specification. Its first version was reviewed before any RTL of it was
+written, and every version since answers the review and the trial of the one
+before. This is the eighteenth version, which answers the review of the
+seventeenth (design review, rows 195 to 206) and has not been reviewed yet.
+Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
+in the design review, section "Flow control by credits", and the trials of the
+first five versions and the tenth, built outside main, in the run record
+"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
+release 1.1 until the change lands, and the last section says what keeps it
+from landing.
 
 FIFO status with credits
 ------------------------
@@ -176,16 +176,20 @@ review, rows 87, 88, 93, 94, 100 and 108):
   satisfied and books nothing, and no channel is offered on that edge, since
   their tests were made at the old ``MW`` (row 153), and a hungry word of
   TAPER that falls on it is sent in a later slot (rows 129 and 143).
-  ``PORT_INFO`` bit 23 reads 1 while any lowering waits, an offer's or a
-  ring word's included (design review, rows 110, 111 and 187). A waiting
-  offer or ring word simply waits, and a waiting enable leaves the channel
-  disabled until it takes effect. From the edge on which a lowering made by
-  an offer or a ring word takes effect, the waiting channel counts in ``MW``
-  as if it were booked. The offer is made on the next edge on which an offer
-  may be made, and the ring word goes out in the channel's next listed slot,
-  also when the slot of the effect edge was the channel's own. If the
-  channel stops being eligible, or is disabled, first, it leaves ``MW`` on
-  the next edge (design review, rows 174 and 182).
+  ``PORT_INFO`` bit 23 reads 1 while any lowering waits, an offer's or a ring
+  word's included (design review, rows 110, 111 and 187). A waiting offer or
+  ring word simply waits, and a waiting enable leaves the channel disabled
+  until it takes effect. From the edge on which a lowering made by an offer or
+  a ring word takes effect, the waiting channel counts in ``MW`` as if it were
+  booked. The offer is made on the next edge on which an offer may be made,
+  and the ring word goes out in the channel's next listed slot, also when the
+  slot of the effect edge was the channel's own. The channel then counts in
+  ``MW`` by its own counts, and a ring word's channel leaves the booked count
+  on the edge on which its word is booked. If the channel stops being
+  eligible, or is disabled, first, it leaves ``MW`` on the next edge (design
+  review, rows 174, 182 and 201). A lowering made by a ring word waits without
+  ending turns or stopping offers, since the ring only mends a credit that a
+  line error took, and it is sent once its entries fit (row 198).
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -304,13 +308,14 @@ except for the ring of an inactive channel (section Offers).
 
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and a channel waits
-at the pointer, eligible and not offered for any reason (design review, row
-186). While no channel waits the turn goes on, so a channel that is alone on
+at the pointer, eligible and held back by the port bound, by ``QUEUE_HIGH`` or
+by a lowering that a written value or an offer makes; the spacing of one offer
+in 4 cycles holds no channel back for this rule (design review, rows 186 and
+199). While no channel waits the turn goes on, so a channel that is alone on
 its port, the only one listed in ``CALENDAR`` or the only one whose source
 sends keeps its place and its rate for good (design review, rows 50, 77 and
-84). A source that starts each packet on
-the leftover of its last credit cannot keep a place past its turn either
-(row 52).
+84). A source that starts each packet on the leftover of its last credit
+cannot keep a place past its turn either (row 52).
 
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
 the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
@@ -493,23 +498,23 @@ IDLE channel, at most ``MAXBURST2`` words, and open a packet with it. The
 channel stays IDLE and dirty, and the packet waits for the channel's next
 offer.
 
-Disabling. A disabling write closes the channel's open packet as discarded
-and moves a booked channel to TAPER with no last packet. An enabling write
-to a channel in TAPER waits until the channel is IDLE, with ``PORT_INFO`` bit
-23 at 1, so its source cannot open a packet with the credits still in
-flight, and a parked packet is opened only with the ``MAXBURST2`` that the
-channel keeps (design review, rows 138 and 144). Its descriptor is
-queued however short the packet, as in release 1.1, since ``m`` still
-counts its entry, and the reader frees its pages, so the input never frees a
-page for it (design review, row 119). The queue takes two descriptors a
-cycle, so that this close and one from the input can meet, the input's
-descriptor first. A word of the channel sampled on the edge on which the
-write takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
-included, is handled as a word of a disabled channel (design review, row
-184). A disabled channel gets no offer and no credit
-and reads satisfied, except for TAPER's hungry words, so that its source holds
-no more than ``MAXBURST2`` if the channel is enabled again. Its later words
-are dropped and still taken from its counts.
+Disabling. A disabling write closes the channel's open packet as discarded and
+moves a booked channel to TAPER with no last packet. An enabling write to a
+channel in TAPER waits until the channel is IDLE, with ``PORT_INFO`` bit 24 at
+1 (design review, row 200), so its source cannot open a packet with the
+credits still in flight, and a parked packet is opened only with the
+``MAXBURST2`` that the channel keeps (design review, rows 138 and 144). Its
+descriptor is queued however short the packet, as in release 1.1, since ``m``
+still counts its entry, and the reader frees its pages, so the input never
+frees a page for it (design review, row 119). The queue takes two descriptors
+a cycle, so that this close and one from the input can meet, the input's
+descriptor first. A word of the channel sampled on the edge on which the write
+takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
+included, is handled as a word of a disabled channel (design review, row 184).
+A disabled channel gets no offer and no credit and reads satisfied, except for
+TAPER's hungry words, so that its source holds no more than ``MAXBURST2`` if
+the channel is enabled again. Its later words are dropped and still taken from
+its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
@@ -614,10 +619,14 @@ Outside the guarantee:
   beyond its credit on a channel whose count is still above 0 take pages and
   entries booked for that channel, and they can hold back credit, never
   take what was booked for another channel.
-- A packet that passes its maximum under the mark policy, and a raised
-  maximum on a booked channel. Their words stay inside the credit and find
-  their pages, but the port bound counted the old ``M``, so other open
-  packets may wait for credit until such a packet has been read. Maximum
+- A raised maximum on a booked channel. Its words stay inside the credit and
+  find their pages, but the port bound counted the old ``M``, so other open
+  packets may wait for credit until such a packet has been read. A packet
+  that passes its maximum under the mark policy is closed as failed on the
+  word that would take its page beyond ``maxpages(c)``, delivered marked
+  with the pages that it holds, and its later words up to its EOP are
+  dropped as part of it, so it never holds more than the bound counts
+  (design review, row 197). Maximum
   lengths should be changed while the channel is disabled and IDLE.
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
@@ -743,9 +752,9 @@ the reset values; the rates that the bench measures are given with its runs.
        the fifth version's review model, without the window's 3 cycles;
        design review, row 86)
    * - The same after traffic on 8 channels whose sources closed every
-       packet and kept their last credits, with the seven other channels
-       then disabled and ``CALENDAR`` rewritten once every channel read
-       IDLE
+       packet and kept their last credits: once every channel reads IDLE,
+       all eight are disabled, ``CALENDAR`` is rewritten and channel 0 is
+       enabled again (design review, row 202)
      - At ``MW`` 4 the seven dirty channels count at most 7 words, which
        cost (45 + 7 + 3) / 4 + 8 = 21 entries against 13, and leave 26 for
        stored descriptors. The channel keeps one word per cycle while the
@@ -901,20 +910,36 @@ and count a discard, and the bench fails any run in which that happens.
 Where requests meet
 -------------------
 
-This document replaces the Interface specification's sections Admission
-states, Reported status, Source requirements, Reset values of the thresholds,
-Traffic the store sustains and Completion queue and reader, every Drops row
-but those of a channel at or above ``CHANNELS`` and of a word with no open or
-dropped packet and no SOP, which stay (dropped, not counted), its Where
-requests meet rows on pending descriptors and on SOPs without a reservation,
-the clause of Words and packets on descriptors that wait as pending, the
-timing of Framing and encoding (a word is decided on the edge before it leaves
-``fs_stat``), and the rules of its section Policer that the policy and the
-minimum length are read at EOP (design review, row 181): a packet is judged by
-the policy and minimum length in force at its SOP, which are kept with it
-(design review, row 133). The rows below replace that section's rows on SOPs
-after an EOP and on a configuration write with an open packet, and add the
-rest.
+This document replaces these parts of the Interface specification (design
+review, rows 181, 195, 196 and 206):
+
+- the sections Admission states, Reported status, Source requirements, Reset
+  values of the thresholds and Traffic the store sustains,
+- in Completion queue and reader, the paragraphs on the queue's depth, its
+  write ports and pending descriptors; the reader's rules and latencies
+  stay,
+- in Where requests meet, the rows on pending descriptors, on SOPs without a
+  reservation, on an SOP and a withdrawal of the channel's offer, on SOPs
+  after an EOP and on a configuration write with an open packet (rows
+  below),
+- every Drops row but those of a channel at or above ``CHANNELS`` and of a
+  word with no open or dropped packet and no SOP, which stay (dropped, not
+  counted),
+- the clause of Words and packets on descriptors that wait as pending, the
+  FIFO status introduction's sentence on the page count, and the timing of
+  Framing and encoding (a word is decided on the edge before it leaves
+  ``fs_stat``),
+- in Port registers, the sentence that every write is seen from the cycle
+  after ``cfg_ack`` (section Register changes gives the waits),
+- in Policer, the rules that the policy and the minimum length are read at
+  EOP and the note on over-length marked packets: a packet is judged by the
+  policy and minimum length in force at its SOP, which are kept with it
+  (design review, row 133), and a marked packet is cut at its maximum
+  (section Guarantee).
+
+The counts, windows and timers of this document sit in the FIFO status,
+which clocks on every cycle, so they run while no word arrives. The rows
+below add to those of the Interface specification that stay.
 
 .. list-table::
    :header-rows: 1
@@ -935,14 +960,17 @@ rest.
        windows (design review, row 167)
    * - An SOP in the cycle in which its channel moves to TAPER
      - The SOP goes first: the channel moves to TAPER with the packet open
-   * - An SOP on the edge on which ``window(c)`` first reaches 0 in TAPER
+   * - An SOP taken from the counts on the edge on which ``window(c)``
+       first reaches 0 in TAPER
      - The SOP goes first, and its packet is the last packet (design
-       review, row 189)
+       review, rows 189 and 205)
    * - An offer and a disabling write of the same channel on one edge
      - The write goes first, and the channel is not offered (design review,
        row 192)
    * - The turn timer reaching 0 while no channel waits
      - The turn goes on. It ends on the first edge on which a channel waits
+       (section Turns), a lowering that a written value or an offer makes
+       included (design review, row 203)
    * - ``CREDIT`` write while channels are booked
      - Credits booked from the cycle after ``cfg_ack`` use the new values.
        Credits already booked keep theirs, and the counts are lowered only
@@ -967,8 +995,10 @@ rest.
        it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
      - The open packet closes as discarded, beside any close at the input
-       in the same cycle, and ``cfg_ack`` follows as for any write. The
-       channel goes to TAPER with no last packet. It gets no credit but
+       in the same cycle, and ``cfg_ack`` follows as for any write. A booked
+       channel goes to TAPER with no last packet, and an IDLE one stays
+       IDLE with its parked packet closed as discarded (design review, row
+       204). A booked channel It gets no credit but
        TAPER's two hungry words, its words are dropped and still taken from
        its counts, and it goes to IDLE as TAPER says, once ``window(c)`` is 0
        after the second hungry word (design review, row 159)

@@ -1937,3 +1937,104 @@ version, which has not been reviewed.
      - Minor
      - Seventeenth version: increasing, from channel 0
      - Workload run checking the first offers after reset
+
+The seventeenth version was reviewed by hand in the same way, with most
+weight on its own changes. The six common cases, the claims, two lowerings at
+once, the bound stated on what can still arrive and every figure held, and no
+fault lost a good packet inside the guarantee. The fixes are in the change's
+eighteenth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 195
+     - The Interface specification's row on an SOP and a withdrawal of the
+       channel's offer (the channel goes OPEN) stayed in force beside the
+       change's row (it goes to TAPER with the packet open)
+     - Moderate
+     - Eighteenth version: the old row is listed as replaced
+     - Bench run credit_edges with an SOP on the edge of ``OFFER_CYCLES``
+   * - 196
+     - Replacing the whole section Completion queue and reader also removed
+       the reader's rules, among them the 6-cycle latency from dequeue to
+       the first output word that the requirements set
+     - Moderate
+     - Eighteenth version: only the queue's paragraphs are replaced
+     - Bench run reader_busy
+   * - 197
+     - A mark-policy packet longer than the pool (9,000 bytes, 141 pages)
+       inside its credit can never close, and once it takes the claim the
+       port stops until the channel is disabled
+     - Moderate
+     - Eighteenth version: such a packet is closed as failed at
+       ``maxpages(c)``, delivered marked, and its later words dropped
+     - Bench run beyond_credit with a 9,000-byte packet on a mark-policy
+       channel beside two streaming channels
+   * - 198
+     - A ring word's lowering ended every run-out turn, so a channel
+       streaming alone lost its place every 2,048 to 2,624 cycles for about
+       190 cycles
+     - Moderate
+     - Eighteenth version: a ring word's lowering ends no turn and stops no
+       offer
+     - Bench run admission with a quiet short-minimum channel beside a
+       streaming one
+   * - 199
+     - "Not offered for any reason" included the spacing of one offer in 4
+       cycles, which ended every run-out turn while the bound had room
+     - Moderate
+     - Eighteenth version: only the bound, ``QUEUE_HIGH`` or a lowering by a
+       written value or an offer holds a channel back for the rule
+     - Workload run logging turn ends
+   * - 200
+     - The enable that waits for IDLE was shown by bit 23 in one section and
+       bit 24 in another
+     - Moderate
+     - Eighteenth version: bit 24 in both
+     - Bench run admission polling both bits
+   * - 201
+     - No rule ended a ring word's channel counting in ``MW`` as if booked,
+       so ``MW`` could stay at 1 for good
+     - Moderate
+     - Eighteenth version: it ends when the ring word is booked
+     - Bench run admission
+   * - 202
+     - The seven-channel row rewrote ``CALENDAR`` with channel 0 enabled,
+       which the text puts outside the guarantee
+     - Minor
+     - Eighteenth version: all eight disabled for the write
+     - Bench runs one_chan_64 and one_chan_1518 after the workload
+   * - 203
+     - The row on a turn timer reaching 0 left out a waiting lowering,
+       which ends turns too
+     - Minor
+     - Eighteenth version: included
+     - None needed
+   * - 204
+     - A disabling write to an IDLE channel with credit could be read as
+       moving it to TAPER
+     - Minor
+     - Eighteenth version: it stays IDLE, and its parked packet closes as
+       discarded
+     - Bench run credit_edges disabling an IDLE channel with a ring credit
+   * - 205
+     - The edge of "an SOP on the edge on which ``window(c)`` first reaches
+       0" could be the sampling or the taking edge
+     - Minor
+     - Eighteenth version: the edge on which the SOP is taken from the
+       counts
+     - Bench run credit_edges sweeping the SOP across the edge
+   * - 206
+     - Interface passages left in force still described release 1.1 (the
+       FIFO status introduction, the write timing, the Policer's note, the
+       clock gating of the timers)
+     - Minor
+     - Eighteenth version: listed as replaced, and the timers stated to sit
+       in the FIFO status, which clocks on every cycle
+     - None needed
