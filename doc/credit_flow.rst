@@ -1145,9 +1145,12 @@ What keeps the change from landing
   answered. Its review, made from the viewpoint of whoever builds and tests it
   (rows 174 to 194), found one serious fault, a lowering made by an offer or a
   ring word that could stop the port, eight moderate and twelve minor ones,
-  which this seventeenth version answers. It has not been reviewed. The cells
-  that the fifth version added (claims, per-channel minimum words, a second
-  queue write port) have to be won back before it fits.
+  which the seventeenth version answered. Its review (rows 195 to 206) found
+  no serious fault inside the guarantee and seven moderate ones, which this
+  eighteenth version answers. It has not been reviewed. The thirteenth
+  version's trial fits every floorplan region (run record "Credit
+  bookkeeping trial", section Thirteenth version), with the south band 0.4
+  points inside its limit.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
