@@ -9,10 +9,10 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the eighteenth version, which answers the review of the
-seventeenth (design review, rows 195 to 206) and has not been reviewed yet.
-Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
-in the design review, section "Flow control by credits", and the trials of the
+before. This is the nineteenth version, which answers the review of the
+eighteenth (design review, rows 207 to 212) and has not been reviewed yet. Row
+170, on release 1.1's DIP-2, stays open. The findings of the reviews are in
+the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
 "Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
 release 1.1 until the change lands, and the last section says what keeps it
@@ -188,8 +188,10 @@ review, rows 87, 88, 93, 94, 100 and 108):
   on the edge on which its word is booked. If the channel stops being
   eligible, or is disabled, first, it leaves ``MW`` on the next edge (design
   review, rows 174, 182 and 201). A lowering made by a ring word waits without
-  ending turns or stopping offers, since the ring only mends a credit that a
-  line error took, and it is sent once its entries fit (row 198).
+  ending turns or stopping offers for up to ``TURN_CYCLES``, since the ring
+  only mends a credit that a line error took, and ends turns as any lowering
+  does after that, so that the ring is sent within a turn, a window and a loop
+  of the streaming channels' last packets (rows 198 and 207).
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -476,14 +478,15 @@ It is the one credit that a channel without a place is given, and it gives the
 channel a word to ring with again (design review, rows 95 and 104). A ring
 word to a quiet channel whose minimum is 16 bytes or less brings it back into
 ``MW`` for the window, so it lowers ``MW`` by the rule of Credit bookkeeping
-about every 600 cycles, and the streaming channels lose rate while it waits:
-channels that carry no traffic should stay disabled (design review, row 172).
-The pointer stops on the first eligible channel it reaches and stays there
-until that channel is offered or stops being eligible. While no channel is
-eligible the pointer stays where it is. The channel is offered when the queue
-holds fewer than ``QUEUE_HIGH`` descriptors and the port bound holds with it
-counted. It goes to OPEN if it has a packet open, else to OFFERED, and its
-turn starts. At most one new offer is made in any 4 cycles.
+about every 600 cycles. The ring waits, and once it has waited ``TURN_CYCLES``
+the streaming channels give their places back for it: channels that carry no
+traffic should stay disabled (design review, rows 172 and 207). The pointer
+stops on the first eligible channel it reaches and stays there until that
+channel is offered or stops being eligible. While no channel is eligible the
+pointer stays where it is. The channel is offered when the queue holds fewer
+than ``QUEUE_HIGH`` descriptors and the port bound holds with it counted. It
+goes to OPEN if it has a packet open, else to OFFERED, and its turn starts. At
+most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
@@ -922,20 +925,28 @@ review, rows 181, 195, 196 and 206):
   reservation, on an SOP and a withdrawal of the channel's offer, on SOPs
   after an EOP and on a configuration write with an open packet (rows
   below),
-- every Drops row but those of a channel at or above ``CHANNELS`` and of a
-  word with no open or dropped packet and no SOP, which stay (dropped, not
-  counted),
-- the clause of Words and packets on descriptors that wait as pending, the
-  FIFO status introduction's sentence on the page count, and the timing of
-  Framing and encoding (a word is decided on the edge before it leaves
+- every Drops row but those of a channel disabled at its SOP (dropped, one
+  discard), of a channel at or above ``CHANNELS`` and of a word with no open
+  or dropped packet and no SOP, which stay (dropped, not counted; design
+  review, row 210),
+- in Words and packets, the order of the EOPs, which becomes the order of
+  the closes (a marked packet cut at its maximum is queued at its cut), and
+  the clause on descriptors that wait as pending (row 212),
+- the FIFO status introduction's sentence on the page count, and the timing
+  of Framing and encoding (a word is decided on the edge before it leaves
   ``fs_stat``),
 - in Port registers, the sentence that every write is seen from the cycle
   after ``cfg_ack`` (section Register changes gives the waits),
 - in Policer, the rules that the policy and the minimum length are read at
   EOP and the note on over-length marked packets: a packet is judged by the
   policy and minimum length in force at its SOP, which are kept with it
-  (design review, row 133), and a marked packet is cut at its maximum
-  (section Guarantee).
+  (design review, row 133); the sentence that a marked packet keeps storing
+  to EOP, since it is cut at its maximum (section Guarantee); and the early
+  discard's descriptor, which is queued as discarded only when the packet
+  holds at least its ``mw(c)`` words and is otherwise freed at the input as a
+  short packet (row 209),
+- in Resets, the minimum length of a core reset, which becomes that of
+  section Resets below (row 208).
 
 The counts, windows and timers of this document sit in the FIFO status,
 which clocks on every cycle, so they run while no word arrives. The rows
@@ -994,14 +1005,14 @@ below add to those of the Interface specification that stay.
        change in another pass. Change ``CALENDAR`` only while the channels
        it touches are disabled and IDLE
    * - Disabling write in the middle of a credit
-     - The open packet closes as discarded, beside any close at the input
-       in the same cycle, and ``cfg_ack`` follows as for any write. A booked
-       channel goes to TAPER with no last packet, and an IDLE one stays
-       IDLE with its parked packet closed as discarded (design review, row
-       204). A booked channel It gets no credit but
-       TAPER's two hungry words, its words are dropped and still taken from
-       its counts, and it goes to IDLE as TAPER says, once ``window(c)`` is 0
-       after the second hungry word (design review, row 159)
+     - The open packet closes as discarded, beside any close at the input in
+       the same cycle, and ``cfg_ack`` follows as for any write. A booked
+       channel goes to TAPER with no last packet, and an IDLE one stays IDLE
+       with its parked packet closed as discarded (design review, row 204).
+       The booked channel gets no credit but TAPER's two hungry words, its
+       words are dropped and still taken from its counts, and it goes to IDLE
+       as TAPER says, once ``window(c)`` is 0 after the second hungry word
+       (design review, row 159)
    * - Minimum length, policy or enabling write while the channel has credit
        outstanding
      - The new values take effect by the rule of Credit bookkeeping: at
@@ -1146,8 +1157,10 @@ What keeps the change from landing
   (rows 174 to 194), found one serious fault, a lowering made by an offer or a
   ring word that could stop the port, eight moderate and twelve minor ones,
   which the seventeenth version answered. Its review (rows 195 to 206) found
-  no serious fault inside the guarantee and seven moderate ones, which this
-  eighteenth version answers. It has not been reviewed. The thirteenth
+  no serious fault inside the guarantee and seven moderate ones, which the
+  eighteenth version answered. Its review (rows 207 to 212) found one
+  serious fault, a ring word that could wait for good, which this nineteenth
+  version answers with the rest. It has not been reviewed. The thirteenth
   version's trial fits every floorplan region (run record "Credit
   bookkeeping trial", section Thirteenth version), with the south band 0.4
   points inside its limit.

@@ -2038,3 +2038,61 @@ eighteenth version, which has not been reviewed.
      - Eighteenth version: listed as replaced, and the timers stated to sit
        in the FIFO status, which clocks on every cycle
      - None needed
+
+The eighteenth version was reviewed by hand in the same way, with most weight
+on its own changes. The six common cases and every figure rechecked held. The
+fixes are in the change's nineteenth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 207
+     - A ring word's lowering that ends no turn can wait for good: with one
+       channel streaming at ``MW`` 4 and seven quiet dirty channels, the
+       entries at ``MW`` 1 are at least 50 against 47 on every edge, no
+       channel waits at the pointer, and the quiet channel whose credit a
+       wrong DIP-2 took is never rung
+     - Serious
+     - Nineteenth version: after ``TURN_CYCLES`` of waiting a ring word's
+       lowering ends turns as any lowering does
+     - Bench run admission with seven quiet channels and a lost credit
+   * - 208
+     - The Interface specification's 16-cycle minimum core reset stayed in
+       force beside the change's 62; after a 16-cycle reset a word sent
+       under the old credit can use up a new one and a good packet is lost
+     - Moderate
+     - Nineteenth version: the interface's minimum is listed as replaced
+     - Bench run credit_edges resetting for 16 and 62 cycles mid-credit
+   * - 209
+     - Two Policer sentences stayed in force against the change: a marked
+       packet keeps storing to EOP, and an early discard is queued at once
+       even when it is shorter than its ``mw(c)``, which lets 15 descriptors
+       come where 13 are booked
+     - Moderate
+     - Nineteenth version: both replaced; a short early discard is freed at
+       the input
+     - Bench run short_packets with a maximum below the minimum
+   * - 210
+     - Removing the Drops row of a channel disabled at its SOP left the
+       discard count of that SOP undefined
+     - Minor
+     - Nineteenth version: the row stays (dropped, one discard)
+     - Bench run credit_edges
+   * - 211
+     - A broken sentence in the row on a disabling write left unclear
+       whether an IDLE channel gets hungry words
+     - Minor
+     - Nineteenth version: corrected; only the booked channel does
+     - None needed
+   * - 212
+     - "The order of their EOPs" stayed in force, but a cut marked packet is
+       queued at its cut, before its EOP
+     - Minor
+     - Nineteenth version: the order of the closes
+     - Bench run errors with a marked over-length packet
