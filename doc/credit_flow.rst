@@ -9,14 +9,14 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the nineteenth version, which answers the review of the
-eighteenth (design review, rows 207 to 212) and has not been reviewed yet. Row
-170, on release 1.1's DIP-2, stays open. The findings of the reviews are in
-the design review, section "Flow control by credits", and the trials of the
-first five versions and the tenth, built outside main, in the run record
-"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
-release 1.1 until the change lands, and the last section says what keeps it
-from landing.
+before. This is the twentieth version, which answers the review of the
+nineteenth and the credit model of the tenth (design review, rows 213 to 215)
+and has not been reviewed yet. Row 170, on release 1.1's DIP-2, stays open.
+The findings of the reviews are in the design review, section "Flow control by
+credits", and the trials of the first five versions and the tenth, built
+outside main, in the run record "Credit bookkeeping trial". Main's RTL,
+testbench and sign-off still follow release 1.1 until the change lands, and
+the last section says what keeps it from landing.
 
 FIFO status with credits
 ------------------------
@@ -380,12 +380,17 @@ The pool test, which every booking must pass, covers both resources:
 - queue: the 48 entries, less the one kept back, the descriptors queued and
   being written and the entries booked, hold the entries asked for.
 
-The test counts every booking made on an earlier edge and every word taken
-on an earlier edge. A word taken on an edge still holds its page, and an SOP
-its entry, in the test of the next cycle, until it takes them (design review,
-row 160). The queue terms are taken from the registers of the cycle
-in which the test is made. A close writes its descriptor in the cycle in
-which its packet stops being open, so the entry is counted once.
+The test counts every booking made on an earlier edge and every word taken on
+an earlier edge. A word taken on an edge still holds its page, and an SOP its
+entry, in the test of the next cycle, until it takes them (design review, row
+160). A word taken from ``replaced(c)`` on the edge of the booking itself is
+counted in that booking's test as holding a page and, if it is an SOP, an
+entry beside the exposure, because a booking that reloads the port window sets
+the window term back on the same edge and so does not lower the exposure by
+that word (design review, row 213). The queue terms are taken from the
+registers of the cycle in which the test is made. A close writes its
+descriptor in the cycle in which its packet stops being open, so the entry is
+counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
@@ -594,8 +599,7 @@ source sends it.
 
 - Every word it sends is inside a booked credit, so it finds a page, and a
   queue entry if it starts a packet. Words beyond the credit are dropped
-  before they take either, so no source, keeping the model or not, can take
-  a page or an entry that was booked for another.
+  before they take either.
 - The completion queue is never full at a close, since every open packet
   books its entry, and no descriptor waits outside it.
 - A packet left open when the credit runs out waits for new credit. A booked
@@ -619,9 +623,11 @@ Outside the guarantee:
 
 - A source that sends beyond its credit. Its words on a channel without
   credit outstanding are dropped (section Credit bookkeeping). Its words
-  beyond its credit on a channel whose count is still above 0 take pages and
-  entries booked for that channel, and they can hold back credit, never
-  take what was booked for another channel.
+  beyond its credit on a channel whose count is still above 0 are taken
+  from its counts. While its ``replaced(c)`` holds more than the window term
+  counts, such words take pages that the exposure no longer books, which
+  can be pages booked for another channel, so a rogue source can make other
+  channels lose packets as well (design review, row 214).
 - A raised maximum on a booked channel. Its words stay inside the credit and
   find their pages, but the port bound counted the old ``M``, so other open
   packets may wait for credit until such a packet has been read. A packet
@@ -1078,10 +1084,12 @@ counter checked, besides the runs of the plan rewritten for credits:
        each reset in the middle of a credit, at the minimum reset length
        (row 57)
    * - beyond_credit
-     - A source that sends words beyond its credit on one channel: its
-       words are dropped and counted, and the other channels lose nothing.
-       Words on a channel at or above ``CHANNELS`` are dropped and not
-       counted
+     - A source that sends words beyond its credit on one channel while
+       its counts are 0: its words are dropped and counted, and the other
+       channels lose nothing. Words on a channel at or above ``CHANNELS``
+       are dropped and not counted. A rogue whose stale replaced count is
+       above the window term is recorded for its effect on the others
+       (design review, row 214)
    * - admission
      - Ring words and their period, a claim against streaming channels, an
        enabling write that waits for IDLE, an offer and a ring word that
@@ -1159,8 +1167,12 @@ What keeps the change from landing
   which the seventeenth version answered. Its review (rows 195 to 206) found
   no serious fault inside the guarantee and seven moderate ones, which the
   eighteenth version answered. Its review (rows 207 to 212) found one
-  serious fault, a ring word that could wait for good, which this nineteenth
-  version answers with the rest. It has not been reviewed. The thirteenth
+  serious fault, a ring word that could wait for good, which the nineteenth
+  version answered with the rest. The credit model of the tenth version
+  (rows 213 to 215) found a word of a replaced credit that took an unbooked
+  page on the edge of a booking, and a rogue that could take another
+  channel's pages; this twentieth version answers both. It has not been
+  reviewed. The thirteenth
   version's trial fits every floorplan region (run record "Credit
   bookkeeping trial", section Thirteenth version), with the south band 0.4
   points inside its limit.

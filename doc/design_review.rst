@@ -2096,3 +2096,44 @@ fixes are in the change's nineteenth version, which has not been reviewed.
      - Minor
      - Nineteenth version: the order of the closes
      - Bench run errors with a marked over-length packet
+
+The nineteenth version was not reviewed again. Rows 213 to 215 come from the
+credit model of the tenth version (Protocol models, section Credit model),
+and the twentieth version answers the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 213
+     - A word taken from ``replaced(c)`` on the edge of a booking that
+       reloads the port window does not lower the exposure, since the window
+       term is set back on that edge, yet it takes a page: with the reader
+       stopped, three words could still be sent against two free pages
+       (model run mixed)
+     - Serious
+     - Twentieth version: the booking's test counts that word as holding a
+       page and, if an SOP, an entry
+     - Model run mixed with the rule (undecided at 5 minutes); bench run
+       short_packets with the word timed on a second hungry booking
+   * - 214
+     - A source beyond its credit whose ``replaced(c)`` grew above the window
+       term takes pages that the exposure no longer books, including pages
+       booked for another channel, against the Guarantee's statement that
+       no source can (model run rogue)
+     - Moderate
+     - Twentieth version: the statement is withdrawn; a rogue with stale
+       counts can make other channels lose packets
+     - Model run rogue; bench run beyond_credit
+   * - 215
+     - Row 107 again: outside the settings rule, a parked packet waits for
+       good behind a clean channel that the bound refuses (model run
+       pages5)
+     - Serious outside the settings
+     - Open, as row 107: the settings rule excludes it
+     - Model run pages5
