@@ -13,7 +13,8 @@ model checker Rumur and its generated C verifier.
 
 ``make model`` builds and runs the three into ``$(BUILD)/model``
 (``build/model`` by default) and fails if any reports an error. It is not part
-of CI. The credit model takes about 15 minutes on 4 threads.
+of CI. The credit model's base run takes about 4 to 5 minutes on 4 threads,
+and ``make model-credit-runs`` runs its other cases.
 
 Message model
 -------------
@@ -313,107 +314,413 @@ Credit model
 ------------
 
 ``model/credit.m`` checks the page protocol under the SPI-4.2 credits of the
-document "Flow control by credits" in its third version, before any RTL of it
-lands. It models the change's rules as they stood then: credits set by each
-booking and counted at the larger MaxBurst, ``replaced(c)`` and the windows,
-the exposure and the pool test, the port bound over booked and dirty
-channels, turns, TAPER with its last packet, parked packets on IDLE channels,
-and words beyond the credit dropped. One rule is one cycle. The source keeps
-the change's source model: each status word sets its channel's credit, a
-satisfied word leaves it, packets start anywhere inside it, and a word is
-applied within ``LOOP`` = L + 2 cycles of its booking (one edge for
-``fs_stat``, one for the word's count), so the block never knows which credit
-a word was sent under. Liveness is checked by a drain: from any state the
-source sends only the words of open packets, and each of them must close.
+document "Flow control by credits" in its tenth version, before any RTL of it
+lands. One rule is one clock cycle. The block side has the credit
+bookkeeping (``credit(c)``, ``replaced(c)``, ``window(c)``, the port window
+and the exposure), the pool test on pages and queue entries with the entry
+kept back, queue entries booked by ``MW`` with ``mw(c)`` kept with each
+packet, the port bound over booked and dirty channels, one claim per port,
+offers and turns, TAPER with its last packet and two hungry words, parked
+packets on IDLE channels, inactive channels and their ring, and the written
+minimum that waits until its entries fit and the port bound holds at the
+lower ``MW``. Packets shorter than their ``mw(c)`` free their page from the
+input, a disabling close is always queued, an SOP inside an open packet
+closes it failed, and words beyond the credit are dropped.
 
-The base sizes are 2 channels, 6 pages, a queue of 5 with ``QUEUE_HIGH`` at 4,
-a maximum of 2 pages (one word a page), ``MAXBURST1`` and ``MAXBURST2`` at 1,
-``HOLD_CYCLES`` 4 and ``LOOP`` 2 (L = ``HOLD_CYCLES`` - 4), with SOPs inside
-the source's own packet and packets one word over the maximum. There the port
-bound holds one booked and one dirty channel but never two booked, so turns,
-TAPER, dirty channels and parked packets are all reached, and the run fails if
-any of the covers (a parked packet and its offer, a turn ending, TAPER's last
-packet given credit, the bound refusing an offer, the queue at its booked
-limit) is missed. Switches add line errors on the status (a pass with a wrong
-DIP-2 that the source ignores, less the words it sent meanwhile), a rogue
-channel that sends beyond its credit, and disabling and enabling writes.
+The change has moved on since: the model does not have the rules of its
+eleventh to twentieth versions (design review, rows 125 to 215), among them
+the clear of ``replaced(c)`` as the window term ends, TAPER's first hungry
+word added to what is left, the wait of an enabling write for IDLE, a dirty
+channel with one word left out of ``MW``, the claims for first and last
+credits and the counted word on the edge of a booking, which its own first
+counterexample led to.
 
-The checks: every page is in one chain or free, only free pages are granted,
-the page count of each channel follows grants and frees, the admission state
-matches the context, pages and entries stay within their bookings, the queue
-is never full at a close, the source never holds more than is counted, no
-word inside the credit goes uncounted, every delivered packet has its own
-data in order, no good packet is discarded, and the drain above. Each check
-was seen to fail on a broken copy of the model (a page left free, a grant of
-a page not free, the reader not lowering the count, a close that stays OPEN,
-the pool test without the exposure, the queue test without open packets,
-``replaced(c)`` never cleared, an early discard a word early, a lost page
-index, a LIFO queue, leftover credit dropped at a booking, ``LOOP`` 5, no
-queue test, TAPER without credit).
+The source keeps the change's source model. Each starving or hungry word sets
+its channel's credit, a satisfied word leaves it, packets start anywhere
+inside the credit, and a status word is applied within ``LOOP`` cycles of its
+booking. A cycle runs in the order of the change's edge table. The slot's code
+is decided from the registers of the cycle, then the cycle's word is taken
+from the counts and takes its page and entry, then the edge books the code.
+A word that the source sends in the cycle after edge t is sampled at the pins
+on edge t, so a credit booked on edge d reaches every word from the cycle
+after edge d + L + 1 on, and ``LOOP`` = L + 1. The window term of the exposure
+then keeps its margin of 3, since the last word of a replaced credit is taken
+by edge d + L + 1 = d + ``HOLD_CYCLES`` - 3.
+
+Sizes
+~~~~~
+
+A page holds one word. With ``MAXBURST1`` and ``MAXBURST2`` at 1 and ``M`` = 2
+pages, a source may send ``W`` = 4 words after its last packet, and a parked
+packet holds at most 2 pages, so ``Pd`` and ``Pb`` are both 3. The settings
+rule of the change (one booked channel beside every other dirty) then asks
+for 3 + 3 + 1 = 7 pages with 2 channels, and for 4 entries at ``MW`` 2 and 5
+at ``MW`` 1 within the queue less the entry kept back. These are the smallest
+sizes at which both channels can hold credit while packets are stored, and at
+which the pool test refuses credit for pages and for entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 36 16 10 16
+   :widths: 40 20 40
+
+   * - Parameter
+     - Base
+     - Notes
+   * - Channels, one slot each
+     - 2
+     - The dip run has 1
+   * - Pages, one word each
+     - 7
+     - The pages5 run has 5
+   * - Completion queue, ``QUEUE_HIGH``
+     - 5, 3
+     - 6 and 4 where a minimum of 1 word is in use
+   * - ``M``, ``HIGH``
+     - 2 pages, 2 pages
+     -
+   * - ``MAXBURST1``, ``MAXBURST2``
+     - 1, 1
+     -
+   * - ``HOLD_CYCLES``, ``LOOP``
+     - 4, 1
+     - L = 0
+   * - ``mw(c)``
+     - 2 words on both channels
+     - ``MW`` is 2 with no channel counted
+   * - Pass
+     - one word per slot
+     - Framing and DIP-2 words only in the dip run
+
+The sources send packets of 1 and 2 words. A 1-word packet is shorter than a
+minimum of 2 words and is freed from the input, so the base mixes good and
+short packets.
+
+Checks
+~~~~~~
+
+- Every page is free or in exactly one chain, only free pages are granted,
+  and each channel's page count and packet count follow its chains.
+- The admission state matches the context, and no packet is open on a
+  disabled channel.
+- Every delivered packet has its own data in order, and the packets of a
+  channel leave in arrival order.
+- No good packet is discarded or finds no page. A good packet is one whose
+  words were all inside the credit, within ``M`` and at least its ``mw(c)``.
+- The completion queue is never full at a close.
+- The source never holds more than is counted: per channel against
+  ``credit(c)`` + ``replaced(c)``, and for the port against the exposure,
+  counting older credits at one word a cycle. No word inside the credit
+  finds its counts at 0.
+- The words that the sources may still send fit the free pages, and the
+  descriptors that they may still bring, at least ``MW`` words each besides
+  the open packets, fit the free entries.
+- ``replaced(c)`` is above 0 only while ``window(c)`` runs.
+- A word or state that a rule does not expect stops the run with an error.
+- No deadlock: from every state every open packet can complete. Where writes
+  are modelled they stop once the source drains, and it then sends only the
+  words of open packets, since a disabling write would otherwise close a
+  stuck packet.
+
+Rumur checks liveness only when no other error was found, and a missed cover
+is an error, so every run also fails if one of its covers is not reached
+(credit refused by the queue, a claim, a last packet given credit, a parked
+packet and its offer, a short packet freed, the queue at its booked limit,
+and per switch the ring, the dropped pass, a waiting lowering and its effect,
+a waiting enable, a refused offer and a turn that ends). The pages5 run has
+its covers off.
+
+Each check was seen to fail on a broken copy of the model. The entry copies
+count the word of the same edge in the pool test, since otherwise the first
+counterexample below comes first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Broken rule
+     - Caught by
+   * - A short packet's page is not marked free at the input
+     - every page free or in exactly one chain
+   * - The allocator grants the first page, free or not
+     - grant of a page that is not free
+   * - The reader does not lower the channel's page count
+     - page count per channel
+   * - A short packet freed at the input stays outstanding
+     - outstanding packets accounted
+   * - A close leaves its channel OPEN
+     - admission matches the context
+   * - A disabling write leaves the packet open (config)
+     - admission matches the context
+   * - Every page records word index 0
+     - page holds another packet's data
+   * - The reader takes the newest descriptor
+     - packets of a channel out of order
+   * - An EOP closes its packet as discarded
+     - good packet discarded
+   * - A booking drops the rest of the last credit
+     - source holds no more than counted
+   * - The window term keeps a margin of 4 cycles
+     - source holds no more than counted
+   * - ``replaced(c)`` is not cleared when ``window(c)`` reaches 0
+     - replaced only inside the window
+   * - The booked entries leave out m (mixed, word counted)
+     - descriptors the sources may bring find their entries
+   * - The pool test takes the queue as 3 entries deeper (queue 4, both
+       channels at 1 word, descriptor check off)
+     - completion queue full at a close
+   * - TAPER has no status after its second hungry word
+     - no status for the admission state (an unexpected state)
+   * - TAPER's last packet never gets credit (1 channel, covers off)
+     - open packets complete
+
+Some broken copies were not caught: a claim not counted by the other
+channels' pool tests (3,193,014 states), no ring in the dip run, and, at 7
+pages and ``MW`` 2, entries that leave out ``m`` or the open packets. A
+lowering that does not wait for the port bound and a packet judged by the
+channel's present ``mw(c)`` were undecided at 4 minutes with 2 channels.
+
+Runs
+~~~~
+
+``make model`` runs the base, ``make -k model-credit-runs`` the switches
+that finish, and ``make model-credit-long`` the two that did not (config and
+lower). All build with 4 threads, Rumur 2025.02.02 and ``-O2 -mcx16``, and the
+credit runs with scalarset schedules off, which halves their time but lets
+page names change from step to step in a trace. A failing run stops at a state
+count that varies between runs with 4 threads (mixed at 4,190 and 17,745,
+rogue at 525,904 and 552,105). Runs were stopped at 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 10 22
 
    * - Run
      - Change from the base
      - States
      - Time
      - Result
-   * - credit (``make model``)
-     - none
-     - 9,188,864
-     - 861 s
+   * - base
+     - none (``make model``)
+     - 3,124,722
+     - 272 s
      - No error found
-   * - loop4
-     - ``LOOP`` 4 (L = ``HOLD_CYCLES`` - 2), safety only
-     - 6,649,930
-     - 298 s
-     - No error found
+   * - mixed
+     - channel 1 at a minimum of 1 word, queue 6, ``QUEUE_HIGH`` 4
+     - 17,745
+     - 1 s
+     - Failed: words the sources may send find their pages (first counterexample)
    * - rogue
-     - a channel beyond its credit, safety only
-     - 8,835,035
-     - 589 s
-     - No error found
-   * - dip
-     - line errors, ``MAXBURST1`` 2, safety only
-     - 805,554
-     - 32 s
-     - Failed: cover "parked packet offered" not reached
+     - channel 1 sends beyond its credit
+     - 525,904
+     - 25 s
+     - Failed: words the sources may send find their pages (second counterexample)
    * - pages5
-     - 5 pages
-     - 1,986,816
-     - 112 s
-     - Failed: an open packet never completes
+     - 5 pages, covers off
+     - 13,160
+     - 1 s
+     - Failed: open packets complete (third counterexample)
+   * - dip
+     - 1 channel, 4 pages, queue 3, ``QUEUE_HIGH`` 1, framing and DIP-2 words, line errors, ring
+     - 7,416
+     - 0 s
+     - No error found
+   * - mixed, word counted
+     - as mixed, with ``WORD_TESTED``
+     - over 5,700,000
+     - 300 s
+     - Undecided: stopped, no error until then
    * - config
-     - disabling and enabling writes, safety only
-     - 
-     - over 1,500 s
-     - Undecided: stopped before it ended
+     - disabling and enabling writes to channel 0, safety only
+     - over 4,470,000
+     - 300 s
+     - Undecided: stopped
+   * - config1
+     - the same with liveness, 1 channel, 4 pages, queue 3, ``QUEUE_HIGH`` 1
+     - 16,250
+     - 1 s
+     - No error found
+   * - lower
+     - channel 0's minimum lowered to 1 word during traffic
+     - over 4,090,000
+     - 300 s
+     - Undecided: stopped
+   * - lower1
+     - the same, 1 channel, 4 pages, queue 4, ``QUEUE_HIGH`` 2, the word of the edge counted in the pool test
+     - 15,285
+     - 1 s
+     - No error found
 
-All runs used 4 threads. The pages5 counterexample is a finding against the
-change (design review, row 107): a channel's place lapses while its source
-still holds a word, so the channel is dirty; the pointer stops on the other,
-clean, channel, which the port bound refuses because (``M`` + ``B``) + 2B +
-``B`` is 6 pages of 5; the dirty channel's source opens a packet with its
-last word, and that parked packet gets credit only at an offer that never
-comes. It is the case that the settings rule of the change's fifth version
-excludes, and the dip run meets it too. A switch ``PARKED_FIRST``, under
-which a channel with a packet open may be offered past a refused channel
-while the bound holds for it, cleared both (1,995,232 and 1,614,420 states,
-no error), but parked packets can still block each other, so the change
-keeps its settings rule as a limit. The model was wrong once, on loop4: a
-helper invariant counted credit that the source can no longer spend, and
-was narrowed.
+The base passes the tenth version as written, at ``MW`` 2. The same rules
+fail at ``MW`` 1 (mixed) and under a rogue source, and the 5-page case of row
+107 still deadlocks. The config and lower runs did not finish with 2 channels,
+so the writes are decided only with 1 channel, where the port bound, the
+pointer and ``MW`` over two channels do not arise. The lower1 run counts the
+word of the same edge in the pool test, since without it the first
+counterexample comes first.
 
-The model leaves out core reset and channels at or above ``CHANNELS``;
-calendars other than one slot per channel and register writes other than
-enabling and disabling; the mark policy, abort, DIP-4 and the minimum
-length, so the fourth and later versions' entry count by minimum words is
-not modelled; words inside a page; the reader's rate, the pacing of offers
-and the RTL's bookings in flight. The turn and offer timers may run out at
-any time. It follows the third version, and the fourth to eighth versions'
-changes (each code counted at its own credit, the hungry words, the claims,
-inactive channels) are not in it. Liveness was not checked in the loop4,
-rogue and dip runs, the config run is undecided, and 3 channels were not
-tried.
+Counterexamples
+~~~~~~~~~~~~~~~
+
+``make -k model-credit-runs`` leaves each failing run's trace in the build
+folder (``credit-mixed.log.run``, ``credit-rogue.log.run`` and
+``credit-pages5.log.run``). The first two are findings against the tenth
+version, the third is row 107 of the design review again.
+
+Word of a replaced credit on a reloading edge (mixed run)
+"""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+A word taken from ``replaced(c)`` on the edge of a booking that reloads the
+port window does not lower the exposure, since the window term is set back to
+``HOLD_CYCLES`` - 3 on the same edge, yet the word takes a page. The pool test
+of that booking counted the word in the exposure before and after, so the
+bookings then exceed the free pages by one, and the words that the sources can
+really send need one page more than is free. The trace:
+
+#. Both channels are offered, booked once, and their offers lapse with no
+   word, so both are in TAPER. Each opens a 2-word packet with the credit it
+   holds, which becomes its last packet, and completes it on a second credit.
+   Both packets are queued and the reader stops.
+#. Each channel then books its first hungry word. Channel 1 books its second
+   hungry word while its source still holds its first, so one word moves to
+   ``replaced(1)`` and the port window is loaded.
+#. In the next cycle channel 1 sends a 1-word packet on the credit it still
+   holds. The word is taken from ``replaced(1)``, and on the same edge
+   channel 0 books its second hungry word, which moves channel 0's word to
+   ``replaced(0)`` and loads the port window again. The pool test passed with
+   3 free pages and an exposure of 3 before and after.
+#. After the edge 2 pages are free, and the sources can still send 3 words:
+   channel 0 one of its old credit and one of its new, channel 1 one of its
+   new. With the reader stopped the third word finds no page.
+
+The same fault shows with one channel whose own old word arrives on the edge
+of its second hungry booking (lower1 without the counted word, after 3,258
+states). The model's switch ``WORD_TESTED`` makes the pool test count one more
+page and entry when the word of the same edge is taken from ``replaced(c)``.
+The lower1 run passes with it, and the mixed run with it found no error in
+5,700,000 states and was stopped at 300 s, undecided. The base passes without
+it, because at ``MW`` 2 with a queue of 5 the entries refuse such bookings
+first.
+
+Bench case for short_packets, ``np_ready`` low: two channels listed next to
+each other in ``CALENDAR``, the second with a minimum length of 16 bytes. Let
+both taper with their last packets queued. In the pass of their hungry words,
+let the source hold the first hungry credit of the second channel unsent and
+send one 16-byte packet on it in the cycle whose edge books the first
+channel's second hungry word, so that it arrives as that word is booked, then
+send every word of credit both channels hold. Fill the pool beforehand so that
+the booking is made with as many free pages as the exposure. Every packet must
+be delivered, and the probe of free pages against the pages booked must hold.
+
+Rogue words taken from replaced(c) (rogue run)
+""""""""""""""""""""""""""""""""""""""""""""""
+
+``replaced(c)`` of a booked channel whose source does not spend its credit
+grows at every booking (3 words here), while the exposure counts at most
+``window`` - 3 of it. Its words taken from ``replaced(c)`` in the last 3 cycles
+of its window, or beyond the window term, take pages that nothing booked for
+them. The trace:
+
+#. Both channels are offered and each opens a 2-word packet, channel 1's
+   first word already beyond its source's credit. Channel 1 is booked in each
+   slot while its source holds what it has, so ``replaced(1)`` climbs to 3.
+   Both packets complete and are queued, and the reader stops.
+#. Channel 1 opens another packet on its credit, then completes it and opens
+   a third with two words beyond its credit. Each is taken from
+   ``replaced(1)`` or ``credit(1)``, so none is dropped, and each takes a page.
+#. No page is left, while channel 0's source still holds the word that was
+   booked for it, so the rogue has taken a page booked for another channel,
+   which the change's section Guarantee, Outside the guarantee, rules out.
+
+A fix to try is to take a word from ``replaced(c)`` only while ``window(c)``
+is above 3, when an honest source's older words have all arrived, and from
+``credit(c)`` after that, or drop it. The model does not have it.
+
+Bench case for beyond_credit: one channel listed in every slot and offered,
+its source holding its credit unsent for a window so that ``replaced(c)``
+saturates, another channel holding a credit, and the pool filled to the
+exposure with ``np_ready`` low. The rogue source then sends a burst beyond its
+credit. The other channel's packet must lose nothing.
+
+Parked packet behind a refused channel (pages5 run)
+"""""""""""""""""""""""""""""""""""""""""""""""""""
+
+With 5 pages the settings rule (7 pages) is not met. Channel 0 is offered, its
+turn ends while channel 1 waits, and it sends its last packet and a packet on
+its hungry words. Channel 1 is then offered, sends a 1-word packet, and its
+turn ends while channel 0 waits. It sends a 2-word packet on its hungry words
+and opens another with its last word, so it goes to IDLE with the packet
+parked. The pointer waits on channel 0, which is clean and which the port
+bound refuses beside the dirty channel 1 (3 + 3 + 1 pages of 5), so channel 1
+is never offered and its packet never completes. The tenth version leaves the
+case to its settings rule, as the design review does for row 107.
+
+Bench case outside the settings rule: two channels whose port bound holds one
+booked channel but not one booked beside one dirty, for example through the
+maximum length. Let channel 1 taper with a 2-word packet opened on its last
+word of credit while channel 0 is eligible. The bench expects the packet to
+stay open, and the run documents the limit.
+
+Left out
+~~~~~~~~
+
+- Core reset, channels at or above ``CHANNELS``, calendars other than one
+  slot per channel, and register writes other than disabling and enabling
+  one channel and lowering one channel's minimum. ``CREDIT``,
+  ``STATUS_TIMING``, ``QUEUE_HIGH`` and maximum-length writes are not made.
+- Pages of more than one word, minimum words of 4, abort, DIP-4 and
+  statistics. A minimum length equals ``mw(c)`` words, and the mark policy is
+  an ``mw(c)`` of 1.
+- The pacing of offers, the reader's rate (it takes a whole packet in a step)
+  and the RTL's bookings taken an edge late. The turn timer, the offer
+  timer and the 32 passes of the ring are abstracted: a turn may end on any
+  edge on which a channel waits, an offer lapses at any time after its first
+  booking, and a ring may fall due at any time.
+- In the base: the framing and DIP-2 words of a pass, the ring, SOPs inside
+  the source's own packet and packets over the maximum. The ring and the
+  pass words are checked only in the dip run, which has one channel, and
+  the interrupting SOP and over-length packets are in no run that finished
+  (the third version's model had them in its base).
+- With 2 channels inside the settings rule the port bound never refuses an
+  offer, so turns end only while a lowering waits (lower run) or outside the
+  rule (pages5). Claims between three or more channels, the calendar of
+  design review row 118 and the three booked channels of row 116 need 3
+  channels, which were not run.
+- Liveness in the config run, and the raise of a written minimum back to its
+  old value.
+
+Decisions for the model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These were needed to write the model and are not settled by the text of the
+change:
+
+#. The code of a slot is decided before the word of the cycle is taken from
+   the counts, and that word takes its page and entry on the same edge as the
+   booking, so ``LOOP`` is L + 1 and the window term keeps the margin of 3.
+   The change splits the word over two edges, with the booking passed to it.
+#. A parked packet is counted at the smaller of ``W`` and ``M`` pages in
+   ``Pd``. The text's ``W`` / 4 assumes 4 words a page.
+#. With no channel counted ``MW`` is the largest minimum words in use (2),
+   the model's counterpart of the text's 4.
+#. Every close at the input of a packet shorter than its ``mw(c)`` frees its
+   page there, whether at its EOP, an early discard, an interrupting SOP or a
+   word beyond the credit. The text names only packets that close at the
+   input.
+#. A lowering of ``MW`` tests the port bound against the queue less the entry
+   kept back, as an offer does. The text says only that the bound holds.
+#. A claim's entries are its rise recomputed on every edge for a whole
+   ``MAXBURST1`` credit, its pages ``MAXBURST1``. A hungry word does not
+   claim.
+#. A written value that would lower ``MW`` on a channel that is clean or
+   disabled takes effect at once. The lowering comes with the offer, ring or
+   enable that brings the channel into ``MW``, and waits then.
+#. The text's figure of pages booked and pages held (at most 128) and its
+   booked entries are not checked. They are upper bounds, and a word of a new
+   credit that is taken from ``replaced(c)`` after the window term has closed
+   leaves a stale ``credit(c)`` and takes a page, so the figure passes the
+   pool without any word being at risk (an early version of the model failed
+   on it this way). The model checks what the sources may still send
+   against the free pages and entries instead.
+#. A stale count never clears, since counts fall only by words. A channel
+   whose source spent its credit under ``replaced(c)`` therefore stays dirty
+   for good, which the settings rule has to allow for.
