@@ -502,7 +502,7 @@ rogue at 525,904 and 552,105). Runs were stopped at 300 s.
    * - base
      - none (``make model``)
      - 3,124,722
-     - 272 s
+     - 272 s (288 s in ``make model`` on main with three other jobs running)
      - No error found
    * - mixed
      - channel 1 at a minimum of 1 word, queue 6, ``QUEUE_HIGH`` 4
