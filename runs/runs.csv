@@ -88,3 +88,4 @@ main-clean-signoff,2026-12-26,both,sign-off (whole),+0.856,0.000,+0.076,0,0,1825
 credit-trial-v10,2026-12-27,s4rx_port,global route,+0.958,0.000,+0.100,1,,398900,runs/credit-trial/rtl-v10.diff on 1ad99de,"tenth version of flow control by credits, outside main: 18,667 cells, south band 66.8% over the 65% limit; after the tree setup +0.958 / hold +0.100 ns; first routes 4,580 tracks over, 1 track left at bank 0's south-east corner (flow stops); scratch bench: no loss in 20 runs, one channel 1.000 words/cycle at a 64-byte minimum"
 credit-trial-v10-band47,2026-12-27,s4rx_port,global route,+0.893,0.000,+0.102,0,,398900,runs/credit-trial/rtl-v10.diff on 1ad99de with the south band at 47%,"the same with the south band forced to 47% of the band height (rule gives 43%, release 1.1 48%): global route clean (first routes 3,488 over), but the south band region fills to 67.3%"
 credit-bench-v10,2026-12-27,s4rx_port,bench (trial RTL),,,,,,,runs/credit-trial/bench-v10.diff with rtl-v10.diff on 1ad99de,"project testbench for the tenth credit version: 8 of 12 lists pass in both simulators; failures from the trial RTL (shared ring count, coarse offer timer, an enable not seen as a rise, two channels booked where the bound holds one, the rogue's dropped word); workload port_gbps 11.951 (Verilator) / 13.073, port_in_gbps 12.950 / 13.553, one_chan 15.105, short_stall 12.602"
+credit-trial-v13,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.535,0.000,+0.019,0,0,388100,runs/credit-trial/rtl-v13.diff on 1ad99de,"thirteenth version of flow control by credits, outside main: 18,106 cells, every floorplan region within 65% (south 64.6%); global route clean at the rule's 43% band; detailed route 0 violations; sign-off 19 checks pass (DRC and LVS included), structure fails on two constant read-data bits, power and ir fail because release 1.1's workload bench gets no credit"
