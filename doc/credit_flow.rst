@@ -9,14 +9,14 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twentieth version, which answers the review of the
-nineteenth and the credit model of the tenth (design review, rows 213 to 215)
-and has not been reviewed yet. Row 170, on release 1.1's DIP-2, stays open.
-The findings of the reviews are in the design review, section "Flow control by
-credits", and the trials of the first five versions and the tenth, built
-outside main, in the run record "Credit bookkeeping trial". Main's RTL,
-testbench and sign-off still follow release 1.1 until the change lands, and
-the last section says what keeps it from landing.
+before. This is the twenty-first version, which answers the trial of the
+seventeenth (design review, rows 216 and 217) and has not been reviewed yet.
+Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
+in the design review, section "Flow control by credits", and the trials of the
+first five versions and the tenth, built outside main, in the run record
+"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
+release 1.1 until the change lands, and the last section says what keeps it
+from landing.
 
 FIFO status with credits
 ------------------------
@@ -432,10 +432,11 @@ channel is counted at ``Pd`` = ``W`` / 4 rounded up + ``MAXBURST2`` pages, and
 a booked channel at ``Pb``, the largest of ``M`` + ``MAXBURST1``, the smaller
 of ``M`` and ``MAXBURST1`` / 2 rounded up, plus ``MAXBURST1`` + ``MAXBURST2``
 (TAPER's first hungry word beside a packet opened after the last one), and
-``Pd`` (design review, row 157). The bound takes ``MAXBURST1`` and
-``MAXBURST2`` as the largest values written since every channel was last
-clean, so a lowered ``CREDIT`` does not shrink what the dirty channels were
-left with (design review, row 125).
+``Pd`` (design review, row 157). While ``MAXBURST2`` is at most ``MAXBURST1``,
+``Pd`` is never the largest of the three (row 217). The bound takes
+``MAXBURST1`` and ``MAXBURST2`` as the largest values written since every
+channel was last clean, so a lowered ``CREDIT`` does not shrink what the dirty
+channels were left with (design review, row 125).
 
 A new credit of ``MAXBURST1`` for any booked channel must then fit. With k
 booked and D dirty channels, and the entries counted as the bookings count
@@ -476,22 +477,23 @@ running (run record "Credit bookkeeping trial", section Testbench on the third
 version). Reset and an enabling write make a channel active. A source may have
 lost those words to a wrong DIP-2, so an enabled inactive channel is sent one
 hungry word in its first listed slot after every 32 passes that it has spent
-inactive, counted for each channel, so a lost ring word costs it at most about
-600 cycles at the reset values (design review, row 114). The word is booked
-like any other and, if the pool test fails, is sent in the next pass instead.
-It is the one credit that a channel without a place is given, and it gives the
-channel a word to ring with again (design review, rows 95 and 104). A ring
-word to a quiet channel whose minimum is 16 bytes or less brings it back into
-``MW`` for the window, so it lowers ``MW`` by the rule of Credit bookkeeping
-about every 600 cycles. The ring waits, and once it has waited ``TURN_CYCLES``
-the streaming channels give their places back for it: channels that carry no
-traffic should stay disabled (design review, rows 172 and 207). The pointer
-stops on the first eligible channel it reaches and stays there until that
-channel is offered or stops being eligible. While no channel is eligible the
-pointer stays where it is. The channel is offered when the queue holds fewer
-than ``QUEUE_HIGH`` descriptors and the port bound holds with it counted. It
-goes to OPEN if it has a packet open, else to OFFERED, and its turn starts. At
-most one new offer is made in any 4 cycles.
+inactive, counted for each channel from its last ring word's booking or from
+when it turned inactive (design review, row 216), so a lost ring word costs it
+at most about 600 cycles at the reset values (design review, row 114). The
+word is booked like any other and, if the pool test fails, is sent in the next
+pass instead. It is the one credit that a channel without a place is given,
+and it gives the channel a word to ring with again (design review, rows 95 and
+104). A ring word to a quiet channel whose minimum is 16 bytes or less brings
+it back into ``MW`` for the window, so it lowers ``MW`` by the rule of Credit
+bookkeeping about every 600 cycles. The ring waits, and once it has waited
+``TURN_CYCLES`` the streaming channels give their places back for it: channels
+that carry no traffic should stay disabled (design review, rows 172 and 207).
+The pointer stops on the first eligible channel it reaches and stays there
+until that channel is offered or stops being eligible. While no channel is
+eligible the pointer stays where it is. The channel is offered when the queue
+holds fewer than ``QUEUE_HIGH`` descriptors and the port bound holds with it
+counted. It goes to OPEN if it has a packet open, else to OFFERED, and its
+turn starts. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.

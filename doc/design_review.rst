@@ -2137,3 +2137,30 @@ and the twentieth version answers the first two.
      - Serious outside the settings
      - Open, as row 107: the settings rule excludes it
      - Model run pages5
+
+Rows 216 and 217 come from the seventeenth version's trial (run record
+"Credit bookkeeping trial", section Seventeenth version). The fixes are in the
+change's twenty-first version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 216
+     - The 32 passes of the ring were not said to restart at a ring word,
+       so a ring delayed by a lowering was followed by the next one 6
+       passes later
+     - Minor
+     - Twenty-first version: counted from the last ring word's booking
+     - Bench run admission measuring the ring period
+   * - 217
+     - ``Pd`` can never be the largest term of ``Pb`` while ``MAXBURST2`` is
+       at most ``MAXBURST1``
+     - Minor
+     - Twenty-first version: stated; the term may be left out
+     - None needed
