@@ -1193,10 +1193,14 @@ What keeps the change from landing
   flops. These need the requirements' owner's consent before the change lands.
 - Rate. One channel alone keeps one word per cycle when every enabled
   channel's minimum length is at least 49 bytes under the discard policy
-  (``MW`` 4). With several
-  channels at the reset maximum of 1,518 bytes the port bound books three at
-  once and a place that tapers carries little, so the sustained workload is
-  expected below one word per cycle. The bench has not measured this version.
+  (``MW`` 4). With several channels at the reset maximum of 1,518 bytes the
+  port bound books three at once and a place that tapers carries little, so
+  the sustained workload is expected below one word per cycle. The testbench
+  written for the tenth version measured ``port_gbps`` 11.951 and
+  ``port_in_gbps`` 12.950 on the tenth version's trial, in Verilator, against
+  the goal of 15.1 Gb/s (run record "Credit bookkeeping trial", section
+  Testbench on the tenth version), and the later versions have not been
+  measured by it.
 - Packets of 16 bytes. With a minimum of 16 bytes or less every word of
   credit books a queue entry, and one channel alone falls below one word
   per cycle in the 48-entry queue.
