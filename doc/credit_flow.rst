@@ -9,10 +9,10 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-first version, which answers the trial of the
-seventeenth (design review, rows 216 and 217) and has not been reviewed yet.
-Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
-in the design review, section "Flow control by credits", and the trials of the
+before. This is the twenty-second version, which answers the trial of the
+twentieth (design review, rows 218 and 219) and has not been reviewed yet. Row
+170, on release 1.1's DIP-2, stays open. The findings of the reviews are in
+the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
 "Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
 release 1.1 until the change lands, and the last section says what keeps it
@@ -407,19 +407,19 @@ Claims. A booking that tops up a credit asks for little, and one for a channel
 whose count is 0 asks for the whole credit, so streaming channels could take
 every freed page before a channel that waits for its first or last credit. A
 port holds one claim at a time. A booked channel whose refused booking is the
-first credit of its turn, a last packet's credit, or asks for a whole credit
-because ``credit(c)`` and ``replaced(c)`` are both 0, takes the claim when
-none is held, whatever is left of a kept ``MAXBURST2`` (design review, row
-176). Only one slot is decided on an edge, so the
-claim goes to the first such channel in slot order (design review, rows 118
-and 155). The claim covers its rise: a first credit of a turn, a last packet's
-credit, or an open packet whose credit has run out. Streaming channels that
-top up their credit do not claim. The rise is recomputed on every edge as the
-one that the booking would make then, and until the channel is booked, or
-leaves its place, the pool test of every other channel counts that rise as
-booked (design review, rows 112 and 113). The test compares signed figures, so
-a booking that asks for nothing still fails while the pool is short of the
-claim (design review, row 89).
+first credit of its turn, a last packet's credit or one of TAPER's hungry
+words, or asks for a whole credit because ``credit(c)`` and ``replaced(c)``
+are both 0, takes the claim when none is held, whatever is left of a kept
+``MAXBURST2`` (design review, rows 176 and 218). Only one slot is decided on
+an edge, so the claim goes to the first such channel in slot order (design
+review, rows 118 and 155). The claim covers its rise: a first credit of a
+turn, a last packet's credit, a hungry word, or an open packet whose credit
+has run out. Streaming channels that top up their credit do not claim. The
+rise is recomputed on every edge as the one that the booking would make then,
+and until the channel is booked, or leaves its place, the pool test of every
+other channel counts that rise as booked (design review, rows 112 and 113).
+The test compares signed figures, so a booking that asks for nothing still
+fails while the pool is short of the claim (design review, row 89).
 
 Port bound. Once the NP core has read every stored packet and the windows have
 run out, a booked channel holds at most an open packet of ``M`` pages and
@@ -632,13 +632,15 @@ Outside the guarantee:
   channels lose packets as well (design review, row 214).
 - A raised maximum on a booked channel. Its words stay inside the credit and
   find their pages, but the port bound counted the old ``M``, so other open
-  packets may wait for credit until such a packet has been read. A packet
-  that passes its maximum under the mark policy is closed as failed on the
-  word that would take its page beyond ``maxpages(c)``, delivered marked
-  with the pages that it holds, and its later words up to its EOP are
-  dropped as part of it, so it never holds more than the bound counts
-  (design review, row 197). Maximum
-  lengths should be changed while the channel is disabled and IDLE.
+  packets may wait for credit until such a packet has been read. A packet that
+  passes its maximum under the mark policy is closed as failed on the word
+  that would take its page beyond ``maxpages(c)``, delivered marked with the
+  pages that it holds, and its later words up to its EOP are dropped as part
+  of it, so it never holds more than the bound counts (design review, row
+  197). The cut packet counts as open for the admission states until its EOP,
+  so that its channel gives credit for the dropped tail as for any open
+  packet, and as its last packet in TAPER (row 219). Maximum lengths should be
+  changed while the channel is disabled and IDLE.
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
   the port bound of the channels already booked was checked with the old

@@ -2164,3 +2164,37 @@ change's twenty-first version, which has not been reviewed.
      - Minor
      - Twenty-first version: stated; the term may be left out
      - None needed
+
+Rows 218 and 219 come from the twentieth version's trial (run record "Credit
+bookkeeping trial", section Twentieth version). The fixes are in the change's
+twenty-second version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 218
+     - TAPER's hungry words took no claim, so at ``MW`` 1 two streaming
+       channels took every entry that the reader freed and a tapering
+       channel sat in its hungry state for about 15,100 cycles, its place
+       never given back
+     - Moderate
+     - Twenty-second version: a refused hungry word of TAPER takes the
+       claim
+     - Scratch bench run "2 channels of 64 bytes beside a mark-policy
+       channel of 9,008-byte packets"; bench run admission
+   * - 219
+     - After a marked packet is cut at its maximum the block sees no open
+       packet, so the source's dropped tail got credit only while the
+       window was out in OFFERED and none in TAPER: 134 of 467 words sent
+       by the end of the run
+     - Minor
+     - Twenty-second version: the cut packet counts as open for the
+       admission states until its EOP
+     - The same scratch run; bench run errors with a marked over-length
+       packet
