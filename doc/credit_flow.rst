@@ -9,10 +9,10 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-second version, which answers the trial of the
-twentieth (design review, rows 218 and 219) and has not been reviewed yet. Row
-170, on release 1.1's DIP-2, stays open. The findings of the reviews are in
-the design review, section "Flow control by credits", and the trials of the
+before. This is the twenty-third version, which answers the review of the
+twenty-second (design review, rows 220 to 226) and has not been reviewed yet.
+Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
+in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
 "Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
 release 1.1 until the change lands, and the last section says what keeps it
@@ -185,13 +185,15 @@ review, rows 87, 88, 93, 94, 100 and 108):
   and the ring word goes out in the channel's next listed slot, also when the
   slot of the effect edge was the channel's own. The channel then counts in
   ``MW`` by its own counts, and a ring word's channel leaves the booked count
-  on the edge on which its word is booked. If the channel stops being
-  eligible, or is disabled, first, it leaves ``MW`` on the next edge (design
-  review, rows 174, 182 and 201). A lowering made by a ring word waits without
+  on the edge on which its word is booked. If an offered channel stops being
+  eligible first, or a ring word's channel is disabled or no longer listed
+  in ``CALENDAR``, it leaves ``MW`` on the next edge (design review, rows
+  174, 182, 201 and 226). A lowering made by a ring word waits without
   ending turns or stopping offers for up to ``TURN_CYCLES``, since the ring
-  only mends a credit that a line error took, and ends turns as any lowering
-  does after that, so that the ring is sent within a turn, a window and a loop
-  of the streaming channels' last packets (rows 198 and 207).
+  only mends a credit that a line error took, and after that ends turns and
+  stops offers as any lowering does, so that the ring is sent within about
+  two turns, a window and the streaming channels' last packets, some 5,700
+  cycles at the reset values (rows 198, 207 and 222).
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -360,8 +362,10 @@ counts are 0 and no packet is open.
 
 Line errors on both passes that carry the hungry words can leave the source
 its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
-are then dropped, and that channel alone loses packets, which are counted
-(section Guarantee, Outside the guarantee). A source that drops a pass with
+are then dropped and counted, and while its stale replaced count is above the
+window term such a source can take pages booked for other channels, as a
+rogue can (section Guarantee, Outside the guarantee; design review, rows 214
+and 224). A source that drops a pass with
 a wrong DIP-2 whole may also be left with no credit at all; its channel,
 inactive, then rings again after the next hungry word of Offers.
 
@@ -383,14 +387,14 @@ The pool test, which every booking must pass, covers both resources:
 The test counts every booking made on an earlier edge and every word taken on
 an earlier edge. A word taken on an edge still holds its page, and an SOP its
 entry, in the test of the next cycle, until it takes them (design review, row
-160). A word taken from ``replaced(c)`` on the edge of the booking itself is
-counted in that booking's test as holding a page and, if it is an SOP, an
-entry beside the exposure, because a booking that reloads the port window sets
-the window term back on the same edge and so does not lower the exposure by
-that word (design review, row 213). The queue terms are taken from the
-registers of the cycle in which the test is made. A close writes its
-descriptor in the cycle in which its packet stops being open, so the entry is
-counted once.
+160). A word taken on the edge of the booking itself, of any channel and from
+either count, is counted in that booking's test as holding a page and, if it
+is an SOP, an entry beside the exposure, because a booking that reloads the
+port window sets the window term back on the same edge and so need not lower
+the exposure by that word (design review, rows 213 and 220). The queue terms
+are taken from the registers of the cycle in which the test is made. A close
+writes its descriptor in the cycle in which its packet stops being open, so
+the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
@@ -479,7 +483,8 @@ lost those words to a wrong DIP-2, so an enabled inactive channel is sent one
 hungry word in its first listed slot after every 32 passes that it has spent
 inactive, counted for each channel from its last ring word's booking or from
 when it turned inactive (design review, row 216), so a lost ring word costs it
-at most about 600 cycles at the reset values (design review, row 114). The
+at most about 600 cycles at the reset values (design review, row 114), or the
+wait above when the ring lowers ``MW`` (row 223). The
 word is booked like any other and, if the pool test fails, is sent in the next
 pass instead. It is the one credit that a channel without a place is given,
 and it gives the channel a word to ring with again (design review, rows 95 and
@@ -637,10 +642,13 @@ Outside the guarantee:
   that would take its page beyond ``maxpages(c)``, delivered marked with the
   pages that it holds, and its later words up to its EOP are dropped as part
   of it, so it never holds more than the bound counts (design review, row
-  197). The cut packet counts as open for the admission states until its EOP,
-  so that its channel gives credit for the dropped tail as for any open
-  packet, and as its last packet in TAPER (row 219). Maximum lengths should be
-  changed while the channel is disabled and IDLE.
+  197). The cut packet counts as open for the admission states and the credit
+  until its EOP, so that its channel gives credit for the dropped tail as for
+  any open packet, and as its last packet in TAPER (row 219). Its descriptor
+  was queued at the cut, so its tail queues nothing: its EOP, an SOP in it or
+  a disabling write ends the tail with no second descriptor, and the
+  interrupting SOP is dropped with its packet as usual (row 221). Maximum
+  lengths should be changed while the channel is disabled and IDLE.
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
   the port bound of the channels already booked was checked with the old
@@ -654,7 +662,8 @@ Outside the guarantee:
 - A wrong DIP-2 on a pass that books a lowered ``MAXBURST1`` or
   ``MAXBURST2`` for a channel whose source still holds more: the source may
   keep the old credit, which the counts drop once the window has run out,
-  and that channel alone may lose packets (design review, row 149).
+  and that channel may lose packets, and others as a rogue's may (design
+  review, rows 149 and 224).
 - A line error that turns a status word into a larger credit than the block
   sent, for example a satisfied word read as starving. The pass's DIP-2 is
   then wrong, but a source that applies each word as it arrives has already
@@ -664,7 +673,8 @@ Outside the guarantee:
   more than ``MAXBURST1`` words per channel in a pass. A wrong DIP-2 on both
   passes that carry TAPER's hungry words is of the same kind: the source may
   keep up to ``MAXBURST1`` words while ``MAXBURST2`` are counted. In both
-  cases only the channel whose status was hit loses packets.
+  cases the channel whose status was hit loses packets, and the other
+  channels may as well, as beside a rogue (row 224).
 - Settings outside the range given in Admission states, and a ``CREDIT`` or
   ``HOLD_CYCLES`` lowered in the block before the source (see Where requests
   meet).
@@ -939,6 +949,11 @@ review, rows 181, 195, 196 and 206):
   discard), of a channel at or above ``CHANNELS`` and of a word with no open
   or dropped packet and no SOP, which stay (dropped, not counted; design
   review, row 210),
+- the Drops paragraph's sentence that a packet longer than the free pool
+  runs out of pages and is discarded: every word is booked, so a maximum
+  length whose ``maxpages`` breaks the settings rule of Admission states is
+  outside the guarantee and can hold the pool until its channel is disabled
+  (design review, row 225),
 - in Words and packets, the order of the EOPs, which becomes the order of
   the closes (a marked packet cut at its maximum is queued at its cut), and
   the clause on descriptors that wait as pending (row 212),

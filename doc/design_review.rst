@@ -2198,3 +2198,77 @@ twenty-second version, which has not been reviewed.
        admission states until its EOP
      - The same scratch run; bench run errors with a marked over-length
        packet
+
+The twenty-second version was reviewed by hand in the same way, with most
+weight on the rules changed since the eighteenth. The six common cases,
+claims between two TAPER channels or against streaming channels, and every
+figure used held. The fixes are in the change's twenty-third version, which
+has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 220
+     - Row 213's fix counted only a word taken from the booked channel's own
+       replaced count; when the booking reloads the port window, a word of
+       its own credit or of another channel's replaced count on that edge is
+       not counted either, and with ``np_ready`` low the pool or the queue
+       ends one over
+     - Serious
+     - Twenty-third version: every word taken on the booking's edge holds a
+       page and, if an SOP, an entry in that test
+     - Bench run short_stall with words of several channels on booking
+       edges and the pool exactly booked
+   * - 221
+     - A marked packet cut at its maximum and counted as open until its EOP
+       could be queued a second time by its EOP, an SOP in its tail or a
+       disabling write, with a first page that the reader may already have
+       freed and handed on, losing another channel's good packet
+     - Serious
+     - Twenty-third version: the tail queues nothing; its EOP, an SOP or a
+       disabling write ends it without a second descriptor
+     - Bench run errors with a marked over-length packet ended each of the
+       three ways
+   * - 222
+     - After ``TURN_CYCLES`` a ring word's lowering ended turns but was not
+       said to stop offers, so new channels could keep it waiting for good,
+       and its stated bound was short by up to a turn
+     - Moderate
+     - Twenty-third version: it ends turns and stops offers, bound about
+       5,700 cycles
+     - Bench run admission with a ring that lowers ``MW``
+   * - 223
+     - The 600-cycle cost of a lost ring word does not hold when the ring
+       lowers ``MW``
+     - Moderate
+     - Twenty-third version: the wait of row 222 is stated
+     - Bench run admission
+   * - 224
+     - Three bullets of Outside the guarantee and the TAPER line-error
+       paragraph still said that only the channel hit loses packets, where a
+       source left with more credit than is counted can take other channels'
+       pages like the rogue of row 214
+     - Moderate
+     - Twenty-third version: the other channels may lose packets as well
+     - Model run rogue; bench run beyond_credit
+   * - 225
+     - The Drops sentence that a packet longer than the pool runs out of
+       pages stayed in force, though every word is booked, and a maximum
+       above the pool can hold it for good
+     - Minor
+     - Twenty-third version: replaced; such a maximum is outside the
+       guarantee
+     - None needed
+   * - 226
+     - The rule for leaving ``MW`` spoke of a channel that stops being
+       eligible, which a ring word's inactive channel never was
+     - Moderate
+     - Twenty-third version: a ring word's channel leaves ``MW`` when its
+       word is booked, or when it is disabled or unlisted
+     - Bench run admission
