@@ -9,8 +9,8 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-third version, which answers the review of the
-twenty-second (design review, rows 220 to 226) and has not been reviewed yet.
+before. This is the twenty-fourth version, which answers the review of the
+twenty-third (design review, rows 227 to 233) and has not been reviewed yet.
 Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
 in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
@@ -186,14 +186,15 @@ review, rows 87, 88, 93, 94, 100 and 108):
   slot of the effect edge was the channel's own. The channel then counts in
   ``MW`` by its own counts, and a ring word's channel leaves the booked count
   on the edge on which its word is booked. If an offered channel stops being
-  eligible first, or a ring word's channel is disabled or no longer listed
-  in ``CALENDAR``, it leaves ``MW`` on the next edge (design review, rows
-  174, 182, 201 and 226). A lowering made by a ring word waits without
-  ending turns or stopping offers for up to ``TURN_CYCLES``, since the ring
-  only mends a credit that a line error took, and after that ends turns and
-  stops offers as any lowering does, so that the ring is sent within about
-  two turns, a window and the streaming channels' last packets, some 5,700
-  cycles at the reset values (rows 198, 207 and 222).
+  eligible first, or a ring word's channel turns active (its ring is then
+  called off), is disabled or is no longer listed in ``CALENDAR``, it leaves
+  ``MW`` on the next edge (design review, rows 174, 182, 201, 226 and 232). A
+  lowering made by a ring word waits without ending turns or stopping offers
+  for up to ``TURN_CYCLES``, since the ring only mends a credit that a line
+  error took, and after that ends turns and stops offers as any lowering does,
+  so that the ring is sent within about two turns, a window and the streaming
+  channels' last packets, some 5,700 cycles at the reset values (rows 198, 207
+  and 222).
 - Only the minimum length of ``CHAN_LEN[c]`` and the policy and enable bits
   of ``CHAN_CTRL[c]`` wait. The maximum takes effect on the next edge. A
   later write to the same word replaces a value that still waits, and a
@@ -313,12 +314,13 @@ except for the ring of an inactive channel (section Offers).
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and a channel waits
 at the pointer, eligible and held back by the port bound, by ``QUEUE_HIGH`` or
-by a lowering that a written value or an offer makes; the spacing of one offer
-in 4 cycles holds no channel back for this rule (design review, rows 186 and
-199). While no channel waits the turn goes on, so a channel that is alone on
-its port, the only one listed in ``CALENDAR`` or the only one whose source
-sends keeps its place and its rate for good (design review, rows 50, 77 and
-84). A source that starts each packet on the leftover of its last credit
+by a lowering that a written value or an offer makes, or when a ring word's
+lowering has waited ``TURN_CYCLES`` (design review, row 228); the spacing of
+one offer in 4 cycles holds no channel back for this rule (design review, rows
+186 and 199). While no channel waits the turn goes on, so a channel that is
+alone on its port, the only one listed in ``CALENDAR`` or the only one whose
+source sends keeps its place and its rate for good (design review, rows 50, 77
+and 84). A source that starts each packet on the leftover of its last credit
 cannot keep a place past its turn either (row 52).
 
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
@@ -362,12 +364,11 @@ counts are 0 and no packet is open.
 
 Line errors on both passes that carry the hungry words can leave the source
 its larger credit while ``MAXBURST2`` is counted. Its words beyond the count
-are then dropped and counted, and while its stale replaced count is above the
-window term such a source can take pages booked for other channels, as a
-rogue can (section Guarantee, Outside the guarantee; design review, rows 214
-and 224). A source that drops a pass with
-a wrong DIP-2 whole may also be left with no credit at all; its channel,
-inactive, then rings again after the next hungry word of Offers.
+are then dropped, and that channel alone loses packets, which are counted
+(section Guarantee, Outside the guarantee; design review, row 231). A source
+that drops a pass with a wrong DIP-2 whole may also be left with no credit at
+all; its channel, inactive, then rings again after the next hungry word of
+Offers.
 
 Bookings. The queue entries above cover every open packet's descriptor,
 parked packets included. In every cycle the pages held by stored packets and
@@ -387,14 +388,17 @@ The pool test, which every booking must pass, covers both resources:
 The test counts every booking made on an earlier edge and every word taken on
 an earlier edge. A word taken on an edge still holds its page, and an SOP its
 entry, in the test of the next cycle, until it takes them (design review, row
-160). A word taken on the edge of the booking itself, of any channel and from
-either count, is counted in that booking's test as holding a page and, if it
-is an SOP, an entry beside the exposure, because a booking that reloads the
-port window sets the window term back on the same edge and so need not lower
-the exposure by that word (design review, rows 213 and 220). The queue terms
-are taken from the registers of the cycle in which the test is made. A close
-writes its descriptor in the cycle in which its packet stops being open, so
-the entry is counted once.
+160). When a booking reloads the port window while the window term is the
+smaller term, a word taken on the same edge, of any channel and from either
+count, is counted in that booking's test as holding a page and, if it is an
+SOP, an entry beside the exposure, because the reload sets the term back and
+so need not lower the exposure by that word (design review, rows 213, 220 and
+227). One channel streaming at ``MW`` 4 then books 14 entries and leaves 81
+pages for stored packets at most, and at ``MW`` 1 a stream of 16-byte packets
+leaves no entry for a stored descriptor, so its top-ups wait for the reader.
+The queue terms are taken from the registers of the cycle in which the test is
+made. A close writes its descriptor in the cycle in which its packet stops
+being open, so the entry is counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
@@ -606,7 +610,10 @@ source sends it.
 
 - Every word it sends is inside a booked credit, so it finds a page, and a
   queue entry if it starts a packet. Words beyond the credit are dropped
-  before they take either.
+  before they take either, and words taken from a replaced count never
+  outrun the window term, at one word a cycle, since every replaced count is
+  cleared as the term ends. So no source, keeping the model or not, can take
+  a page or an entry that was booked for another (design review, row 231).
 - The completion queue is never full at a close, since every open packet
   books its entry, and no descriptor waits outside it.
 - A packet left open when the credit runs out waits for new credit. A booked
@@ -631,10 +638,11 @@ Outside the guarantee:
 - A source that sends beyond its credit. Its words on a channel without
   credit outstanding are dropped (section Credit bookkeeping). Its words
   beyond its credit on a channel whose count is still above 0 are taken
-  from its counts. While its ``replaced(c)`` holds more than the window term
-  counts, such words take pages that the exposure no longer books, which
-  can be pages booked for another channel, so a rogue source can make other
-  channels lose packets as well (design review, row 214).
+  from its counts and take pages and entries booked for that channel, so
+  they can hold back its credit but never take what was booked for another.
+  The credit model's rogue run, which found otherwise (design review, row
+  214), follows the tenth version, before the replaced counts were cleared
+  as the window term ends (row 231).
 - A raised maximum on a booked channel. Its words stay inside the credit and
   find their pages, but the port bound counted the old ``M``, so other open
   packets may wait for credit until such a packet has been read. A packet that
@@ -642,12 +650,15 @@ Outside the guarantee:
   that would take its page beyond ``maxpages(c)``, delivered marked with the
   pages that it holds, and its later words up to its EOP are dropped as part
   of it, so it never holds more than the bound counts (design review, row
-  197). The cut packet counts as open for the admission states and the credit
-  until its EOP, so that its channel gives credit for the dropped tail as for
-  any open packet, and as its last packet in TAPER (row 219). Its descriptor
-  was queued at the cut, so its tail queues nothing: its EOP, an SOP in it or
-  a disabling write ends the tail with no second descriptor, and the
-  interrupting SOP is dropped with its packet as usual (row 221). Maximum
+  197). The cut packet counts as open for OPEN and the credit of a booked
+  channel until its EOP, so that its channel gives credit for the dropped
+  tail as for any open packet (row 219), but it is never TAPER's last
+  packet: in TAPER it gets no credit, so the place comes back within the
+  bound that ``M`` sets, and the rest of the tail waits for later offers
+  (row 229). Its descriptor was queued at the cut, so its tail queues
+  nothing: its EOP, an SOP in it, a disabling write or a word beyond the
+  credit ends the tail with no second descriptor, and an interrupting SOP is
+  dropped with its packet as usual (rows 221 and 230). Maximum
   lengths should be changed while the channel is disabled and IDLE.
 - Raising ``MAXBURST1`` or ``MAXBURST2`` while channels are booked or dirty.
   Every credit is counted with the value in force, so no word is lost, but
@@ -662,8 +673,8 @@ Outside the guarantee:
 - A wrong DIP-2 on a pass that books a lowered ``MAXBURST1`` or
   ``MAXBURST2`` for a channel whose source still holds more: the source may
   keep the old credit, which the counts drop once the window has run out,
-  and that channel may lose packets, and others as a rogue's may (design
-  review, rows 149 and 224).
+  and that channel alone may lose packets (design review, rows 149 and
+  231).
 - A line error that turns a status word into a larger credit than the block
   sent, for example a satisfied word read as starving. The pass's DIP-2 is
   then wrong, but a source that applies each word as it arrives has already
@@ -673,8 +684,7 @@ Outside the guarantee:
   more than ``MAXBURST1`` words per channel in a pass. A wrong DIP-2 on both
   passes that carry TAPER's hungry words is of the same kind: the source may
   keep up to ``MAXBURST1`` words while ``MAXBURST2`` are counted. In both
-  cases the channel whose status was hit loses packets, and the other
-  channels may as well, as beside a rogue (row 224).
+  cases only the channel whose status was hit loses packets (row 231).
 - Settings outside the range given in Admission states, and a ``CREDIT`` or
   ``HOLD_CYCLES`` lowered in the block before the source (see Where requests
   meet).
@@ -1006,7 +1016,8 @@ below add to those of the Interface specification that stay.
    * - The turn timer reaching 0 while no channel waits
      - The turn goes on. It ends on the first edge on which a channel waits
        (section Turns), a lowering that a written value or an offer makes
-       included (design review, row 203)
+       included, or on which a ring word's lowering has waited
+       ``TURN_CYCLES`` (design review, rows 203 and 228)
    * - ``CREDIT`` write while channels are booked
      - Credits booked from the cycle after ``cfg_ack`` use the new values.
        Credits already booked keep theirs, and the counts are lowered only
@@ -1097,8 +1108,10 @@ counter checked, besides the runs of the plan rewritten for credits:
    * - credit_edges
      - A credit across an EOP and the next SOP, a satisfied word in the
        middle of a credit, ``CREDIT`` written while idle and while traffic
-       runs, a wrong DIP-2 on a pass that carries a smaller credit than the
-       one it replaces (row 51), a turn that ends in the middle of a packet,
+       runs, a wrong DIP-2 on a pass that carries a hungry word replacing a
+       starving credit (row 51; with a lowered ``CREDIT`` the same case is
+       outside the guarantee and only recorded, row 233), a turn that ends
+       in the middle of a packet,
        a parked packet completed at its next offer, a disabling write and
        each reset in the middle of a credit, at the minimum reset length
        (row 57)

@@ -2272,3 +2272,77 @@ has not been reviewed.
      - Twenty-third version: a ring word's channel leaves ``MW`` when its
        word is booked, or when it is disabled or unlisted
      - Bench run admission
+
+The twenty-third version was reviewed by hand in the same way, with most
+weight on its own changes. The six common cases and every recomputed figure
+held, and no fault lost a good packet inside the guarantee at the reset
+values under the reading that the text intends. The fixes are in the
+change's twenty-fourth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 227
+     - Counting every word of a booking's edge made the stated figures
+       wrong (14 entries and 81 pages at ``MW`` 4, not 13 and 83) and at
+       ``MW`` 1 failed every top-up of a stream of 16-byte packets even with
+       an empty queue
+     - Moderate
+     - Twenty-fourth version: the word is counted only when the booking
+       reloads the port window while the window term is the smaller; the
+       figures and the ``MW`` 1 stream's wait are stated
+     - Bench run one_chan_64 at a 16-byte minimum, printing the rate
+   * - 228
+     - Turns and the matching row of Where requests meet did not list a
+       ring word's lowering that has waited ``TURN_CYCLES``, so under that
+       reading row 207's wait for good came back
+     - Moderate
+     - Twenty-fourth version: both list it
+     - Bench run admission
+   * - 229
+     - A cut marked packet's tail counted as TAPER's last packet, so the
+       place of a 9,216-byte packet came back after about 8,928 cycles and
+       the stated waits failed
+     - Moderate
+     - Twenty-fourth version: the tail is never TAPER's last packet and gets
+       no credit there
+     - Bench run errors with a marked over-length packet across a turn's end
+   * - 230
+     - A word beyond the credit inside a cut tail had no outcome, and the
+       general rule would queue a second, discarded descriptor whose pages
+       may belong to another channel by then
+     - Moderate
+     - Twenty-fourth version: it ends the tail with no descriptor
+     - Bench run beyond_credit inside a cut tail
+   * - 231
+     - The statements withdrawn for rows 214 and 224 do not follow from the
+       rules since the eleventh version: words taken from a replaced count
+       never outrun the window term, one word a cycle, since every replaced
+       count is cleared as the term ends; the model's rogue run follows the
+       tenth version
+     - Minor
+     - Twenty-fourth version: the statements restored with that reason;
+       rows 214 and 224 stand answered by row 131's rule
+     - Model run rogue on the current rules, when the model follows them;
+       bench run beyond_credit
+   * - 232
+     - A ring word's channel that turns active before its ring is booked
+       had no way out of ``MW``
+     - Minor
+     - Twenty-fourth version: it leaves ``MW`` on the next edge, its ring
+       called off
+     - Bench run admission
+   * - 233
+     - The run credit_edges asked for zero loss with a wrong DIP-2 on a pass
+       that carries a smaller credit, which with a lowered ``CREDIT`` the
+       text puts outside the guarantee
+     - Minor
+     - Twenty-fourth version: the run uses a hungry word after a starving
+       credit and only records the lowered case
+     - Bench run credit_edges
