@@ -9,8 +9,8 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-fourth version, which answers the review of the
-twenty-third (design review, rows 227 to 233) and has not been reviewed yet.
+before. This is the twenty-fifth version, which answers the review of the
+twenty-fourth (design review, rows 234 to 238) and has not been reviewed yet.
 Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
 in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
@@ -314,14 +314,15 @@ except for the ring of an inactive channel (section Offers).
 Turns. An offer loads the channel's turn timer with ``TURN_CYCLES``, and the
 timer counts down to 0. The turn ends when the timer is 0 and a channel waits
 at the pointer, eligible and held back by the port bound, by ``QUEUE_HIGH`` or
-by a lowering that a written value or an offer makes, or when a ring word's
-lowering has waited ``TURN_CYCLES`` (design review, row 228); the spacing of
-one offer in 4 cycles holds no channel back for this rule (design review, rows
-186 and 199). While no channel waits the turn goes on, so a channel that is
-alone on its port, the only one listed in ``CALENDAR`` or the only one whose
-source sends keeps its place and its rate for good (design review, rows 50, 77
-and 84). A source that starts each packet on the leftover of its last credit
-cannot keep a place past its turn either (row 52).
+by a lowering that a written value or an offer makes, or by a ring word's
+lowering that has waited ``TURN_CYCLES`` (design review, rows 228 and 236); a
+turn ends only once its own timer is 0, and the spacing of one offer in 4
+cycles holds no channel back for this rule (design review, rows 186 and 199).
+While no channel waits the turn goes on, so a channel that is alone on its
+port, the only one listed in ``CALENDAR`` or the only one whose source sends
+keeps its place and its rate for good (design review, rows 50, 77 and 84). A
+source that starts each packet on the leftover of its last credit cannot keep
+a place past its turn either (row 52).
 
 TAPER. A channel in TAPER gets no credit while ``window(c)`` still runs from
 the credits of its turn. On the edge on which ``window(c)`` first reaches 0 in
@@ -388,17 +389,17 @@ The pool test, which every booking must pass, covers both resources:
 The test counts every booking made on an earlier edge and every word taken on
 an earlier edge. A word taken on an edge still holds its page, and an SOP its
 entry, in the test of the next cycle, until it takes them (design review, row
-160). When a booking reloads the port window while the window term is the
-smaller term, a word taken on the same edge, of any channel and from either
-count, is counted in that booking's test as holding a page and, if it is an
-SOP, an entry beside the exposure, because the reload sets the term back and
-so need not lower the exposure by that word (design review, rows 213, 220 and
-227). One channel streaming at ``MW`` 4 then books 14 entries and leaves 81
-pages for stored packets at most, and at ``MW`` 1 a stream of 16-byte packets
-leaves no entry for a stored descriptor, so its top-ups wait for the reader.
-The queue terms are taken from the registers of the cycle in which the test is
-made. A close writes its descriptor in the cycle in which its packet stops
-being open, so the entry is counted once.
+160). A word taken on the edge of a booking, of any channel and from either
+count, is counted in that booking's test as holding a page and an entry beside
+the exposure, because a reload of the port window, a clear of a replaced count
+or the word's own open packet on that edge need not lower the figures by that
+word (design review, rows 213, 220, 227, 234 and 237). One channel streaming
+at ``MW`` 4 then books 14 entries and leaves 81 pages for stored packets at
+most, and at ``MW`` 1 a stream of 16-byte packets leaves no entry for a stored
+descriptor, so its top-ups wait for the reader. The queue terms are taken from
+the registers of the cycle in which the test is made. A close writes its
+descriptor in the cycle in which its packet stops being open, so the entry is
+counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
 only if it is booked and the pool test passes for the rise of the exposure
@@ -530,10 +531,12 @@ a cycle, so that this close and one from the input can meet, the input's
 descriptor first. A word of the channel sampled on the edge on which the write
 takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
 included, is handled as a word of a disabled channel (design review, row 184).
-A disabled channel gets no offer and no credit and reads satisfied, except for
-TAPER's hungry words, so that its source holds no more than ``MAXBURST2`` if
-the channel is enabled again. Its later words are dropped and still taken from
-its counts.
+A packet whose SOP was sampled before that edge is open when the write takes
+effect, even if its SOP is still in the input's pipeline, and the write closes
+it as discarded like any open packet (row 238). A disabled channel gets no
+offer and no credit and reads satisfied, except for TAPER's hungry words, so
+that its source holds no more than ``MAXBURST2`` if the channel is enabled
+again. Its later words are dropped and still taken from its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
@@ -709,11 +712,11 @@ out. We chose the reset values as follows.
 - The queue holds 48 entries, and 2 x ``CHANNELS`` + 9 above 19 channels
   (section Admission states, Settings). One channel streaming at a 40-cycle
   loop books 45 words of exposure, which costs (45 + 3) / 4 + 1 = 13 entries
-  when ``MW`` is 4 (every enabled channel's minimum length at least 64
-  bytes), 24 when it is 2 and 46 when it is 1. With a minimum of 16 bytes or
-  less one channel keeps one word per cycle only while at most 1 descriptor
-  is stored (48 less the one
-  kept back and 46), and the bench gives the figure.
+  when ``MW`` is 4 (every enabled channel's minimum length at least 49
+  bytes), 24 when it is 2 and 46 when it is 1, and one more with the word
+  of a booking's edge (section Bookings): 14, 25 and 47. With a minimum of 16
+  bytes or less one channel's top-ups therefore wait whenever a descriptor
+  is stored, and the bench gives the figure (design review, row 235).
 - With the reset maximum of 1,518 bytes (``M`` = 24) and 8 channels in use,
   all dirty or booked, the port bound admits three booked channels: 3 x 28 +
   5 x 4 + 4 = 108 pages, and (3 x 5 + 5 x 1 + 4) + 8 = 32 entries when
@@ -770,27 +773,28 @@ the reset values; the rates that the bench measures are given with its runs.
        discard policy (``MW`` 4),
        ``np_ready`` high
      - One word per cycle. The exposure is at most 45 words (``MAXBURST1``
-       + ``HOLD_CYCLES`` - 3), which leaves 83 pages, and 13 entries with
-       the open packet's, which leave 34 for stored packets beside the one kept
-       back
+       + ``HOLD_CYCLES`` - 3), which with the words in flight of section
+       Bookings leaves 81 pages, and 14 entries with the open packet's and
+       the word of a booking's edge, which leave 33 for stored packets beside
+       the one kept back
    * - The same with a minimum length of 17 to 48 bytes (``MW`` 2)
-     - (45 + 1) / 2 + 1 = 24 entries, which leave 23 for stored descriptors
-       (design review, row 150)
+     - (45 + 1) / 2 + 1 + 1 = 25 entries, which leave 22 for stored
+       descriptors (design review, rows 150 and 235)
    * - The same with a minimum length of 16 bytes or less, or the mark
        policy, on an enabled channel (``MW`` 1)
-     - The exposure's 45 entries and the open packet's leave 1 for stored
-       descriptors. Once more are stored the channel's credits fall short
-       of the loop, and since each booking moves a stale count into
-       ``replaced(c)``, it can settle far below one word per cycle (0.19 in
-       the fifth version's review model, without the window's 3 cycles;
-       design review, row 86)
+     - The exposure's 45 entries, the open packet's and the word of a
+       booking's edge leave none for stored descriptors. Once one is stored
+       the channel's credits fall short of the loop, and since each booking
+       moves a stale count into ``replaced(c)``, it can settle far below one
+       word per cycle (0.19 in the fifth version's review model, without the
+       window's 3 cycles; design review, row 86)
    * - The same after traffic on 8 channels whose sources closed every
        packet and kept their last credits: once every channel reads IDLE,
        all eight are disabled, ``CALENDAR`` is rewritten and channel 0 is
        enabled again (design review, row 202)
      - At ``MW`` 4 the seven dirty channels count at most 7 words, which
-       cost (45 + 7 + 3) / 4 + 8 = 21 entries against 13, and leave 26 for
-       stored descriptors. The channel keeps one word per cycle while the
+       cost (45 + 7 + 3) / 4 + 8 + 1 = 22 entries against 14, and leave 25
+       for stored descriptors. The channel keeps one word per cycle while the
        reader keeps up (design review, rows 163 and 180)
    * - Several channels, maximum 1,518 bytes
      - At most three booked channels once every channel has been used (four
@@ -1211,8 +1215,8 @@ What keeps the change from landing
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
-  18). With a 40-cycle loop one streaming channel's credits need 13 entries
-  when every minimum is at least 49 bytes and 46 when it may be 16, and the
+  18). With a 40-cycle loop one streaming channel's credits need 14 entries
+  when every minimum is at least 49 bytes and 47 when it may be 16, and the
   settings rule needs 2 x ``CHANNELS`` + 8 with every channel dirty at ``MW``
   1, so the change needs 48 for one channel at full rate, or 2 x ``CHANNELS``
   + 9 above 19 channels. With ``CHANNELS`` = 16, all in use, and a minimum of

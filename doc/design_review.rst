@@ -2346,3 +2346,60 @@ change's twenty-fourth version, which has not been reviewed.
      - Twenty-fourth version: the run uses a hungry word after a starving
        credit and only records the lowered case
      - Bench run credit_edges
+
+The twenty-fourth version was reviewed by hand in the same way, with most
+weight on its own changes and on the statement that no source can take
+another channel's booked page, tried with a rogue, a line error, a disabled
+channel's words, a cut tail and words at a clear. The six common cases, that
+statement apart from row 234, the cut tail and a ring word's channel turning
+active held. The fixes are in the change's twenty-fifth version, which has
+not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 234
+     - Counting the word of a booking's edge only on a window reload missed
+       a channel's last replaced word taken on the edge of its clear while
+       another channel books with the replaced sum the smaller term; with
+       ``np_ready`` low the bookings end one page over and a good packet can
+       be lost
+     - Serious
+     - Twenty-fifth version: every word of a booking's edge holds a page and
+       an entry in its test, as the twenty-third version had it
+     - Bench run short_stall with a clear and a booking on one edge
+   * - 235
+     - The streaming figures outside section Bookings were left at 83 pages,
+       13 and 34 entries, 24 and 23, 46, 21 and 26
+     - Moderate
+     - Twenty-fifth version: 81, 14 and 33, 25 and 22, 47, 22 and 25
+     - Bench runs one_chan_64 and one_chan_1518 printing the booked figures
+   * - 236
+     - The Turns sentence on a ring word's wait read as ending a turn as soon
+       as the ring had waited ``TURN_CYCLES``, or only once the turn's own
+       timer was 0, 1,500 cycles apart in the worked case
+     - Moderate
+     - Twenty-fifth version: only once the turn's own timer is 0
+     - Bench run admission
+   * - 237
+     - A plain word on a booking's edge can raise the entry figure by one
+       through its open packet's ``J``, using the entry kept back
+     - Moderate
+     - Twenty-fifth version: every such word holds an entry as well as a
+       page
+     - Bench run short_packets at ``MW`` 4 with words on booking edges
+   * - 238
+     - An SOP sampled one edge before a disabling write takes effect had no
+       outcome; read as staying open on the disabled channel, it makes the
+       source's next good packet an SOP inside an open packet after the
+       channel is enabled again
+     - Moderate
+     - Twenty-fifth version: it is open when the write takes effect and the
+       write closes it as discarded
+     - Bench run credit_edges sweeping an SOP across the write's edge
