@@ -9,8 +9,8 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-fifth version, which answers the review of the
-twenty-fourth (design review, rows 234 to 238) and has not been reviewed yet.
+before. This is the twenty-sixth version, which answers the review of the
+twenty-fifth (design review, rows 239 to 242) and has not been reviewed yet.
 Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
 in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
@@ -318,6 +318,9 @@ by a lowering that a written value or an offer makes, or by a ring word's
 lowering that has waited ``TURN_CYCLES`` (design review, rows 228 and 236); a
 turn ends only once its own timer is 0, and the spacing of one offer in 4
 cycles holds no channel back for this rule (design review, rows 186 and 199).
+While a lowering made by a written value or an offer waits, and once a ring
+word's lowering has waited ``TURN_CYCLES``, every turn whose timer is 0 ends
+whether or not a channel is at the pointer (row 239).
 While no channel waits the turn goes on, so a channel that is alone on its
 port, the only one listed in ``CALENDAR`` or the only one whose source sends
 keeps its place and its rate for good (design review, rows 50, 77 and 84). A
@@ -487,23 +490,23 @@ version). Reset and an enabling write make a channel active. A source may have
 lost those words to a wrong DIP-2, so an enabled inactive channel is sent one
 hungry word in its first listed slot after every 32 passes that it has spent
 inactive, counted for each channel from its last ring word's booking or from
-when it turned inactive (design review, row 216), so a lost ring word costs it
-at most about 600 cycles at the reset values (design review, row 114), or the
-wait above when the ring lowers ``MW`` (row 223). The
-word is booked like any other and, if the pool test fails, is sent in the next
-pass instead. It is the one credit that a channel without a place is given,
-and it gives the channel a word to ring with again (design review, rows 95 and
-104). A ring word to a quiet channel whose minimum is 16 bytes or less brings
-it back into ``MW`` for the window, so it lowers ``MW`` by the rule of Credit
-bookkeeping about every 600 cycles. The ring waits, and once it has waited
-``TURN_CYCLES`` the streaming channels give their places back for it: channels
-that carry no traffic should stay disabled (design review, rows 172 and 207).
-The pointer stops on the first eligible channel it reaches and stays there
-until that channel is offered or stops being eligible. While no channel is
-eligible the pointer stays where it is. The channel is offered when the queue
-holds fewer than ``QUEUE_HIGH`` descriptors and the port bound holds with it
-counted. It goes to OPEN if it has a packet open, else to OFFERED, and its
-turn starts. At most one new offer is made in any 4 cycles.
+the edge on which it went to IDLE inactive (design review, rows 216 and 241),
+so a lost ring word costs it at most about 600 cycles at the reset values
+(design review, row 114), or the wait above when the ring lowers ``MW`` (row
+223). The word is booked like any other and, if the pool test fails, is sent
+in the next pass instead. It is the one credit that a channel without a place
+is given, and it gives the channel a word to ring with again (design review,
+rows 95 and 104). A ring word to a quiet channel whose minimum is 16 bytes or
+less brings it back into ``MW`` for the window, so it lowers ``MW`` by the
+rule of Credit bookkeeping about every 600 cycles. The ring waits, and once it
+has waited ``TURN_CYCLES`` the streaming channels give their places back for
+it: channels that carry no traffic should stay disabled (design review, rows
+172 and 207). The pointer stops on the first eligible channel it reaches and
+stays there until that channel is offered or stops being eligible. While no
+channel is eligible the pointer stays where it is. The channel is offered when
+the queue holds fewer than ``QUEUE_HIGH`` descriptors and the port bound holds
+with it counted. It goes to OPEN if it has a packet open, else to OFFERED, and
+its turn starts. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
@@ -531,12 +534,15 @@ a cycle, so that this close and one from the input can meet, the input's
 descriptor first. A word of the channel sampled on the edge on which the write
 takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
 included, is handled as a word of a disabled channel (design review, row 184).
-A packet whose SOP was sampled before that edge is open when the write takes
-effect, even if its SOP is still in the input's pipeline, and the write closes
-it as discarded like any open packet (row 238). A disabled channel gets no
-offer and no credit and reads satisfied, except for TAPER's hungry words, so
-that its source holds no more than ``MAXBURST2`` if the channel is enabled
-again. Its later words are dropped and still taken from its counts.
+An SOP sampled before that edge acts before the write, even if it is still in
+the input's pipeline: if it interrupts an open packet, that packet closes as
+failed by the SOP, with its one descriptor, and the SOP opens none, so the
+write finds nothing open; otherwise its packet is open when the write takes
+effect, and the write closes it as discarded like any open packet (rows 238
+and 240). A disabled channel gets no offer and no credit and reads satisfied,
+except for TAPER's hungry words, so that its source holds no more than
+``MAXBURST2`` if the channel is enabled again. Its later words are dropped and
+still taken from its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
@@ -957,8 +963,9 @@ review, rows 181, 195, 196 and 206):
   stay,
 - in Where requests meet, the rows on pending descriptors, on SOPs without a
   reservation, on an SOP and a withdrawal of the channel's offer, on SOPs
-  after an EOP and on a configuration write with an open packet (rows
-  below),
+  after an EOP and on a configuration write with an open packet, whose
+  either-outcome rule for a packet caught at the write gives way to the
+  fixed order of section Disabling (rows below; design review, row 240),
 - every Drops row but those of a channel disabled at its SOP (dropped, one
   discard), of a channel at or above ``CHANNELS`` and of a word with no open
   or dropped packet and no SOP, which stay (dropped, not counted; design
@@ -1207,11 +1214,16 @@ What keeps the change from landing
   version answered with the rest. The credit model of the tenth version
   (rows 213 to 215) found a word of a replaced credit that took an unbooked
   page on the edge of a booking, and a rogue that could take another
-  channel's pages; this twentieth version answers both. It has not been
-  reviewed. The thirteenth
-  version's trial fits every floorplan region (run record "Credit
-  bookkeeping trial", section Thirteenth version), with the south band 0.4
-  points inside its limit.
+  channel's pages; the twentieth version answered the first, and the second
+  had been answered by the eleventh version's clearing of replaced counts
+  (row 231). The trials of the seventeenth and twentieth versions found
+  three more points (rows 216 to 219), and the reviews of the twenty-second
+  to twenty-fifth versions (rows 220 to 242) found four more serious faults
+  in the words counted on a booking's edge and in a cut marked packet's
+  tail, and moderate ones, which this twenty-sixth version answers. It has
+  not been reviewed. The thirteenth to twentieth versions' trials fit every
+  floorplan region (run record "Credit bookkeeping trial"), the south band
+  0.3 to 1.5 points inside its limit.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
@@ -1220,7 +1232,7 @@ What keeps the change from landing
   settings rule needs 2 x ``CHANNELS`` + 8 with every channel dirty at ``MW``
   1, so the change needs 48 for one channel at full rate, or 2 x ``CHANNELS``
   + 9 above 19 channels. With ``CHANNELS`` = 16, all in use, and a minimum of
-  16 bytes or less, one streaming channel and 15 dirty ones need 76 entries,
+  16 bytes or less, one streaming channel and 15 dirty ones need 77 entries,
   so such a port does not keep one word per cycle. Its logic raises the
   partition's utilization in the locked outline: the third version's trial
   started at 57.4%, with the 64-entry queue holding 29% of the partition's

@@ -2403,3 +2403,56 @@ not been reviewed.
      - Twenty-fifth version: it is open when the write takes effect and the
        write closes it as discarded
      - Bench run credit_edges sweeping an SOP across the write's edge
+
+The twenty-fifth version was reviewed by hand in the same way, and then read
+once more as a specification to be built and tested. No serious fault was
+found: the six common cases held, one channel keeps one word per cycle at
+``MW`` 4 with 14 entries and 81 pages (with no margin at 1,518 bytes), and the
+extra page and entry of a word on a booking's edge cannot stop a port, since
+the port bound leaves at least one of each. The fixes are in the change's
+twenty-sixth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 239
+     - Turns ended only with a channel at the pointer, while Credit
+       bookkeeping ended every turn during a lowering "as if a channel
+       waited"; with two streaming channels and the rest inactive or
+       disabled, a ring or a lowered minimum waited for good under the first
+       reading
+     - Moderate
+     - Twenty-sixth version: during such a lowering every run-out turn ends
+       whether or not a channel is at the pointer
+     - Bench run admission with two streaming channels and a lowered
+       minimum
+   * - 240
+     - An SOP still in the input's pipeline when a disabling write takes
+       effect, interrupting an open packet, could leave that packet
+       delivered marked, discarded or queued twice, and an interface row
+       still allowed either outcome for a packet caught at a write
+     - Moderate
+     - Twenty-sixth version: the SOP acts first and closes the open packet
+       as failed; the interface row gives way to that order
+     - Bench run credit_edges sweeping an interrupting SOP across the
+       write's edge
+   * - 241
+     - The 32-pass ring count had no defined start, about 336 cycles apart
+       between two readings
+     - Minor
+     - Twenty-sixth version: from the edge on which the channel went to
+       IDLE inactive, or from its last ring word
+     - Bench run admission measuring the first ring
+   * - 242
+     - The 16-channel entry figure was 76 where the word on a booking's edge
+       makes it 77, and the landing section still named the twentieth
+       version
+     - Minor
+     - Twenty-sixth version: corrected
+     - None needed
