@@ -90,3 +90,4 @@ credit-trial-v10-band47,2026-12-27,s4rx_port,global route,+0.893,0.000,+0.102,0,
 credit-bench-v10,2026-12-27,s4rx_port,bench (trial RTL),,,,,,,runs/credit-trial/bench-v10.diff with rtl-v10.diff on 1ad99de,"project testbench for the tenth credit version: 8 of 12 lists pass in both simulators; failures from the trial RTL (shared ring count, coarse offer timer, an enable not seen as a rise, two channels booked where the bound holds one, the rogue's dropped word); workload port_gbps 11.951 (Verilator) / 13.073, port_in_gbps 12.950 / 13.553, one_chan 15.105, short_stall 12.602"
 credit-trial-v13,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.535,0.000,+0.019,0,0,388100,runs/credit-trial/rtl-v13.diff on 1ad99de,"thirteenth version of flow control by credits, outside main: 18,106 cells, every floorplan region within 65% (south 64.6%); global route clean at the rule's 43% band; detailed route 0 violations; sign-off 19 checks pass (DRC and LVS included), structure fails on two constant read-data bits, power and ir fail because release 1.1's workload bench gets no credit"
 credit-trial-v17,2026-12-27,s4rx_port,sign-off (logic layout timing),+0.426,0.000,-0.025,0,0,387400,runs/credit-trial/rtl-v17.diff on 1ad99de,"seventeenth version of flow control by credits, outside main: 18,129 cells, every floorplan region within 65% (south 63.5%); routed with no violation; sign-off 16 checks pass, hold -0.025 ns at two reader-to-SRAM address endpoints (fast corner), structure fails on two constant read-data bits, power and ir on release 1.1's workload; decks not run"
+credit-trial-v20,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.250,0.000,+0.041,0,0,388200,runs/credit-trial/rtl-v20.diff on 1ad99de,"twentieth version of flow control by credits, outside main: 18,123 cells, every floorplan region within 65% (south 64.7%); routed with no violation; sign-off 20 checks pass with DRC, LVS and structure; power and ir fail only because release 1.1's workload bench gets no credit from the new RTL"
