@@ -9,8 +9,8 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-sixth version, which answers the review of the
-twenty-fifth (design review, rows 239 to 242) and has not been reviewed yet.
+before. This is the twenty-seventh version, which answers the review of the
+twenty-sixth (design review, rows 243 to 249) and has not been reviewed yet.
 Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
 in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
@@ -178,8 +178,10 @@ review, rows 87, 88, 93, 94, 100 and 108):
   TAPER that falls on it is sent in a later slot (rows 129 and 143).
   ``PORT_INFO`` bit 23 reads 1 while any lowering waits, an offer's or a ring
   word's included (design review, rows 110, 111 and 187). A waiting offer or
-  ring word simply waits, and a waiting enable leaves the channel disabled
-  until it takes effect. From the edge on which a lowering made by an offer or
+  ring word simply waits, and is withdrawn on the edge on which its channel
+  stops being eligible or due, with bit 23 falling if nothing else waits
+  (row 245); a waiting enable leaves the channel disabled until it takes
+  effect. From the edge on which a lowering made by an offer or
   a ring word takes effect, the waiting channel counts in ``MW`` as if it were
   booked. The offer is made on the next edge on which an offer may be made,
   and the ring word goes out in the channel's next listed slot, also when the
@@ -478,7 +480,8 @@ Settings outside this range lose no packet, but a channel can then wait for
 good.
 
 Offers. A pointer visits the channels in turn, in increasing channel number,
-wrapping at ``CHANNELS``, and resets to channel 0 (design review, row 194). A
+one channel a cycle, wrapping at ``CHANNELS``, and resets to channel 0 (design
+review, rows 194 and 249). A
 channel is eligible when it is IDLE, enabled, listed in at least one slot of
 ``CALENDAR`` and active. A channel is active unless it was offered, booked a
 credit in that place, and its source sent no word there. It is active again
@@ -534,15 +537,16 @@ a cycle, so that this close and one from the input can meet, the input's
 descriptor first. A word of the channel sampled on the edge on which the write
 takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
 included, is handled as a word of a disabled channel (design review, row 184).
-An SOP sampled before that edge acts before the write, even if it is still in
-the input's pipeline: if it interrupts an open packet, that packet closes as
-failed by the SOP, with its one descriptor, and the SOP opens none, so the
-write finds nothing open; otherwise its packet is open when the write takes
-effect, and the write closes it as discarded like any open packet (rows 238
-and 240). A disabled channel gets no offer and no credit and reads satisfied,
-except for TAPER's hungry words, so that its source holds no more than
-``MAXBURST2`` if the channel is enabled again. Its later words are dropped and
-still taken from its counts.
+A word sampled before that edge acts before the write, even if it is still in
+the input's pipeline. An EOP so sampled completes its packet, which is judged
+and queued as usual. An SOP that interrupts an open packet closes that packet
+as failed, with its one descriptor, and opens none, so the write finds nothing
+open; any other SOP's packet is open when the write takes effect, and the
+write closes it as discarded like any open packet (rows 238, 240 and 243). A
+disabled channel gets no offer and no credit and reads satisfied, except for
+TAPER's hungry words, so that its source holds no more than ``MAXBURST2`` if
+the channel is enabled again. Its later words are dropped and still taken from
+its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
@@ -799,7 +803,7 @@ the reset values; the rates that the bench measures are given with its runs.
        all eight are disabled, ``CALENDAR`` is rewritten and channel 0 is
        enabled again (design review, row 202)
      - At ``MW`` 4 the seven dirty channels count at most 7 words, which
-       cost (45 + 7 + 3) / 4 + 8 + 1 = 22 entries against 14, and leave 25
+       cost (45 + 7) / 4 + 8 + 1 + 1 = 23 entries against 14, and leave 24
        for stored descriptors. The channel keeps one word per cycle while the
        reader keeps up (design review, rows 163 and 180)
    * - Several channels, maximum 1,518 bytes
@@ -963,9 +967,10 @@ review, rows 181, 195, 196 and 206):
   stay,
 - in Where requests meet, the rows on pending descriptors, on SOPs without a
   reservation, on an SOP and a withdrawal of the channel's offer, on SOPs
-  after an EOP and on a configuration write with an open packet, whose
-  either-outcome rule for a packet caught at the write gives way to the
-  fixed order of section Disabling (rows below; design review, row 240),
+  after an EOP, on a configuration write with an open packet and on a
+  disabling write with an EOP near it, whose either-outcome rules give way
+  to the fixed order of section Disabling (rows below; design review, rows
+  240 and 243),
 - every Drops row but those of a channel disabled at its SOP (dropped, one
   discard), of a channel at or above ``CHANNELS`` and of a word with no open
   or dropped packet and no SOP, which stay (dropped, not counted; design
@@ -985,12 +990,15 @@ review, rows 181, 195, 196 and 206):
   after ``cfg_ack`` (section Register changes gives the waits),
 - in Policer, the rules that the policy and the minimum length are read at
   EOP and the note on over-length marked packets: a packet is judged by the
-  policy and minimum length in force at its SOP, which are kept with it
+  policy and minimum length in force on the edge on which its SOP is taken
+  from the counts, which are kept with it (row 246)
   (design review, row 133); the sentence that a marked packet keeps storing
   to EOP, since it is cut at its maximum (section Guarantee); and the early
   discard's descriptor, which is queued as discarded only when the packet
   holds at least its ``mw(c)`` words and is otherwise freed at the input as a
-  short packet (row 209),
+  short packet (row 209); the tail of an early discard, like a cut marked
+  packet's, counts as open for OPEN and the credit of a booked channel until
+  its EOP, and is never TAPER's last packet (row 247),
 - in Resets, the minimum length of a core reset, which becomes that of
   section Resets below (row 208).
 
@@ -1098,17 +1106,19 @@ counter checked, besides the runs of the plan rewritten for credits:
      - Content
    * - workload
      - Four ports, 8 channels each interleaved on 16-byte bursts with
-       packets of 64 to 1,518 bytes and a minimum length of 64 bytes, the PHY model a
-       credit source that
+       packets of 64 to 1,518 bytes and a minimum length of 64 bytes,
+       ``CALENDAR`` listing each channel in two slots (row 248), the PHY
+       model a credit source that
        starts its next packet on the leftover of its credit, ``np_ready``
        high and continuous AHB counter reads. Prints ``FIGURE port_gbps``
        and ``FIGURE port_in_gbps``, and fails if a channel is not served
    * - one_chan_64, one_chan_1518
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
        back to back with a minimum length of 64 bytes, the source offering one word per
-       cycle, every channel enabled. Prints the accepted rate. Repeated with
-       a minimum length of 1 byte, at 16, 48 and 49 bytes, and after the
-       workload's traffic (design review, rows 50, 55 and 164)
+       cycle, every channel enabled. Prints the accepted rate and fails below
+       one word per cycle (15.1 Gb/s) at minimums of 49 bytes and more.
+       Repeated with a minimum length of 1 byte, at 16, 48 and 49 bytes, and
+       after the workload's traffic (design review, rows 50, 55, 164 and 248)
    * - reader_busy
      - One channel sending 64-byte packets back to back while the reader is
        busy with another channel's 1,518-byte packet

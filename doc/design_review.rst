@@ -2456,3 +2456,69 @@ twenty-sixth version, which has not been reviewed.
      - Minor
      - Twenty-sixth version: corrected
      - None needed
+
+The twenty-sixth version was reviewed by hand in the same way, and read once
+more as a specification to implement and test from. No serious fault was
+found: the six common cases, the loop bound at L = 40 and this version's
+three changes held. The fixes are in the change's twenty-seventh version,
+which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 243
+     - An EOP in flight at a disabling write had no fixed outcome, since
+       the interface's either-outcome row for it stayed in force and the
+       fixed order covered only SOPs
+     - Moderate
+     - Twenty-seventh version: every word sampled before the write's edge
+       acts first, an EOP completing its packet; the row is replaced
+     - Bench run credit_edges sweeping an EOP across the write's edge
+   * - 244
+     - After traffic on eight channels an SOP taken one edge before a
+       booking holds its own entry, so the row needs 23 entries and leaves
+       24, not 22 and 25
+     - Moderate
+     - Twenty-seventh version: corrected
+     - Bench run one_chan_64 after the workload printing the booked figure
+   * - 245
+     - A waiting lowering made by an offer had no rule for its channel
+       ceasing to be eligible; read as kept, it held bit 23 and stopped
+       offers for about 1,600 cycles
+     - Moderate
+     - Twenty-seventh version: it is withdrawn on that edge
+     - Bench run admission disabling the channel whose offer waits
+   * - 246
+     - "In force at its SOP" did not name the edge, so a minimum raised from
+       16 to 64 bytes judged a 16-byte packet sampled just before the write
+       two ways
+     - Moderate
+     - Twenty-seventh version: the edge on which the SOP is taken from the
+       counts
+     - Bench run short_packets with the write swept across the SOP
+   * - 247
+     - The tail of an early discard got credit only slowly, about 1.6 ms for
+       a 9,000-byte packet against a 1,518-byte maximum, with no outcome
+       stated
+     - Minor
+     - Twenty-seventh version: it counts as open like a cut marked tail
+     - Bench run errors with an over-length discarded packet
+   * - 248
+     - The rate runs only printed their rates, and the workload gave no
+       ``CALENDAR``, so neither could fail on rate
+     - Minor
+     - Twenty-seventh version: the one-channel runs fail below one word per
+       cycle at minimums of 49 bytes and more; the workload lists each
+       channel in two slots
+     - Bench runs one_chan_64, one_chan_1518 and workload
+   * - 249
+     - The pointer's speed was not given, so the offer order was not fixed
+     - Minor
+     - Twenty-seventh version: one channel a cycle
+     - Workload run checking the first offers after reset
