@@ -91,3 +91,4 @@ credit-bench-v10,2026-12-27,s4rx_port,bench (trial RTL),,,,,,,runs/credit-trial/
 credit-trial-v13,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.535,0.000,+0.019,0,0,388100,runs/credit-trial/rtl-v13.diff on 1ad99de,"thirteenth version of flow control by credits, outside main: 18,106 cells, every floorplan region within 65% (south 64.6%); global route clean at the rule's 43% band; detailed route 0 violations; sign-off 19 checks pass (DRC and LVS included), structure fails on two constant read-data bits, power and ir fail because release 1.1's workload bench gets no credit"
 credit-trial-v17,2026-12-27,s4rx_port,sign-off (logic layout timing),+0.426,0.000,-0.025,0,0,387400,runs/credit-trial/rtl-v17.diff on 1ad99de,"seventeenth version of flow control by credits, outside main: 18,129 cells, every floorplan region within 65% (south 63.5%); routed with no violation; sign-off 16 checks pass, hold -0.025 ns at two reader-to-SRAM address endpoints (fast corner), structure fails on two constant read-data bits, power and ir on release 1.1's workload; decks not run"
 credit-trial-v20,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.250,0.000,+0.041,0,0,388200,runs/credit-trial/rtl-v20.diff on 1ad99de,"twentieth version of flow control by credits, outside main: 18,123 cells, every floorplan region within 65% (south 64.7%); routed with no violation; sign-off 20 checks pass with DRC, LVS and structure; power and ir fail only because release 1.1's workload bench gets no credit from the new RTL"
+credit-bench-v20,2026-12-27,both,bench (trial RTL),,,,,,,runs/credit-trial/bench-v20.diff with rtl-v20.diff on 1ad99de,"project testbench for the twentieth credit version: 9 of 12 lists pass on the twentieth trial in both simulators (partition bench 12 of 15 items, top 13 of 16), failures on the trial's recorded departures (shared ring count, coarse timers, CREDIT 0/0); workload port_gbps 11.888 / port_in_gbps 11.988 (Verilator), one_chan_64 and one_chan_1518 15.105, short_stall 8.448"
