@@ -1252,11 +1252,10 @@ What keeps the change from landing
   (``MW`` 4). With several channels at the reset maximum of 1,518 bytes the
   port bound books three at once and a place that tapers carries little, so
   the sustained workload is expected below one word per cycle. The testbench
-  written for the tenth version measured ``port_gbps`` 11.951 and
-  ``port_in_gbps`` 12.950 on the tenth version's trial, in Verilator, against
-  the goal of 15.1 Gb/s (run record "Credit bookkeeping trial", section
-  Testbench on the tenth version), and the later versions have not been
-  measured by it.
+  written for the twentieth version measured ``port_gbps`` 11.888 and
+  ``port_in_gbps`` 11.988 on the twentieth version's trial, in Verilator,
+  against the goal of 15.1 Gb/s (run record "Credit bookkeeping trial",
+  section Testbench on the twentieth version).
 - Packets of 16 bytes. With a minimum of 16 bytes or less every word of
   credit books a queue entry, and one channel alone falls below one word
   per cycle in the 48-entry queue.
