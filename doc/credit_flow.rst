@@ -9,8 +9,8 @@ at 49 bytes or more under the discard policy (``MW`` 4), runs at one word per
 cycle (design review, row 132). This document is the change to the plan and
 the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
-before. This is the twenty-seventh version, which answers the review of the
-twenty-sixth (design review, rows 243 to 249) and has not been reviewed yet.
+before. This is the twenty-eighth version, which answers the review of the
+twenty-seventh (design review, rows 250 to 262) and has not been reviewed yet.
 Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
 in the design review, section "Flow control by credits", and the trials of the
 first five versions and the tenth, built outside main, in the run record
@@ -155,9 +155,10 @@ minimum length or policy changes all three together by one rule (design
 review, rows 87, 88, 93, 94, 100 and 108):
 
 - An enabling write, one that sets the enable bit while the enable in force
-  is 0,
-  to a channel in TAPER first waits until the channel is IDLE (section
-  Disabling), and then takes effect by one of the rules below. A
+  is 0, takes effect on an edge from which the channel's words, those
+  sampled on that edge included, are an enabled channel's (row 257). An
+  enabling write to a channel in TAPER first waits until the channel is IDLE
+  (section Disabling), and then takes effect by one of the rules below. A
   ``CHAN_CTRL`` write that leaves the enable bit at 1 is not an enabling
   write, and its policy follows the rules below at once (design review,
   row 173).
@@ -300,8 +301,9 @@ except for the ring of an inactive channel (section Offers).
        the source has opened a packet in this turn, before that only while
        ``window(c)`` is 0
      - OPEN at an SOP. TAPER after ``OFFER_CYCLES`` without a packet (the
-       timer is loaded at every entry to OFFERED and runs once the place
-       has booked a credit), at
+       timer is loaded at every entry to OFFERED and runs on every cycle
+       from the place's first booked credit, through any stall of the NP
+       core; design review, row 253), at
        the end of its turn, at a disabling write, or on any edge on which
        the queue holds ``QUEUE_HIGH`` descriptors or more
    * - OPEN
@@ -407,15 +409,15 @@ descriptor in the cycle in which its packet stops being open, so the entry is
 counted once.
 
 Credit. The slot's channel is given the code of the table in Reported status
-only if it is booked and the pool test passes for the rise of the exposure
-that its booking makes: the rise of ``credit(c)`` that the booking makes (to
-the code's credit, or by ``MAXBURST2`` for TAPER's first hungry word), plus the
-smaller term after the booking less the smaller term before it (design
-review, row 175). On a
-quiet port, with no credit left anywhere, both terms are 0 before and after,
+only if it is booked, or due a ring word (section Offers), and the pool test
+passes (design review, row 256) for the rise of the exposure that its booking
+makes: the rise of ``credit(c)`` that the booking makes (to the code's credit,
+or by ``MAXBURST2`` for TAPER's first hungry word), plus the smaller term
+after the booking less the smaller term before it (design review, row 175). On
+a quiet port, with no credit left anywhere, both terms are 0 before and after,
 and the rise is the code's credit. Entries are tested for the rise of the
-booked entries in the same way. If the test fails the slot reads satisfied
-and nothing is booked.
+booked entries in the same way. If the test fails the slot reads satisfied and
+nothing is booked.
 
 Claims. A booking that tops up a credit asks for little, and one for a channel
 whose count is 0 asks for the whole credit, so streaming channels could take
@@ -513,11 +515,13 @@ its turn starts. At most one new offer is made in any 4 cycles.
 
 Closes. A packet closes at its EOP, at an early discard, at an SOP that
 interrupts it or at a disabling write, and a one-word packet closes at once.
-As in release 1.1, an SOP inside an open packet closes that packet as
-failed and opens none: the new packet is dropped to its EOP with one
-discard, and its words are still taken from the counts. An OPEN channel then goes to OFFERED and keeps its turn. An OFFERED channel
-whose source opens a packet goes to OPEN. An SOP in the same cycle as a move
-to TAPER goes first.
+As in release 1.1, an SOP inside an open packet closes that packet as failed
+and opens none: the new packet is dropped to its EOP with one discard, and its
+words are still taken from the counts. A closed packet of a discard-policy
+channel shorter than its ``mw(c)`` words is freed at the input like any short
+close (design review, row 255). An OPEN channel then goes to OFFERED and keeps
+its turn. An OFFERED channel whose source opens a packet goes to OPEN. An SOP
+in the same cycle as a move to TAPER goes first.
 
 Packets on an IDLE channel. A source may send the credit it still holds on an
 IDLE channel, at most ``MAXBURST2`` words, and open a packet with it. The
@@ -538,15 +542,16 @@ descriptor first. A word of the channel sampled on the edge on which the write
 takes effect, the one that ends the ``cfg_ack`` cycle, or later, an SOP
 included, is handled as a word of a disabled channel (design review, row 184).
 A word sampled before that edge acts before the write, even if it is still in
-the input's pipeline. An EOP so sampled completes its packet, which is judged
-and queued as usual. An SOP that interrupts an open packet closes that packet
-as failed, with its one descriptor, and opens none, so the write finds nothing
-open; any other SOP's packet is open when the write takes effect, and the
-write closes it as discarded like any open packet (rows 238, 240 and 243). A
-disabled channel gets no offer and no credit and reads satisfied, except for
-TAPER's hungry words, so that its source holds no more than ``MAXBURST2`` if
-the channel is enabled again. Its later words are dropped and still taken from
-its counts.
+the input's pipeline, and the write's close is made once every such word has
+taken its page (design review, row 250). An EOP so sampled completes its
+packet, which is judged and queued as usual. An SOP that interrupts an open
+packet closes that packet as failed, with its one descriptor, and opens none,
+so the write finds nothing open; any other SOP's packet is open when the write
+takes effect, and the write closes it as discarded like any open packet (rows
+238, 240 and 243). A disabled channel gets no offer and no credit and reads
+satisfied, except for TAPER's hungry words, so that its source holds no more
+than ``MAXBURST2`` if the channel is enabled again. Its later words are
+dropped and still taken from its counts.
 
 Fairness. The pointer never passes an eligible channel. While it waits, no
 other channel is offered, and every booked channel's turn ends once its timer
@@ -803,7 +808,7 @@ the reset values; the rates that the bench measures are given with its runs.
        all eight are disabled, ``CALENDAR`` is rewritten and channel 0 is
        enabled again (design review, row 202)
      - At ``MW`` 4 the seven dirty channels count at most 7 words, which
-       cost (45 + 7) / 4 + 8 + 1 + 1 = 23 entries against 14, and leave 24
+       cost (45 + 7 + 3) / 4 + 8 + 1 = 22 entries against 14, and leave 25
        for stored descriptors. The channel keeps one word per cycle while the
        reader keeps up (design review, rows 163 and 180)
    * - Several channels, maximum 1,518 bytes
@@ -936,7 +941,9 @@ one credit a loop, and two passes and a window for the hungry words: 2,048 +
 1,518-byte maximum (design review, row 134). While the NP core does not read,
 the wait lasts until it does. Packets are judged at the old values during the
 wait, so software that lowers a minimum should poll the bit before it relies
-on the new value (design review, row 120).
+on the new value (design review, row 120). A packet already open keeps the
+minimum of its SOP whether or not the value waited, so software should also
+let the channel's open packet close (row 254).
 
 Completion queue
 ----------------
@@ -998,7 +1005,9 @@ review, rows 181, 195, 196 and 206):
   holds at least its ``mw(c)`` words and is otherwise freed at the input as a
   short packet (row 209); the tail of an early discard, like a cut marked
   packet's, counts as open for OPEN and the credit of a booked channel until
-  its EOP, and is never TAPER's last packet (row 247),
+  its EOP, and is never TAPER's last packet (row 247); in the entry count
+  such a tail is an open packet with ``j'`` 0 whose descriptor is already
+  queued, so ``m`` does not count it (row 261),
 - in Resets, the minimum length of a core reset, which becomes that of
   section Resets below (row 208).
 
@@ -1092,6 +1101,10 @@ not known, unless the source is held in reset as well. Such a word that
 arrives anyway, after a shorter reset, finds its channel without credit and is
 dropped.
 
+A fabric reset can drop a ``CREDIT`` write in flight (Interface
+specification, section Resets), so after one software reads ``CREDIT`` back
+before it changes the PHY's values to match (design review, row 258).
+
 Verification
 ------------
 
@@ -1107,7 +1120,9 @@ counter checked, besides the runs of the plan rewritten for credits:
    * - workload
      - Four ports, 8 channels each interleaved on 16-byte bursts with
        packets of 64 to 1,518 bytes and a minimum length of 64 bytes,
-       ``CALENDAR`` listing each channel in two slots (row 248), the PHY
+       ``CALENDAR`` listing each channel in two slots (row 248), which
+       bounds it by the status passes at about 0.99 words per cycle and by
+       the tapers of the port bound below that (row 251), the PHY
        model a credit source that
        starts its next packet on the leftover of its credit, ``np_ready``
        high and continuous AHB counter reads. Prints ``FIGURE port_gbps``
@@ -1115,7 +1130,9 @@ counter checked, besides the runs of the plan rewritten for credits:
    * - one_chan_64, one_chan_1518
      - One channel in every calendar slot, 64-byte or 1,518-byte packets
        back to back with a minimum length of 64 bytes, the source offering one word per
-       cycle, every channel enabled. Prints the accepted rate and fails below
+       cycle, every channel enabled from reset (after the workload, the
+       sequence of the traffic table's row; row 259). Prints the accepted
+       rate and fails below
        one word per cycle (15.1 Gb/s) at minimums of 49 bytes and more.
        Repeated with a minimum length of 1 byte, at 16, 48 and 49 bytes, and
        after the workload's traffic (design review, rows 50, 55, 164 and 248)
@@ -1230,8 +1247,10 @@ What keeps the change from landing
   three more points (rows 216 to 219), and the reviews of the twenty-second
   to twenty-fifth versions (rows 220 to 242) found four more serious faults
   in the words counted on a booking's edge and in a cut marked packet's
-  tail, and moderate ones, which this twenty-sixth version answers. It has
-  not been reviewed. The thirteenth to twentieth versions' trials fit every
+  tail, and moderate ones, which the twenty-sixth version answered. The
+  reviews of the twenty-sixth and twenty-seventh versions (rows 243 to 262)
+  found no serious fault and thirteen moderate ones, which this
+  twenty-eighth version answers. It has not been reviewed. The thirteenth to twentieth versions' trials fit every
   floorplan region (run record "Credit bookkeeping trial"), the south band
   0.3 to 1.5 points inside its limit.
 - Departures from the requirements. The requirements set a 16-entry completion

@@ -2522,3 +2522,104 @@ which has not been reviewed.
      - Minor
      - Twenty-seventh version: one channel a cycle
      - Workload run checking the first offers after reset
+
+The twenty-seventh version was reviewed by hand in the same way. No serious
+fault was found and none breaks the loss guarantee inside the source model:
+the six common cases and rows 245, 246 and 249 held. The fixes are in the
+change's twenty-eighth version, which has not been reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - 250
+     - A disabling write's close had no edge against an SOP sampled just
+       before it, which takes its page one edge after the write: closed on
+       its own edge, the descriptor had no head page
+     - Moderate
+     - Twenty-eighth version: the close waits until every word sampled
+       before the write has taken its page
+     - Bench run credit_edges sweeping an SOP across the write
+   * - 251
+     - No rate was stated for the workload's two-slot ``CALENDAR``; by the
+       text's rules the status passes bound it at about 0.99 words per
+       cycle, short of 15.1 Gb/s, before any taper
+     - Moderate
+     - Twenty-eighth version: the bound is stated with the run
+     - Workload run
+   * - 252
+     - Row 244's 23 entries counted the open packet twice: the SOP's entry
+       in flight is the open packet's, which ``m`` counts; the row needs 22
+       and leaves 25
+     - Moderate
+     - Twenty-eighth version: 22 and 25
+     - Bench run one_chan_64 after the workload printing the booked figure
+   * - 253
+     - The offer timer could be read as pausing through an NP stall, so
+       booked channels tapered about 150 cycles apart between readings
+     - Moderate
+     - Twenty-eighth version: it runs on every cycle from the first booked
+       credit
+     - Bench run config with ``np_ready`` low during an offer
+   * - 254
+     - A minimum lowered from 64 to 49 bytes never raises bit 23, yet a
+       52-byte packet already open is discarded by its SOP's minimum, which
+       the advice to poll the bit did not say
+     - Moderate
+     - Twenty-eighth version: software also lets the open packet close
+     - Bench run short_packets
+   * - 255
+     - An SOP that interrupts a discard-policy packet shorter than its
+       ``mw(c)`` words allowed a free at the input or a descriptor
+     - Minor
+     - Twenty-eighth version: freed at the input like any short close
+     - Bench run short_packets with an interrupting SOP
+   * - 256
+     - The Credit rule's "only if it is booked" would stop ring words
+     - Minor
+     - Twenty-eighth version: a channel due a ring word is given its code
+     - Bench run admission
+   * - 257
+     - The edge from which an enabling write's channel takes words was not
+       named
+     - Minor
+     - Twenty-eighth version: from its effect edge, that edge's words
+       included
+     - Bench run credit_edges
+   * - 258
+     - After a fabric reset software was not told to read ``CREDIT`` back,
+       and a dropped raise then loses good packets
+     - Minor
+     - Twenty-eighth version: read back before the PHY is changed
+     - Bench run reset_fab with a ``CREDIT`` write in flight
+   * - 259
+     - The one-channel runs enabled every channel while the traffic table's
+       row after the workload disables seven
+     - Minor
+     - Twenty-eighth version: from reset every channel, after the workload
+       the row's sequence
+     - Bench runs one_chan_64 and one_chan_1518
+   * - 260
+     - The last packet's loop range of 45 to 62 cycles is loose by up to
+       about 190 cycles over a 1,518-byte packet, if the slot phase is taken
+       as fixed
+     - Minor
+     - Not changed: 62 takes a slot just missed, kept as an upper bound
+     - None
+   * - 261
+     - How an early discard's tail counts in the entry figure was not
+       defined, so builds could differ by one entry
+     - Minor
+     - Twenty-eighth version: an open packet with ``j'`` 0 whose descriptor
+       is queued, not counted in ``m``
+     - Bench run short_packets
+   * - 262
+     - The landing section still named the twenty-sixth version
+     - Minor
+     - Twenty-eighth version: updated
+     - None needed
