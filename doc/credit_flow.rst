@@ -1236,23 +1236,23 @@ What keeps the change from landing
   ring word that could stop the port, eight moderate and twelve minor ones,
   which the seventeenth version answered. Its review (rows 195 to 206) found
   no serious fault inside the guarantee and seven moderate ones, which the
-  eighteenth version answered. Its review (rows 207 to 212) found one
-  serious fault, a ring word that could wait for good, which the nineteenth
-  version answered with the rest. The credit model of the tenth version
-  (rows 213 to 215) found a word of a replaced credit that took an unbooked
-  page on the edge of a booking, and a rogue that could take another
-  channel's pages; the twentieth version answered the first, and the second
-  had been answered by the eleventh version's clearing of replaced counts
-  (row 231). The trials of the seventeenth and twentieth versions found
-  three more points (rows 216 to 219), and the reviews of the twenty-second
-  to twenty-fifth versions (rows 220 to 242) found four more serious faults
-  in the words counted on a booking's edge and in a cut marked packet's
-  tail, and moderate ones, which the twenty-sixth version answered. The
-  reviews of the twenty-sixth and twenty-seventh versions (rows 243 to 262)
-  found no serious fault and thirteen moderate ones, which this
-  twenty-eighth version answers. It has not been reviewed. The thirteenth to twentieth versions' trials fit every
-  floorplan region (run record "Credit bookkeeping trial"), the south band
-  0.3 to 1.5 points inside its limit.
+  eighteenth version answered. Its review (rows 207 to 212) found one serious
+  fault, a ring word that could wait for good, which the nineteenth version
+  answered with the rest. The credit model of the tenth version (rows 213 to
+  215) found a word of a replaced credit that took an unbooked page on the
+  edge of a booking, and a rogue that could take another channel's pages; the
+  twentieth version answered the first, and the second had been answered by
+  the eleventh version's clearing of replaced counts (row 231). The trials of
+  the seventeenth and twentieth versions found three more points (rows 216 to
+  219), and the reviews of the twenty-second to twenty-fifth versions (rows
+  220 to 242) found four more serious faults in the words counted on a
+  booking's edge and in a cut marked packet's tail, and moderate ones, which
+  the twenty-sixth version answered. The reviews of the twenty-sixth and
+  twenty-seventh versions (rows 243 to 262) found no serious fault and
+  thirteen moderate ones, which this twenty-eighth version answers. It has not
+  been reviewed. The thirteenth to twentieth versions' trials fit every
+  floorplan region (run record "Credit bookkeeping trial"), the south band 0.3
+  to 1.5 points inside its limit.
 - Departures from the requirements. The requirements set a 16-entry completion
   queue, channels enabled as they are now after reset, and partitions at 50%
   starting utilization. Release 1.1 already has 32 entries (design review, row
