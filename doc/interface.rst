@@ -371,7 +371,9 @@ Drops
 ~~~~~
 
 A dropped packet gives no output and takes no page. Its words are dropped up
-to its EOP and it is counted once as a discard of its channel.
+to its EOP and it is counted once as a discard of its channel. An SOP always
+starts a new packet, judged as any SOP, also while the words of a dropped or
+early-discarded packet of its channel are being dropped.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +428,9 @@ takes it, and its entry stays counted as reserved meanwhile.
 The reader streams a good or marked packet through a skid buffer that covers
 its read pipeline, so ``np_ready`` low never loses a word. While ``np_valid``
 is 1 and ``np_ready`` is 0, every ``np_*`` output holds its value, and while
-``np_valid`` is 0 the other ``np_*`` outputs keep the last word sent. A
+``np_valid`` is 0 the other ``np_*`` outputs keep the last word sent. A core
+reset clears ``np_chan``, ``np_sop``, ``np_eop``, ``np_bytes`` and ``np_mark``
+to 0, and ``np_data`` is then free until the first word. A
 discarded packet frees one page per cycle with no output. A page is freed once
 its last read is issued. The reader does not start a descriptor whose
 channel's statistics deltas are near full (see Statistics) and waits for it
@@ -514,8 +518,8 @@ entry, and committed never exceeds 32.
    * - OFFERED
      - ``maxpages``
      - 1
-     - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` without an SOP, or when
-       the queue reaches ``QUEUE_HIGH``
+     - OPEN at an SOP. HOLD after ``OFFER_CYCLES`` cycles without an SOP, or
+       when the queue reaches ``QUEUE_HIGH``
    * - OPEN
      - ``maxpages`` less the pages its open packet holds, not below 0
      - 1
@@ -523,10 +527,12 @@ entry, and committed never exceeds 32.
    * - HOLD
      - ``maxpages``
      - 1
-     - OPEN at an SOP, IDLE after ``HOLD_CYCLES``
+     - OPEN at an SOP, IDLE after ``HOLD_CYCLES`` cycles
 
-HOLD is entered only from OFFERED, so every reservation was granted by a pool
-test. An OPEN channel's entry is the one its descriptor takes at the close.
+OFFERED lasts ``OFFER_CYCLES`` cycles and HOLD lasts ``HOLD_CYCLES`` cycles,
+counted from the edge that enters the state, and a value of 0 gives one
+cycle. HOLD is entered only from OFFERED, so every reservation was granted
+by a pool test. An OPEN channel's entry is the one its descriptor takes at the close.
 Queued descriptors, the descriptor being written and reserved entries
 together never exceed 32, so a packet admitted through the pool test always
 finds a queue entry at its EOP.
@@ -812,9 +818,12 @@ Port registers
 Each port has a window of 1,024 words, reached at the partition by
 ``cfg_addr`` and at the top through the AHB map below. Words not listed read
 0 and ignore writes, bits not listed read 0, and no access to the window is
-an error. A write takes effect from the cycle after its ``cfg_ack``. Seen
-from the AHB, every PHY word that arrives after the write's data phase has
-ended sees the new value.
+an error. At the pins, a write applies to every PHY word sampled from the
+edge after the one that samples its ``cfg_req`` (one edge before ``cfg_ack``
+is sampled), and to no word sampled earlier. Seen from the AHB, every PHY
+word that arrives after the write's data phase has ended sees the new value,
+and a PHY word that arrives before the write's address phase sees the old
+value.
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +882,7 @@ ended sees the new value.
    * - 0x043
      - ``PORT_INFO``
      - [7:0] RO
-     - 16
+     - ``CHANNELS``
      - ``CHANNELS`` (the parameter's value)
    * - 
      - 
@@ -991,7 +1000,8 @@ near overflow (packets >= 128, bytes >= 2^19 or discards >= 128) goes first.
 
 An update in the cycle that its channel's deltas are sent is kept for the
 next event. The reader waits before a descriptor whose channel has packets >=
-255 or bytes > 2^20 - 1 - 16,383, so no count is lost.
+252 or bytes > 983,043 (2^20 - 1 - 4 x 16,383, room for four of the largest
+packets in flight), so no count is lost.
 
 Credits
 ~~~~~~~
@@ -1169,8 +1179,24 @@ Throughput figure
 ``port_gbps`` is the output rate of the slowest port in the sustained
 workload run. For each port it is 128 bits times the number of cycles with
 ``np_valid`` and ``np_ready`` both high, divided by the window's length in
-cycles times 8.474 ns. The run states its window in the log next to the
-line ``FIGURE port_gbps <value>``. The window opens after start-up, once
-every channel of every port has delivered a packet, and closes before the PHY
-model stops sending. One word in every cycle gives 15.105 Gb/s, and the
-target of 15.1 Gb/s fails at about one idle cycle in 3,000.
+cycles times 8.474 ns. One word in every cycle gives 15.105 Gb/s, and the
+target of 15.1 Gb/s fails at about one idle cycle in 3,000. The output idles
+only while no complete packet is stored, so the figure depends on the source
+and on where the window opens, and the run fixes both.
+
+- Source. Each port gets a compliant source for its ``CHANNELS`` (8)
+  channels, with 45 packets a channel of 64 to 448 bytes drawn uniformly, and
+  every channel's maximum set to 448 bytes. The source sends a word in every
+  cycle in which a channel has credit, in 16-byte bursts taken round-robin
+  over the channels with credit. Each status pass replaces every channel's
+  credit, 8 words for starving (MaxBurst1), 4 for hungry (MaxBurst2) and none
+  for satisfied.
+- NP side. ``np_ready`` is held low for 3 x (128 - 7 x ``CHANNELS``) = 216
+  cycles after start-up, so that the store fills, and is high from then on.
+- Window. It opens 20 cycles after ``np_ready`` rises, or later at the first
+  cycle at which every channel of every port has delivered a packet, and it
+  closes at the first cycle at which a channel of any port has no packet left
+  to send, and at the latest 20,020 cycles after ``np_ready`` rises. The
+  run prints its window in the log next to the line ``FIGURE port_gbps
+  <value>``. In release 1.1's sign-off run it was 4,798 cycles long, from
+  13,316.9 to 53,975.1 ns.
