@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=short_packets",
       "+test=idle",
-      "+test=errors",
+      "+test=errors,single_reuse",
       "+test=overflow",
       "+test=backpressure",
       "+test=config",

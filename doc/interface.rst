@@ -397,6 +397,9 @@ early-discarded packet of its channel are being dropped.
        EOP, one discard
    * - Channel at or above ``CHANNELS``
      - Dropped, not counted
+   * - SOP on an OFFERED or HOLD channel in either of the two cycles
+       after a one-word packet of that channel was taken
+     - Dropped, one discard
    * - Word of a channel with no open or dropped packet and no SOP
      - Dropped, not counted
 
@@ -584,14 +587,22 @@ admitted when the pages are at least ``2 M + W + P + 2``, where ``W`` is
 open packet, and at least 4 entries are left. Both outcomes are possible in
 between.
 
-SOP right after its channel's EOP. The close is seen by the admission logic
-one cycle after the EOP, so an SOP of that channel in the next cycle is
-judged in advance. If the close can go back to OFFERED by the rules above,
-with the pool test for the packet's pages and one more and for one queue
-entry, the SOP is taken on
-that offer and the close does go to OFFERED. Otherwise the SOP is judged as
+SOP right after its channel's EOP. The close of a packet of two or more
+words is seen by the admission logic one cycle after the EOP, so an SOP of
+that channel in the next cycle is judged in advance. If the close can go back
+to OFFERED by the rules above, with the pool test for the packet's pages and
+one more and for one queue entry, the SOP is taken on that offer and the
+close does go to OFFERED. Otherwise the SOP is judged as
 on an IDLE channel. Two or more cycles after the EOP the channel's new state
 decides.
+
+SOP right after a one-word packet. A one-word packet's close is seen two
+cycles after it, and until then the packet has used its channel's
+reservation. An SOP of that channel in either of those cycles is therefore
+never taken on a reservation. On an OFFERED or HOLD channel it is dropped
+whole and counted once as a discard, and on an IDLE channel it is judged as
+an SOP without a reservation. A source that keeps the rules below never
+sends one.
 
 An SOP in the same cycle as a withdrawal (offer timeout, hold timeout or the
 queue reaching ``QUEUE_HIGH``) goes first, so the packet moves the channel
@@ -640,10 +651,18 @@ Framing and encoding
 ``fs_stat`` sends one word per cycle in passes of ``SLOTS + 2`` words: the
 framing word 2'b11, then ``SLOTS`` status words in which slot s reports
 channel ``CALENDAR[s]``, then the DIP-2 word. Status words are 2'b00 for
-starving, 2'b01 for hungry and 2'b10 for satisfied. DIP-2 bit 1 is the
-inverted XOR of bit 1 of the pass's ``SLOTS`` status words, and bit 0 the
-inverted XOR of their bit 0. A status word reports its channel's state of at
-most three cycles earlier. While the partition is in reset ``fs_stat`` holds
+starving, 2'b01 for hungry and 2'b10 for satisfied. A status word reports its
+channel's state of at most three cycles earlier.
+
+DIP-2 is the odd diagonal parity of the pass's status words w(1) to w(N),
+in the order sent, with N = ``SLOTS``. With r(x) the word x with its two bits
+exchanged,
+
+  DIP-2 = ~( r\ :sup:`N-1`\ (w(1)) ^ r\ :sup:`N-2`\ (w(2)) ^ ... ^ r(w(N-1)) ^ w(N) )
+
+so DIP-2 bit 1 covers bit 1 of w(N), w(N-2) and so on and bit 0 of w(N-1),
+w(N-3) and so on, and DIP-2 bit 0 the other bits. The framing word is not
+covered. While the partition is in reset ``fs_stat`` holds
 2'b11, and the first word after reset is a framing word.
 
 Source requirements
@@ -1082,6 +1101,9 @@ Where requests meet
    * - SOP in the cycle after its channel's EOP
      - Taken if the close goes back to OFFERED, else judged as an SOP
        without a reservation
+   * - SOP in either of the two cycles after its channel's one-word packet
+     - Dropped on an OFFERED or HOLD channel, else judged as an SOP without
+       a reservation
    * - SOPs of two channels without a reservation in consecutive cycles
      - The second is judged with the first counted as admitted
    * - ``CALENDAR`` write during a pass

@@ -19,6 +19,7 @@ module s4rx_fifo_status #(
   input  wire [CHANNELS-1:0]    ctx_open,
   input  wire [CHANNELS-1:0]    ctx_pending,
   input  wire [CHANNELS*8-1:0]  ctx_pages,
+  input  wire [CHANNELS-1:0]    one_word_start,
   input  wire                   grant_valid,
   input  wire [4:0]             grant_chan,
   input  wire                   free_valid,
@@ -72,6 +73,10 @@ module s4rx_fifo_status #(
   wire [CHANNELS-1:0] opened = ctx_open & ~open_q;
   wire [CHANNELS-1:0] one_word = grant_closed_q & ~ctx_open & ~open_q;
   wire [CHANNELS-1:0] closed = (~ctx_open & open_q) | one_word;
+
+  // A one-word packet's close is seen two cycles after it, and until then the packet has used
+  // its channel's reservation. An SOP in those cycles is admitted by the pool test alone.
+  wire [CHANNELS-1:0] reservation_used = one_word_start | granted_closed;
 
   reg [CHANNELS-1:0] closed_below;
 
@@ -402,7 +407,7 @@ module s4rx_fifo_status #(
           admit_q[c] <= 1'b0;
           promise_q[c] <= 1'b0;
         end else begin
-          admit_q[c] <= to_offered | (~closed[c] & ~opened[c] & keeps_reservation) | pool_admit;
+          admit_q[c] <= ((to_offered | (~closed[c] & ~opened[c] & keeps_reservation)) & ~reservation_used[c]) | pool_admit;
           promise_q[c] <= promise & pool_admit;
         end
       end
@@ -493,6 +498,7 @@ module s4rx_fifo_status #(
   end
 
   // FRAMING, SLOTS AND DIP-2
+  // DIP-2 is a diagonal parity: the sum turns by one bit before each status word is added.
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= 5'd0;
@@ -515,7 +521,7 @@ module s4rx_fifo_status #(
         fs_stat_q <= ~parity_q;
       end else begin
         fs_stat_q <= code_q;
-        parity_q <= parity_q ^ code_q;
+        parity_q <= {parity_q[0], parity_q[1]} ^ code_q;
       end
     end
   end

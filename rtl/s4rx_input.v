@@ -46,6 +46,7 @@ module s4rx_input #(
   output wire [CHANNELS-1:0]    ctx_open,
   output wire [CHANNELS-1:0]    ctx_pending,
   output wire [CHANNELS*8-1:0]  ctx_pages,
+  output wire [CHANNELS-1:0]    one_word_start,  // a one-word packet of the channel is taken in I1
   output reg                    grant_valid,
   output reg  [4:0]             grant_chan,
   output reg                    drop_valid,
@@ -208,6 +209,7 @@ module s4rx_input #(
   wire store = start | (cont & ~early);
   wire take = store & needs_page;
   wire eop_close = store & i0_eop;
+  assign one_word_start = {CHANNELS{start & i0_eop}} & hit;
 
   wire fail_new = (chan_fail & ~i0_sop) | i0_dip4 | over;
   wire fail_eop = fail_new | i0_abort | short;

@@ -57,6 +57,7 @@ module s4rx_port #(
   wire [CHANNELS-1:0]    ctx_open;
   wire [CHANNELS-1:0]    ctx_pending;
   wire [CHANNELS*8-1:0]  ctx_pages;
+  wire [CHANNELS-1:0]    one_word_start;
   wire                   grant_valid;
   wire [4:0]             grant_chan;
   wire                   free_valid;
@@ -123,6 +124,7 @@ module s4rx_port #(
     .ctx_open        (ctx_open),
     .ctx_pending     (ctx_pending),
     .ctx_pages       (ctx_pages),
+    .one_word_start  (one_word_start),
     .grant_valid     (grant_valid),
     .grant_chan      (grant_chan),
     .free_valid      (free_valid),
@@ -187,6 +189,7 @@ module s4rx_port #(
     .ctx_open         (ctx_open),
     .ctx_pending      (ctx_pending),
     .ctx_pages        (ctx_pages),
+    .one_word_start   (one_word_start),
     .grant_valid      (grant_valid),
     .grant_chan       (grant_chan),
     .free_valid       (free_valid),

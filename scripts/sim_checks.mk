@@ -87,7 +87,7 @@ check-x-top:
 # passes on the simulator's exit status, its PASS line with no FAIL line, and a summary from the probe
 # of every port. PROBE_RTL takes another copy of the RTL.
 PROBE_DIR = $(BUILD)/probes
-PROBE_RUNS = workload overflow backpressure idle_wake
+PROBE_RUNS = workload overflow backpressure idle_wake single_reuse
 PROBE_RTL ?= $(call design_files,designs/s4rx.json)
 PROBE_FILES = $(PROBE_RTL) tb/s4rx_probes_on.sv $(call bench_files,designs/s4rx.json)
 PROBE_PERIOD = $(call first_period,designs/s4rx.json)

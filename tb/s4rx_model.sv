@@ -62,6 +62,7 @@ package s4rx_model_pkg;
     bit allow_loss;
     bit lossy[MAX_CHANNELS];                 // allow_loss for one channel
     bit refused[MAX_CHANNELS];
+    bit on_offer[MAX_CHANNELS];              // every SOP finds the channel OFFERED or HOLD
 
     // configuration in force
     bit enable[MAX_CHANNELS];
@@ -73,6 +74,7 @@ package s4rx_model_pkg;
     ctx_state_t state[MAX_CHANNELS];
     s4rx_packet open_packet[MAX_CHANNELS];
     bit failed[MAX_CHANNELS];
+    longint single_at[MAX_CHANNELS];         // last one-word packet taken for certain
 
     // predictions
     s4rx_packet expected[MAX_CHANNELS][$];
@@ -107,7 +109,9 @@ package s4rx_model_pkg;
         state[c] = CTX_IDLE;
         open_packet[c] = null;
         failed[c] = 0;
+        single_at[c] = -10;
         refused[c] = 0;
+        on_offer[c] = 0;
         lossy[c] = 0;
         expected[c].delete();
         good_packets[c] = 0;
@@ -194,7 +198,7 @@ package s4rx_model_pkg;
         end
         // The specification does not say what an SOP during a drop does. No run sends one, and the
         // model lets it start a new packet.
-        if (!enable[c] || refused[c]) begin
+        if (!enable[c] || refused[c] || (on_offer[c] && now - single_at[c] <= 2)) begin
           count_discard(c);
           state[c] = word.eop ? CTX_IDLE : CTX_DROP;
           return;
@@ -205,6 +209,13 @@ package s4rx_model_pkg;
         open_packet[c].length = 0;
         failed[c] = 0;
         state[c] = CTX_OPEN;
+
+        // An SOP in the two cycles after a one-word packet is dropped only if the packet was taken on
+        // a reservation. The model knows that only where the bench sets on_offer, and on an IDLE channel
+        // the SOP is judged by the pool, which the runs leave room enough. A one-word packet that the
+        // pool may have refused is not counted as taken.
+        if (word.eop && !allow_loss && !lossy[c])
+          single_at[c] = now;
       end
 
       // word outside a packet or of a dropped packet

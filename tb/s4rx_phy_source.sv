@@ -33,6 +33,19 @@ package s4rx_phy_pkg;
   localparam int RULE_EOP_GAP = 10;
   localparam int RULE_LOOP_MARGIN = 2;
 
+  // DIP-2 REFERENCE
+
+  // Odd diagonal parity of one pass. Bit b of status word s (s from 0, count words in all) lands in DIP-2
+  // bit (b + count - 1 - s) mod 2, so the last word is taken straight and each earlier word one bit over.
+  function automatic logic [1:0] diagonal_dip2(logic [1:0] words[MAX_CHANNELS], int count);
+    logic [1:0] sum;
+    sum = 2'b00;
+    for (int s = 0; s < count; s++)
+      for (int b = 0; b < 2; b++)
+        sum[(b + count - 1 - s) % 2] ^= words[s][b];
+    return ~sum;
+  endfunction
+
   class s4rx_phy_source;
     int port;
     int slots;
@@ -68,10 +81,21 @@ package s4rx_phy_pkg;
     logic [1:0] last_pass[MAX_CHANNELS];
     longint unsigned pass_start;
     int passes;
+    logic [1:0] received_words[MAX_CHANNELS]; // last pass, checked or not
+    logic [1:0] received_dip2;
+    int received_passes;
     longint unsigned cycle;
     longint unsigned update_time[$];
     logic [2 * MAX_CHANNELS - 1:0] update_status[$];
     longint unsigned update_start[$];
+
+    // second SOP after a one-word packet
+    int follow_gap[MAX_CHANNELS][$];         // per status-driven one-word packet: 0 none, else cycles to the extra
+    phy_word_t extra_word;
+    longint unsigned extra_due;
+    bit extra_pending;
+    int extra_count[MAX_CHANNELS];
+    int extra_gaps[3];
 
     // traffic
     phy_word_t packets[MAX_CHANNELS][$];
@@ -108,17 +132,23 @@ package s4rx_phy_pkg;
       check_framing = 0;
       position = -1;
       passes = 0;
+      received_passes = 0;
       update_time.delete();
       update_status.delete();
       update_start.delete();
       script.delete();
       pointer = 0;
+      extra_pending = 0;
+      for (int gap = 0; gap < 3; gap++)
+        extra_gaps[gap] = 0;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         status[c] = SATISFIED;
         last_pass[c] = SATISFIED;
         credit[c] = 0;
         credit_time[c] = 0;
         packets[c].delete();
+        follow_gap[c].delete();
+        extra_count[c] = 0;
         applied_words[c].delete();
         seen_words[c].delete();
       end
@@ -175,7 +205,7 @@ package s4rx_phy_pkg;
 
     function int queued_words();
       int total;
-      total = script.size();
+      total = script.size() + extra_pending;
       for (int c = 0; c < MAX_CHANNELS; c++)
         total += packets[c].size();
       return total;
@@ -190,10 +220,10 @@ package s4rx_phy_pkg;
     local function void end_of_pass(logic [1:0] dip2);
       logic [1:0] parity;
       logic [2 * MAX_CHANNELS - 1:0] packed_status;
-      parity = 2'b00;
-      for (int s = 0; s < slots; s++)
-        parity ^= pass_words[s];
-      parity = ~parity;
+      received_words = pass_words;
+      received_dip2 = dip2;
+      received_passes++;
+      parity = diagonal_dip2(pass_words, slots);
       if (dip2 !== parity) begin
         if (check_framing)
           bench_fail($sformatf("port %0d fs_stat DIP-2 %b, expected %b", port, dip2, parity));
@@ -311,12 +341,37 @@ package s4rx_phy_pkg;
         last_eop[word.chan] = cycle;
     endfunction
 
+    // A one-word packet of channel c is followed by another one-word packet of c, sent gap cycles after it
+    // outside the source rule. Only one such packet waits at a time, and a gap due while one waits is
+    // skipped. Its EOP counts for the source rule like any other.
+    local function void plan_extra(int c);
+      phy_word_t words[$];
+      int gap;
+      if (follow_gap[c].size() == 0)
+        return;
+      gap = follow_gap[c].pop_front();
+      if (gap == 0 || extra_pending)
+        return;
+      build(c, $urandom_range(1, 16), words);
+      extra_word = words[0];
+      extra_due = cycle + gap;
+      extra_pending = 1;
+      extra_count[c]++;
+      extra_gaps[gap]++;
+    endfunction
+
     // WORD SELECTION
 
     function phy_word_t next_word();
       phy_word_t word;
       int c;
       word = '0;
+      if (extra_pending && cycle >= extra_due) begin
+        extra_pending = 0;
+        note_sent(extra_word);
+        eop_time[extra_word.chan] = cycle;
+        return extra_word;
+      end
       if (script.size() > 0) begin
         word = script.pop_front();
         note_sent(word);
@@ -337,6 +392,8 @@ package s4rx_phy_pkg;
           note_sent(word);
           if (word.eop)
             eop_time[c] = cycle;
+          if (word.sop && word.eop)
+            plan_extra(c);
           if (credit[c] > 0)
             credit[c]--;
           pointer = c;

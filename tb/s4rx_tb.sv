@@ -833,6 +833,22 @@ module s4rx_tb;
     end
   endtask
 
+  // Waits for the next pass whose DIP-2 word has arrived, whether it matched or not.
+  task automatic wait_received(int p);
+    int previous;
+    int waited;
+    previous = phy[p].received_passes;
+    waited = 0;
+    while (phy[p].received_passes == previous) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        bench_fail($sformatf("port %0d fs_stat gave no DIP-2 word for %0d cycles", p, waited));
+        return;
+      end
+    end
+  endtask
+
   function automatic int slots_with(int p, logic [1:0] code);
     int total;
     total = 0;
@@ -1896,9 +1912,11 @@ module s4rx_tb;
           bench_fail($sformatf("port %0d offers %0d of five channels of 24 pages", p, offered[p].size()));
       end
 
-      // room for the close
+      // Room for the close. The 32-byte packet right after the one-word packet finds its channel
+      // OFFERED and is dropped.
       for (int p = 0; p < PORTS; p++)
         foreach (offered[p][i]) begin
+          model[p].on_offer[offered[p][i]] = 1;
           script_packet(p, offered[p][i], 16);
           script_gap(p, 3);
           script_packet(p, offered[p][i], 32);
@@ -1911,6 +1929,9 @@ module s4rx_tb;
         end
       wait_sent(400);
       wait_cycles(20);
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < channels; c++)
+          model[p].on_offer[c] = 0;
     end
 
     // reservations above the pool
@@ -2480,6 +2501,41 @@ module s4rx_tb;
     reg_write(1, THRESH, 32'h0000_0802);
   endtask
 
+  // Only channels 0 and 1 stay enabled, so that with the reset CALENDAR their slots read starving once
+  // offered and every other slot reads satisfied. That 16-slot pass, 00 00 10 ... 10, must carry DIP-2
+  // 2'b00, where a column parity gives 2'b11. The words are taken as received, so the check also runs
+  // where the DIP-2 of every pass is wrong.
+  task automatic check_dip2_example();
+    bit found;
+    bit match;
+    logic [1:0] expected;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 2; c < channels; c++)
+        set_channel(p, c, 0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      found = 0;
+      for (int waited = 0; waited < 40 && !found; waited++) begin
+        wait_received(p);
+        match = 1;
+        for (int s = 0; s < slots; s++)
+          if (phy[p].received_words[s] !== ((s < 2) ? STARVING : SATISFIED))
+            match = 0;
+        if (!match)
+          continue;
+        found = 1;
+        expected = (slots == 16) ? 2'b00 : diagonal_dip2(phy[p].received_words, slots);
+        if (phy[p].received_dip2 !== expected)
+          bench_fail($sformatf("port %0d fs_stat DIP-2 %b after the pass 00 00 10 ... 10 of %0d slots, expected %b", p,
+                               phy[p].received_dip2, slots, expected));
+      end
+      if (!found)
+        bench_fail($sformatf("port %0d never sent the pass 00 00 10 ... 10 with only channels 0 and 1 enabled", p));
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 2; c < channels; c++)
+        set_channel(p, c, 1, 0);
+  endtask
+
   task automatic run_config();
     watchdog_limit = 120000;
     start_up();
@@ -2489,6 +2545,7 @@ module s4rx_tb;
     check_field_widths(0);
     check_field_widths(3);
     run_config_ahb();
+    check_dip2_example();
     run_config_status();
     check_calendar();
     check_close_admission();
@@ -3331,6 +3388,136 @@ module s4rx_tb;
   endtask
 
 
+  // DIP-2 REFERENCE SELF-TEST
+
+  // Passes worked out by hand from the definition: the 16-slot example of the run config, and single
+  // hungry words in a pass of 17 slots, where the first word lands on the other bit than the second.
+  function automatic void check_dip2_reference();
+    logic [1:0] words [MAX_CHANNELS];
+    logic [1:0] result;
+    for (int s = 0; s < MAX_CHANNELS; s++)
+      words[s] = (s < 2) ? STARVING : SATISFIED;
+    result = diagonal_dip2(words, 16);
+    if (result !== 2'b00)
+      bench_fail($sformatf("bench: DIP-2 reference gives %b for 00 00 10 ... 10, expected 00", result));
+    for (int s = 0; s < MAX_CHANNELS; s++)
+      words[s] = STARVING;
+    words[0] = HUNGRY;
+    result = diagonal_dip2(words, 17);
+    if (result !== 2'b10)
+      bench_fail($sformatf("bench: DIP-2 reference gives %b for 17 slots with 01 first, expected 10", result));
+    words[0] = STARVING;
+    words[1] = HUNGRY;
+    result = diagonal_dip2(words, 17);
+    if (result !== 2'b01)
+      bench_fail($sformatf("bench: DIP-2 reference gives %b for 17 slots with 01 second, expected 01", result));
+  endfunction
+  // SECOND SOP AFTER A ONE-WORD PACKET
+
+  // Compliant one-word packets on every channel, some followed by a second one-word packet of the same
+  // channel one or two cycles later. Each second SOP must be dropped and counted once as a discard of
+  // its channel, and the model, which knows the rule, fails on any second packet that leaves and on any
+  // compliant packet that is lost or leaves out of EOP order. The maximum of 16 to 64 bytes makes every
+  // reservation one page, so the queue, not the pool, fills first behind the blocked reader.
+  task automatic send_with_extras(int rounds);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < rounds; i++)
+        for (int c = 0; c < channels; c++) begin
+          phy[p].add_packet(c, $urandom_range(1, 16));
+          phy[p].follow_gap[c].push_back((i + c + p) % 3);
+        end
+  endtask
+
+  task automatic check_extras(string what, int earlier [PORTS][3]);
+    for (int p = 0; p < PORTS; p++)
+      for (int gap = 1; gap <= 2; gap++)
+        if (phy[p].extra_gaps[gap] == earlier[p][gap])
+          bench_fail($sformatf("bench: port %0d %s sent no second SOP %0d cycles after a one-word packet", p, what, gap));
+  endtask
+
+  task automatic run_single_reuse();
+    int earlier [PORTS][3];
+    int satisfied;
+    int handled [PORTS];
+    bit done [PORTS];
+    longint start;
+    logic [31:0] info;
+    watchdog_limit = cycle + 30000;
+    start_up();
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].allow_loss = 0;
+      phy[p].obey_status = 1;
+      phy[p].strict = 1;
+      for (int c = 0; c < channels; c++) begin
+        set_length(p, c, 1, 16 * (1 + c % 4));
+        model[p].on_offer[c] = 1;
+      end
+    end
+    wait_cycles(400);
+
+    // reader blocked until every slot reads satisfied for a whole pass
+    for (int p = 0; p < PORTS; p++) begin
+      stall_until[p] = cycle + 1000000;
+      handled[p] = phy[p].passes;
+      done[p] = 0;
+      for (int gap = 0; gap < 3; gap++)
+        earlier[p][gap] = phy[p].extra_gaps[gap];
+    end
+    send_with_extras(6);
+    start = cycle;
+    satisfied = 0;
+    while (satisfied < PORTS && cycle - start < 5000) begin
+      @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++)
+        if (!done[p] && phy[p].passes != handled[p]) begin
+          handled[p] = phy[p].passes;
+          if (cycle - start > 100 && slots_with(p, SATISFIED) == slots) begin
+            done[p] = 1;
+            satisfied++;
+          end
+        end
+    end
+    if (satisfied < PORTS)
+      bench_fail($sformatf("single_reuse: %0d of %0d ports never read satisfied on every slot behind the blocked reader",
+                           PORTS - satisfied, PORTS));
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(p, PORT_INFO, info);
+      $display("single_reuse: port %0d holds %0d descriptors with np_ready low, %0d words still to send, %0d discards",
+               p, info[21:16], phy[p].queued_words(), model[p].definite_discards);
+      if (info[21:16] > 32)
+        bench_fail($sformatf("port %0d queue holds %0d descriptors", p, info[21:16]));
+    end
+    for (int p = 0; p < PORTS; p++)
+      stall_until[p] = cycle;
+    wait_quiet(10000);
+    check_extras("behind the blocked reader", earlier);
+
+    // np_ready high, so the pool has room for every second SOP
+    for (int p = 0; p < PORTS; p++)
+      for (int gap = 0; gap < 3; gap++)
+        earlier[p][gap] = phy[p].extra_gaps[gap];
+    send_with_extras(3);
+    wait_quiet(10000);
+    check_extras("with np_ready high", earlier);
+
+    check_counters(1);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < channels; c++)
+        if (model[p].counter(c, 2) != phy[p].extra_count[c])
+          bench_fail($sformatf("bench: port %0d channel %0d has %0d discards in the model for %0d second SOPs", p, c,
+                               model[p].counter(c, 2), phy[p].extra_count[c]));
+    for (int p = 0; p < PORTS; p++) begin
+      int extras;
+      extras = 0;
+      for (int c = 0; c < channels; c++)
+        extras += phy[p].extra_count[c];
+      $display("single_reuse: port %0d dropped %0d second SOPs, %0d and %0d of them one and two cycles after their packet",
+               p, extras, phy[p].extra_gaps[1], phy[p].extra_gaps[2]);
+    end
+    $display("single_reuse: done at cycle %0d", cycle);
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -3342,7 +3529,28 @@ module s4rx_tb;
       seed = 1;
     $timeformat(-9, 1, " ns", 0);
     void'($urandom(seed));
+    check_dip2_reference();
     #0;
+
+    // Several runs can share one simulation, for example +test=errors,single_reuse, one after another.
+    while (test.len() > 0) begin
+      string name;
+      int comma;
+      comma = test.len();
+      for (int i = 0; i < test.len(); i++)
+        if (test[i] == ",") begin
+          comma = i;
+          break;
+        end
+      name = test.substr(0, comma - 1);
+      test = (comma < test.len()) ? test.substr(comma + 1, test.len() - 1) : "";
+      run_one(name);
+    end
+    report_traffic();
+    finish_run();
+  end
+
+  task automatic run_one(string test);
     case (test)
       "workload": run_workload();
       "short_packets": run_short_packets();
@@ -3356,10 +3564,9 @@ module s4rx_tb;
       "reset_fab": run_reset_fab();
       "reset_random": run_reset_random();
       "idle_wake": run_idle_wake();
+      "single_reuse": run_single_reuse();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
-    report_traffic();
-    finish_run();
-  end
+  endtask
 
 endmodule
