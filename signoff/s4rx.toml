@@ -50,15 +50,15 @@ modes = ["func"]
 reason = "outside reset pins, each released through its own domain's reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stable"]
-modes = ["func"]
-reason = "the core domain's reset clears the fabric side's core-ready synchronizer, so the fabric side sees the core in reset at once"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_access.ack", "u_ahb.request", "u_stats.sweep_active"]
 reason = "four-phase request and acknowledge levels and the sweep status, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stable"]
+modes = ["func"]
+reason = "the core domain's synchronized reset is a level on the data input of the fabric side's core-ready synchronizer, which the fabric reset clears; the fabric side sees a core reset two or three fab_clk edges after it"
 
 [[crossing]]
 scheme = "qualified"
