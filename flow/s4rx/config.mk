@@ -85,6 +85,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
 export ROUTED_HOLD_MARGIN = 0.14
 # Scan-data pins below this hold slack on the routed extraction get a delay cell (routed.tcl).
 export ROUTED_SCAN_HOLD = 0.10
+# Nets are kept this share of their capacitance limit, in percent, below it on the routed extraction, since
+# sign-off's slow corner takes 1.12 times that capacitance (routed.tcl).
+export ROUTED_CAP_MARGIN = 15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/s4rx_port/routed.tcl

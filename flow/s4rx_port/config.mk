@@ -76,6 +76,9 @@ export CLOCK_PIN_ACCESS = 1.5
 export CLOCK_ACCESS_STOP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/global_routed.tcl
+# Hold is repaired once more on the routed design, to this margin in ns: an SRAM address pin read 0.02 ns
+# worse at sign-off's fast corner, with its minimum RC, than on the layout's own extraction.
+export ROUTED_HOLD_MARGIN = 0.05
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(HOOKS)/before_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOKS)/routed.tcl

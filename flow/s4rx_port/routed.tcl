@@ -51,12 +51,51 @@ if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
   repair_routed_hold $::env(ROUTED_HOLD_MARGIN) $drc_report
 }
 
+# CHANGED CELLS
+# Each cell's place, orientation and master, for finding what a repair below added, moved or resized.
+proc placed_cells {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# The rows are legalized and filled again, and the nets of every cell that differs from before are routed
+# anew. Gives the number of nets routed again.
+proc route_changed_cells {before drc_report padding_tcl} {
+  source $padding_tcl
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    set place [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
+    }
+  }
+  if {[dict size $names]} {
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  return [dict size $names]
+}
+
 # SCAN-DATA HOLD
 # Sign-off's fast corner, at minimum RC, read one scan-data path of the top 0.05 ns worse than the
 # layout's extraction here (+0.032 ns here, -0.017 ns flat), and the repair above undid both its rounds in
 # every top run because the worst hold did not move. Where ROUTED_SCAN_HOLD is set, each scan-data pin
-# whose hold slack is below it on the layout's extraction gets a delay cell in front of it; the rows are
-# legalized and filled again, and the nets of every cell that moved are routed anew.
+# whose hold slack is below it on the layout's extraction gets a delay cell in front of it.
 if {[info exists ::env(ROUTED_SCAN_HOLD)]} {
   source $::env(ROUTED_REPAIR_TCL)
   routed_timing_parasitics
@@ -66,11 +105,7 @@ if {[info exists ::env(ROUTED_SCAN_HOLD)]} {
     if {$slack ne "" && $slack ne "INF" && $slack < $::env(ROUTED_SCAN_HOLD)} { lappend scan_pins $pin }
   }
   if {[llength $scan_pins]} {
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
-    }
+    set before [placed_cells]
     remove_fillers
     set index 0
     foreach pin $scan_pins {
@@ -79,30 +114,27 @@ if {[info exists ::env(ROUTED_SCAN_HOLD)]} {
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
       incr index
     }
-    source [file join [file dirname [info script]] padding.tcl]
-    detailed_placement
-    filler_placement $::env(FILL_CELLS)
-    set names [dict create]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [concat [$inst getLocation] [$inst getOrient]]} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
-      }
-    }
-    global_route -start_incremental
-    foreach name [dict keys $names] {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+    set count [route_changed_cells $before $drc_report [file join [file dirname [info script]] padding.tcl]]
     utl::info FLW 50 "[llength $scan_pins] scan-data pins below $::env(ROUTED_SCAN_HOLD) ns of hold got a delay cell,\
-      such as [get_full_name [lindex $scan_pins 0]]; [dict size $names] nets routed again."
+      such as [get_full_name [lindex $scan_pins 0]]; $count nets routed again."
   }
 }
+
+# CAPACITANCE ON THE ROUTED DESIGN
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, so a net just within its pin's limit
+# here can break it there (a configuration net across the four bands read 313 fF against 300). Where
+# ROUTED_CAP_MARGIN is set, repair keeps every net that share, in percent, below its limit on the layout's
+# extraction.
+if {[info exists ::env(ROUTED_CAP_MARGIN)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+  routed_timing_parasitics
+  set before [placed_cells]
+  remove_fillers
+  repair_design -cap_margin $::env(ROUTED_CAP_MARGIN)
+  set count [route_changed_cells $before $drc_report [file join [file dirname [info script]] padding.tcl]]
+  utl::info FLW 51 "Capacitance kept $::env(ROUTED_CAP_MARGIN)% below each limit on the routed design: $count nets routed again."
+}
+
 set margin [expr {round($::env(CLOCK_PIN_ACCESS) * 1000)}]
 set faults [clock_access_faults]
 for {set round 1} {[llength $faults] && $round <= 3} {incr round} {
