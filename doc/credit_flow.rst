@@ -11,12 +11,12 @@ the specification. Its first version was reviewed before any RTL of it was
 written, and every version since answers the review and the trial of the one
 before. This is the twenty-eighth version, which answers the review of the
 twenty-seventh (design review, rows 250 to 262) and has not been reviewed yet.
-Row 170, on release 1.1's DIP-2, stays open. The findings of the reviews are
-in the design review, section "Flow control by credits", and the trials of the
-first five versions and the tenth, built outside main, in the run record
-"Credit bookkeeping trial". Main's RTL, testbench and sign-off still follow
-release 1.1 until the change lands, and the last section says what keeps it
-from landing.
+Row 170 is closed by release 1.2's diagonal DIP-2, which this change keeps.
+The findings of the reviews are in the design review, section "Flow control
+by credits", and the trials of the first five versions and the tenth, built
+outside main, in the run record "Credit bookkeeping trial". Main's RTL,
+testbench and sign-off follow release 1.2 until the change lands, and the last
+section says what keeps it from landing.
 
 FIFO status with credits
 ------------------------
@@ -609,10 +609,10 @@ Framing and encoding
 ``fs_stat`` sends one word per cycle in passes of ``SLOTS + 2`` words: the
 framing word 2'b11, then ``SLOTS`` status words in which slot s reports
 channel ``CALENDAR[s]``, then the DIP-2 word. Status words are 2'b00 for
-starving, 2'b01 for hungry and 2'b10 for satisfied. DIP-2 bit 1 is the
-inverted XOR of bit 1 of the pass's ``SLOTS`` status words, and bit 0 the
-inverted XOR of their bit 0. A status word is decided on the edge before it
-leaves ``fs_stat``, from the state of the cycle before that edge. While the partition is in reset ``fs_stat`` holds
+starving, 2'b01 for hungry and 2'b10 for satisfied. DIP-2 is the diagonal
+parity of the Interface specification, section Framing and encoding. A status
+word is decided on the edge before it leaves ``fs_stat``, from the state of
+the cycle before that edge. While the partition is in reset ``fs_stat`` holds
 2'b11, and the first word after reset is a framing word. The reset ``CALENDAR``
 lists channel s in slot s, so with ``CHANNELS`` = 8 slots 8 to 15 name no
 channel and read satisfied, and each channel has one slot of a pass of 18
@@ -1229,8 +1229,8 @@ What keeps the change from landing
   fault and three moderate ones, one of which loses a packet under the reading
   that hardware would most likely take. The fifteenth version answered them.
   Its review (rows 170 to 173) found that release 1.1's DIP-2 may not be the
-  standard's diagonal parity (row 170, open until it is checked against the
-  standard) and three moderate or minor faults, which the sixteenth version
+  standard's diagonal parity (row 170, closed by release 1.2) and three
+  moderate or minor faults, which the sixteenth version
   answered. Its review, made from the viewpoint of whoever builds and tests it
   (rows 174 to 194), found one serious fault, a lowering made by an offer or a
   ring word that could stop the port, eight moderate and twelve minor ones,

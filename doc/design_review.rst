@@ -8,7 +8,7 @@ case. The plan and the Interface specification carry every fix.
 
 Bench runs are those of the top-level testbench listed in the plan. The
 message model and the input pipeline model are described in Protocol models.
-Each row names the run that covers it; one minor row has none.
+Each row names the run that covers it, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -1733,13 +1733,13 @@ checked against the standard's text, which the project does not hold.
        2'b10, so a standard PHY would reject every such pass and lose status
        synchronisation. Streaming, with every slot starving, gives the same
        code under both
-     - Serious if confirmed
-     - Open: to be checked against the standard's figure before any change;
-       if it is diagonal, Framing and encoding, the status generator and the
-       bench's source change together
-     - Bench run credit_edges with a source that checks DIP-2 against an
-       independent diagonal reference, one starving or hungry slot at each
-       position
+     - Serious
+     - Release 1.2: DIP-2 is the diagonal parity (Interface specification,
+       Framing and encoding), and the status generator turns its sum by one
+       bit before each status word
+     - Every pass of every bench run is checked against a diagonal
+       reference written from the formula, and the pass 00 00 10 ... 10
+       must give 2'b00; both fail on release 1.1's column parity
    * - 171
      - The 124 and 3,784-cycle waits of an enabling write in TAPER are not
        bounds while the pool test fails (``np_ready`` low, or another
@@ -2622,4 +2622,51 @@ change's twenty-eighth version, which has not been reviewed.
      - The landing section still named the twenty-sixth version
      - Minor
      - Twenty-eighth version: updated
+     - None needed
+
+Release 1.1 repairs
+-------------------
+
+These faults were found in release 1.1 after its sign-off, the first by a
+run against the Interface specification. Release 1.2 carries their fixes and
+that of row 170.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 263
+     - ``np_ready`` low and every channel OFFERED. A one-word packet of a
+       channel on its reservation, then a second SOP of that channel one or
+       two cycles later, which no status word allowed. The admission logic
+       sees a one-word packet's close only through its page grant, two cycles
+       later, so the second packet is admitted on the reservation that the
+       first has used. The committed entries reach 33, and a compliant
+       one-word packet of another channel then waits as pending and leaves
+       after packets whose EOPs came later
+     - Serious
+     - Release 1.2: an SOP in either of the two cycles after a one-word
+       packet of its channel is dropped and counted once as a discard
+     - Bench run single_reuse, with the entries probe in
+       ``make check-probes``
+   * - 264
+     - The sign-off's crossing list gave ``u_core_reset_sync.stable`` the
+       reset scheme, with a reason saying that the core reset clears the
+       fabric side's core-ready synchronizer at once. The synchronizer is
+       cleared by the fabric reset and takes the core reset as data, so the
+       fabric side sees it two or three ``fab_clk`` edges later
+     - Minor
+     - Listed under the synchronizer scheme with the true reason
+     - Sign-off check crossings
+   * - 265
+     - The requirements ask for a 16-entry completion queue. Release 1.1
+       holds 32 (row 18) and did not list that as a departure
+     - Moderate
+     - Listed as a departure with its reason in the plan (section Design)
+       and in the README
      - None needed
