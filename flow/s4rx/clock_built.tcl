@@ -9,11 +9,10 @@ estimate_parasitics -placement
 # partitions' pins, so the registers inside the partitions came out about 0.35 ns ahead of the top's
 # at the slow corner. Clock buffers in front of each partition's pin bring the middle of its register
 # window to the middle of the top's, since the skew limit counts both levels.
-# With the partitions' views from sign-off's extraction, the placement estimate that the tree is judged
-# on here reads the routed means within 0.02 ns, but the top's own registers spread from about 0.24 to
-# 0.37 ns once routed while the partitions' windows keep their width. The partitions are aimed
-# TOP_TREE_ALLOWANCE from the middle of the top's window (a negative value aims them earlier), which
-# leaves the earliest partition register and the latest top register about as far from the limit.
+# Once routed, the top's own registers spread from about 0.24 to 0.37 ns and read up to 0.18 ns later on
+# sign-off's extraction than on the placement estimate here, while the partitions' windows keep their
+# width. The partitions are aimed TOP_TREE_ALLOWANCE from the middle of the top's window (a negative value
+# aims them earlier).
 set top_times [lmap pin [register_clock_pins] { clock_arrival slow $pin }]
 set top_mean [mean $top_times]
 set top_middle [expr {([tcl::mathfunc::min {*}$top_times] + [tcl::mathfunc::max {*}$top_times]) / 2 \

@@ -55,7 +55,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(HOOKS)/clock.tcl
 # ns by which the partitions' register windows are aimed later than the middle of the top's on the placement
 # estimate; negative is earlier (see clock_built.tcl)
-export TOP_TREE_ALLOWANCE = -0.10
+export TOP_TREE_ALLOWANCE = 0.0
 export ROOT_GATES = u_stats_gate.u_cell u_access_gate.u_cell u_ahb_gate.u_cell u_band*.u_band_gate.u_cell
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/clock_built.tcl
