@@ -9,7 +9,7 @@ export SCAN_EN_FREE = 1
 # LIBRARIES
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PORT_VIEWS)/s4rx_port.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PORT_FLOW_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PORT_VIEWS)/s4rx_port.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PORT_VIEWS)/s4rx_port_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PORT_VIEWS)/s4rx_port_fast.lib

@@ -15,9 +15,15 @@ PORT_ABSTRACT = $(PORT_VIEWS)/s4rx_port.lef $(PORT_VIEWS)/s4rx_port_slow.lib \
   $(PORT_VIEWS)/s4rx_port_fast.lib $(PORT_VIEWS)/s4rx_port_typ.lib
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PORT_VIEWS)/s4rx_port.lef
+# The router applies a pin's antenna gate area only from the layer that the abstract names (Metal4), while
+# sign-off's check applies it from the pin's own layer (Metal2) up, where one partition input read a ratio
+# of 219 against 200. The layout reads a copy of the abstract with the gate area on every layer, so that its
+# antenna repair sees those wires too.
+PORT_FLOW_LEF = $(TOP)/s4rx_port.antenna.lef
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/s4rx/config.mk WORK_HOME=$(abspath $(TOP)) PROJECT_ROOT=$(CURDIR) \
-  TOP_NETLIST=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) $(FLOW_TOOLS)
+  TOP_NETLIST=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(abspath $(PORT_VIEWS)) PORT_FLOW_LEF=$(abspath $(PORT_FLOW_LEF)) \
+  $(FLOW_TOOLS)
 TOP_FLOORPLAN_HOOKS = flow/s4rx/config.mk flow/s4rx/wire_rc.tcl flow/s4rx/plan.tcl flow/s4rx/outline.tcl \
   flow/s4rx/layers.tcl flow/common/scan_swap.tcl flow/s4rx/macros.tcl flow/s4rx/pins.tcl flow/s4rx/rows.tcl \
   flow/s4rx/pdn.tcl flow/s4rx/pdn_checks.tcl flow/common/grid.tcl flow/common/tracks.tcl flow/common/checks.tcl
@@ -48,7 +54,11 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	if grep -q '^module s4rx_port\b' $@; then echo "$@ holds the partition" >&2; rm $@; exit 1; fi
 	cat $(@D)/counts.rpt
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PORT_ABSTRACT) $(TOP_FLOORPLAN_HOOKS)
+$(PORT_FLOW_LEF): $(PORT_VIEWS)/s4rx_port.lef
+	mkdir -p $(@D)
+	sed 's/\(ANTENNAGATEAREA [0-9.]*\) LAYER [A-Za-z0-9]* ;/\1 ;/' $< > $@
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PORT_ABSTRACT) $(PORT_FLOW_LEF) $(TOP_FLOORPLAN_HOOKS)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
