@@ -15,8 +15,8 @@ Outline and placement
 The built block is 4,283.52 x 1,784.16 um (7,642,485 um2), with its origin at
 the lower left corner of the outline. The four partitions (1,030.56 x
 1,436.40 um each) sit unrotated at x = 20.16 + 1,070.88 N um and y =
-317.52 um. These figures are from the release run of commit 078f655 (run
-record "Release 1.1"), as are all figures below unless another run is named.
+317.52 um. These figures are from the release run of commit 37ac1dd (run
+record "Release 1.2"), as are all figures below unless another run is named.
 
 The chip must place the block unrotated with its origin on a multiple of
 1.68 um in y and of 0.48 um in x, both counted from the chip's own Metal5 and
@@ -90,7 +90,7 @@ Hand-off views
 ``make handoff`` builds every view of both levels from the final databases
 and the sign-off runs' extraction into ``handoff/`` under the build folder,
 and fails unless both sign-off runs judged the same final layouts. It took
-15 s on eight threads in the release run.
+under a minute on eight threads in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -163,14 +163,14 @@ corner, by up to 0.036 ns on its outputs for hold at the fast corner, and
 within 0.04 ns at the typical corner (run record "Top with the partition's
 views from the sign-off extraction"). The flat timing of both levels, which
 reads the sign-off extraction of both, is the figure for the margins. The
-comparison below is release 1.1's.
+comparison below is release 1.2's.
 
 We compared the top's model with flat timing of both routed levels, with the
 hand-off netlists and extraction, under the same constraints and derates and
 with every port budget at 0 ns. The table gives the largest difference of
 slack per interface (model less flat, so a positive figure means that the
 model is optimistic), from ``make handoff`` in the release run of commit
-078f655 (``build/handoff/model_check.rpt``).
+37ac1dd (``build/handoff/model_check.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -184,38 +184,38 @@ model is optimistic), from ``make handoff`` in the release run of commit
      - Hold, fast
    * - ``phyN_*`` inputs
      - 568
-     - -0.008 ns
-     - +0.007 ns
-     - -0.006 ns
+     - -0.005 ns
      - +0.005 ns
+     - -0.004 ns
+     - +0.003 ns
    * - ``fsN_stat`` outputs
      - 8
+     - -0.008 ns
      - -0.002 ns
-     - -0.006 ns
      - -0.002 ns
-     - -0.002 ns
+     - +0.001 ns
    * - ``npN_ready`` inputs
      - 4
-     - -0.000 ns
-     - -0.000 ns
-     - -0.000 ns
+     - -0.001 ns
+     - +0.001 ns
+     - -0.001 ns
      - +0.000 ns
    * - ``npN_*`` outputs
      - 564
+     - -0.008 ns
+     - -0.004 ns
      - -0.003 ns
-     - -0.006 ns
-     - -0.002 ns
-     - -0.001 ns
+     - +0.001 ns
    * - ``ahb_*`` inputs
      - 63
-     - -0.008 ns
-     - 0.000 ns
-     - -0.004 ns
-     - 0.000 ns
+     - -0.006 ns
+     - -0.000 ns
+     - -0.003 ns
+     - +0.000 ns
    * - ``ahb_*`` outputs
      - 34
      - -0.001 ns
-     - 0.000 ns
+     - -0.000 ns
      - -0.001 ns
      - +0.000 ns
 
@@ -236,13 +236,11 @@ partition and in the north strip, and one that starts halfway between two
 reserved tracks. In the release run:
 
 - All 1,287 signal pins had access points and routed, with no violation
-  (1,291 nets, none without wire). Global routing found 55 nets to the
+  (1,291 nets, none without wire). Global routing found 61 nets to the
   block's pins over the antenna ratio, which the abstract's antenna figures
-  allow it to see, and mended all but two with jumpers. It warned that it
-  could not repair ``phy2_data[80]`` and one more, both leading into the
-  block, because the test die has no rows for diodes near their wires. A
-  chip must repair the antenna on its own nets into the block pins, as on
-  any other block. The other warning was that the test die had no timing.
+  allow it to see, and mended them all with jumpers. A chip must repair the
+  antenna on its own nets into the block pins, as on any other block. The
+  one warning was that the test die had no timing.
 - The router saw one obstruction over the outline on each of Metal1 to
   Metal4, 1,062 Metal5 obstructions between the reserved tracks and 109 on
   TopMetal1 between the straps.
@@ -298,13 +296,13 @@ kit's TM2.bR), in power straps too.
 
 The block takes 3% of static IR drop per rail at the slow corner, shared as
 2.0% for the partition and 1.0% for the top, with the chip's supply taken as
-ideal at the straps. The sum of the worst drops of the two levels was 0.262%
-on VDD (partition 0.190%, top 0.072%) and 0.395% on VSS (partition 0.291%,
-top 0.104%). The chip's grid must hold every strap at the supply within the
+ideal at the straps. The sum of the worst drops of the two levels was 0.327%
+on VDD (partition 0.202%, top 0.124%) and 0.551% on VSS (partition 0.289%,
+top 0.262%). The chip's grid must hold every strap at the supply within the
 chip's own budget, which comes on top of the block's share. The block drew
-62.81 mW over the workload in the top's sign-off run (typical corner) and
-4.44 mW with every port idle at the slow corner (10.4% of the workload's
-42.70 mW there, ``signoff/reports/idle_power.txt``). The SRAMs'
+63.83 mW over the workload in the top's sign-off run (typical corner) and
+4.65 mW with every port idle at the slow corner (10.6% of the workload's
+44.01 mW there, ``signoff/reports/idle_power.txt``). The SRAMs'
 ``VDDARRAY!`` is tied to VDD inside the block.
 
 
@@ -357,18 +355,18 @@ top's sign-off run.
      - Latest sink
      - Skew
    * - ``core_clk``, slow
-     - 2.134 ns
-     - 2.388 ns
-     - 2.657 ns
-     - 0.524 ns
+     - 2.539 ns
+     - 2.939 ns
+     - 3.099 ns
+     - 0.560 ns
    * - ``core_clk``, fast
-     - 0.869 ns
-     - 0.964 ns
-     - 1.098 ns
-     - 0.229 ns
+     - 0.988 ns
+     - 1.137 ns
+     - 1.270 ns
+     - 0.282 ns
    * - ``fab_clk``, slow
      - 
-     - 0.916 ns
+     - 0.911 ns
      - 
      - 
    * - ``fab_clk``, fast
@@ -377,9 +375,9 @@ top's sign-off run.
      - 
      - 
 
-The latest late arrival with the derate was 2.790 ns at the slow corner and
-1.152 ns at the fast one. The partitions' registers have mean latencies of
-2.379 to 2.473 ns at the slow corner and 0.980 to 1.051 ns at the fast one.
+The latest late arrival with the derate was 3.254 ns at the slow corner and
+1.334 ns at the fast one. The partitions' registers have mean latencies of
+2.750 to 2.850 ns at the slow corner and 1.091 to 1.189 ns at the fast one.
 Every unit's registers sit behind a root clock gate, whose tree adds to the
 insertion, and the top aims the partitions' windows at its own (the plan,
 section "Clocks and modes").

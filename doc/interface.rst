@@ -1220,5 +1220,5 @@ and on where the window opens, and the run fixes both.
   closes at the first cycle at which a channel of any port has no packet left
   to send, and at the latest 20,020 cycles after ``np_ready`` rises. The
   run prints its window in the log next to the line ``FIGURE port_gbps
-  <value>``. In release 1.1's sign-off run it was 4,798 cycles long, from
+  <value>``. In release 1.2's sign-off run it was 4,798 cycles long, from
   13,316.9 to 53,975.1 ns.

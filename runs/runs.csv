@@ -92,3 +92,12 @@ credit-trial-v13,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.53
 credit-trial-v17,2026-12-27,s4rx_port,sign-off (logic layout timing),+0.426,0.000,-0.025,0,0,387400,runs/credit-trial/rtl-v17.diff on 1ad99de,"seventeenth version of flow control by credits, outside main: 18,129 cells, every floorplan region within 65% (south 63.5%); routed with no violation; sign-off 16 checks pass, hold -0.025 ns at two reader-to-SRAM address endpoints (fast corner), structure fails on two constant read-data bits, power and ir on release 1.1's workload; decks not run"
 credit-trial-v20,2026-12-27,s4rx_port,sign-off (logic layout timing decks),+0.250,0.000,+0.041,0,0,388200,runs/credit-trial/rtl-v20.diff on 1ad99de,"twentieth version of flow control by credits, outside main: 18,123 cells, every floorplan region within 65% (south 64.7%); routed with no violation; sign-off 20 checks pass with DRC, LVS and structure; power and ir fail only because release 1.1's workload bench gets no credit from the new RTL"
 credit-bench-v20,2026-12-27,both,bench (trial RTL),,,,,,,runs/credit-trial/bench-v20.diff with rtl-v20.diff on 1ad99de,"project testbench for the twentieth credit version: 9 of 12 lists pass on the twentieth trial in both simulators (partition bench 12 of 15 items, top 13 of 16), failures on the trial's recorded departures (shared ring count, coarse timers, CREDIT 0/0); workload port_gbps 11.888 / port_in_gbps 11.988 (Verilator), one_chan_64 and one_chan_1518 15.105, short_stall 8.448"
+release-1.2-trial-1,2026-12-27,both,sign-off --only logic/layout/timing,+0.903,,-0.001,0,0,,working tree (new RTL),"partition hold -0.001 ns at an SRAM address pin (fast corner); top capacitance 313 fF against 300 on u_access.word[3]: routed hold repair on the partition and a routed capacitance margin on the top followed"
+release-1.2-trial-2,2026-12-27,s4rx,layout (global route),,,,146,,,working tree,"a 15% capacitance margin at placement overflowed global routing by the byte RAM (GRT-0232); dropped for a margin on the routed design"
+release-1.2-record-1,2026-12-27,both,sign-off --record (whole),+0.903,0.000,+0.058,0,0,,893111d (clean clone),"both levels SIGNOFF PASS; own clock check failed: skew over both levels 0.726 ns (limit 0.7), top registers 0.18 ns later than the placement estimate; the partitions were then aimed at the top's middle"
+release-1.2-record-2,2026-12-27,s4rx,sign-off --record (whole),,,,,,,f9b3b53 (clean clone),"partition SIGNOFF PASS; top antenna 219 against 200 on Metal2 at u_port1/phy_data[37], which the router's own check passed; stopped, and the router given the abstract with its gate area on every layer"
+release-1.2-record,2026-12-27,both,sign-off --record (whole),+0.903,0.000,+0.058,0,0,7642485,42b0283 (clean clone; empty build folder),"both levels rebuilt; SIGNOFF PASS 29 and 30 checks, record not compared; every own check passed; exit 0, 30 min 58 s for the sign-off; runs/signoff.csv renewed (37ac1dd)"
+release-1.2-port,2026-12-27,s4rx_port,sign-off --release,+0.903,,+0.058,,0,1480296,37ac1dd,"release run on the record run's build: SIGNOFF PASS, 30 checks (record included); coverage 98.7/98.5%, mutants 28 of 30 and 19 of 20"
+release-1.2-top,2026-12-27,s4rx,sign-off --release,+0.984,,+0.063,,0,7642485,37ac1dd,"release run: SIGNOFF PASS, 31 checks, DRC with the kit's extra rules; make signoff 19 min 46 s on 8 threads, exit 0"
+release-1.2-own,2026-12-27,both,own checks,+0.907,0,+0.058,,,,37ac1dd,"release run: every own check passed: rules of both levels (clock layers 0.0 um), flat timing (func slow +0.907/+0.237, fast +3.525/+0.058 ns; shift slow +3.679), skew 0.560, insertion 3.099 ns, IR sum 0.327% VDD / 0.551% VSS, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.6% (4.653 against 44.011 mW)"
+release-1.2-handoff,2026-12-27,both,handoff,,,,,,,37ac1dd,"make handoff: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins, 61 antenna nets mended by jumpers"
