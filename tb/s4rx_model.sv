@@ -196,8 +196,7 @@ package s4rx_model_pkg;
           state[c] = word.eop ? CTX_IDLE : CTX_DROP;
           return;
         end
-        // The specification does not say what an SOP during a drop does. No run sends one, and the
-        // model lets it start a new packet.
+        // An SOP during a drop starts a new packet, judged as any SOP. No run sends one.
         if (!enable[c] || refused[c] || (on_offer[c] && now - single_at[c] <= 2)) begin
           count_discard(c);
           state[c] = word.eop ? CTX_IDLE : CTX_DROP;
