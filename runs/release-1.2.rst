@@ -128,8 +128,8 @@ Changes from release 1.1
 - DIP-2 on ``fs_stat`` is the odd diagonal parity that the Interface
   specification (Framing and encoding) now gives as a formula. The status
   generator turns its sum by one bit before each status word. Release 1.1
-  sent a column parity, which differs from the diagonal on about a third of
-  all passes (design review, row 170).
+  sent a column parity, which differs from the diagonal on many passes,
+  such as 00 00 10 ... 10 (design review, row 170).
 - An SOP in the two cycles after a one-word packet of its channel is no
   longer taken on the reservation that packet used. The input stage tells
   the admission logic of a one-word packet in I1, and an SOP then is
