@@ -2,17 +2,9 @@ Release 1.2
 ===========
 
 Release 1.2 of Algoma-S4RX is commit 37ac1dd. It repairs four faults of
-release 1.1 (commit 078f655) and was laid out anew from its RTL. It was built
-from a clean clone of that commit in the project's usual place, with an empty
-build folder, on eight threads:
-
-.. code-block:: text
-
-   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release
-   make handoff THREADS=8
-
-It was built in one clone in the project's usual place, taken at commit
-42b0283 with an empty build folder. A first ``make signoff`` with
+release 1.1 (commit 078f655) and was laid out anew from its RTL, on eight
+threads, in one clone in the project's usual place, taken at commit 42b0283
+with an empty build folder. A first ``make signoff`` with
 ``SIGNOFF_ARGS="--release --record"`` rebuilt both levels from the RTL (about
 4 min) and was then refused by the sign-off command, which does not record in
 a release run. The sign-off with ``--record`` then ran on that build:
