@@ -101,3 +101,4 @@ release-1.2-port,2026-12-27,s4rx_port,sign-off --release,+0.903,,+0.058,,0,14802
 release-1.2-top,2026-12-27,s4rx,sign-off --release,+0.984,,+0.063,,0,7642485,37ac1dd,"release run: SIGNOFF PASS, 31 checks, DRC with the kit's extra rules; make signoff 19 min 46 s on 8 threads, exit 0"
 release-1.2-own,2026-12-27,both,own checks,+0.907,0,+0.058,,,,37ac1dd,"release run: every own check passed: rules of both levels (clock layers 0.0 um), flat timing (func slow +0.907/+0.237, fast +3.525/+0.058 ns; shift slow +3.679), skew 0.560, insertion 3.099 ns, IR sum 0.327% VDD / 0.551% VSS, scan 4 and 20 chains, reset 14 and 30 outputs, probes, idle power 10.6% (4.653 against 44.011 mW)"
 release-1.2-handoff,2026-12-27,both,handoff,,,,,,,37ac1dd,"make handoff: every view of both levels; the top's model within 0.008 ns of flat timing on every port at both corners; read-back of the abstract routes all 1,287 pins, 61 antenna nets mended by jumpers"
+ci-release-1.2,2026-12-27,both,CI,,,,,,,04532fa,".ci/run from a clean clone with an empty HOME and a new build folder: 10 steps passed in 541 s; a first try with every environment variable cleared failed the four layout steps on an unset PDK_ROOT"
